@@ -1,0 +1,177 @@
+Arvensis-VPP interface
+======================
+
+This page gives what you see at the ports and registers of ``arvensis_vpp`` and ``vpp_slice``.
+Every port is synchronous to ``clk`` unless it is listed under APB. The processing itself is given
+in the Arvensis-VPP specification.
+
+Top ports
+---------
+
+=====================  ======  =====  ==============================================================
+port                   dir     width  function
+=====================  ======  =====  ==============================================================
+``clk``                in      1      core clock, 108 MHz
+``rst_n``              in      1      core reset, active low, asserted asynchronously
+``line_lock``          in      1      one-clock strobe that starts a line on all heads
+``in_valid``           in      1      ingress word offered
+``in_head``            in      2      head of the offered word
+``in_data``            in      32     ingress word
+``in_ready``           out     4      head ``h`` accepts a word
+``egN_valid``          out     1      egress word of head N (N = 0 to 3)
+``egN_data``           out     32     RGB in [29:0], line start in [30], frame start in [31]
+``egN_ready``          in      1      the display transmitter of head N accepts the word
+``pclk``               in      1      APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``            in      1      APB reset, active low, asserted asynchronously
+``psel``, ``penable``  in      1      APB3 select and enable
+``pwrite``             in      1      APB3 direction
+``paddr``              in      12     APB3 byte address
+``pwdata``             in      32     APB3 write data
+``prdata``             out     32     APB3 read data
+``pready``             out     1      APB3 ready
+``pslverr``            out     1      APB3 error
+``irq``                out     1      interrupt, level, on ``pclk``
+``scan_en``            in      1      scan shift enable
+``test_mode``          in      1      test mode: clock gates open, reset synchronizers bypassed
+``scan_in``            in      6      scan chain inputs
+``scan_out``           out     6      scan chain outputs
+=====================  ======  =====  ==============================================================
+
+Ingress
+~~~~~~~
+
+A word transfers on a rising edge of ``clk`` where ``in_valid`` and ``in_ready[in_head]`` are both
+high. Each bit of ``in_ready`` comes from a flop. It is high when the head's FIFO has room for the
+word, counting the words that have been accepted but not yet written. The reader offers a word only
+to a head whose ready bit is high, and may change the head and the word of an offer that did not
+transfer. A head that is stalled never blocks the others. ``in_ready`` is low while ``rst_n`` is low
+and in the first clock after it. A transfer is never lost.
+
+Egress
+~~~~~~
+
+A word transfers on a rising edge of ``clk`` where ``egN_valid`` and ``egN_ready`` are both high.
+``egN_valid`` and ``egN_data`` come from flops and hold while ``egN_ready`` is low. A sink is
+expected to keep ``egN_ready`` high from a line's first pixel to its last. When it drops it, the
+head's pipeline holds and no pixel is lost, but a line that has not ended by the next ``line_lock``
+sets the head's ``overrun`` flag.
+
+``line_lock``
+~~~~~~~~~~~~~
+
+Each strobe starts one line on every head, on the same clock. A strobe during a running line is
+counted, the running line ends normally, and the head skips the following line (Arvensis-VPP
+specification, Line timing). Strobes are expected every 2,400 clocks. A strobe that arrives while
+any head still runs a line sets that head's ``overrun`` flag.
+
+APB
+~~~
+
+Transfers follow AMBA APB3. ``pready`` is low while ``presetn`` is low. Global registers answer in
+the access phase's first clock. A head register access waits for the bridge (about 12 ``pclk``
+cycles). An address that no register decodes reads zero, ignores a write and ends with
+``pslverr``. An access to a head register while the core domain is in reset ends at once with
+``pslverr`` and changes nothing.
+
+Registers
+---------
+
+Global registers (``pclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========  ======  ===========  ===========================================================
+address    name         access  reset        function
+=========  ===========  ======  ===========  ===========================================================
+``0x000``  ID           RO      0x5650_0001  block identity and version
+``0x004``  IRQ_ENABLE   RW      0            bit ``h`` enables the interrupt of head ``h``
+``0x008``  IRQ_STATUS   RO      0            bit ``h`` is head ``h``'s ``status_error``, synchronized
+``0x00C``  CORE_STATUS  RO      --           bit 0 is high while the core domain is in reset
+=========  ===========  ======  ===========  ===========================================================
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. You clear it by clearing the
+flags in the head's STATUS register.
+
+Head registers (``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Head ``h`` decodes byte addresses ``0x800 + 0x200 h`` to ``0x9FC + 0x200 h``. The word offset within
+the window is the slice's ``cfg_addr``.
+
+==============  ===============  ======  ============  ===================================================
+offset (word)   name             access  reset         function
+==============  ===============  ======  ============  ===================================================
+0               CONTROL          RW      0             bit 0 ``matrix``: 0 BT.601, 1 BT.709
+1               STATUS           W1C     0             bit 0 ``overrun``, bit 1 ``underflow``,
+                                                       bit 2 ``header_error``, sticky
+2               FRAME            RO      0             bits [1:0] format, bit 2 parity of the frame on
+                                                       the output side, bits [25:16] its output line
+16 + 17c + i    GAMMA_c_i        RW      min(64i,      knot ``i`` (0 to 16) of channel ``c`` (0 R, 1 G,
+                                         1023)         2 B), bits [9:0]
+==============  ===============  ======  ============  ===================================================
+
+Other offsets read zero and ignore writes, without an error. Bits outside a register's fields read
+zero. ``status_error`` is high while any STATUS flag is set.
+
+A write to CONTROL or a gamma knot takes effect at once, on the next pixel that reaches the stage.
+To change a curve without a visible seam, write it during the blanking lines. A STATUS flag that is
+set in the same clock as a write that clears it stays set.
+
+Slice ports
+-----------
+
+==================  ======  =====  ==================================================================
+port                dir     width  function
+==================  ======  =====  ==================================================================
+``clk``             in      1      core clock
+``rst_n``           in      1      reset, active low; the top's synchronized core reset
+``line_start``      in      1      strobe, one clock, registered at the slice's input
+``frame_start``     in      1      high with ``line_start`` on a frame's first line
+``src_valid``       in      1      a stream word from the head's FIFO
+``src_data``        in      32     the word
+``src_credit``      out     1      one pulse for each word that leaves the input queue
+``cfg_valid``       in      1      one-clock register access
+``cfg_write``       in      1      1 write, 0 read
+``cfg_addr``        in      7      word offset
+``cfg_wdata``       in      32     write data
+``cfg_rvalid``      out     1      read data valid, one clock, exactly 2 clocks after ``cfg_valid``
+``cfg_rdata``       out     32     read data
+``status_error``    out     1      any STATUS flag set
+``ftw_valid``       in      3      west lanes 0 to 2
+``ftw_data``        in      96     lane ``j`` in bits ``[32j+31:32j]``
+``ftw_ready``       out     3      west lane ready
+``fte_valid``       out     4      east lanes 0 to 3; lane 0 is this slice's own output
+``fte_data``        out     128    lane ``j`` in bits ``[32j+31:32j]``
+``fte_ready``       in      4      east lane ready
+``scan_en``         in      1      scan shift enable
+``test_mode``       in      1      test mode
+``scan_in``         in      4      scan chain inputs
+``scan_out``        out     4      scan chain outputs, tied low before insertion
+==================  ======  =====  ==================================================================
+
+Lane ``j`` at the west edge leaves at the east edge as lane ``j + 1``, after one station. A station,
+an aligner and a port register are each a two-entry queue with a registered ready, so a word moves
+one station a clock and a full rate stream passes without a gap. The top ties the west lanes of
+``u_slice0`` inactive and ``fte_ready[3]`` of ``u_slice0`` to ``u_slice2`` high.
+
+``src_valid`` is never high unless the top holds a credit for it, so the slice never drops a word.
+``cfg_valid`` reaches one slice at a time and never comes again before ``cfg_rvalid`` of a read.
+
+Where requests meet
+-------------------
+
+================================================  =====================================================
+case                                              outcome
+================================================  =====================================================
+APB access to a head while the head runs a line   served; the stage sees the new value from the next pixel
+APB access to a head while ``rst_n`` is low       ends at once with ``pslverr``; nothing changes
+``presetn`` while a head access is in the bridge  the ``cfg_`` access is issued in full or not at all;
+                                                  the APB transfer is abandoned with the reset
+``rst_n`` while a head access is in the bridge    the access ends with ``pslverr``
+two heads ready, one offer                        the reader chooses; the order between heads is free
+one head's FIFO full                              its ready bit falls; other heads go on
+``egN_ready`` low during a line                   head N holds; other heads go on; no pixel is lost
+``line_lock`` during a running line               ``overrun``; running line completes; next line skipped
+needed lines not yet written at ``line_start``    ``underflow``; line produced on time, pixels undefined
+format change between frames                      taken from the next frame's header at its frame start
+STATUS write in the clock a flag is set           the flag stays set
+================================================  =====================================================

@@ -1,0 +1,448 @@
+Arvensis-VPP specification
+==========================
+
+Arvensis-VPP is a four-head video post-processor for a video-wall and signage SoC in IHP SG13G2.
+Each head takes a decoded SD stream (720x480 or 720x576, interlaced or progressive, 4:2:0, 8 bits)
+and delivers a 1280x720 progressive picture at 60 frames a second as RGB with 10 bits a channel.
+The core clock ``clk`` runs at 108 MHz, so a head has 2,400 clocks for each of its 750 output lines.
+
+The block has two levels. ``vpp_slice`` is the hardened slice of one head, with its four line
+stores. ``arvensis_vpp`` is the top. It places the slice four times in a row from west to east
+(``u_slice0`` to ``u_slice3``) and adds the ingress port, the four input FIFOs, the APB3 register
+file, line lock, reset and the egress ports. Ports and registers are listed in the Arvensis-VPP
+interface description. The algorithms follow "Efficient Algorithm and Architecture for
+Post-Processor in HDTV" (Lee et al., IEEE Trans. Consumer Electronics, 1998), sections 2 and 3,
+with the changes noted below.
+
+Normal operation
+----------------
+
+You set up each head by APB (colour matrix, gamma tables, interrupt enables) and then start the
+frame-buffer reader. It sends each head's frames as records on the shared ingress port. The slice of
+the head stores the luma lines, classifies and deblocks each 8x8 luma block, builds the missing
+lines of an interlaced field, scales the picture to 1280x720, converts it to RGB and applies gamma.
+All four heads start each output line on the same clock, on the ``line_lock`` strobe, and deliver
+the line's 1280 pixels at one per clock on their egress ports.
+
+Stream format
+-------------
+
+Every word on the ingress port carries a 2-bit head tag. The words of one head form its stream,
+which is a sequence of frames. A frame is one header word followed by line records of 180 words.
+
+Frame header
+~~~~~~~~~~~~
+
+============  =========================================================
+bits          meaning
+============  =========================================================
+[31:16]       sync code ``16'hF5A0``
+[15:3]        zero
+[2]           field parity of an interlaced frame (0 top field, 1 bottom field)
+[1:0]         format: 0 = 720x480p, 1 = 720x480i, 2 = 720x576p, 3 = 720x576i
+============  =========================================================
+
+A header with another sync code or a nonzero bit in [15:3] sets the head's ``header_error`` flag.
+The slice then discards words until it reads a valid header. Parity is ignored for a progressive
+format.
+
+A progressive frame has ``S`` = 480 or 576 source lines. An interlaced frame carries one field of
+``S`` = 240 or 288 lines, and the frame it belongs to has ``H = 2S`` lines. Field line ``k`` is
+frame line ``2k + p``, where ``p`` is the parity. For a progressive frame ``H = S``. The chroma
+planes have ``C = S/2`` lines of 360 samples.
+
+Records
+~~~~~~~
+
+A luma record holds one source line of 720 pixels, four to a word, pixel ``4w`` in bits [7:0] of
+word ``w`` and pixel ``4w+3`` in bits [31:24]. A chroma record holds one chroma line as interleaved
+pairs, ``Cb(2w)``, ``Cr(2w)``, ``Cb(2w+1)``, ``Cr(2w+1)`` in bits [7:0] to [31:24] of word ``w``.
+Records carry no type field. Their order is fixed: luma lines 0 to ``S-1`` in order, and chroma
+line ``k`` directly after luma line ``min(2k + 4, S - 1)``. Where several chroma lines follow the
+last luma line they come in order. The order gives each frame ``S + C`` records, and the chroma lag
+of four luma lines is derived under Line stores.
+
+The reader may interleave the words of different heads freely. It repeats a field where the source
+has fewer fields than the head shows frames (a 50-field source on a 60-frame head repeats every fifth
+field), and writes the parity of the field it sends into each header.
+
+Slice pipeline
+--------------
+
+A slice has an input side, which runs at the rate at which words arrive, and an output side, which
+runs at one pixel a clock while its egress path accepts data.
+
+======================  ==========================================================  =====================
+unit                    function                                                    memory
+======================  ==========================================================  =====================
+input unpacker          reads headers and records, writes the line stores            luma A, luma B, chroma
+block classifier        labels each 8x8 luma block flat, 0, 45, 90 or 135 degrees    luma A, luma B
+deblocking filter       filters the 28 boundary pixels of each block                 luma A, luma B, deblocked
+deinterlacer            builds the missing frame lines of a field, two pixels a clock deblocked
+scaler                  ``SCALER_TAPS``-tap polyphase, vertical then horizontal       deblocked, chroma
+colour converter        BT.601 or BT.709 YCbCr to RGB                                 none
+gamma                   16-segment piecewise-linear curve per channel                none
+output stage            line timing, ``sol``/``sof``, output register, lane stations none
+======================  ==========================================================  =====================
+
+Every value below is an integer. ``>>`` is an arithmetic shift right (floor), ``clamp(v, a, b)``
+limits ``v`` to ``a`` to ``b``, and ``P(x, y)`` is pixel ``x`` of line ``y`` of a plane, with both
+coordinates clamped to the plane before use.
+
+Block classifier
+~~~~~~~~~~~~~~~~
+
+The source luma plane (a frame, or a field) is cut into 8x8 blocks. For block pixels ``a`` and its
+right or lower neighbour ``b``, the step is
+
+* +1 when ``8(b - a) > a + b``,
+* -1 when ``8(a - b) > a + b``,
+* 0 otherwise.
+
+``K`` is the sum of the 56 horizontal steps of a block, ``L`` the sum of its 56 vertical steps. The
+threshold is a quarter of the pair's mean, as in the reference, section 3.1.2. With ``m = 6``:
+
+===========  ===================================================
+class        condition
+===========  ===================================================
+flat         ``|K| <= 6`` and ``|L| <= 6``
+90 degrees   ``|K| > 6`` and ``|L| <= 6``
+0 degrees    ``|K| <= 6`` and ``|L| > 6``
+45 degrees   ``|K| > 6``, ``|L| > 6`` and K and L have the same sign
+135 degrees  ``|K| > 6``, ``|L| > 6`` and K and L have opposite signs
+===========  ===================================================
+
+Deblocking filter
+~~~~~~~~~~~~~~~~~
+
+A pixel is a boundary pixel when ``x mod 8`` or ``y mod 8`` is 0 or 7, which gives the 28 of each
+block. Every other pixel passes unchanged. A boundary pixel is filtered by the class of its own
+block, always from the unfiltered plane. A flat block uses the 3x3 mask
+
+::
+
+    out = (4 P(x,y) + 2 (P(x-1,y) + P(x+1,y) + P(x,y-1) + P(x,y+1))
+           + P(x-1,y-1) + P(x+1,y-1) + P(x-1,y+1) + P(x+1,y+1) + 8) >> 4
+
+A block with an edge uses a 5-tap filter along the edge. With ``t(k) = P(x + k dx, y + k dy)``,
+
+::
+
+    out = (2 t(-2) + 18 t(-1) + 24 t(0) + 18 t(1) + 2 t(2) + 32) >> 6
+
+where ``(dx, dy)`` is (1, 0) at 0 degrees, (0, 1) at 90 degrees, (1, -1) at 45 degrees and (1, 1)
+at 135 degrees (``y`` grows downward). The weights replace the reference's 0.036, 0.282 and 0.363 by
+sums of powers of two over 64 (2, 16 + 2, 16 + 8), and the reference's 2-D mask by the usual 1-2-1
+mask over 16. Both results stay within 0 to 255. The weighted terms are added in a carry-save tree.
+
+Deinterlacer
+~~~~~~~~~~~~
+
+For an interlaced frame, frame line ``l`` with ``l mod 2 = p`` is field line ``(l - p)/2`` of the
+deblocked field. Any other frame line is built. Its line above is frame line ``l - 1`` and its line
+below ``l + 1``. Where one of them lies outside the frame, the other is used for both. From the line
+above, ``x1, x2, x3`` are the pixels at ``x - 1``, ``x``, ``x + 1``, and from the line below
+``x4, x5, x6`` at the same columns (clamped). For each pair ``(x1, x6)``, ``(x2, x5)``,
+``(x3, x4)``, with ``d = |xi - xj|`` and ``m = (xi + xj) >> 1``, the luminance-weighted difference
+is
+
+::
+
+    w = d << (3 - (m >> 6))
+
+so a difference counts 8, 4, 2 or 1 times in the four quarters of the luminance range. This is
+the Weber weighting of the reference, section 2.2, in a form without division. The pair with the
+smallest ``w`` is chosen, and a tie goes to ``(x2, x5)``, then ``(x1, x6)``, then ``(x3, x4)``.
+The built pixel is ``(xi + xj + 1) >> 1``.
+
+For a progressive frame every frame line is a source line, and the deinterlacer passes it.
+
+Scaler
+~~~~~~
+
+The scaler works on frame lines, vertically first and then horizontally, with 8 phases. The
+luma of output line ``o`` (0 to 719) sits at ``n = o H``, the chroma at ``n = o C``. Then
+``base = n / 720`` and ``phase = (n mod 720) / 90``. Output pixel ``j`` (0 to 1279) sits at
+``n = 9j`` in luma, with ``base = n >> 4`` and ``phase = (n & 15) >> 1``, and at ``n = 9j`` in
+chroma with ``base = n >> 5`` and ``phase = (n & 31) >> 2``.
+
+``SCALER_TAPS`` is 4 or 2. A 4-tap filter reads samples ``base - 1`` to ``base + 2``, a 2-tap filter
+``base`` and ``base + 1``, clamped to the plane, and forms
+
+::
+
+    out = clamp((sum of c(k) s(k) + 32) >> 6, 0, 255)
+
+with these coefficients:
+
+=====  ==================  =========
+phase  4 taps              2 taps
+=====  ==================  =========
+0      0, 64, 0, 0         64, 0
+1      -3, 61, 6, 0        56, 8
+2      -4, 56, 14, -2      48, 16
+3      -5, 47, 25, -3      40, 24
+4      -4, 36, 36, -4      32, 32
+5      -3, 25, 47, -5      24, 40
+6      -2, 14, 56, -4      16, 48
+7      0, 6, 61, -3        8, 56
+=====  ==================  =========
+
+The 4-tap set is Catmull-Rom rounded to 64ths. The vertical result of each column is clamped to
+8 bits before the horizontal pass. Luma scales 720 to 1280 columns and ``H`` to 720 lines, chroma
+360 to 1280 and ``C`` to 720, so the two chroma planes reach 4:4:4. An interlaced frame's chroma is
+scaled from the field's ``C`` chroma lines, without deinterlacing.
+
+A 3-tap scaler is not built. The parameter check of the RTL rejects any value but 2 and 4.
+
+Colour converter
+~~~~~~~~~~~~~~~~
+
+With ``y = Y - 16``, ``u = Cb - 128`` and ``v = Cr - 128``, every channel is
+``clamp((c_y y + c_u u + c_v v + 128) >> 8, 0, 1023)`` with the standard matrices scaled by 1024:
+
+=========  ========================  ========================
+channel    BT.601 (c_y, c_u, c_v)    BT.709 (c_y, c_u, c_v)
+=========  ========================  ========================
+R          1192, 0, 1634             1192, 0, 1836
+G          1192, -401, -832          1192, -218, -546
+B          1192, 2066, 0             1192, 2163, 0
+=========  ========================  ========================
+
+The head's ``CONTROL.matrix`` bit selects the matrix.
+
+Gamma
+~~~~~
+
+Each channel has 17 knots ``k(0)`` to ``k(16)`` of 10 bits. For an input ``v`` of 10 bits, with
+``s = v >> 6`` and ``f = v & 63``,
+
+::
+
+    out = k(s) + (((k(s+1) - k(s)) * f) >> 6)
+
+The difference is signed, so a curve may fall. The result always lies between two knots. After
+reset ``k(i) = min(64 i, 1023)``.
+
+Output word
+~~~~~~~~~~~
+
+Bits [29:20] are R, [19:10] G and [9:0] B. Bit 30 marks the first pixel of a line and bit 31 the
+first pixel of a frame's first line.
+
+Line timing
+-----------
+
+``line_lock`` is a one-clock strobe every 2,400 clocks. The top counts strobes modulo 750. The
+first strobe after the core reset, and every 750th after it, is a frame start. Lines 0 to 719 of a
+frame are active and 720 to 749 are blanking.
+
+Each strobe reaches every slice as ``line_start`` on the same clock, with ``frame_start`` beside it
+on a frame's first line. At a frame start the output side takes the format and parity of the frame
+whose records follow the last header that the input side has read. The first pixel of an active
+line enters the slice's output register exactly 128 clocks after ``line_start`` enters the slice's
+input register, in every format and at both ``SCALER_TAPS`` values, so heads in different formats
+stay aligned. The other 1279 pixels follow on the next clocks while the egress path accepts them.
+When a head's egress path is not ready, its output side holds all its state, and no pixel is lost.
+
+The latency of 128 clocks covers the line store reads (2 clocks), the deinterlacer and vertical
+filter (about 8), the horizontal window fill (3 columns), the horizontal filter, colour converter
+and gamma (about 12). A line ends 3 + 128 + 1279 + 4 = 1414 clocks after the ``line_lock`` pin,
+against the 1,600-clock target and the 2,400-clock line time.
+
+A line that is still running when the next ``line_start`` arrives sets the head's ``overrun`` flag.
+The running line is completed. The strobe that arrived during it still counts as a line, so the
+following output line is skipped and the head's line number stays equal to the strobe count. A
+skipped line still releases its source lines, so the head stays in step with its input.
+
+When ``line_start`` of an active line finds the lines that it needs not yet written, the head sets
+its ``underflow`` flag and produces the line on time from what the stores hold. Its pixels are then
+undefined, but its timing, markers and count are normal.
+
+Line stores
+-----------
+
+Every SRAM is written on its port A and read on its port B. Read data goes into a flop at the
+``DOUT`` pins, so a read takes two clocks.
+
+=========  ==============================================================  ============
+store      contents                                                        words used
+=========  ==============================================================  ============
+luma A     even source lines of the 10-line raw window, slot (y/2) mod 5   900
+luma B     odd source lines, slot ((y-1)/2) mod 5                          900
+chroma     5 chroma lines, slot k mod 5                                    900
+deblocked  5 deblocked source lines, slot y mod 5                          900
+=========  ==============================================================  ============
+
+A slot holds one line at 180 consecutive words from ``180 slot``. Raw luma lines count within their
+frame, because a frame's raw lines are all free before the next frame's first line is written.
+Deblocked and chroma lines count on across frames, so a new frame's first line takes the slot after
+the old frame's last.
+
+The deblocking filter works on line ``d``, the next deblocked line to be written. It needs raw
+lines ``d - 2`` to ``d + 2``, and the classes of the block row ``d/8``, which need raw lines up to
+``8 (d/8) + 7 <= d + 7``. The raw window is therefore lines ``d - 2`` to ``d + 7``, ten lines, and
+raw line ``n`` may be written once ``n <= d + 7``. Luma A and B hold five lines each, one bank for
+each parity, so a vertical pair is read from both at once. The classifier labels block row ``r``
+when ``d`` reaches ``8r`` and raw line ``8r + 7`` is in. It reads the two banks in parallel, eight
+clocks a block, 720 for the row, and keeps the 90 classes in flops. Deblocking a line reads its five
+raw lines in 540 clocks. At 576p a head needs 0.8 source lines for each output line, so the input
+side uses under a third of its time.
+
+The output side holds its lowest needed line ``lo`` of each store. For output line ``o`` that is
+the first line that its vertical taps read, clamped to the plane (at an interlaced frame, the field
+line above its first tap). Deblocked line ``d`` may be written once ``d < lo + 5``, and chroma line
+``k`` once ``k < clo + 5``. At 4 taps an output line reads at most four deblocked lines (three field
+lines when interlaced) and four chroma lines, and ``base`` grows by at most 0.8 from one output line
+to the next, so the fifth slot is always free for the writer. When the last active line of a frame
+ends, the output side releases the whole frame, and the input side may start the next one.
+
+The chroma lag is chosen so that the input cannot deadlock. Output line ``o`` needs deblocked lines
+up to ``base + 2`` and chroma lines up to ``base/2 + 2``. A blocked chroma record stops the luma
+behind it. With chroma line ``k`` after luma line ``2k + 4``, a chroma record can only wait for a
+free slot when the luma input already holds line ``2 (clo + 5) + 4 > base + 9``, which is all that
+the deblocking of ``base + 2`` needs. In the other direction the raw window reaches at least
+``base + 10`` before it stops, past luma line ``2 (base/2 + 2) + 4 = base + 8``, after which the last
+chroma line needed arrives. Any lag from 3 to 6 lines holds both conditions. A lag of 4 leaves one
+line of margin each way.
+
+Input side flow control
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has an input queue of 8 words behind its input register. The top's reader for the head
+holds 8 credits, spends one for each FIFO read and gets one back for each ``src_credit`` pulse,
+which the slice sends when a word leaves the queue. The unpacker stops taking words when the next
+record's target slot is not free, so a full queue stops the reader and the FIFO fills.
+
+Latency
+-------
+
+The clock cycles between the top's FIFO read and the slice input register, and between the slice
+output register and the egress port register, are the same for every head:
+
+===================================  ======  =======================================================
+path                                 cycles  registers
+===================================  ======  =======================================================
+FIFO read to slice input register    4       FIFO ``DOUT`` flop, top source register, slice input register, after the SRAM read clock
+slice output register to egress port 4       for head ``h``: ``3 - h`` lane stations, ``h`` aligners, port register
+``line_lock`` pin to ``line_start``  3       pin register, frame counter register, slice feed register
+===================================  ======  =======================================================
+
+Both 4-cycle paths are within the 5-cycle limit of the requirements. The egress lanes and
+aligners are described in the Arvensis-VPP bus plan.
+
+Configuration bridge
+--------------------
+
+The APB3 slave and the global registers run on ``pclk``. The head registers are in the slices on
+``clk``. An APB access to a head register is carried across by a four-phase handshake. The
+``pclk`` side holds address, data and direction in registers and raises ``req``. The ``clk`` side
+synchronizes ``req``, performs one ``cfg_`` access on the addressed slice, holds the read data and
+raises ``ack``. The ``pclk`` side synchronizes ``ack``, completes the APB transfer with ``pready``
+high, and drops ``req``. The ``clk`` side then drops ``ack``, and the ``pclk`` side waits for that
+before it starts the next head access. ``pready`` stays low meanwhile.
+
+The held address, data and direction registers have no reset, so a reset of the ``pclk`` domain
+can never change them while the ``clk`` side reads them. Each side sees the other domain's reset
+through a pulse catcher and a two-flop synchronizer, and applies it as a synchronous clear at its
+next clock. A ``cfg_`` write is a single cycle that the ``clk`` side has either issued in full or
+not at all when the clear arrives.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both assert
+asynchronously. Each has its own synchronizer at the top, which releases it on its clock. The core
+reset reaches all four slices through the same number of registers, so they leave reset on the
+same clock. In ``test_mode`` a multiplexer after the last register of that pipeline takes the reset
+from the ``rst_n`` pin, at each slice and at the top's own reset net.
+
+==========================  ============================================================================
+reset                       what it does
+==========================  ============================================================================
+``rst_n`` alone             Clears the FIFOs, readers, slices, line counter, egress path and the bridge's
+                            ``clk`` side. ``in_ready`` and every ``egn_valid`` are low until it ends. Head
+                            register values return to their reset values. An APB access to a head
+                            register during it ends at once with ``pslverr`` and changes nothing. Global
+                            registers keep working. A head access that was waiting when the reset came
+                            ends with ``pslverr``. After it ends, the reader must restart every head at a
+                            frame header, and the first ``line_lock`` strobe is a frame start.
+``presetn`` alone           Clears the APB slave, the global registers and the bridge's ``pclk`` side.
+                            The heads keep running with their register values. A ``cfg_`` write that was
+                            issued completes. ``pready`` is low during the reset, so no APB transfer
+                            completes.
+both                        Everything returns to its reset state.
+==========================  ============================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first access in the first
+clock after either reset ends is served normally.
+
+Test
+----
+
+Every flop is on a scan chain, and no chain mixes ``clk`` and ``pclk``. The slice has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``). The top has six: chains 0 to 3 run through chain ``k`` of
+``u_slice0`` to ``u_slice3`` in turn, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
+flops. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven
+by ``scan_en`` or ``test_mode``. In the ``shift`` mode both clock pins carry the 25 MHz shift clock,
+and ``test_mode`` holds every gate open and every reset synchronizer bypassed. No chain ends on a
+synchronizer's first stage.
+
+Memories and timing budgets
+---------------------------
+
+Every SRAM has ``A_DLY`` and ``B_DLY`` tied high, its BIST inputs tied inactive and its bit masks
+tied to all ones, behind a wrapper. The 1024x32 read is the tightest path of the design.
+
+==============================  =====================================================
+item                            figure
+==============================  =====================================================
+period less setup uncertainty   9.259 - 0.280 = 8.979 ns
+SRAM clock to ``DOUT``, slow    7.60 ns, 7.98 ns with the 5% derate
+margin for the ``DOUT`` flop    1.0 ns, less its setup; 0.4 ns more where the SRAM clock is early
+SRAM input hold, slow / fast    up to 1.05 ns / 0.40 ns
+flop clock to output            about 0.3 ns
+==============================  =====================================================
+
+The SRAM clock pins may be clocked up to 0.4 ns early, so each live SRAM input still needs one or
+two delay cells. The 58 live inputs of each of the 20 SRAMs add about 0.6% of cell area, inside the
+10% hold-buffer limit.
+
+Clock tree targets are an insertion delay of at most 5.1 ns and a skew of at most 0.8 ns over every
+flop and SRAM clock pin of both levels. Registers on the two sides of a hop between the top and a
+slice, or between two slices, lie within 0.2 ns of each other.
+
+Floorplan
+---------
+
+The slice is a 1:2 portrait whose core holds its cells and SRAMs at 52% utilization, with a 5 um
+margin from core to die. Its four SRAMs (685.49 x 385.37 um each, 1.057 mm2 together) stand in a
+column against the west edge as two facing pairs, with their pins toward a shared logic channel,
+the luma pair to the north. A south band of about 350 um, free of SRAMs, holds the source and
+configuration interface, the output stage and the lane stations, and the lanes cross it on Metal3
+and Metal5. The west and east lane pins sit at the same heights.
+
+=================================  ==================================================================
+item                               derivation
+=================================  ==================================================================
+standard cells (estimate)          0.55 mm2 after scan, clock tree and repair
+core area                          (0.55 + 1.057) / 0.52 = 3.09 mm2
+slice core (estimate)              1,245 x 2,490 um, fixed from the measured area at RTL freeze
+slice die                          core plus 5 um on every side
+top die                            40 + 4 slice dies + 3 x 40 + 120 wide, about 5.3 x 2.9 mm
+=================================  ==================================================================
+
+The top places the slices in a row with 40 um channels, a 40 um margin to the west and a 120 um
+margin to the east, which carries the 136 egress lane nets down to the south strip. The strip,
+about 300 um high, holds the four FIFOs, each centred under its slice, and the top logic. Ingress
+is on the west edge, egress on the east, APB, ``line_lock``, reset, test and the clock on the south
+edge, the clock at the south-west corner.
+
+Power
+-----
+
+The slice has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 straps, with its supply pins
+on TopMetal1. The top adds Metal5 straps over each FIFO, TopMetal1 straps over the strip and
+channels, and TopMetal2 straps over the whole die, with its supply pins on TopMetal2. The static
+IR-drop limit of 3% a rail is shared as 1.5% for each level, because the drops of the two levels
+add.
