@@ -1,0 +1,65 @@
+Arvensis-VPP bus plan
+=====================
+
+The long buses of Arvensis-VPP run between the south strip of the top and the four slices, and
+from slice to slice through the 40 um channels. Every bus is registered at both ends, so no wire
+spans more than one clock. This page is the first cut, written before layout. The routed top is
+held to it by a check that is still to come.
+
+Buses
+-----
+
+=================  ===========  ==============================================  ===============  =========================================  ======
+bus                width        route                                           layers           stations and repeaters                     cycles
+=================  ===========  ==============================================  ===============  =========================================  ======
+ingress            35 in,       west pin to the write port of each FIFO along   Metal3           pin register, FIFO write register;         2
+                   4 back       the logic rows beside the FIFO row, up to                        repeaters only along the strip
+                                4.2 mm
+FIFO to slice      33 in,       FIFO under each slice to the middle of the      Metal2, Metal4   FIFO read-data flop, top source            4
+                   1 back       slice's south edge                                               register, slice input register
+egress lanes       34 a lane    slice to slice through the 40 um channels,      Metal3, Metal5   one two-entry station at mid-slice in      1 a
+                                inside each slice's south band                                   each slice crossed                         slice
+egress ports       4 x 34       east lanes of ``u_slice3`` down the 120 um      Metal2, Metal4   3, 2, 1 and 0 aligners, then a port         see
+                                east margin, then along the strip to the east   down, Metal3     register, all two-entry                    below
+                                pins                                            across
+configuration      86           strip centre to each slice's south edge         Metal3, Metal5   registered at the top and in the slice     2
+line lock          2 a slice    south pin to each slice                         Metal3, Metal4   pin register, counter register, one        3
+                                                                                                 register a slice
+=================  ===========  ==============================================  ===============  =========================================  ======
+
+The configuration bus carries ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``
+into a slice and ``cfg_rvalid``, ``cfg_rdata[31:0]`` and ``status_error`` back.
+
+Egress lanes
+------------
+
+Each slice carries four east lanes and three west lanes, whether it uses them or not, because one
+master is placed four times. Its own output leaves as east lane 0. A word on west lane ``j`` passes
+one station and leaves as east lane ``j + 1``. At the east edge of ``u_slice3``, lane ``j`` carries
+head ``3 - j``.
+
+=====  ======================  ===============  ========  ==============  =====
+head   slice output            stations         lane at   aligners at     total
+                               crossed          the east  the top, then
+                                                edge      port register
+=====  ======================  ===============  ========  ==============  =====
+0      ``u_slice0``            3                3         0 + 1           4
+1      ``u_slice1``            2                2         1 + 1           4
+2      ``u_slice2``            1                1         2 + 1           4
+3      ``u_slice3``            0                0         3 + 1           4
+=====  ======================  ===============  ========  ==============  =====
+
+Every head has four cycles from its slice output register to its egress port, within the limit
+of five. The top ties the west lanes of ``u_slice0`` inactive and ``fte_ready[3]`` of ``u_slice0``
+to ``u_slice2`` high. Lane 3 of those three slices and the west readies of ``u_slice0`` are left
+open, since they are outputs.
+
+Channel and margin capacity
+---------------------------
+
+A channel between two slices is crossed by the three lanes that continue east (3 x 34 = 102 nets)
+on Metal3 and Metal5, straight across, because the lane pins of both edges sit at the same
+heights. The east margin carries 4 x 34 = 136 nets down to the strip on the two vertical layers.
+At 0.48 um pitch a 120 um margin holds 250 tracks on each of Metal2 and Metal4. With the global
+router's reductions of 0.65 on Metal2 and 0.15 on Metal4, about 87 + 212 = 299 tracks remain for
+136 nets, less what the power straps take.
