@@ -250,12 +250,14 @@ filter (about 8), the horizontal window fill (3 columns), the horizontal filter,
 and gamma (about 12). A line ends 3 + 128 + 1279 + 4 = 1414 clocks after the ``line_lock`` pin,
 against the 1,600-clock target and the 2,400-clock line time.
 
+A line is running from its ``line_start`` until its 1280th pixel has entered the output register.
 A line that is still running when the next ``line_start`` arrives sets the head's ``overrun`` flag.
 The running line is completed. The strobe that arrived during it still counts as a line, so the
 following output line is skipped and the head's line number stays equal to the strobe count. A
 skipped line still releases its source lines, so the head stays in step with its input.
 
-When ``line_start`` of an active line finds the lines that it needs not yet written, the head sets
+When ``line_start`` of an active line finds the lines that it needs not yet written (deblocked or
+chroma lines up to ``hi``), or the frame started without a new header, the head sets
 its ``underflow`` flag and produces the line on time from what the stores hold. Its pixels are then
 undefined, but its timing, markers and count are normal.
 
@@ -290,8 +292,9 @@ raw lines in 540 clocks. At 576p a head needs 0.8 source lines for each output l
 side uses under a third of its time.
 
 The output side holds its lowest needed line ``lo`` of each store. For output line ``o`` that is
-the first line that its vertical taps read, clamped to the plane (at an interlaced frame, the field
-line above its first tap). Deblocked line ``d`` may be written once ``d < lo + 5``, and chroma line
+the first line that its vertical taps read, clamped to the plane. At an interlaced frame it is the
+lowest field line that the taps read, directly or to build a missing line. The highest needed
+line ``hi`` is found the same way. Deblocked line ``d`` may be written once ``d < lo + 5``, and chroma line
 ``k`` once ``k < clo + 5``. At 4 taps an output line reads at most four deblocked lines (three field
 lines when interlaced) and four chroma lines, and ``base`` grows by at most 0.8 from one output line
 to the next, so the fifth slot is always free for the writer. When the last active line of a frame
