@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Equivalence of a flow netlist with the RTL
+set -euo pipefail
+
+for name in TOP SOURCES NETLIST STAGES WORK THREADS CELL_LIB SRAM_LIBS GATESYN EQCHECK; do
+    if [[ -z "${!name:-}" ]]; then echo "equiv: $name is not set"; exit 2; fi
+done
+here=$(cd "$(dirname "$0")" && pwd)
+
+# Work in the real folder, with the inputs one folder below
+mkdir -p "$WORK"
+work=$(realpath "$WORK")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+netlist=$(realpath "$NETLIST")
+sources=$(for file in $SOURCES; do realpath "$file"; done)
+libs=$(for lib in $CELL_LIB $SRAM_LIBS; do echo --lib "$(realpath "$lib")"; done)
+cp -r "$(realpath "$STAGES")" "$work/in/stages"
+echo "equiv: $TOP, netlist $NETLIST, work $work"
+
+# Write the reference without the scan outputs, which the stitched chains drive
+echo "equiv: writing the reference"
+$GATESYN ref --top "$TOP" $libs --remove-port scan_out -o "$work/in/ref.v" \
+    --findings "$work/in/findings.txt" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 2; }
+golden_x=free
+if grep -q '^stop ' "$work/in/findings.txt"; then
+    grep '^stop ' "$work/in/findings.txt"
+    exit 2
+fi
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    # An x of the RTL may then take any value in the netlist, as synthesis is free to choose it
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values open, so x is a don't-care:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | head -20 | sed 's/^/    /'
+fi
+
+# Take the scan outputs off a copy of the netlist
+python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, sep, body = text.partition(');')
+head = re.sub(r',\s*scan_out\b', '', head)
+head = re.sub(r'\bscan_out\s*,\s*', '', head)
+body, count = re.subn(r'\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;', r'wire \1scan_out;', body)
+if count != 1:
+    sys.exit('eqcheck: no scan_out output in the netlist')
+open(sys.argv[2], 'w').write(head + sep + body)
+PY
+
+# Run the job
+lib_list=$(for lib in $CELL_LIB $SRAM_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|${lib_list%, }|g" -e "s|@THREADS@|$THREADS|g" -e "s|@GOLDEN_X@|$golden_x|g" \
+    "$here/job.yaml.in" > "$work/job.yaml"
+echo "equiv: proving, log in $work/eqcheck.log"
+cd "$work"
+set +e
+$EQCHECK --config job.yaml > run.log 2>&1
+status=$?
+set -e
+tail -15 run.log
+case $status in
+    0) echo "equiv: PASS, $NETLIST equals the RTL" ;;
+    1) echo "equiv: FAIL, not equivalent" ;;
+    2) echo "equiv: FAIL, no answer" ;;
+    *) echo "equiv: FAIL, exit $status" ;;
+esac
+exit $status
