@@ -1,0 +1,63 @@
+// Two-entry skid queue
+
+module vpp_skid #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_ready,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_ready
+);
+
+  logic             out_valid_q;
+  logic [WIDTH-1:0] out_data_q;
+  logic             skid_valid_q;
+  logic [WIDTH-1:0] skid_data_q;
+  logic             in_ready_q;
+  logic             accept;
+  logic             out_free;
+  logic             skid_load;
+
+  assign accept    = in_valid & in_ready_q;
+  assign out_free  = ~out_valid_q | out_ready;
+  assign skid_load = accept & ~out_free;
+
+  // Track occupancy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q  <= 1'b0;
+      skid_valid_q <= 1'b0;
+      in_ready_q   <= 1'b1;
+    end else begin
+      if (out_free) begin
+        out_valid_q  <= skid_valid_q | accept;
+        skid_valid_q <= 1'b0;
+        in_ready_q   <= 1'b1;
+      end else if (accept) begin
+        skid_valid_q <= 1'b1;
+        in_ready_q   <= 1'b0;
+      end
+    end
+  end
+
+  // Move data
+  always_ff @(posedge clk) begin
+    if (out_free && (skid_valid_q || accept)) begin
+      out_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
+    if (skid_load) begin
+      skid_data_q <= in_data;
+    end
+  end
+
+  // Drop ready during reset
+  // The flop alone would offer its reset value of 1 to a sender while this queue is cleared.
+  assign in_ready  = in_ready_q & rst_n;
+  assign out_valid = out_valid_q;
+  assign out_data  = out_data_q;
+
+endmodule
