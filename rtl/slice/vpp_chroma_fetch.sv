@@ -1,0 +1,176 @@
+// Chroma line fetch
+
+module vpp_chroma_fetch #(
+  parameter int TAPS = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               en,
+  input  logic               begin_line,
+  input  logic [TAPS*3-1:0]  store_slot,
+  input  logic [7:0]         load_group,
+  output logic               rd_en,
+  output logic [9:0]         rd_addr,
+  input  logic [31:0]        rd_data,
+  output logic               col_valid,
+  output logic               col_red,
+  output logic [TAPS*8-1:0]  samples
+);
+
+  localparam logic [7:0] LAST_GROUP = 8'd179;
+
+  logic [1:0]  sub_q;
+  logic [7:0]  next_group_q;
+  logic        slot_valid_q;
+  logic [7:0]  slot_group_q;
+  logic        arrive_valid_q;
+  logic        feed_valid_q;
+  logic        token_valid_q [2];
+  logic [1:0]  token_line_q  [2];
+  logic [31:0] word_q [TAPS];
+  logic [31:0] head;
+  logic        allow;
+  logic        issue;
+  logic        take;
+  logic [1:0]  feed_index;
+
+  // Count slot phases
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_q <= 2'd0;
+    end else if (en) begin
+      sub_q <= begin_line ? 2'd3 : sub_q + 2'd1;
+    end
+  end
+
+  // Start a group each slot while the column buffer has room
+  assign allow = (next_group_q <= LAST_GROUP)
+               && ({1'b0, next_group_q} <= {1'b0, load_group} + 9'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_group_q   <= LAST_GROUP + 8'd1;
+      slot_valid_q   <= 1'b0;
+      arrive_valid_q <= 1'b0;
+      feed_valid_q   <= 1'b0;
+    end else if (en) begin
+      if (begin_line) begin
+        next_group_q   <= 8'd0;
+        slot_valid_q   <= 1'b0;
+        arrive_valid_q <= 1'b0;
+        feed_valid_q   <= 1'b0;
+      end else begin
+        if (sub_q == 2'd3) begin
+          slot_valid_q   <= allow;
+          arrive_valid_q <= slot_valid_q;
+          if (allow) begin
+            next_group_q <= next_group_q + 8'd1;
+          end
+        end
+        if (sub_q == 2'd1) begin
+          feed_valid_q <= arrive_valid_q;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en && sub_q == 2'd3) begin
+      slot_group_q <= next_group_q;
+    end
+  end
+
+  // Read one line of the group each clock
+  assign issue   = slot_valid_q && ({1'b0, sub_q} < 3'(TAPS));
+  assign rd_en   = en & issue;
+  assign rd_addr = slot_start(store_slot[sub_q[$clog2(TAPS)-1:0]*3 +: 3]) + {2'b00, slot_group_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid_q[0] <= 1'b0;
+      token_valid_q[1] <= 1'b0;
+    end else if (en) begin
+      token_valid_q[0] <= issue;
+      token_valid_q[1] <= token_valid_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      token_line_q[0] <= sub_q;
+      token_line_q[1] <= token_line_q[0];
+    end
+  end
+
+  assign take = en & token_valid_q[1];
+
+  vpp_read_queue u_queue (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .read    (rd_en),
+    .rd_data (rd_data),
+    .take    (take),
+    .head    (head)
+  );
+
+  // Collect the group's words and hand them over together
+  for (genvar k = 0; k < TAPS; k++) begin : g_line
+    if (k == 3) begin : g_direct
+      always_ff @(posedge clk) begin
+        if (en && sub_q == 2'd1) begin
+          word_q[k] <= head;
+        end
+      end
+    end else begin : g_staged
+      logic [31:0] stage_q;
+
+      always_ff @(posedge clk) begin
+        if (take && token_line_q[1] == 2'(k)) begin
+          stage_q <= head;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (en && sub_q == 2'd1) begin
+          word_q[k] <= stage_q;
+        end
+      end
+    end
+  end
+
+  // Emit Cb and Cr of both columns in turn, one byte of each word a clock
+  assign feed_index = sub_q + 2'd2;
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (en && feed_valid_q) begin
+        samples[k*8 +: 8] <= word_q[k][feed_index*8 +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      col_red <= feed_index[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_valid <= 1'b0;
+    end else if (en) begin
+      col_valid <= feed_valid_q;
+    end
+  end
+
+  function automatic logic [9:0] slot_start(input logic [2:0] number);
+    case (number)
+      3'd0:    return 10'd0;
+      3'd1:    return 10'd180;
+      3'd2:    return 10'd360;
+      3'd3:    return 10'd540;
+      default: return 10'd720;
+    endcase
+  endfunction
+
+endmodule
