@@ -150,7 +150,8 @@ port                dir     width  function
 
 Lane ``j`` at the west edge leaves at the east edge as lane ``j + 1``, after one station. A station,
 an aligner and a port register are each a two-entry queue with a registered ready, so a word moves
-one station a clock and a full rate stream passes without a gap. The top ties the west lanes of
+one station a clock and a full rate stream passes without a gap. The data of every lane and egress
+port holds its last word while its valid is low, so idle buses do not toggle. The top ties the west lanes of
 ``u_slice0`` inactive and ``fte_ready[3]`` of ``u_slice0`` to ``u_slice2`` high.
 
 ``src_valid`` is never high unless the top holds a credit for it, so the slice never drops a word.

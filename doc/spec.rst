@@ -166,7 +166,7 @@ luma of output line ``o`` (0 to 719) sits at ``n = o H``, the chroma at ``n = o 
 ``n = 9j`` in luma, with ``base = n >> 4`` and ``phase = (n & 15) >> 1``, and at ``n = 9j`` in
 chroma with ``base = n >> 5`` and ``phase = (n & 31) >> 2``.
 
-``SCALER_TAPS`` is 4 or 2. A 4-tap filter reads samples ``base - 1`` to ``base + 2``, a 2-tap filter
+``SCALER_TAPS`` is 2 or 4, and the slice is built with 2 (see Size). A 4-tap filter reads samples ``base - 1`` to ``base + 2``, a 2-tap filter
 ``base`` and ``base + 1``, clamped to the plane, and forms
 
 ::
@@ -377,8 +377,10 @@ reset                       what it does
 both                        Everything returns to its reset state.
 ==========================  ============================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The first access in the first
-clock after either reset ends is served normally.
+No port accepts a transfer while the logic behind it is in reset. Every ready output is low during
+a reset and rises on the first clock edge after it, so a word offered in the first clock after a
+reset waits one clock and is then taken. An APB access that starts in the first ``pclk`` cycle
+after ``presetn`` ends is served with a few more wait states.
 
 Test
 ----
@@ -390,6 +392,25 @@ flops. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the t
 by ``scan_en`` or ``test_mode``. In the ``shift`` mode both clock pins carry the 25 MHz shift clock,
 and ``test_mode`` holds every gate open and every reset synchronizer bypassed. No chain ends on a
 synchronizer's first stage.
+
+Size
+----
+
+The requirements plan about 19,000 cells a slice and 9,000 at the top. The first synthesis of the
+slice, at the slow corner and without buffers, gives these counts:
+
+=================  ==========  =========  =================
+``SCALER_TAPS``    cells       registers  cell area (um2)
+=================  ==========  =========  =================
+4                  35,278      5,608      568,240
+2                  28,342      4,899      472,669
+=================  ==========  =========  =================
+
+Two taps come nearest the plan, so the slice is built with 2. The output side then needs only one
+interpolator, because two vertical taps never span more than one missing line. The 4-tap build
+stays in the RTL and passes the same slice testbench. The rest of the excess over the plan is in the
+input side's line windows and filter pipeline and in the head registers, whose gamma tables are
+flops. It is function, so it stays.
 
 Memories and timing budgets
 ---------------------------

@@ -31,7 +31,7 @@ module vpp_skid #(
     if (!rst_n) begin
       out_valid_q  <= 1'b0;
       skid_valid_q <= 1'b0;
-      in_ready_q   <= 1'b1;
+      in_ready_q   <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid_q  <= skid_valid_q | accept;
@@ -54,9 +54,9 @@ module vpp_skid #(
     end
   end
 
-  // Drop ready during reset
-  // The flop alone would offer its reset value of 1 to a sender while this queue is cleared.
-  assign in_ready  = in_ready_q & rst_n;
+  // Raise ready on the first clock after reset
+  // A ready that came out of reset high would offer the queue to a sender while it is cleared.
+  assign in_ready  = in_ready_q;
   assign out_valid = out_valid_q;
   assign out_data  = out_data_q;
 
