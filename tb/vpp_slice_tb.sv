@@ -1,0 +1,944 @@
+// Slice testbench
+`timescale 1ns / 1ps
+
+module vpp_slice_tb;
+  import vpp_model_pkg::*;
+
+  localparam int LINE_CLOCKS = 2400;
+  localparam int FRAME_LINES = 750;
+  localparam int ACTIVE_LINES = 720;
+  localparam int LATENCY = 128;
+  localparam int LINE_PIXELS = 1280;
+  localparam int SCALER_TAPS = 2;
+  localparam int CREDITS = 8;
+  localparam int CREDIT_DELAY = 4;
+  localparam int MAX_REPORTS = 20;
+
+  // Clock and reset
+  real period_ns = 9.259;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Slice ports
+  logic         line_start = 1'b0;
+  logic         frame_start = 1'b0;
+  logic         src_valid = 1'b0;
+  logic [31:0]  src_data = '0;
+  logic         src_credit;
+  logic         cfg_valid = 1'b0;
+  logic         cfg_write = 1'b0;
+  logic [6:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_rvalid;
+  logic [31:0]  cfg_rdata;
+  logic         status_error;
+  logic [2:0]   ftw_valid = '0;
+  logic [95:0]  ftw_data = '0;
+  logic [2:0]   ftw_ready;
+  logic [3:0]   fte_valid;
+  logic [127:0] fte_data;
+  logic [3:0]   fte_ready;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [3:0]   scan_in = '0;
+  logic [3:0]   scan_out;
+
+  // Each ready has one driving process, so that no two processes write one vector
+  logic         own_ready = 1'b1;
+  logic [3:1]   lane_ready = '1;
+
+  assign fte_ready = {lane_ready, own_ready};
+
+  vpp_slice dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .line_start   (line_start),
+    .frame_start  (frame_start),
+    .src_valid    (src_valid),
+    .src_data     (src_data),
+    .src_credit   (src_credit),
+    .cfg_valid    (cfg_valid),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_rvalid   (cfg_rvalid),
+    .cfg_rdata    (cfg_rdata),
+    .status_error (status_error),
+    .ftw_valid    (ftw_valid),
+    .ftw_data     (ftw_data),
+    .ftw_ready    (ftw_ready),
+    .fte_valid    (fte_valid),
+    .fte_data     (fte_data),
+    .fte_ready    (fte_ready),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int seed = 1;
+  int cycle = 0;
+  int errors = 0;
+  int watchdog_cycles = 400000;
+  int reset_cycle = 0;
+  bit hold_drivers = 1'b1;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTS) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == MAX_REPORTS) $display("further errors are counted only");
+  endfunction
+
+  function automatic int unsigned next_random(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic bit chance(ref int unsigned state, input int percent);
+    return int'(next_random(state) % 100) < percent;
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d clocks", test_name, watchdog_cycles));
+      finish_run();
+    end
+
+  // Source: words against credits
+  bit [31:0]   source_words[$];
+  bit          source_enable = 1'b0;
+  int          source_gap_percent = 0;
+  int          credits = CREDITS;
+  int          credit_due[$];
+  int          words_sent = 0;
+  int          credits_back = 0;
+  int          last_credit_cycle = 0;
+  int          first_word_cycle = 0;
+  int unsigned source_state = 32'h1234_5678;
+
+  // Drivers run from the clock before the reset release, so that a word can
+  // reach the slice in the first clock after reset
+  always @(posedge clk) begin
+    if (hold_drivers) begin
+      src_valid <= 1'b0;
+      credits = CREDITS;
+      credit_due.delete();
+      words_sent = 0;
+      credits_back = 0;
+    end else begin
+      if (src_credit) begin
+        if (credits_back >= words_sent)
+          fail($sformatf("src_credit with no word outstanding (%0d sent, %0d returned)", words_sent, credits_back));
+        credits_back++;
+        credit_due.push_back(cycle + CREDIT_DELAY);
+        last_credit_cycle = cycle;
+      end
+      while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        credits++;
+        void'(credit_due.pop_front());
+      end
+      if (source_enable && credits > 0 && source_words.size() > 0 &&
+          (source_gap_percent == 0 || !chance(source_state, source_gap_percent))) begin
+        if (words_sent == 0) first_word_cycle = cycle;
+        src_valid <= 1'b1;
+        src_data <= source_words.pop_front();
+        credits--;
+        words_sent++;
+      end else begin
+        src_valid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic push_picture(vpp_picture picture);
+    for (int n = 0; n < picture.num_words(); n++) source_words.push_back(picture.stream_word(n));
+  endtask
+
+  // Wait until the slice has stopped taking words, so its stores are full
+  task automatic preroll();
+    int start = cycle;
+    last_credit_cycle = cycle;
+    while (!(cycle - start > 4000 && cycle - last_credit_cycle > 1500) && cycle - start < 40000)
+      @(posedge clk);
+    $display("preroll: %0d clocks, %0d words taken", cycle - start, credits_back);
+  endtask
+
+  // Line timing
+  bit lines_enable = 1'b0;
+  int line_timer = 0;
+  int strobes = 0;
+
+  always @(posedge clk) begin
+    line_start <= 1'b0;
+    frame_start <= 1'b0;
+    if (hold_drivers) begin
+      line_timer = 0;
+      strobes = 0;
+    end else if (lines_enable) begin
+      if (line_timer == 0) begin
+        line_start <= 1'b1;
+        frame_start <= strobes % FRAME_LINES == 0;
+        strobes++;
+        line_timer = LINE_CLOCKS - 1;
+      end else begin
+        line_timer--;
+      end
+    end
+  end
+
+  task automatic start_lines();
+    line_timer = 0;
+    strobes = 0;
+    lines_enable = 1'b1;
+  endtask
+
+  // Output lane 0 against the model
+  typedef struct {
+    int line;
+    bit check_pixels;
+    bit check_latency;
+    int start;
+    bit first_seen;
+  } line_job_t;
+
+  vpp_picture    frame_pictures[$];
+  vpp_picture    output_picture;
+  vpp_head_model head;
+  line_job_t     jobs[$];
+  int            output_line = -1;
+  int            pixel_index = 0;
+  int            lines_done = 0;
+  int            lines_checked = 0;
+  int            lines_skipped = 0;
+  int            worst_line_clocks = 0;
+  int            check_from = 0;
+  int            check_to = 1000;
+  bit            unchecked_line[int];
+  bit            latency_free_line[int];
+  bit            hold_pending = 1'b0;
+  bit [31:0]     hold_word = '0;
+  bit            verbose_lines = 1'b1;
+  bit            reset_reported = 1'b0;
+
+  function automatic bit [31:0] lane_word(int lane);
+    return fte_data[32 * lane +: 32];
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      jobs.delete();
+      pixel_index = 0;
+      output_line = -1;
+      hold_pending = 1'b0;
+      if (cycle > reset_cycle + 1 && !reset_reported &&
+          (fte_valid != 4'b0 || src_credit || cfg_rvalid || ftw_ready != 3'b0)) begin
+        fail($sformatf("outputs during reset: fte_valid %b, src_credit %b, cfg_rvalid %b, ftw_ready %b",
+                       fte_valid, src_credit, cfg_rvalid, ftw_ready));
+        reset_reported = 1'b1;
+      end
+    end else begin
+      reset_reported = 1'b0;
+
+      // Held word while not ready
+      if (hold_pending && (!fte_valid[0] || lane_word(0) != hold_word))
+        fail($sformatf("lane 0 dropped or changed a word while not ready (%h -> valid %b %h)",
+                       hold_word, fte_valid[0], lane_word(0)));
+      hold_pending = fte_valid[0] && !fte_ready[0];
+      hold_word = lane_word(0);
+
+      // First pixel latency
+      if (fte_valid[0]) begin
+        if (jobs.size() == 0) begin
+          fail($sformatf("lane 0 valid outside a line (%h)", lane_word(0)));
+        end else if (!jobs[0].first_seen) begin
+          jobs[0].first_seen = 1'b1;
+          if (jobs[0].check_latency && cycle - jobs[0].start - 1 != LATENCY)
+            fail($sformatf("line %0d: first pixel %0d clocks after line_start, expected %0d",
+                           jobs[0].line, cycle - jobs[0].start - 1, LATENCY));
+        end
+      end
+
+      // Pixel transfer
+      if (fte_valid[0] && fte_ready[0] && jobs.size() > 0) begin
+        bit [31:0] seen;
+        bit [31:0] expected;
+        int line;
+        seen = lane_word(0);
+        line = jobs[0].line;
+        if (jobs[0].check_pixels) begin
+          expected = head.egress_word(line, pixel_index);
+        end else begin
+          expected = {pixel_index == 0 && line == 0, pixel_index == 0, seen[29:0]};
+        end
+        if (seen != expected)
+          fail($sformatf("line %0d pixel %0d: seen %h, expected %h", line, pixel_index, seen, expected));
+        pixel_index++;
+        if (pixel_index == LINE_PIXELS) begin
+          int clocks;
+          clocks = cycle - jobs[0].start;
+          if (jobs[0].check_latency && clocks > worst_line_clocks) worst_line_clocks = clocks;
+          if (verbose_lines || jobs[0].check_pixels)
+            $display("line %0d done: %0d clocks from line_start to last pixel%s", line, clocks,
+                     jobs[0].check_pixels ? ", pixels checked" : "");
+          if (jobs[0].check_pixels) lines_checked++;
+          lines_done++;
+          void'(jobs.pop_front());
+          pixel_index = 0;
+        end
+      end
+
+      // Line start, as the slice samples it
+      if (line_start) begin
+        if (frame_start) begin
+          output_line = 0;
+          if (frame_pictures.size() > 0) output_picture = frame_pictures.pop_front();
+          if (output_picture != null) head.load(output_picture);
+        end else begin
+          output_line = output_line + 1;
+        end
+        if (output_line >= 0 && output_line < ACTIVE_LINES) begin
+          if (jobs.size() > 0) begin
+            lines_skipped++;
+            $display("line %0d: strobe during a running line, line skipped", output_line);
+          end else begin
+            line_job_t job;
+            job.line = output_line;
+            job.check_pixels = output_picture != null && output_line >= check_from &&
+                               output_line <= check_to && !unchecked_line.exists(output_line);
+            job.check_latency = !latency_free_line.exists(output_line);
+            job.start = cycle;
+            job.first_seen = 1'b0;
+            jobs.push_back(job);
+          end
+        end
+      end
+    end
+  end
+
+  // Wait for a number of strobes, then for every running line to end
+  task automatic wait_strobes(int count);
+    while (strobes < count) @(posedge clk);
+  endtask
+
+  task automatic wait_lines_idle();
+    int start = cycle;
+    repeat (2) @(posedge clk);
+    while (jobs.size() > 0 && cycle - start < 3 * LINE_CLOCKS) @(posedge clk);
+    if (jobs.size() > 0) fail("a line did not end");
+  endtask
+
+  task automatic stop_lines();
+    lines_enable = 1'b0;
+    wait_lines_idle();
+  endtask
+
+  // Wait to a given clock of the running strobe period
+  task automatic wait_line_clock(int clock);
+    while (!(lines_enable && line_timer == LINE_CLOCKS - 1 - clock)) @(posedge clk);
+  endtask
+
+  // Lanes 1 to 3 against west lanes 0 to 2
+  bit          lane_traffic = 1'b0;
+  int          lane_valid_percent = 60;
+  int          lane_ready_percent = 100;
+  bit [31:0]   lane_buffer[3][64];
+  int          lane_first[3] = '{default: 0};
+  int          lane_count[3] = '{default: 0};
+  int          lane_sent[3] = '{default: 0};
+  int          lane_received[3] = '{default: 0};
+  int unsigned lane_state = 32'h0BAD_F00D;
+  int unsigned ready_state = 32'h7777_1234;
+
+  // Words in flight are kept in ring buffers, not queues, because an array of
+  // queues indexed in a loop misbehaved in the simulator
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 3; j++) begin
+        lane_first[j] = 0;
+        lane_count[j] = 0;
+      end
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        int held;
+        bit settled;
+        held = lane_count[j];
+        settled = cycle > reset_cycle + 1;
+
+        // Registered ready of a two-entry queue, one clock from west to east, and
+        // high from the second clock after reset
+        if (settled && ftw_ready[j] != (held < 2))
+          fail($sformatf("lane %0d: ftw_ready %b with %0d words held", j, ftw_ready[j], held));
+        if (fte_valid[j + 1] != (held > 0))
+          fail($sformatf("lane %0d: east valid %b with %0d words held", j + 1, fte_valid[j + 1], held));
+        if (held > 0 && fte_valid[j + 1] && lane_word(j + 1) != lane_buffer[j][lane_first[j]])
+          fail($sformatf("lane %0d: east word %h, expected %h", j + 1, lane_word(j + 1),
+                         lane_buffer[j][lane_first[j]]));
+
+        if (fte_valid[j + 1] && fte_ready[j + 1] && held > 0) begin
+          lane_first[j] = (lane_first[j] + 1) % 64;
+          lane_count[j]--;
+          lane_received[j]++;
+        end
+        if (ftw_valid[j] && ftw_ready[j]) begin
+          if (lane_count[j] == 64) fail($sformatf("lane %0d: more than 64 words held", j));
+          else lane_buffer[j][(lane_first[j] + lane_count[j]) % 64] = ftw_data[32 * j +: 32];
+          lane_count[j]++;
+          lane_sent[j]++;
+        end
+      end
+    end
+
+    // Hold an offer until it is taken
+    for (int j = 0; j < 3; j++) begin
+      if (hold_drivers) begin
+        ftw_valid[j] <= 1'b0;
+      end else if (!ftw_valid[j] || (ftw_ready[j] && rst_n)) begin
+        if (lane_traffic && chance(lane_state, lane_valid_percent)) begin
+          ftw_valid[j] <= 1'b1;
+          ftw_data[32 * j +: 32] <= {j[1:0], 30'(next_random(lane_state))};
+        end else begin
+          ftw_valid[j] <= 1'b0;
+        end
+      end
+    end
+    if (lane_ready_percent < 100)
+      for (int j = 1; j < 4; j++) lane_ready[j] <= chance(ready_state, lane_ready_percent);
+    else
+      lane_ready <= 3'b111;
+  end
+
+  // Configuration access
+  bit [1:0]  cfg_read_history = '0;
+  bit [1:0]  cfg_write_history = '0;
+  bit [31:0] cfg_last_rdata = '0;
+  int        cfg_reads = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_read_history <= '0;
+      cfg_write_history <= '0;
+    end else begin
+      cfg_read_history <= {cfg_read_history[0], cfg_valid && !cfg_write};
+      cfg_write_history <= {cfg_write_history[0], cfg_valid && cfg_write};
+      if (cfg_read_history[1] && !cfg_rvalid)
+        fail("cfg_rvalid missing 2 clocks after a read");
+      if (cfg_rvalid && !cfg_read_history[1] && !cfg_write_history[1])
+        fail("cfg_rvalid with no access 2 clocks before");
+      if (cfg_rvalid) begin
+        cfg_last_rdata = cfg_rdata;
+        cfg_reads++;
+      end
+    end
+  end
+
+  // Drive the access on falling edges, away from the edge at which the slice samples it
+  task automatic cfg_issue(bit write, int address, bit [31:0] data);
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr = 7'(address);
+    cfg_wdata = data;
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+  endtask
+
+  task automatic cfg_write_register(int address, bit [31:0] data);
+    @(posedge clk);
+    cfg_issue(1'b1, address, data);
+    if (address == 0) head.matrix = data[0];
+    if (address >= 16 && address < 67) head.knot[(address - 16) / 17][(address - 16) % 17] = data[9:0];
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic cfg_read_register(int address, output bit [31:0] data);
+    int reads = cfg_reads;
+    @(posedge clk);
+    cfg_issue(1'b0, address, 32'h0);
+    repeat (3) @(posedge clk);
+    if (cfg_reads != reads + 1) fail($sformatf("read of offset %0d gave %0d replies", address, cfg_reads - reads));
+    data = cfg_last_rdata;
+  endtask
+
+  task automatic expect_register(int address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] data;
+    cfg_read_register(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("offset %0d reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic expect_status(bit [2:0] flags);
+    expect_register(1, {29'd0, flags});
+    @(posedge clk);
+    if (status_error != (flags != 0)) fail($sformatf("status_error %b with STATUS %b", status_error, flags));
+  endtask
+
+  function automatic bit [9:0] reset_knot(int i);
+    return i * 64 > 1023 ? 10'd1023 : 10'(i * 64);
+  endfunction
+
+  // Common steps
+  // Release the drivers a quarter clock ahead of the edge that releases rst_n
+  task automatic release_reset();
+    #(period_ns * 0.25);
+    hold_drivers = 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    reset_cycle = cycle;
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    hold_drivers = 1'b1;
+    repeat (8) @(posedge clk);
+    release_reset();
+    @(posedge clk);
+  endtask
+
+  // Assert rst_n between clock edges and clear the bench side
+  task automatic assert_reset();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    hold_drivers = 1'b1;
+    lines_enable = 1'b0;
+    source_enable = 1'b0;
+    cfg_valid <= 1'b0;
+    source_words.delete();
+    frame_pictures.delete();
+    output_picture = null;
+    head = new(SCALER_TAPS);
+  endtask
+
+  task automatic pulse_reset(int clocks);
+    assert_reset();
+    repeat (clocks) @(posedge clk);
+    release_reset();
+    @(posedge clk);
+  endtask
+
+  task automatic expect_frame_register(vpp_picture picture, int line);
+    bit interlaced = format_interlaced(picture.format);
+    expect_register(2, {6'd0, 10'(line), 13'd0, interlaced & picture.parity[0], 2'(picture.format)},
+                    interlaced ? 32'h03FF_0007 : 32'h03FF_0003);
+  endtask
+
+  // Stream a picture, fill the stores, then run lines from a frame start
+  task automatic run_picture(vpp_picture picture, int lines, int first_checked = 0);
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    preroll();
+    check_from = first_checked;
+    check_to = lines - 1;
+    start_lines();
+    wait_strobes(lines);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    vpp_picture picture = new(FMT_576I, 0, seed);
+    $display("workload: 576i top field, 14 lines");
+    initial_reset();
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    preroll();
+    start_lines();
+    wait_strobes(3);
+    wait_line_clock(600);
+    expect_frame_register(picture, 2);
+    wait_strobes(14);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_checked != 14) fail($sformatf("%0d lines checked, expected 14", lines_checked));
+    expect_status(3'b000);
+    $display("FIGURE line_clocks %0d", worst_line_clocks);
+  endtask
+
+  task automatic run_formats();
+    int formats[3] = '{FMT_480P, FMT_576P, FMT_480I};
+    int parities[3] = '{0, 0, 1};
+    initial_reset();
+    for (int i = 0; i < 3; i++) begin
+      vpp_picture picture = new(formats[i], parities[i], seed + i);
+      $display("formats: format %0d parity %0d", formats[i], parities[i]);
+      if (i > 0) pulse_reset(4);
+      run_picture(picture, 4);
+      frame_pictures.delete();
+      expect_status(3'b000);
+    end
+    if (lines_checked != 12) fail($sformatf("%0d lines checked, expected 12", lines_checked));
+  endtask
+
+  task automatic run_backpressure();
+    vpp_picture picture = new(FMT_576I, 1, seed + 3);
+    int unsigned state = 32'h5EED_0001 ^ seed;
+    $display("backpressure: 576i bottom field, random egress ready and source gaps");
+    initial_reset();
+    source_gap_percent = 30;
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    preroll();
+    latency_free_line[4] = 1'b1;
+    start_lines();
+    for (int line = 0; line < 8; line++) begin
+      wait_strobes(line + 1);
+      // Stall from the first pixel on, and in line 4 from its strobe on
+      if (line != 4) while (!fte_valid[0]) @(posedge clk);
+      repeat (LINE_PIXELS + 300) begin
+        own_ready <= chance(state, 72);
+        @(posedge clk);
+      end
+      own_ready <= 1'b1;
+    end
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_checked != 8) fail($sformatf("%0d lines checked, expected 8", lines_checked));
+    if (lines_skipped != 0) fail("a line was skipped");
+    expect_status(3'b000);
+  endtask
+
+  task automatic run_mixed();
+    vpp_picture picture = new(FMT_480I, 0, seed + 12);
+    int unsigned state = 32'hC0FF_EE00 ^ seed;
+    $display("mixed: 480i top field with lane traffic, egress stalls, source gaps and curve changes");
+    initial_reset();
+    source_gap_percent = 50;
+    lane_traffic = 1'b1;
+    lane_valid_percent = 70;
+    lane_ready_percent = 80;
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    preroll();
+    start_lines();
+    for (int line = 0; line < 8; line++) begin
+      wait_strobes(line + 1);
+      while (!fte_valid[0]) @(posedge clk);
+      repeat (LINE_PIXELS + 200) begin
+        own_ready <= chance(state, 85);
+        @(posedge clk);
+      end
+      own_ready <= 1'b1;
+      wait_line_clock(1900);
+      cfg_write_register(0, 32'(line % 2));
+      cfg_write_register(16 + 17 * (line % 3) + (next_random(state) % 17), next_random(state));
+    end
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    lane_traffic = 1'b0;
+    lane_ready_percent = 100;
+    repeat (10) @(posedge clk);
+    if (lines_checked != 8) fail($sformatf("%0d lines checked, expected 8", lines_checked));
+    for (int j = 0; j < 3; j++)
+      if (lane_sent[j] != lane_received[j] || lane_sent[j] < 1000)
+        fail($sformatf("lane %0d: %0d words sent, %0d received", j, lane_sent[j], lane_received[j]));
+    expect_status(3'b000);
+  endtask
+
+  task automatic run_lanes();
+    $display("lanes: west lanes 0..2 to east lanes 1..3");
+    initial_reset();
+    lane_traffic = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      case (phase)
+        0: begin lane_valid_percent = 100; lane_ready_percent = 100; end
+        1: begin lane_valid_percent = 60;  lane_ready_percent = 50;  end
+        2: begin lane_valid_percent = 100; lane_ready_percent = 0;   end
+        3: begin lane_valid_percent = 100; lane_ready_percent = 30;  end
+        4: begin lane_valid_percent = 20;  lane_ready_percent = 90;  end
+        default: begin lane_valid_percent = 90; lane_ready_percent = 70; end
+      endcase
+      repeat (400) @(posedge clk);
+      $display("lanes phase %0d: sent %0d %0d %0d, received %0d %0d %0d", phase,
+               lane_sent[0], lane_sent[1], lane_sent[2],
+               lane_received[0], lane_received[1], lane_received[2]);
+    end
+    lane_traffic = 1'b0;
+    lane_ready_percent = 100;
+    repeat (10) @(posedge clk);
+    for (int j = 0; j < 3; j++)
+      if (lane_sent[j] != lane_received[j] || lane_sent[j] < 500)
+        fail($sformatf("lane %0d: %0d words sent, %0d received", j, lane_sent[j], lane_received[j]));
+  endtask
+
+  task automatic run_overrun_skip();
+    vpp_picture picture = new(FMT_480P, 0, seed + 4);
+    $display("overrun_skip: 480p, egress held for more than a line in line 3");
+    initial_reset();
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    preroll();
+    start_lines();
+    wait_strobes(4);
+    wait_line_clock(700);
+    own_ready <= 1'b0;
+    repeat (2500) @(posedge clk);
+    own_ready <= 1'b1;
+    wait_strobes(7);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_skipped != 1) fail($sformatf("%0d lines skipped, expected 1", lines_skipped));
+    if (lines_checked != 6) fail($sformatf("%0d lines checked, expected 6", lines_checked));
+    expect_status(3'b001);
+    cfg_write_register(1, 32'h1);
+    expect_status(3'b000);
+  endtask
+
+  task automatic run_underflow();
+    vpp_picture picture = new(FMT_576P, 0, seed + 5);
+    $display("underflow: 576p, line_start 40 clocks after the stream begins");
+    initial_reset();
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    repeat (40) @(posedge clk);
+    check_from = 4;
+    start_lines();
+    wait_strobes(1);
+    wait_line_clock(1000);
+    expect_status(3'b010);
+    wait_strobes(8);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_done != 8) fail($sformatf("%0d lines done, expected 8", lines_done));
+    if (lines_checked != 4) fail($sformatf("%0d lines checked, expected 4", lines_checked));
+    cfg_write_register(1, 32'h7);
+    expect_status(3'b000);
+  endtask
+
+  task automatic run_frame_change();
+    vpp_picture first = new(FMT_576I, 0, seed + 6);
+    vpp_picture second = new(FMT_480I, 0, seed + 7);
+    $display("frame_change: 576i top field, then 480i top field");
+    initial_reset();
+    verbose_lines = 1'b0;
+    push_picture(first);
+    push_picture(second);
+    frame_pictures.push_back(first);
+    frame_pictures.push_back(second);
+    source_enable = 1'b1;
+    preroll();
+    for (int line = 4; line < 714; line++) if (line % 16 != 0) unchecked_line[line] = 1'b1;
+    start_lines();
+    wait_strobes(FRAME_LINES - 20);
+    wait_line_clock(600);
+    expect_frame_register(first, FRAME_LINES - 21);
+    wait_strobes(FRAME_LINES);
+    unchecked_line.delete();
+    wait_strobes(FRAME_LINES + 1);
+    wait_line_clock(600);
+    expect_frame_register(second, 0);
+    wait_strobes(FRAME_LINES + 6);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_checked != 60) fail($sformatf("%0d lines checked, expected 60", lines_checked));
+    expect_status(3'b000);
+  endtask
+
+  task automatic run_header_error();
+    vpp_picture picture = new(FMT_480P, 0, seed + 8);
+    int unsigned state = 32'hABCD_0123;
+    $display("header_error: bad headers and junk, then a valid frame");
+    initial_reset();
+    source_words.push_back(32'hF5A1_0000);
+    for (int i = 0; i < 60; i++) source_words.push_back({16'h1234, 16'(next_random(state))});
+    source_words.push_back(32'hF5A0_0008);
+    for (int i = 0; i < 30; i++) source_words.push_back(next_random(state) | 32'h0000_0100);
+    source_enable = 1'b1;
+    repeat (300) @(posedge clk);
+    if (credits_back != 92) fail($sformatf("%0d words taken of 92 junk words", credits_back));
+    expect_status(3'b100);
+    cfg_write_register(1, 32'h3);
+    expect_status(3'b100);
+    run_picture(picture, 4);
+    expect_status(3'b100);
+    cfg_write_register(1, 32'h4);
+    expect_status(3'b000);
+    if (lines_checked != 4) fail($sformatf("%0d lines checked, expected 4", lines_checked));
+  endtask
+
+  task automatic run_registers();
+    vpp_picture picture = new(FMT_576I, 1, seed + 9);
+    int unsigned state = 32'h600D_CAFE;
+    bit [31:0] written[128];
+    $display("registers: reset values, read back, gamma and matrix on pixels");
+    initial_reset();
+
+    // Reset values
+    for (int address = 0; address < 128; address++) begin
+      bit [31:0] expected = 0;
+      if (address >= 16 && address < 67) expected = reset_knot((address - 16) % 17);
+      expect_register(address, expected);
+    end
+
+    // Clear STATUS bit by bit after a bad header
+    source_words.push_back(32'h0000_0000);
+    source_enable = 1'b1;
+    repeat (20) @(posedge clk);
+    expect_status(3'b100);
+    cfg_write_register(1, 32'hFFFF_FFFB);
+    expect_status(3'b100);
+    cfg_write_register(1, 32'h0000_0004);
+    expect_status(3'b000);
+
+    // Write every offset, then read back
+    for (int address = 0; address < 128; address++) begin
+      written[address] = next_random(state);
+      if (address != 1) cfg_write_register(address, written[address]);
+    end
+    for (int address = 0; address < 128; address++) begin
+      bit [31:0] expected = 0;
+      if (address == 0) expected = {31'd0, written[0][0]};
+      if (address >= 16 && address < 67) expected = {22'd0, written[address][9:0]};
+      if (address != 1) expect_register(address, expected);
+    end
+
+    // Pixels with random curves and BT.709, then BT.601 and rising curves
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+    source_enable = 1'b1;
+    preroll();
+    start_lines();
+    wait_strobes(2);
+    wait_line_clock(1700);
+    expect_frame_register(picture, 1);
+    cfg_write_register(0, 32'h0);
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < 17; i++) cfg_write_register(16 + 17 * c + i, 32'(reset_knot(16 - i)));
+    wait_strobes(3);
+    wait_line_clock(1700);
+    cfg_write_register(0, 32'hFFFF_FFFF);
+    cfg_write_register(16 + 5, 32'h3FF);
+    cfg_write_register(16 + 17 + 9, 32'h0);
+    cfg_write_register(16 + 34 + 16, 32'h155);
+    wait_strobes(4);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_checked != 4) fail($sformatf("%0d lines checked, expected 4", lines_checked));
+    expect_frame_register(picture, 3);
+    expect_status(3'b000);
+    expect_register(0, 32'h1);
+    cfg_write_register(2, 32'hFFFF_FFFF);
+    expect_frame_register(picture, 3);
+  endtask
+
+  task automatic run_reset();
+    vpp_picture first = new(FMT_576P, 0, seed + 10);
+    vpp_picture second = new(FMT_480I, 1, seed + 11);
+    int lines_before;
+    $display("reset: rst_n during a line, streaming and lane traffic, then a new frame at once");
+    initial_reset();
+    lane_traffic = 1'b1;
+    lane_valid_percent = 100;
+    lane_ready_percent = 70;
+    cfg_write_register(16 + 3, 32'h2A5);
+    source_words.push_back(32'h0BAD_0BAD);
+    push_picture(first);
+    frame_pictures.push_back(first);
+    source_enable = 1'b1;
+    preroll();
+    expect_status(3'b100);
+    start_lines();
+    wait_strobes(2);
+    wait_line_clock(700);
+    assert_reset();
+    repeat (5) @(posedge clk);
+
+    // First clock after reset: a header and a register write
+    push_picture(second);
+    frame_pictures.push_back(second);
+    source_enable = 1'b1;
+    release_reset();
+    cfg_issue(1'b1, 0, 32'h1);
+    head.matrix = 1'b1;
+    repeat (2) @(posedge clk);
+    if (first_word_cycle != reset_cycle)
+      fail($sformatf("first word after reset offered at clock %0d, reset ended at %0d", first_word_cycle, reset_cycle));
+    expect_register(16 + 3, 32'(reset_knot(3)));
+    expect_status(3'b000);
+    expect_register(2, 32'h0);
+    preroll();
+    check_from = 0;
+    check_to = 3;
+    lines_before = lines_checked;
+    start_lines();
+    wait_strobes(4);
+    wait_lines_idle();
+    lines_enable = 1'b0;
+    if (lines_checked != lines_before + 4)
+      fail($sformatf("%0d lines checked after reset, expected 4", lines_checked - lines_before));
+    expect_register(0, 32'h1);
+    expect_status(3'b000);
+    lane_traffic = 1'b0;
+    lane_ready_percent = 100;
+    repeat (10) @(posedge clk);
+    for (int j = 0; j < 3; j++)
+      if (lane_count[j] != 0 || lane_received[j] < 1000)
+        fail($sformatf("lane %0d: %0d words left, %0d received", j, lane_count[j], lane_received[j]));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    head = new(SCALER_TAPS);
+    case (test_name)
+      "workload":     watchdog_cycles = 100000;
+      "formats":      watchdog_cycles = 150000;
+      "backpressure": watchdog_cycles = 100000;
+      "lanes":        watchdog_cycles = 10000;
+      "mixed":        watchdog_cycles = 100000;
+      "overrun_skip": watchdog_cycles = 100000;
+      "underflow":    watchdog_cycles = 100000;
+      "frame_change": watchdog_cycles = 2100000;
+      "header_error": watchdog_cycles = 100000;
+      "registers":    watchdog_cycles = 100000;
+      "reset":        watchdog_cycles = 100000;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":     run_workload();
+      "formats":      run_formats();
+      "backpressure": run_backpressure();
+      "lanes":        run_lanes();
+      "mixed":        run_mixed();
+      "overrun_skip": run_overrun_skip();
+      "underflow":    run_underflow();
+      "frame_change": run_frame_change();
+      "header_error": run_header_error();
+      "registers":    run_registers();
+      default:        run_reset();
+    endcase
+    repeat (20) @(posedge clk);
+    $display("%0d lines done, %0d checked pixel by pixel, %0d skipped, %0d clocks",
+             lines_done, lines_checked, lines_skipped, cycle);
+    finish_run();
+  end
+
+endmodule

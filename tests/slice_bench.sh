@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# Slice testbench runs
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=${BUILD_DIR:-build/slice_bench}
+period_ns=9.259
+run_limit_s=60
+
+all_runs="workload formats backpressure lanes mixed overrun_skip underflow frame_change header_error registers reset"
+model_patch=""
+taps=""
+runs=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --model-patch) model_patch=$2; shift 2 ;;
+    --taps) taps=$2; shift 2 ;;
+    --help)
+      echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--taps N] [RUN ...]"
+      echo "Runs: $all_runs"
+      echo "BUILD_DIR sets the build folder (default build/slice_bench), EXTRA_SOURCES adds"
+      echo "model files, and SKIP_BUILD=1 reuses the last build. --taps builds a copy of the"
+      echo "slice and the bench with another SCALER_TAPS."
+      exit 0 ;;
+    *) runs="$runs $1"; shift ;;
+  esac
+done
+runs=${runs:-$all_runs}
+
+# Collect sources
+sram_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sources=(
+  "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$sram_dir/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+  "$cell_dir/sg13g2_udp.v"
+  "$cell_dir/sg13g2_stdcell.v"
+)
+bench=tb/vpp_slice_tb.sv
+slice=rtl/slice/vpp_slice.sv
+mkdir -p "$build/src"
+if [ -n "$taps" ]; then
+  echo "building a copy with SCALER_TAPS = $taps"
+  sed -E "s/(parameter int SCALER_TAPS = )[0-9]+/\1$taps/" rtl/slice/vpp_slice.sv > "$build/src/vpp_slice.sv"
+  sed -E "s/(localparam int SCALER_TAPS = )[0-9]+/\1$taps/" tb/vpp_slice_tb.sv > "$build/src/vpp_slice_tb.sv"
+  grep -q "SCALER_TAPS = $taps" "$build/src/vpp_slice.sv" || { echo "could not set SCALER_TAPS in the slice"; exit 1; }
+  grep -q "SCALER_TAPS = $taps" "$build/src/vpp_slice_tb.sv" || { echo "could not set SCALER_TAPS in the bench"; exit 1; }
+  slice=$build/src/vpp_slice.sv
+  bench=$build/src/vpp_slice_tb.sv
+fi
+for file in rtl/common/*.sv $(ls rtl/slice/*.sv | grep -v '/vpp_slice.sv$') "$slice" tb/models/*.v tb/models/*.sv ${EXTRA_SOURCES:-}; do
+  [ -f "$file" ] && sources+=("$file")
+done
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || { echo "missing $file"; exit 1; }
+done
+[ -f rtl/slice/vpp_slice.sv ] || { echo "missing rtl/slice/vpp_slice.sv"; exit 1; }
+
+cp model/vpp_model_pkg.sv "$build/src/vpp_model_pkg.sv"
+if [ -n "$model_patch" ]; then
+  echo "applying $model_patch to the model copy"
+  patch -s "$build/src/vpp_model_pkg.sv" < "$model_patch"
+fi
+
+# Build
+echo "building the slice testbench in $build"
+build_start=$(date +%s)
+[ -n "${SKIP_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --Mdir "$build/obj" --top-module vpp_slice_tb -o vpp_slice_tb \
+  "$build/src/vpp_model_pkg.sv" "${sources[@]}" "$bench" > "$build/build.log" 2>&1 \
+  || { grep -m 20 -E "%Error" "$build/build.log"; echo "slice bench: build failed"; exit 1; }
+echo "build took $(( $(date +%s) - build_start )) s"
+
+# Run
+failed=0
+total_ms=0
+printf "%-14s %-8s %8s\n" run verdict seconds
+for run in $runs; do
+  log="$build/$run.log"
+  start_ms=$(date +%s%3N)
+  set +e
+  timeout "$run_limit_s" "$build/obj/vpp_slice_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  set -e
+  elapsed_ms=$(( $(date +%s%3N) - start_ms ))
+  total_ms=$(( total_ms + elapsed_ms ))
+
+  # Judge the last line of the bench's own output
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  verdict=PASS
+  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] ||
+     grep -q -E "BENCH FAIL|%Error|Assertion failed|%Fatal" "$log"; then
+    verdict=FAIL
+    failed=$(( failed + 1 ))
+  fi
+  printf "%-14s %-8s %8.2f\n" "$run" "$verdict" "$(echo "$elapsed_ms / 1000" | bc -l)"
+  if [ "$verdict" = FAIL ]; then
+    grep -m 5 -E "ERROR|%Error|%Fatal|BENCH FAIL|watchdog" "$log" | sed 's/^/    /' || true
+  fi
+  grep -h "^FIGURE" "$log" | sed 's/^/    /' || true
+done
+printf "total run time %.2f s\n" "$(echo "$total_ms / 1000" | bc -l)"
+if [ "$failed" -ne 0 ]; then
+  echo "slice bench: $failed run(s) failed"
+  exit 1
+fi
+echo "slice bench: all runs passed"
