@@ -1,0 +1,108 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+top_stage_begin floorplan synth
+
+set db_block [ord::get_db_block]
+set dbu [$db_block getDbUnitsPerMicron]
+set snap [expr {round($manufacturing_grid * $dbu)}]
+proc to_dbu {value} { expr {round($value * $::dbu / $::snap) * $::snap} }
+
+# Find a macro by its instance or wrapper name
+proc macro_instance {name} {
+    set found {}
+    foreach inst [$::db_block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "^${name}(\[./\]|$)" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        flow_fail "expected one macro under $name, found [llength $found]"
+        end_on_failures
+    }
+    return [lindex $found 0]
+}
+
+# Size the die from the slice abstract
+set slice_master [[macro_instance [lindex $slices 0]] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+set die_width [expr {$west_margin + 4 * $slice_width + 3 * $slice_channel + $east_margin}]
+set die_height [expr {$strip_height + $strip_channel + $slice_height + $north_margin}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \
+    [expr {$die_height - $core_margin}]]
+kit_tracks
+align_tracks
+puts [format "floorplan: slice %.2f x %.2f um, die %.2f x %.2f um" \
+    $slice_width $slice_height $die_width $die_height]
+
+# Slices in a row, south pins toward the strip
+set slice_y [expr {$strip_height + $strip_channel}]
+set slice_pins {}
+for {set index 0} {$index < 4} {incr index} {
+    set inst [macro_instance [lindex $slices $index]]
+    set x [expr {$west_margin + $index * ($slice_width + $slice_channel)}]
+    $inst setOrient R0
+    $inst setLocation [to_dbu $x] [to_dbu $slice_y]
+    $inst setPlacementStatus FIRM
+    lappend slice_pins [expr {$x + $slice_width / 2}]
+    puts [format "floorplan: %s at %.2f %.2f" [$inst getName] $x $slice_y]
+}
+
+# Find the edge that carries a macro's signal pins
+proc pin_edge {master} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set votes {bottom 0 top 0 left 0 right 0}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [$mterm getBBox]
+        dict incr votes [lindex [lsort -integer -index 1 -stride 2 [list \
+            bottom [$box yMin] top [expr {$height - [$box yMax]}] \
+            left [$box xMin] right [expr {$width - [$box xMax]}]]] 0]
+    }
+    lindex [lsort -integer -decreasing -index 1 -stride 2 $votes] 0
+}
+
+# FIFOs centred under their slices, pins turned up toward them
+set fifo_master [[macro_instance [lindex $fifos 0]] getMaster]
+set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
+set edge [pin_edge $fifo_master]
+switch -- $edge {
+    bottom { set fifo_orient MX }
+    top { set fifo_orient R0 }
+    default { flow_fail "FIFO pins on the $edge edge cannot face the slices"; end_on_failures }
+}
+for {set index 0} {$index < 4} {incr index} {
+    set inst [macro_instance [lindex $fifos $index]]
+    set x [expr {[lindex $slice_pins $index] - $fifo_width / 2}]
+    $inst setOrient $fifo_orient
+    $inst setLocation [to_dbu $x] [to_dbu $fifo_row_y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at %.2f %.2f, %s" [$inst getName] $x $fifo_row_y $fifo_orient]
+}
+
+# Cut rows under and around the macros
+cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo -row_min_width 20
+
+source [file join [file dirname [info script]] pins.tcl]
+check_constrained $stage_out/reports/check_setup.rpt
+
+# Swap flops for scan flops before the grid is built
+source $flow_root/flow/lib/scan_swap.tcl
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+# Check macros and supplies
+check_macros
+check_supply_pins
+check_grid {VDD VSS}
+write_report floorplan.rpt { report_design_area }
+set fh [open $stage_out/summary.txt w]
+dict for {key value} [core_utilization] { puts $fh [format "%s %.3f" $key $value] }
+close $fh
+
+stage_end
