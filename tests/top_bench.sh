@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Top testbench runs
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-$root/build/top_bench}
+period=9.259
+limit_seconds=40
+runs=(workload interlaced backpressure ingress_stall core_reset apb_reset registers overrun_underflow sparse_ingress)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+cd "$root"
+sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+# Copy the RTL and apply an edit, to see the bench fail on a broken design
+rtl=$root/rtl
+if [ -n "${RTL_EDIT:-}" ]; then
+  rtl=$build/rtl_edited
+  rm -rf "$rtl"
+  cp -r "$root/rtl" "$rtl"
+  echo "applying $RTL_EDIT to a copy of the RTL"
+  sed -i -f "$RTL_EDIT" "$rtl"/*/*.sv
+  if diff -rq "$root/rtl" "$rtl" > /dev/null; then
+    echo "BUILD FAIL: $RTL_EDIT changed nothing"
+    exit 1
+  fi
+fi
+
+files=(
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  model/vpp_model_pkg.sv
+  "$rtl"/common/*.sv
+  "$rtl"/slice/*.sv
+  "$rtl"/top/*.sv
+)
+for model in tb/models/*.v; do
+  [ -e "$model" ] && files+=("$model")
+done
+
+# Model the kit's clock gate cell where tb/models has none
+if ! grep -qs "module sg13g2_slgcp_1" tb/models/*.v; then
+  cat > "$build/sg13g2_slgcp_1.v" <<'EOF2'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable_latch;
+  always_latch if (!CLK) enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF2
+  files+=("$build/sg13g2_slgcp_1.v")
+fi
+files+=(tb/arvensis_vpp_tb.sv)
+
+# Build
+echo "building the bench in $build"
+build_start=$(date +%s)
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+     --timescale 1ns/1ps -DFUNCTIONAL --top-module arvensis_vpp_tb \
+     -Mdir "$build/obj" -o arvensis_vpp_tb "${files[@]}" > "$build/build.log" 2>&1; then
+  tail -30 "$build/build.log"
+  echo "BUILD FAIL"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - build_start )) s"
+
+# Run each entry and judge it by its log
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  log=$build/$run.log
+  start=$(date +%s.%N)
+  timeout 120 "$build/obj/arvensis_vpp_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  verdict=PASS
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  grep "^FIGURE" "$log"
+  printf '%-20s %s  %5.1f s  (%s)\n' "$run" "$verdict" "$seconds" "$log"
+  if [ $verdict = FAIL ]; then
+    grep -m 8 -e "ERROR" -e "%Error" -e "BENCH FAIL" "$log" | sed 's/^/    /'
+  fi
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'all runs took %.1f s (limit %d s)\n' "$total" "$limit_seconds"
+
+if [ "$(echo "$total > $limit_seconds" | bc)" = 1 ] && [ $# -eq 0 ]; then
+  echo "TOP BENCH FAIL: runs took longer than $limit_seconds s"
+  exit 1
+fi
+if [ $failed -ne 0 ]; then
+  echo "TOP BENCH FAIL: $failed of ${#runs[@]} runs failed"
+  exit 1
+fi
+echo "TOP BENCH PASS"
