@@ -9,23 +9,52 @@ held to it by a check that is still to come.
 Buses
 -----
 
-=================  ===========  ==============================================  ===============  =========================================  ======
-bus                width        route                                           layers           stations and repeaters                     cycles
-=================  ===========  ==============================================  ===============  =========================================  ======
-ingress            35 in,       west pin to the write port of each FIFO along   Metal3           pin register, FIFO write register;         2
-                   4 back       the logic rows beside the FIFO row, up to                        repeaters only along the strip
-                                4.2 mm
-FIFO to slice      33 in,       FIFO under each slice to the middle of the      Metal2, Metal4   FIFO read-data flop, top source            4
-                   1 back       slice's south edge                                               register, slice input register
-egress lanes       34 a lane    slice to slice through the 40 um channels,      Metal3, Metal5   one two-entry station at mid-slice in      1 a
-                                inside each slice's south band                                   each slice crossed                         slice
-egress ports       4 x 34       east lanes of ``u_slice3`` down the 120 um      Metal2, Metal4   3, 2, 1 and 0 aligners, then a port         see
-                                east margin, then along the strip to the east   down, Metal3     register, all two-entry                    below
-                                pins                                            across
-configuration      86           strip centre to each slice's south edge         Metal3, Metal5   registered at the top and in the slice     2
-line lock          2 a slice    south pin to each slice                         Metal3, Metal4   pin register, counter register, one        3
-                                                                                                 register a slice
-=================  ===========  ==============================================  ===============  =========================================  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 14 26 8
+
+   * - bus
+     - width
+     - route
+     - layers
+     - stations and repeaters
+     - cycles
+   * - ingress
+     - 35 in, 4 back
+     - west pin to the write port of each FIFO along the logic rows beside the FIFO row, up to 4.2 mm
+     - Metal3
+     - pin register, FIFO write register, repeaters only along the strip
+     - 2
+   * - FIFO to slice
+     - 33 in, 1 back
+     - FIFO under each slice to the middle of the slice's south edge
+     - Metal2, Metal4
+     - FIFO read-data flop, top source register, slice input register
+     - 4
+   * - egress lanes
+     - 34 a lane
+     - slice to slice through the 40 um channels, inside each slice's south band
+     - Metal3, Metal5
+     - one two-entry station at mid-slice in each slice crossed
+     - 1 a slice
+   * - egress ports
+     - 4 x 34
+     - east lanes of ``u_slice3`` down the 120 um east margin, then along the strip to the east pins
+     - Metal2, Metal4 down, Metal3 across
+     - 3, 2, 1 and 0 aligners, then a port register, all two-entry
+     - see below
+   * - configuration
+     - 86
+     - strip centre to each slice's south edge
+     - Metal3, Metal5
+     - registered at the top and in the slice
+     - 2
+   * - line lock
+     - 2 a slice
+     - south pin to each slice
+     - Metal3, Metal4
+     - pin register, counter register, one register a slice
+     - 3
 
 The configuration bus carries ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``
 into a slice and ``cfg_rvalid``, ``cfg_rdata[31:0]`` and ``status_error`` back.

@@ -167,7 +167,8 @@ APB access to a head while the head runs a line   served; the stage sees the new
 APB access to a head while ``rst_n`` is low       ends at once with ``pslverr``; nothing changes
 ``presetn`` while a head access is in the bridge  the ``cfg_`` access is issued in full or not at all;
                                                   the APB transfer is abandoned with the reset
-``rst_n`` while a head access is in the bridge    the access ends with ``pslverr``
+``rst_n`` while a head access is in the bridge    ``pslverr`` if the core side had not taken it;
+                                                  otherwise it ends normally and the reset clears it
 two heads ready, one offer                        the reader chooses; the order between heads is free
 one head's FIFO full                              its ready bit falls; other heads go on
 ``egN_ready`` low during a line                   head N holds; other heads go on; no pixel is lost

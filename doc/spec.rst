@@ -72,18 +72,18 @@ Slice pipeline
 A slice has an input side, which runs at the rate at which words arrive, and an output side, which
 runs at one pixel a clock while its egress path accepts data.
 
-======================  ==========================================================  =====================
-unit                    function                                                    memory
-======================  ==========================================================  =====================
-input unpacker          reads headers and records, writes the line stores            luma A, luma B, chroma
-block classifier        labels each 8x8 luma block flat, 0, 45, 90 or 135 degrees    luma A, luma B
-deblocking filter       filters the 28 boundary pixels of each block                 luma A, luma B, deblocked
-deinterlacer            builds the missing frame lines of a field, two pixels a clock deblocked
-scaler                  ``SCALER_TAPS``-tap polyphase, vertical then horizontal       deblocked, chroma
-colour converter        BT.601 or BT.709 YCbCr to RGB                                 none
-gamma                   16-segment piecewise-linear curve per channel                none
-output stage            line timing, ``sol``/``sof``, output register, lane stations none
-======================  ==========================================================  =====================
+=================  ============================================================  =========================
+unit               function                                                      memory
+=================  ============================================================  =========================
+input unpacker     reads headers and records, writes the line stores             luma A, luma B, chroma
+block classifier   labels each 8x8 luma block flat, 0, 45, 90 or 135 degrees     luma A, luma B
+deblocking filter  filters the 28 boundary pixels of each block                  luma A, luma B, deblocked
+deinterlacer       builds the missing frame lines of a field                     deblocked
+scaler             ``SCALER_TAPS``-tap polyphase, vertical then horizontal       deblocked, chroma
+colour converter   BT.601 or BT.709 YCbCr to RGB                                 none
+gamma              16-segment piecewise-linear curve per channel                 none
+output stage       line timing, ``sol``/``sof``, output register, lane stations  none
+=================  ============================================================  =========================
 
 Every value below is an integer. ``>>`` is an arithmetic shift right (floor), ``clamp(v, a, b)``
 limits ``v`` to ``a`` to ``b``, and ``P(x, y)`` is pixel ``x`` of line ``y`` of a plane, with both
@@ -323,13 +323,22 @@ Latency
 The clock cycles between the top's FIFO read and the slice input register, and between the slice
 output register and the egress port register, are the same for every head:
 
-===================================  ======  =======================================================
-path                                 cycles  registers
-===================================  ======  =======================================================
-FIFO read to slice input register    4       FIFO ``DOUT`` flop, top source register, slice input register, after the SRAM read clock
-slice output register to egress port 4       for head ``h``: ``3 - h`` lane stations, ``h`` aligners, port register
-``line_lock`` pin to ``line_start``  3       pin register, frame counter register, slice feed register
-===================================  ======  =======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 50
+
+   * - path
+     - cycles
+     - registers
+   * - FIFO read to slice input register
+     - 4
+     - FIFO ``DOUT`` flop, top source register, slice input register, after the SRAM read clock
+   * - slice output register to egress port
+     - 4
+     - for head ``h``: ``3 - h`` lane stations, ``h`` aligners, port register
+   * - ``line_lock`` pin to ``line_start``
+     - 3
+     - pin register, frame counter register, slice feed register
 
 Both 4-cycle paths are within the 5-cycle limit of the requirements. The egress lanes and
 aligners are described in the Arvensis-VPP bus plan.
@@ -367,9 +376,11 @@ reset                       what it does
                             ``clk`` side. ``in_ready`` and every ``egn_valid`` are low until it ends. Head
                             register values return to their reset values. An APB access to a head
                             register during it ends at once with ``pslverr`` and changes nothing. Global
-                            registers keep working. A head access that was waiting when the reset came
-                            ends with ``pslverr``. After it ends, the reader must restart every head at a
-                            frame header, and the first ``line_lock`` strobe is a frame start.
+                            registers keep working. A head access whose request the ``clk`` side had not
+                            yet taken ends with ``pslverr``. One that it had already performed ends
+                            normally, and the reset then clears the value. After it ends, the reader must
+                            restart every head at a frame header, and the first ``line_lock`` strobe is a
+                            frame start.
 ``presetn`` alone           Clears the APB slave, the global registers and the bridge's ``pclk`` side.
                             The heads keep running with their register values. A ``cfg_`` write that was
                             issued completes. ``pready`` is low during the reset, so no APB transfer

@@ -1,0 +1,1230 @@
+// Arvensis-VPP top testbench
+
+`timescale 1ns/1ps
+
+module arvensis_vpp_tb;
+
+  import vpp_model_pkg::*;
+
+  localparam int HEADS       = 4;
+  localparam int SCALER_TAPS = 2;
+  localparam int LINE_TIME   = 2400;
+  localparam int LINE_PIXELS = 1280;
+  localparam int LINE_LIMIT  = 1600;
+  localparam int FIRST_PIXEL = 136;
+  localparam int MAX_LINES   = 48;
+  localparam int PREFILL_LOW   = 1000;
+  localparam int PREFILL_WORDS = 3000;
+
+  localparam int SINK_ON     = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_HOLD   = 2;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_IRQ_ENABLE  = 12'h004;
+  localparam logic [11:0] ADDR_IRQ_STATUS  = 12'h008;
+  localparam logic [11:0] ADDR_CORE_STATUS = 12'h00C;
+
+  localparam int REG_CONTROL = 0;
+  localparam int REG_STATUS  = 1;
+  localparam int REG_FRAME   = 2;
+  localparam int REG_GAMMA   = 16;
+
+  localparam logic [31:0] ID_VALUE = 32'h5650_0001;
+
+  // Clocks and ports
+  logic clk  = 1'b0;
+  logic pclk = 1'b0;
+  real  period_ns = 9.259;
+  longint cycle = 0;
+
+  logic        rst_n     = 1'b0;
+  logic        presetn   = 1'b0;
+  logic        line_lock = 1'b0;
+  logic        in_valid  = 1'b0;
+  logic [1:0]  in_head   = '0;
+  logic [31:0] in_data   = '0;
+  wire  [3:0]  in_ready;
+  wire  [3:0]  eg_valid;
+  wire  [31:0] eg_data [HEADS];
+  logic [3:0]  eg_ready  = '0;
+  logic        psel      = 1'b0;
+  logic        penable   = 1'b0;
+  logic        pwrite    = 1'b0;
+  logic [11:0] paddr     = '0;
+  logic [31:0] pwdata    = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  wire         irq;
+  wire  [5:0]  scan_out;
+
+  arvensis_vpp dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .line_lock (line_lock),
+    .in_valid  (in_valid),
+    .in_head   (in_head),
+    .in_data   (in_data),
+    .in_ready  (in_ready),
+    .eg0_valid (eg_valid[0]),
+    .eg0_data  (eg_data[0]),
+    .eg0_ready (eg_ready[0]),
+    .eg1_valid (eg_valid[1]),
+    .eg1_data  (eg_data[1]),
+    .eg1_ready (eg_ready[1]),
+    .eg2_valid (eg_valid[2]),
+    .eg2_data  (eg_data[2]),
+    .eg2_ready (eg_ready[2]),
+    .eg3_valid (eg_valid[3]),
+    .eg3_data  (eg_data[3]),
+    .eg3_ready (eg_ready[3]),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .irq       (irq),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (6'd0),
+    .scan_out  (scan_out)
+  );
+
+  // Generate the core clock from the run's period
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Generate the APB clock at 50 MHz with an odd phase
+  initial begin
+    #3.7;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Errors and progress
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s", $time, message);
+  endfunction
+
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Streams and models of the four heads
+  vpp_picture    picture [HEADS];
+  vpp_head_model model   [HEADS];
+  int            stream_words [HEADS];
+  int            word_index   [HEADS];
+  int            word_limit   [HEADS];
+  bit [31:0]     lead_words   [HEADS][$];
+  bit            reader_on = 1'b0;
+  int            reader_percent = 94;
+
+  function automatic string format_name(int format, int parity);
+    case (format)
+      FMT_480P: return "480p";
+      FMT_576P: return "576p";
+      FMT_480I: return parity ? "480i bottom" : "480i top";
+      default:  return parity ? "576i bottom" : "576i top";
+    endcase
+  endfunction
+
+  task automatic setup_head(int h, int format, int parity, int seed);
+    picture[h] = new(format, parity, seed);
+    model[h] = new(SCALER_TAPS);
+    model[h].load(picture[h]);
+    stream_words[h] = picture[h].num_words();
+    word_index[h] = 0;
+    word_limit[h] = 32'h7FFF_FFFF;
+    lead_words[h].delete();
+    note($sformatf("head %0d streams %s, seed %0d", h, format_name(format, parity), seed));
+  endtask
+
+  // Line lock and line tracking
+  bit     lock_on = 1'b0;
+  longint next_strobe = 0;
+  int     strobe_count = 0;
+  longint strobe_cycle [MAX_LINES + 8];
+
+  bit     line_seen     [HEADS][MAX_LINES];
+  int     line_pixels   [HEADS][MAX_LINES];
+  longint line_first    [HEADS][MAX_LINES];
+  longint line_last     [HEADS][MAX_LINES];
+  bit     line_expected [HEADS][MAX_LINES];
+  bit     pixel_check   [HEADS][MAX_LINES];
+  int     line_mismatch [HEADS][MAX_LINES];
+  bit     timing_check  [HEADS][MAX_LINES];
+  int     current_line  [HEADS];
+  int     pixel_index   [HEADS];
+  int     mismatches    [HEADS];
+  longint words_out     [HEADS];
+  int     switch_line     [HEADS];
+  bit     switch_seen     [HEADS];
+  longint switch_deadline [HEADS];
+
+  function automatic void clear_tracking();
+    strobe_count = 0;
+    for (int k = 0; k < MAX_LINES + 8; k++) strobe_cycle[k] = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      current_line[h] = -1;
+      pixel_index[h] = 0;
+      mismatches[h] = 0;
+      switch_line[h] = -1;
+      switch_seen[h] = 1'b0;
+      for (int l = 0; l < MAX_LINES; l++) begin
+        line_seen[h][l] = 1'b0;
+        line_pixels[h][l] = 0;
+        line_mismatch[h][l] = 0;
+        line_first[h][l] = 0;
+        line_last[h][l] = 0;
+        line_expected[h][l] = 1'b1;
+        pixel_check[h][l] = 1'b1;
+        timing_check[h][l] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Find the last strobe sampled before clock t
+  function automatic int line_at(longint t);
+    for (int k = strobe_count - 1; k >= 0; k--)
+      if (k < MAX_LINES + 8 && strobe_cycle[k] < t) return k;
+    return -1;
+  endfunction
+
+  // Check one egress word against the model
+  function automatic void accept_word(int h, logic [31:0] word, longint t);
+    int label;
+    logic [31:0] expected;
+    logic [31:0] mask;
+
+    words_out[h]++;
+    if (word[30]) begin
+      if (current_line[h] >= 0 && pixel_index[h] != LINE_PIXELS)
+        fail($sformatf("head %0d: line %0d cut after %0d pixels", h, current_line[h], pixel_index[h]));
+      label = line_at(t);
+      if (label < 0) begin
+        fail($sformatf("head %0d: line start before any line_lock", h));
+        current_line[h] = -1;
+        return;
+      end
+      if (label >= MAX_LINES) begin
+        fail($sformatf("head %0d: line %0d beyond the tracked lines", h, label));
+        current_line[h] = -1;
+        return;
+      end
+      if (label <= current_line[h] || line_seen[h][label])
+        fail($sformatf("head %0d: second start of line %0d", h, label));
+      current_line[h] = label;
+      pixel_index[h] = 0;
+      line_seen[h][label] = 1'b1;
+      line_first[h][label] = t;
+    end else if (current_line[h] < 0 || pixel_index[h] >= LINE_PIXELS) begin
+      fail($sformatf("head %0d: word %h outside a line", h, word));
+      return;
+    end
+
+    label = current_line[h];
+    if (pixel_check[h][label] && label == switch_line[h]) begin
+      logic [31:0] previous;
+      expected = model[h].egress_word(label, pixel_index[h]);
+      model[h].matrix = ~model[h].matrix;
+      previous = model[h].egress_word(label, pixel_index[h]);
+      model[h].matrix = ~model[h].matrix;
+      mask = 32'hFFFF_FFFF;
+      if (word == expected && previous != expected) switch_seen[h] = 1'b1;
+      if (word == previous && !switch_seen[h] && (t <= switch_deadline[h] || previous == expected)) expected = previous;
+    end else if (pixel_check[h][label]) begin
+      expected = model[h].egress_word(label, pixel_index[h]);
+      mask = 32'hFFFF_FFFF;
+    end else begin
+      expected = model[h].egress_word(label, pixel_index[h]);
+      mask = 32'hC000_0000;
+      if (word != expected) line_mismatch[h][label]++;
+    end
+    if ((word & mask) != (expected & mask)) begin
+      mismatches[h]++;
+      if (mismatches[h] <= 5)
+        fail($sformatf("head %0d line %0d pixel %0d: got %h, expected %h", h, label, pixel_index[h], word, expected));
+      else
+        errors++;
+    end
+
+    line_pixels[h][label]++;
+    if (pixel_index[h] == LINE_PIXELS - 1) line_last[h][label] = t;
+    pixel_index[h]++;
+  endfunction
+
+  // Egress sinks
+  int     sink_mode     [HEADS];
+  int     pause_left    [HEADS];
+  int     pause_percent [HEADS];
+  int     drop_pixel    [HEADS];
+  int     dropped_line  [HEADS];
+  bit     hold_armed    [HEADS];
+  int     hold_line     [HEADS];
+  int     hold_pixel    [HEADS];
+  bit     offer_held    [HEADS];
+  logic [31:0] offer_word [HEADS];
+  bit     port_seen     [HEADS];
+  logic [31:0] port_word [HEADS];
+
+  function automatic bit sink_ready(int h);
+    int next_pixel;
+    int line;
+
+    next_pixel = eg_data[h][30] ? 0 : pixel_index[h];
+    line = eg_data[h][30] ? line_at(cycle + 1) : current_line[h];
+
+    // Arm a long hold at a chosen pixel
+    if (hold_armed[h] && eg_valid[h] && line == hold_line[h] && next_pixel == hold_pixel[h]) begin
+      hold_armed[h] = 1'b0;
+      sink_mode[h] = SINK_HOLD;
+      note($sformatf("head %0d egress held at line %0d pixel %0d", h, line, next_pixel));
+    end
+
+    case (sink_mode[h])
+      SINK_HOLD: return 1'b0;
+      SINK_RANDOM: begin
+        if (pause_left[h] > 0) begin
+          pause_left[h]--;
+          return 1'b0;
+        end
+        if (int'(next_random() % 100) < pause_percent[h]) begin
+          pause_left[h] = int'(next_random() % 4);
+          return 1'b0;
+        end
+      end
+      default: ;
+    endcase
+
+    // Drop ready for one clock before a chosen pixel of every line
+    if (drop_pixel[h] >= 0 && eg_valid[h] && next_pixel == drop_pixel[h] && dropped_line[h] != line) begin
+      dropped_line[h] = line;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Ingress and reset monitors
+  int  ready_low_run [HEADS];
+  int  ready_low_max [HEADS];
+  int  ready_high_count [HEADS];
+  logic rst_n_at_edge = 1'b0;
+  logic rst_n_edge_before = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n_at_edge <= rst_n;
+    rst_n_edge_before <= rst_n_at_edge;
+  end
+
+  // Drive every clk input half a cycle before the edge that samples it
+  always @(negedge clk) begin
+    int candidates [$];
+    int h;
+
+    candidates.delete();
+
+    // Check the outputs held in core reset
+    if (cycle > 4 && (!rst_n || !rst_n_at_edge || !rst_n_edge_before) && in_ready != 4'd0)
+      fail($sformatf("in_ready %b during core reset", in_ready));
+    if (cycle > 4 && !rst_n && eg_valid != 4'd0)
+      fail($sformatf("egress valid %b during core reset", eg_valid));
+
+    for (int k = 0; k < HEADS; k++) begin
+      ready_low_run[k] = in_ready[k] ? 0 : ready_low_run[k] + 1;
+      if (in_ready[k]) ready_high_count[k]++;
+      if (ready_low_run[k] > ready_low_max[k]) ready_low_max[k] = ready_low_run[k];
+    end
+
+    // Drive the sinks and check what they take
+    for (int k = 0; k < HEADS; k++) begin
+      bit ready;
+      if (rst_n && offer_held[k] && (!eg_valid[k] || eg_data[k] != offer_word[k]))
+        fail($sformatf("head %0d: egress word %h changed to %h while ready was low", k, offer_word[k], eg_data[k]));
+      if (rst_n && port_seen[k] && !eg_valid[k] && eg_data[k] != port_word[k])
+        fail($sformatf("head %0d: idle egress data changed from %h to %h", k, port_word[k], eg_data[k]));
+      port_seen[k] = rst_n;
+      port_word[k] = eg_data[k];
+      ready = sink_ready(k);
+      eg_ready[k] = ready;
+      offer_held[k] = rst_n && eg_valid[k] && !ready;
+      offer_word[k] = eg_data[k];
+      if (rst_n && eg_valid[k] && ready) accept_word(k, eg_data[k], cycle + 1);
+    end
+
+    // Offer a word to a ready head
+    in_valid = 1'b0;
+    in_head = 2'(next_random());
+    in_data = next_random();
+    if (reader_on && rst_n && int'(next_random() % 100) < reader_percent) begin
+      for (int k = 0; k < HEADS; k++)
+        if (in_ready[k] && (lead_words[k].size() > 0 || word_index[k] < word_limit[k]))
+          candidates.push_back(k);
+      if (candidates.size() > 0) begin
+        h = candidates[next_random() % candidates.size()];
+        in_valid = 1'b1;
+        in_head = 2'(h);
+        if (lead_words[h].size() > 0) begin
+          in_data = lead_words[h].pop_front();
+        end else begin
+          in_data = picture[h].stream_word(word_index[h] % stream_words[h]);
+          word_index[h]++;
+        end
+      end
+    end
+
+    // Strobe line_lock
+    line_lock = 1'b0;
+    if (lock_on && rst_n && cycle + 1 >= next_strobe) begin
+      line_lock = 1'b1;
+      if (strobe_count < MAX_LINES + 8) strobe_cycle[strobe_count] = cycle + 1;
+      strobe_count++;
+      next_strobe = cycle + 1 + LINE_TIME;
+    end
+  end
+
+  // APB master
+  realtime apb_free_at = -1.0;
+  int      apb_waits;
+  bit      apb_aborted;
+
+  int pclk_cycles = 0;
+
+  always @(negedge pclk) begin
+    pclk_cycles++;
+    if (pclk_cycles > 2 && !presetn && pready) fail("pready high during APB reset");
+  end
+
+  task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error);
+    int waits;
+
+    if ($realtime != apb_free_at) @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? wdata : next_random();
+    apb_aborted = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      #1;
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+      if (pready) begin
+        rdata = prdata;
+        error = pslverr;
+        break;
+      end
+      @(negedge pclk);
+      waits++;
+      if (waits > 300) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        break;
+      end
+    end
+    apb_waits = waits;
+    if (apb_aborted) begin
+      psel = 1'b0;
+      penable = 1'b0;
+      return;
+    end
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_free_at = $realtime;
+  endtask
+
+  function automatic logic [11:0] head_address(int h, int offset);
+    return 12'(12'h800 + h * 12'h200 + offset * 4);
+  endfunction
+
+  function automatic bit is_global(logic [11:0] addr);
+    return addr < 12'h800;
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    apb_xfer(1'b1, addr, data, rdata, error);
+    if (apb_aborted) fail($sformatf("write to %h aborted", addr));
+    else if (error) fail($sformatf("write to %h ended with pslverr", addr));
+    else if (is_global(addr) && apb_waits != 0) fail($sformatf("global write to %h took %0d wait states", addr, apb_waits));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    apb_xfer(1'b0, addr, 32'd0, data, error);
+    if (apb_aborted) fail($sformatf("read of %h aborted", addr));
+    else if (error) fail($sformatf("read of %h ended with pslverr", addr));
+    else if (is_global(addr) && apb_waits != 0) fail($sformatf("global read of %h took %0d wait states", addr, apb_waits));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s (%h) reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  task automatic head_write(int h, int offset, logic [31:0] data);
+    reg_write(head_address(h, offset), data);
+  endtask
+
+  task automatic head_expect(int h, int offset, logic [31:0] value, string what);
+    reg_expect(head_address(h, offset), 32'hFFFF_FFFF, value, $sformatf("head %0d %s", h, what));
+  endtask
+
+  task automatic pclk_wait(int n);
+    repeat (n) @(negedge pclk);
+  endtask
+
+  task automatic expect_irq(bit value);
+    pclk_wait(6);
+    if (irq !== value) fail($sformatf("irq is %b, expected %b", irq, value));
+  endtask
+
+  // Run control
+  task automatic clk_wait(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_cycle(longint c);
+    while (cycle < c) @(posedge clk);
+  endtask
+
+  task automatic wait_strobe(int k);
+    while (strobe_count <= k) @(posedge clk);
+  endtask
+
+  task automatic wait_core_status(bit value);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_CORE_STATUS, data);
+      polls++;
+    end while (data[0] != value && polls < 100);
+    if (data[0] != value) fail($sformatf("CORE_STATUS never showed %b", value));
+  endtask
+
+  task automatic bring_up();
+    clear_tracking();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    pclk_wait(6);
+    #1.3 presetn = 1'b1;
+    pclk_wait(4);
+    clk_wait(5);
+    #2.1 rst_n = 1'b1;
+    wait_core_status(1'b0);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    note("out of reset");
+  endtask
+
+  // Start the reader, wait until every head has filled, then start line lock.
+  // A head counts as filled only when its ready has stayed low for longer than
+  // the deblocking of a line, because the FIFO also fills for a while behind
+  // every raw line that waits for the deblocking filter.
+  task automatic start_lines(bit [3:0] filled_heads);
+    longint started;
+    bit done;
+
+    reader_on = 1'b1;
+    started = cycle;
+    done = 1'b0;
+    while (!done && cycle < started + 60000) begin
+      @(posedge clk);
+      done = 1'b1;
+      for (int h = 0; h < HEADS; h++)
+        if (filled_heads[h] && (ready_low_run[h] < PREFILL_LOW || word_index[h] < PREFILL_WORDS)) done = 1'b0;
+    end
+    if (!done) fail($sformatf("input FIFOs did not fill (in_ready %b)", in_ready));
+    note($sformatf("prefill took %0d clocks, line lock starts", cycle - started));
+    lock_on = 1'b1;
+    next_strobe = cycle + 4;
+  endtask
+
+  // Let the last line end, stop line lock and check which lines came
+  task automatic end_lines(int last);
+    wait_strobe(last);
+    wait_cycle(strobe_cycle[last] + LINE_TIME - 10);
+    lock_on = 1'b0;
+    verify_lines(0, last);
+  endtask
+
+  task automatic verify_lines(int first, int last);
+    for (int h = 0; h < HEADS; h++)
+      for (int l = first; l <= last; l++) begin
+        if (line_expected[h][l]) begin
+          if (!line_seen[h][l]) fail($sformatf("head %0d: line %0d missing", h, l));
+          else if (line_pixels[h][l] != LINE_PIXELS)
+            fail($sformatf("head %0d: line %0d has %0d pixels", h, l, line_pixels[h][l]));
+        end else if (line_seen[h][l]) begin
+          fail($sformatf("head %0d: line %0d was not skipped", h, l));
+        end
+      end
+    note($sformatf("lines %0d to %0d checked, words out %0d %0d %0d %0d", first, last,
+                   words_out[0], words_out[1], words_out[2], words_out[3]));
+  endtask
+
+  // Largest strobe-to-last-pixel count and largest first-pixel spread
+  task automatic measure(int first, int last, output int line_clocks, output int head_skew);
+    line_clocks = 0;
+    head_skew = 0;
+    for (int l = first; l <= last; l++) begin
+      longint earliest;
+      longint latest;
+      earliest = 64'h7FFF_FFFF_FFFF_FFFF;
+      latest = 0;
+      for (int h = 0; h < HEADS; h++)
+        if (timing_check[h][l] && line_expected[h][l] && line_seen[h][l] && line_pixels[h][l] == LINE_PIXELS) begin
+          if (int'(line_last[h][l] - strobe_cycle[l]) > line_clocks)
+            line_clocks = int'(line_last[h][l] - strobe_cycle[l]);
+          if (line_first[h][l] < earliest) earliest = line_first[h][l];
+          if (line_first[h][l] > latest) latest = line_first[h][l];
+        end
+      if (latest >= earliest && int'(latest - earliest) > head_skew) head_skew = int'(latest - earliest);
+    end
+  endtask
+
+  task automatic check_timing(int first, int last, bit figures);
+    int line_clocks;
+    int head_skew;
+
+    // Expect the fixed latency and a gapless line wherever the sink was ready
+    for (int l = first; l <= last; l++)
+      for (int h = 0; h < HEADS; h++)
+        if (timing_check[h][l] && line_expected[h][l] && line_seen[h][l] && line_pixels[h][l] == LINE_PIXELS) begin
+          if (line_first[h][l] - strobe_cycle[l] != FIRST_PIXEL)
+            fail($sformatf("head %0d line %0d: first pixel %0d clocks after line_lock, expected %0d",
+                           h, l, line_first[h][l] - strobe_cycle[l], FIRST_PIXEL));
+          if (line_last[h][l] - line_first[h][l] != LINE_PIXELS - 1)
+            fail($sformatf("head %0d line %0d: pixels spread over %0d clocks", h, l, line_last[h][l] - line_first[h][l] + 1));
+        end
+
+    measure(first, last, line_clocks, head_skew);
+    if (figures) begin
+      $display("FIGURE line_clocks %0d", line_clocks);
+      $display("FIGURE head_skew %0d", head_skew);
+    end else begin
+      note($sformatf("line_clocks %0d, head_skew %0d", line_clocks, head_skew));
+    end
+    if (line_clocks == 0) fail("no line was timed");
+    if (line_clocks > LINE_LIMIT) fail($sformatf("line_clocks %0d over %0d", line_clocks, LINE_LIMIT));
+    if (head_skew > 0) fail($sformatf("head_skew %0d", head_skew));
+  endtask
+
+  task automatic expect_status(int h, logic [2:0] flags);
+    reg_expect(head_address(h, REG_STATUS), 32'hFFFF_FFFF, {29'd0, flags}, $sformatf("head %0d STATUS", h));
+  endtask
+
+  task automatic expect_frame(int h, int line);
+    logic [31:0] value;
+    value = {6'd0, 10'(line), 13'd0, 1'(picture[h].parity & (picture[h].format == FMT_480I || picture[h].format == FMT_576I)),
+             2'(picture[h].format)};
+    reg_expect(head_address(h, REG_FRAME), 32'hFFFF_FFFF, value, $sformatf("head %0d FRAME", h));
+  endtask
+
+  function automatic logic [9:0] reset_knot(int i);
+    return 10'(i * 64 > 1023 ? 1023 : i * 64);
+  endfunction
+
+  task automatic load_curve(int h, int c, bit [9:0] knots [17]);
+    for (int i = 0; i < 17; i++) begin
+      head_write(h, REG_GAMMA + 17 * c + i, {22'h3F_FFFF, knots[i]});
+      model[h].knot[c][i] = knots[i];
+    end
+  endtask
+
+  task automatic set_matrix(int h, bit matrix);
+    head_write(h, REG_CONTROL, {31'd0, matrix});
+    model[h].matrix = matrix;
+  endtask
+
+  task automatic workload_heads(int seed);
+    setup_head(0, FMT_576P, 0, seed + 1);
+    setup_head(1, FMT_480P, 0, seed + 2);
+    setup_head(2, FMT_576I, 0, seed + 3);
+    setup_head(3, FMT_480I, 1, seed + 4);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    workload_heads(10);
+    bring_up();
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_lines(4'hF);
+
+    wait_strobe(3);
+    wait_cycle(strobe_cycle[3] + 300);
+    for (int h = 0; h < HEADS; h++) expect_frame(h, 3);
+
+    end_lines(19);
+    check_timing(0, 19, 1'b1);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS");
+    expect_irq(1'b0);
+  endtask
+
+  task automatic run_interlaced();
+    setup_head(0, FMT_480I, 0, 21);
+    setup_head(1, FMT_480I, 1, 22);
+    setup_head(2, FMT_576I, 0, 23);
+    setup_head(3, FMT_576I, 1, 24);
+    bring_up();
+    start_lines(4'hF);
+    end_lines(11);
+    check_timing(0, 11, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+  endtask
+
+  task automatic run_sparse_ingress();
+    bit [9:0] curve [17];
+
+    setup_head(0, FMT_480I, 0, 91);
+    setup_head(1, FMT_576I, 1, 92);
+    setup_head(2, FMT_480P, 0, 93);
+    setup_head(3, FMT_576P, 0, 94);
+    bring_up();
+    set_matrix(1, 1'b1);
+    set_matrix(3, 1'b1);
+    for (int i = 0; i < 17; i++) curve[i] = 10'(next_random());
+    load_curve(3, 2, curve);
+    start_lines(4'hF);
+
+    // Offer words on a third of the clocks only, so the FIFOs run below full
+    reader_percent = 33;
+    for (int h = 0; h < HEADS; h++) ready_high_count[h] = 0;
+    end_lines(15);
+    note($sformatf("in_ready high on %0d %0d %0d %0d of %0d clocks", ready_high_count[0], ready_high_count[1],
+                   ready_high_count[2], ready_high_count[3], 16 * LINE_TIME));
+    check_timing(0, 15, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+  endtask
+
+  task automatic run_backpressure();
+    workload_heads(30);
+    bring_up();
+    sink_mode[2] = SINK_RANDOM;
+    pause_percent[2] = 8;
+    drop_pixel[2] = 600;
+    drop_pixel[3] = 600;
+    start_lines(4'hF);
+
+    // Move the single drop of head 3 along the line
+    for (int l = 0; l < 8; l++) begin
+      wait_strobe(l);
+      drop_pixel[3] = (l == 0) ? 600 : (l * 389) % LINE_PIXELS;
+    end
+    end_lines(7);
+
+    for (int l = 0; l < MAX_LINES; l++) begin
+      timing_check[2][l] = 1'b0;
+      timing_check[3][l] = 1'b0;
+    end
+    check_timing(0, 7, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+  endtask
+
+  task automatic run_ingress_stall();
+    logic [31:0] data;
+    int release_line;
+    int longest;
+
+    workload_heads(40);
+    bring_up();
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    start_lines(4'hF);
+
+    hold_armed[1] = 1'b1;
+    hold_line[1] = 2;
+    hold_pixel[1] = 600;
+    wait_strobe(3);
+    for (int h = 0; h < HEADS; h++) ready_low_max[h] = 0;
+
+    // Read the flags while head 1 is held
+    wait_strobe(5);
+    wait_cycle(strobe_cycle[5] + 500);
+    expect_status(1, 3'b001);
+    for (int h = 0; h < HEADS; h++) if (h != 1) expect_status(h, 3'b000);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h2, "IRQ_STATUS");
+    expect_irq(1'b1);
+
+    // Release head 1 just after a strobe
+    release_line = 7;
+    wait_strobe(release_line);
+    wait_cycle(strobe_cycle[release_line] + 50);
+    sink_mode[1] = SINK_ON;
+    longest = ready_low_max[1];
+    note($sformatf("head 1 released, its in_ready was low for up to %0d clocks", longest));
+    if (longest < 2 * LINE_TIME) fail($sformatf("in_ready[1] fell for only %0d clocks", longest));
+
+    for (int l = 3; l <= release_line; l++) line_expected[1][l] = 1'b0;
+    for (int l = 2; l <= release_line + 2; l++) begin
+      pixel_check[1][l] = (l == 2);
+      timing_check[1][l] = 1'b0;
+    end
+
+    // Clear the flags once head 1 has caught up. Without an underflow the
+    // lines after the stall must match the model too.
+    wait_strobe(release_line + 2);
+    wait_cycle(strobe_cycle[release_line + 2] + 300);
+    reg_read(head_address(1, REG_STATUS), data);
+    note($sformatf("head 1 STATUS %h after the stall", data));
+    if (data[0] != 1'b1) fail("head 1 lost its overrun flag");
+    head_write(1, REG_STATUS, 32'h7);
+    expect_irq(1'b0);
+
+    end_lines(release_line + 5);
+    if (!data[1])
+      for (int l = release_line + 1; l <= release_line + 2; l++)
+        if (line_mismatch[1][l] != 0)
+          fail($sformatf("head 1 line %0d: %0d pixels differ from the model without an underflow", l, line_mismatch[1][l]));
+    check_timing(0, release_line + 5, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    bit error;
+    bit write_error;
+    bit [9:0] curve [17];
+
+    workload_heads(50);
+    bring_up();
+    set_matrix(0, 1'b1);
+    for (int i = 0; i < 17; i++) curve[i] = 10'(1023 - reset_knot(i));
+    load_curve(1, 0, curve);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_lines(4'hF);
+
+    // Keep the APB busy while lines run
+    for (int l = 0; l < 4; l++) begin
+      wait_strobe(l);
+      for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+    end
+    wait_strobe(4);
+    wait_cycle(strobe_cycle[4] + 700);
+    verify_lines(0, 3);
+
+    // Assert rst_n just after the setup clock of a head write. Any later, and
+    // the write may already be done and acknowledged on the core side, so the
+    // transfer can end without pslverr.
+    fork
+      begin
+        logic [31:0] unused;
+        apb_xfer(1'b1, head_address(2, REG_CONTROL), 32'h1, unused, write_error);
+      end
+      begin
+        wait (psel && !penable);
+        @(posedge pclk);
+        #2.0 rst_n = 1'b0;
+        note("rst_n asserted after the setup clock of a head write");
+      end
+    join
+    note($sformatf("the head write ended after %0d wait states, pslverr %b", apb_waits, write_error));
+    if (!write_error) fail("head write caught by the core reset ended without pslverr");
+    reader_on = 1'b0;
+    lock_on = 1'b0;
+    clear_tracking();
+
+    // Head registers refuse at once, global registers work
+    wait_core_status(1'b1);
+    apb_xfer(1'b0, head_address(1, REG_CONTROL), 32'd0, data, error);
+    if (!error || apb_waits != 0) fail($sformatf("head read in core reset: pslverr %b after %0d waits", error, apb_waits));
+    apb_xfer(1'b1, head_address(3, REG_CONTROL), 32'h1, data, error);
+    if (!error || apb_waits != 0) fail($sformatf("head write in core reset: pslverr %b after %0d waits", error, apb_waits));
+    apb_xfer(1'b1, head_address(3, REG_GAMMA + 5), 32'h3FF, data, error);
+    if (!error || apb_waits != 0) fail($sformatf("gamma write in core reset: pslverr %b after %0d waits", error, apb_waits));
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in core reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'h5);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE in core reset");
+    reg_expect(ADDR_CORE_STATUS, 32'h1, 32'h1, "CORE_STATUS in core reset");
+    pclk_wait(20);
+
+    // Restart every head at a new frame in another format
+    setup_head(0, FMT_480I, 1, 55);
+    setup_head(1, FMT_576P, 0, 56);
+    setup_head(2, FMT_480P, 0, 57);
+    setup_head(3, FMT_576I, 0, 58);
+    #3.3 rst_n = 1'b1;
+    note("rst_n released");
+
+    // Access a head in the first pclk cycle that CORE_STATUS shows out of reset
+    wait_core_status(1'b0);
+    apb_xfer(1'b1, head_address(0, REG_CONTROL), 32'h1, data, error);
+    if (error || apb_aborted) fail("first head write after core reset failed");
+    model[0].matrix = 1'b1;
+    head_expect(0, REG_CONTROL, 32'h1, "CONTROL after core reset");
+    head_expect(2, REG_CONTROL, 32'h0, "CONTROL after the interrupted write");
+    head_expect(3, REG_CONTROL, 32'h0, "CONTROL written during core reset");
+    head_expect(3, REG_GAMMA + 5, 32'(reset_knot(5)), "GAMMA_0_5 written during core reset");
+    head_expect(1, REG_GAMMA + 3, 32'(reset_knot(3)), "GAMMA_0_3 after core reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE after core reset");
+
+    reader_on = 1'b0;
+    start_lines(4'hF);
+    end_lines(5);
+    check_timing(0, 5, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+
+    // Assert both resets together, and expect every register at its reset value
+    #1.7 rst_n = 1'b0;
+    presetn = 1'b0;
+    reader_on = 1'b0;
+    note("rst_n and presetn asserted");
+    pclk_wait(6);
+    release_presetn_and_read(ADDR_IRQ_ENABLE, data);
+    if (data != 0) fail($sformatf("IRQ_ENABLE reads %h after both resets", data));
+    reg_expect(ADDR_CORE_STATUS, 32'h1, 32'h1, "CORE_STATUS with rst_n low");
+    #2.3 rst_n = 1'b1;
+    wait_core_status(1'b0);
+    head_expect(0, REG_CONTROL, 32'h0, "CONTROL after both resets");
+    head_expect(0, REG_STATUS, 32'h0, "STATUS after both resets");
+    head_expect(0, REG_FRAME, 32'h0, "FRAME after both resets");
+  endtask
+
+  // Release presetn on a falling pclk edge and start an access at once
+  task automatic release_presetn_and_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_free_at = $realtime;
+    apb_xfer(1'b0, addr, 32'd0, data, error);
+    note($sformatf("first access after presetn read %h from %h after %0d wait states", data, addr, apb_waits));
+    if (error || apb_aborted) fail($sformatf("first access after presetn (%h) failed", addr));
+    if (apb_waits > 20) fail($sformatf("first access after presetn took %0d wait states", apb_waits));
+  endtask
+
+  // Abandon a head write with presetn, then read what it left
+  task automatic apb_reset_during_write(int h, int delay, output bit matrix);
+    logic [31:0] data;
+
+    fork
+      begin
+        logic [31:0] unused;
+        bit unused_error;
+        apb_xfer(1'b1, head_address(h, REG_CONTROL), 32'h1, unused, unused_error);
+      end
+      begin
+        wait (psel && penable);
+        pclk_wait(delay);
+        #6.1 presetn = 1'b0;
+        note($sformatf("presetn asserted %0d pclk cycles into a write of head %0d", delay, h));
+      end
+    join
+    if (!apb_aborted) note("the head write completed before presetn came");
+    pclk_wait(8);
+    release_presetn_and_read(head_address(h, REG_CONTROL), data);
+    if (data > 1) fail($sformatf("head %0d CONTROL reads %h after the interrupted write", h, data));
+    matrix = data[0];
+    model[h].matrix = matrix;
+    note($sformatf("head %0d CONTROL is %0d after the interrupted write", h, matrix));
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit matrix;
+    bit [9:0] curve [17];
+
+    workload_heads(60);
+    bring_up();
+    set_matrix(0, 1'b1);
+    for (int i = 0; i < 17; i++) curve[i] = 10'(next_random());
+    load_curve(2, 1, curve);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_lines(4'hF);
+
+    // Reset APB in the gap after line 1, before the head write's first access clock
+    wait_strobe(1);
+    wait_cycle(strobe_cycle[1] + 1650);
+    apb_reset_during_write(1, 0, matrix);
+    if (cycle >= strobe_cycle[1] + LINE_TIME) fail("APB reset sequence ran into line 2");
+    head_expect(0, REG_CONTROL, 32'h1, "CONTROL after APB reset");
+    for (int i = 0; i < 17; i++)
+      head_expect(2, REG_GAMMA + 17 + i, 32'(curve[i]), $sformatf("GAMMA_1_%0d after APB reset", i));
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after APB reset");
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after APB reset");
+
+    // Reset APB in the gap after line 3, two clocks into a head write
+    wait_strobe(3);
+    wait_cycle(strobe_cycle[3] + 1650);
+    apb_reset_during_write(3, 2, matrix);
+    if (cycle >= strobe_cycle[3] + LINE_TIME) fail("APB reset sequence ran into line 4");
+
+    // Reset APB in the middle of a line
+    wait_strobe(5);
+    wait_cycle(strobe_cycle[5] + 600);
+    #2.9 presetn = 1'b0;
+    note("presetn asserted during a line");
+    pclk_wait(10);
+    release_presetn_and_read(ADDR_ID, data);
+    if (data != ID_VALUE) fail($sformatf("ID reads %h first after presetn", data));
+    head_expect(0, REG_CONTROL, 32'h1, "CONTROL after the last APB reset");
+
+    end_lines(7);
+    check_timing(0, 7, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    bit error;
+    bit [9:0] curve [17];
+    int undecoded [3] = '{12'h010, 12'h400, 12'h7FC};
+    int unused_offsets [5] = '{3, 8, 15, 67, 127};
+
+    workload_heads(70);
+    bring_up();
+
+    // Check the global registers
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset");
+    reg_expect(ADDR_CORE_STATUS, 32'hFFFF_FFFF, 32'h0, "CORE_STATUS");
+    reg_write(ADDR_IRQ_ENABLE, 32'h5);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE");
+    reg_write(ADDR_IRQ_ENABLE, 32'hA);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hF, 32'hA, "IRQ_ENABLE");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // Check undecoded addresses
+    foreach (undecoded[k]) begin
+      apb_xfer(1'b1, 12'(undecoded[k]), 32'hFFFF_FFFF, data, error);
+      if (!error) fail($sformatf("write to undecoded %h without pslverr", undecoded[k]));
+      apb_xfer(1'b0, 12'(undecoded[k]), 32'd0, data, error);
+      if (!error || data != 0) fail($sformatf("read of undecoded %h: pslverr %b data %h", undecoded[k], error, data));
+    end
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after undecoded writes");
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after undecoded writes");
+
+    // Check head reset values, unused offsets and the read-only FRAME
+    for (int h = 0; h < HEADS; h++) begin
+      head_expect(h, REG_CONTROL, 32'h0, "CONTROL reset");
+      head_expect(h, REG_STATUS, 32'h0, "STATUS reset");
+      head_expect(h, REG_FRAME, 32'h0, "FRAME reset");
+      head_write(h, REG_FRAME, 32'hFFFF_FFFF);
+      head_expect(h, REG_FRAME, 32'h0, "FRAME after a write");
+      head_write(h, REG_STATUS, 32'hFFFF_FFFF);
+      head_expect(h, REG_STATUS, 32'h0, "STATUS after a clear");
+      head_write(h, REG_CONTROL, 32'hFFFF_FFFF);
+      head_expect(h, REG_CONTROL, 32'h1, "CONTROL");
+      head_write(h, REG_CONTROL, 32'h0);
+      head_expect(h, REG_CONTROL, 32'h0, "CONTROL");
+      foreach (unused_offsets[k]) begin
+        head_write(h, unused_offsets[k], 32'hFFFF_FFFF);
+        head_expect(h, unused_offsets[k], 32'h0, $sformatf("offset %0d", unused_offsets[k]));
+      end
+    end
+
+    // Put bad headers ahead of heads 1 and 2
+    lead_words[1].push_back(32'hF5A0_0008 | picture[1].header_word());
+    lead_words[2].push_back(32'hF5A1_0000 | picture[2].header_word());
+    reader_on = 1'b1;
+
+    // Read every gamma knot at reset, then load and read a test curve
+    for (int h = 0; h < HEADS; h++)
+      for (int c = 0; c < 3; c++) begin
+        for (int i = 0; i < 17; i++)
+          head_expect(h, REG_GAMMA + 17 * c + i, 32'(reset_knot(i)), $sformatf("GAMMA_%0d_%0d reset", c, i));
+        for (int i = 0; i < 17; i++)
+          case ((h + c) % 3)
+            0: curve[i] = 10'(1023 - reset_knot(i));
+            1: curve[i] = 10'(next_random());
+            default: curve[i] = 10'(i < 9 ? 700 - 60 * i : 300 + 40 * (i - 9));
+          endcase
+        load_curve(h, c, curve);
+        for (int i = 0; i < 17; i++)
+          head_expect(h, REG_GAMMA + 17 * c + i, 32'(curve[i]), $sformatf("GAMMA_%0d_%0d", c, i));
+      end
+    set_matrix(0, 1'b1);
+    set_matrix(2, 1'b1);
+    head_expect(2, REG_CONTROL, 32'h1, "CONTROL");
+
+    // Check header errors and the interrupt
+    expect_status(0, 3'b000);
+    expect_status(1, 3'b100);
+    expect_status(2, 3'b100);
+    expect_status(3, 3'b000);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h6, "IRQ_STATUS");
+    expect_irq(1'b0);
+    reg_write(ADDR_IRQ_ENABLE, 32'h9);
+    expect_irq(1'b0);
+    reg_write(ADDR_IRQ_ENABLE, 32'h4);
+    expect_irq(1'b1);
+    head_write(2, REG_STATUS, 32'h3);
+    expect_status(2, 3'b100);
+    expect_irq(1'b1);
+    head_write(2, REG_STATUS, 32'h4);
+    expect_status(2, 3'b000);
+    expect_irq(1'b0);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h2, "IRQ_STATUS after a clear");
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    expect_irq(1'b1);
+    head_write(1, REG_STATUS, 32'h4);
+    expect_irq(1'b0);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after both clears");
+
+    // Check pixels with the new matrices and curves
+    reader_on = 1'b0;
+    start_lines(4'hF);
+    wait_strobe(2);
+    wait_cycle(strobe_cycle[2] + 400);
+    for (int h = 0; h < HEADS; h++) expect_frame(h, 2);
+
+    // Switch the matrix of head 1 in the middle of line 3
+    wait_strobe(3);
+    wait_cycle(strobe_cycle[3] + 600);
+    switch_line[1] = 3;
+    switch_deadline[1] = 64'h7FFF_FFFF_FFFF_FFFF;
+    model[1].matrix = 1'b1;
+    head_write(1, REG_CONTROL, 32'h1);
+    switch_deadline[1] = cycle + 40;
+    wait_strobe(4);
+    if (!switch_seen[1]) fail("the matrix written in line 3 of head 1 never showed in it");
+    end_lines(4);
+    check_timing(0, 4, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+  endtask
+
+  task automatic run_overrun_underflow();
+    workload_heads(80);
+    bring_up();
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+
+    // Let head 3 have its header and two records only
+    word_limit[3] = 1 + 2 * 180;
+    start_lines(4'h7);
+    for (int l = 0; l < 4; l++) pixel_check[3][l] = 1'b0;
+    wait_strobe(0);
+    wait_cycle(strobe_cycle[0] + 200);
+    word_limit[3] = 32'h7FFF_FFFF;
+
+    // Expect an underflow on head 3 only
+    wait_cycle(strobe_cycle[0] + 1600);
+    expect_status(3, 3'b010);
+    for (int h = 0; h < 3; h++) expect_status(h, 3'b000);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h8, "IRQ_STATUS after underflow");
+    expect_irq(1'b1);
+    wait_strobe(3);
+    wait_cycle(strobe_cycle[3] + 1600);
+    head_write(3, REG_STATUS, 32'h2);
+    expect_irq(1'b0);
+
+    // Strobe early during line 5, so every head skips line 6
+    wait_strobe(5);
+    next_strobe = strobe_cycle[5] + 1000;
+    for (int h = 0; h < HEADS; h++) line_expected[h][6] = 1'b0;
+    wait_strobe(7);
+    wait_cycle(strobe_cycle[7] + 1500);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b001);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'hF, "IRQ_STATUS after overrun");
+    for (int h = 0; h < HEADS; h++) head_write(h, REG_STATUS, 32'h1);
+    expect_irq(1'b0);
+
+    // Stall the sink of head 1 across the strobe of line 9
+    hold_armed[1] = 1'b1;
+    hold_line[1] = 8;
+    hold_pixel[1] = 1000;
+    line_expected[1][9] = 1'b0;
+    timing_check[1][8] = 1'b0;
+    wait_strobe(8);
+    wait_cycle(strobe_cycle[8] + 2900);
+    sink_mode[1] = SINK_ON;
+    note("head 1 egress released");
+    wait_strobe(10);
+    wait_cycle(strobe_cycle[10] + 1500);
+    expect_status(1, 3'b001);
+    for (int h = 0; h < HEADS; h++) if (h != 1) expect_status(h, 3'b000);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h2, "IRQ_STATUS after the stall");
+
+    end_lines(11);
+    check_timing(0, 11, 1'b0);
+  endtask
+
+  // Main sequence
+  initial begin
+    string test_name;
+    int seed;
+    real watchdog_ns;
+
+    $timeformat(-9, 0, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) ^ 32'h2545_F491;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.259;
+    if (random_state == 0) random_state = 1;
+
+    for (int h = 0; h < HEADS; h++) begin
+      sink_mode[h] = SINK_ON;
+      pause_left[h] = 0;
+      pause_percent[h] = 0;
+      drop_pixel[h] = -1;
+      dropped_line[h] = -1;
+      hold_armed[h] = 1'b0;
+      offer_held[h] = 1'b0;
+      port_seen[h] = 1'b0;
+      words_out[h] = 0;
+      ready_low_run[h] = 0;
+      ready_low_max[h] = 0;
+    end
+    clear_tracking();
+
+    // Stop a run that hangs
+    watchdog_ns = 200000.0 * period_ns;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL watchdog at cycle %0d in %s", cycle, test_name);
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "workload":          run_workload();
+      "interlaced":        run_interlaced();
+      "backpressure":      run_backpressure();
+      "ingress_stall":     run_ingress_stall();
+      "core_reset":        run_core_reset();
+      "apb_reset":         run_apb_reset();
+      "registers":         run_registers();
+      "overrun_underflow": run_overrun_underflow();
+      "sparse_ingress":    run_sparse_ingress();
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%s ended at cycle %0d with %0d errors", test_name, cycle, errors));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish(0);
+  end
+
+endmodule
