@@ -30,6 +30,9 @@ include flow/vpp_slice/stages.mk
 # Top stages, once they are written
 -include flow/arvensis_vpp/stages.mk
 
+# Testbenches and own checks
+include tests/tests.mk
+
 # Synthesis, floorplan and placement of the slice, with their checks
 ci-flow: vpp_slice-place
 

@@ -4,6 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+VERILATE=${VERILATE:?run this through make, which names the simulator}
 build=${BUILD_DIR:-build/slice_bench}
 period_ns=9.259
 run_limit_s=60
@@ -66,7 +67,7 @@ fi
 # Build
 echo "building the slice testbench in $build"
 build_start=$(date +%s)
-[ -n "${SKIP_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+[ -n "${SKIP_BUILD:-}" ] || $VERILATE --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --Mdir "$build/obj" --top-module vpp_slice_tb -o vpp_slice_tb \
   "$build/src/vpp_model_pkg.sv" "${sources[@]}" "$bench" > "$build/build.log" 2>&1 \
   || { grep -m 20 -E "%Error" "$build/build.log"; echo "slice bench: build failed"; exit 1; }

@@ -2,6 +2,7 @@
 # Top testbench runs
 
 set -u
+VERILATE=${VERILATE:?run this through make, which names the simulator}
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/top_bench}
@@ -43,23 +44,15 @@ for model in tb/models/*.v; do
   [ -e "$model" ] && files+=("$model")
 done
 
-# Model the kit's clock gate cell where tb/models has none
-if ! grep -qs "module sg13g2_slgcp_1" tb/models/*.v; then
-  cat > "$build/sg13g2_slgcp_1.v" <<'EOF2'
-module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
-  reg enable_latch;
-  always_latch if (!CLK) enable_latch = GATE | SCE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-EOF2
-  files+=("$build/sg13g2_slgcp_1.v")
-fi
+# Kit cell models, for the clock gate cell
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+files+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 files+=(tb/arvensis_vpp_tb.sv)
 
 # Build
 echo "building the bench in $build"
 build_start=$(date +%s)
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+if ! $VERILATE --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
      --timescale 1ns/1ps -DFUNCTIONAL --top-module arvensis_vpp_tb \
      -Mdir "$build/obj" -o arvensis_vpp_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"

@@ -8,6 +8,7 @@ POPPY ?= poppy
 # Names the rest of the flow uses
 PNR := $(LAYPNR)
 SIM := $(POPPY)
+VERILATE := $(POPPY) verilate
 
 KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef

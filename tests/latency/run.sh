@@ -24,7 +24,7 @@ fail() {
   exit 1
 }
 
-command -v verilator >/dev/null || fail "verilator not found"
+VERILATE=${VERILATE:?run this through make, which names the simulator}
 for f in "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
          "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
   [ -f "$f" ] || fail "kit model missing: $f"
@@ -49,7 +49,7 @@ done
 # Build
 echo "latency: building in $build"
 rm -rf "$build/obj_dir"
-verilator --binary --timing -j "$jobs" --x-initial-edge --timescale 1ns/1ps -DFUNCTIONAL \
+$VERILATE --binary --timing -j "$jobs" --x-initial-edge --timescale 1ns/1ps -DFUNCTIONAL \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-lint -Wno-style \
   --Mdir "$build/obj_dir" --top-module latency_probe_tb \
   "$repo/tests/latency/latency_probe_tb.sv" \

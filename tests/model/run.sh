@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Reference model self-check
 set -euo pipefail
+VERILATE=${VERILATE:?run this through make, which names the simulator}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -27,7 +28,7 @@ fi
 # Build
 echo "building model check in $build"
 start=$(date +%s)
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+$VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --Mdir "$build/obj" --top-module model_check_tb -o model_check \
   "$build/src/vpp_model_pkg.sv" tests/model/model_check_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "model check: build failed"; exit 1; }

@@ -5,7 +5,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-verilator=${VERILATOR:-verilator}
+verilator=${VERILATE:?run this through make, which names the simulator}
 threads=${THREADS:-4}
 
 usage() {

@@ -1,0 +1,61 @@
+# Testbenches and own checks
+
+export VERILATE
+SIGNOFF_JOBS ?= 6
+
+.PHONY: bench-slice bench-slice-taps4 bench-top model-check latency own-cases \
+	signoff-function-slice signoff-function-top signoff-early-slice signoff-early-top
+
+# Testbench runs outside sign-off
+bench-slice:
+	tests/slice_bench.sh
+
+bench-slice-taps4:
+	BUILD_DIR=$(BUILD)/slice_bench_taps4 tests/slice_bench.sh --taps 4 workload formats
+
+bench-top:
+	tests/top_bench.sh
+
+# Own checks, each with the bad case that it must fail on
+model-check:
+	tests/model/run.sh
+	tests/expect_fail.sh model_bad_tie 'FAIL three-way tie' tests/model/run.sh --case tests/cases/model_bad_tie.patch
+
+latency:
+	tests/latency/run.sh
+	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh --case tests/cases/latency_extra_stage.patch
+
+own-cases:
+	tests/expect_fail.sh top_bench_bt709_red 'BENCH FAIL' env RTL_EDIT=tests/cases/top_bench_bt709_red.sed \
+		BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh registers
+
+# Sign-off function checks, each in its own folder
+signoff-function-slice:
+	signoff run signoff/vpp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-vpp_slice-function
+
+signoff-function-top:
+	signoff run signoff/arvensis_vpp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-arvensis_vpp-function
+
+# Constraints and taps before routing
+signoff-early-slice: vpp_slice-place
+	signoff run signoff/vpp_slice.toml --early $(BUILD)/vpp_slice/place/vpp_slice.def -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-vpp_slice-early
+
+signoff-early-top: arvensis_vpp-synth
+	signoff run signoff/arvensis_vpp.toml --early $(BUILD)/arvensis_vpp/synth/arvensis_vpp.v -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-arvensis_vpp-early
+
+# Floorplan and scan targets of the placed slice
+vpp_slice-floorplan-check: vpp_slice-place
+	python3 tests/floorplan_check.py --level slice --def $(BUILD)/vpp_slice/place/vpp_slice.def \
+		--chains $(BUILD)/vpp_slice/place/reports/scan_chains.rpt
+	tests/expect_fail.sh floorplan_slice_lane_west 'fte_valid[0] on west' python3 tests/floorplan_check.py --level slice \
+		--def $(BUILD)/vpp_slice/place/vpp_slice.def --chains $(BUILD)/vpp_slice/place/reports/scan_chains.rpt \
+		--case floorplan_slice_lane_west
+
+# Every check of the continuous integration
+.PHONY: test
+test:
+	tests/run_all.sh
