@@ -168,7 +168,13 @@ module vpp_slice_tb;
     end
   end
 
+  // Note where each picture starts in the stream, counting every word queued since reset
+  vpp_picture stream_pictures[$];
+  int         stream_first[$];
+
   task automatic push_picture(vpp_picture picture);
+    stream_pictures.push_back(picture);
+    stream_first.push_back(words_sent + source_words.size());
     for (int n = 0; n < picture.num_words(); n++) source_words.push_back(picture.stream_word(n));
   endtask
 
@@ -233,8 +239,8 @@ module vpp_slice_tb;
   int            check_to = 1000;
   bit            unchecked_line[int];
   bit            latency_free_line[int];
-  bit            hold_pending = 1'b0;
-  bit [31:0]     hold_word = '0;
+  int            strobe_cycle = 0;
+  int            chroma_lowest = 0;
   bit            verbose_lines = 1'b1;
   bit            reset_reported = 1'b0;
 
@@ -247,7 +253,6 @@ module vpp_slice_tb;
       jobs.delete();
       pixel_index = 0;
       output_line = -1;
-      hold_pending = 1'b0;
       if (cycle > reset_cycle + 1 && !reset_reported &&
           (fte_valid != 4'b0 || src_credit || cfg_rvalid || ftw_ready != 3'b0)) begin
         fail($sformatf("outputs during reset: fte_valid %b, src_credit %b, cfg_rvalid %b, ftw_ready %b",
@@ -256,13 +261,6 @@ module vpp_slice_tb;
       end
     end else begin
       reset_reported = 1'b0;
-
-      // Held word while not ready
-      if (hold_pending && (!fte_valid[0] || lane_word(0) != hold_word))
-        fail($sformatf("lane 0 dropped or changed a word while not ready (%h -> valid %b %h)",
-                       hold_word, fte_valid[0], lane_word(0)));
-      hold_pending = fte_valid[0] && !fte_ready[0];
-      hold_word = lane_word(0);
 
       // First pixel latency
       if (fte_valid[0]) begin
@@ -307,6 +305,7 @@ module vpp_slice_tb;
 
       // Line start, as the slice samples it
       if (line_start) begin
+        strobe_cycle = cycle;
         if (frame_start) begin
           output_line = 0;
           if (frame_pictures.size() > 0) output_picture = frame_pictures.pop_front();
@@ -314,6 +313,7 @@ module vpp_slice_tb;
         end else begin
           output_line = output_line + 1;
         end
+        if (output_picture != null) chroma_lowest = head.chroma_lowest_needed(output_line);
         if (output_line >= 0 && output_line < ACTIVE_LINES) begin
           if (jobs.size() > 0) begin
             lines_skipped++;
@@ -332,6 +332,89 @@ module vpp_slice_tb;
       end
     end
   end
+
+  // East lane data holds while valid is low, and a refused word holds until it is taken
+  bit [3:0]   last_valid = '0;
+  bit [3:0]   last_ready = '0;
+  bit [127:0] last_data = '0;
+  bit         last_in_reset = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && !last_in_reset) begin
+      for (int j = 0; j < 4; j++) begin
+        bit [31:0] held;
+        held = last_data[32 * j +: 32];
+        if (last_valid[j] && !last_ready[j] && (!fte_valid[j] || lane_word(j) != held))
+          fail($sformatf("lane %0d dropped or changed a word while not ready (%h -> valid %b %h)",
+                         j, held, fte_valid[j], lane_word(j)));
+        else if (!fte_valid[j] && lane_word(j) != held)
+          fail($sformatf("lane %0d data changed while valid is low (%h -> %h)", j, held, lane_word(j)));
+      end
+    end
+    last_valid = fte_valid;
+    last_ready = fte_ready;
+    last_data = fte_data;
+    last_in_reset = !rst_n;
+  end
+
+  // Chroma store release
+  // A chroma record whose slot the running output line frees must be taken soon. The release
+  // settles through the line plan within about 10 clocks of line_start, inside the grace.
+  // After it only the registered slot check and the 3 clocks from src_valid into the input
+  // queue remain, so 40 clocks leave wide margin and are still far below the 2,400 clocks
+  // that a release one line late would cost.
+  localparam int RELEASE_GRACE = 64;
+  localparam int CHROMA_TAKE_CLOCKS = 40;
+
+  bit check_chroma_release = 1'b0;
+  int chroma_due_word = -1;
+  int chroma_due_clocks = 0;
+  int chroma_records_due = 0;
+  int chroma_records_late = 0;
+
+  // Return the chroma line whose record starts at stream word n of the output frame, else -1
+  function automatic int chroma_record_at(int n);
+    int line = -1;
+    for (int i = 0; i < stream_pictures.size(); i++) begin
+      int offset = n - stream_first[i] - 1;
+      int record = offset / RECORD_WORDS;
+      if (stream_pictures[i] == output_picture && offset >= 0 &&
+          offset < stream_pictures[i].num_words() - 1 && offset % RECORD_WORDS == 0 &&
+          stream_pictures[i].is_chroma_record(record))
+        line = stream_pictures[i].record_line(record);
+    end
+    return line;
+  endfunction
+
+  // Check one clock: only active lines after the first, with no line skipped, and only
+  // words already sent
+  function automatic void check_chroma_take();
+    int line = -1;
+    if (!rst_n) chroma_due_word = -1;
+    if (check_chroma_release && rst_n && !hold_drivers && output_picture != null &&
+        output_line >= 1 && output_line < ACTIVE_LINES &&
+        (jobs.size() == 0 || jobs[0].line == output_line) && credits_back < words_sent) begin
+      line = chroma_record_at(credits_back);
+    end
+
+    if (line >= 0 && line < chroma_lowest + 5 && cycle - strobe_cycle >= RELEASE_GRACE) begin
+      if (chroma_due_word != credits_back) begin
+        chroma_due_word = credits_back;
+        chroma_due_clocks = 0;
+        chroma_records_due++;
+      end
+      chroma_due_clocks++;
+      if (chroma_due_clocks == CHROMA_TAKE_CLOCKS + 1) begin
+        chroma_records_late++;
+        fail($sformatf("line %0d: chroma line %0d not taken %0d clocks after its slot was free (lowest needed %0d)",
+                       output_line, line, CHROMA_TAKE_CLOCKS, chroma_lowest));
+      end
+    end else begin
+      chroma_due_clocks = 0;
+    end
+  endfunction
+
+  always @(posedge clk) check_chroma_take();
 
   // Wait for a number of strobes, then for every running line to end
   task automatic wait_strobes(int count);
@@ -365,6 +448,7 @@ module vpp_slice_tb;
   int          lane_sent[3] = '{default: 0};
   int          lane_received[3] = '{default: 0};
   int unsigned lane_state = 32'h0BAD_F00D;
+  int unsigned idle_state = 32'h1D1E_5EED;
   int unsigned ready_state = 32'h7777_1234;
 
   // Words in flight are kept in ring buffers, not queues, because an array of
@@ -416,6 +500,8 @@ module vpp_slice_tb;
           ftw_data[32 * j +: 32] <= {j[1:0], 30'(next_random(lane_state))};
         end else begin
           ftw_valid[j] <= 1'b0;
+          // Toggle idle west data, which a station must not pass on
+          if (lane_traffic) ftw_data[32 * j +: 32] <= next_random(idle_state);
         end
       end
     end
@@ -522,6 +608,8 @@ module vpp_slice_tb;
     source_enable = 1'b0;
     cfg_valid <= 1'b0;
     source_words.delete();
+    stream_pictures.delete();
+    stream_first.delete();
     frame_pictures.delete();
     output_picture = null;
     head = new(SCALER_TAPS);
@@ -575,6 +663,16 @@ module vpp_slice_tb;
     $display("FIGURE line_clocks %0d", worst_line_clocks);
   endtask
 
+  // Paint the last block of the first block row as a 45 degree edge whose filter sum at pixel
+  // (719, 2) lies 2 below a rounding step. That filter reads the clamped pixels past the line
+  // end, so an error in them shows in output line 3 at 480p.
+  function automatic void paint_corner_edge(vpp_picture picture);
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < 8; c++)
+        picture.luma[r][712 + c] = (r < 4 && c < 4) ? 8'd20 : (r >= 4 && c >= 4) ? 8'd197 : 8'd57;
+    picture.luma[0][719] = 8'd60;
+  endfunction
+
   task automatic run_formats();
     int formats[3] = '{FMT_480P, FMT_576P, FMT_480I};
     int parities[3] = '{0, 0, 1};
@@ -582,6 +680,7 @@ module vpp_slice_tb;
     for (int i = 0; i < 3; i++) begin
       vpp_picture picture = new(formats[i], parities[i], seed + i);
       $display("formats: format %0d parity %0d", formats[i], parities[i]);
+      paint_corner_edge(picture);
       if (i > 0) pulse_reset(4);
       run_picture(picture, 4);
       frame_pictures.delete();
@@ -922,6 +1021,8 @@ module vpp_slice_tb;
       end
     endcase
     $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+    check_chroma_release = test_name inside {"workload", "formats", "backpressure", "mixed", "underflow",
+                                             "frame_change", "header_error"};
     case (test_name)
       "workload":     run_workload();
       "formats":      run_formats();
@@ -938,6 +1039,11 @@ module vpp_slice_tb;
     repeat (20) @(posedge clk);
     $display("%0d lines done, %0d checked pixel by pixel, %0d skipped, %0d clocks",
              lines_done, lines_checked, lines_skipped, cycle);
+    if (check_chroma_release) begin
+      $display("chroma release: %0d records due after the grace, %0d late", chroma_records_due,
+               chroma_records_late);
+      if (chroma_records_due == 0) fail("no chroma record came due in the checked lines");
+    end
     finish_run();
   end
 
