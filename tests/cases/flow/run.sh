@@ -34,7 +34,8 @@ for case in unmatched_sdc unconstrained off_grid overlap outside open_supply; do
 done
 
 # A netlist with one gate changed must not prove equal
-sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' "$build/place/vpp_slice.v" > "$build/cases/changed.v"
+# The first XOR of the datapath becomes an AND, which keeps the pins and changes a sum bit.
+sed '0,/sg13g2_xor2_1 /s//sg13g2_and2_1 /' "$build/place/vpp_slice.v" > "$build/cases/changed.v"
 expect_failure changed_netlist make --no-print-directory vpp_slice-equiv-netlist \
     EQ_NETLIST="$build/cases/changed.v" EQ_WORK="$build/cases/equiv"
 
