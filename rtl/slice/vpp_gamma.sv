@@ -11,6 +11,7 @@ module vpp_gamma (
   // Channel 0 is red in the knot vector and sits in the top bits of the word
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
     logic [9:0]         knot [17];
+    logic [9:0]         next_knot [16];
     logic [9:0]         value;
     logic [3:0]         segment;
     logic [9:0]         low_knot;
@@ -25,10 +26,15 @@ module vpp_gamma (
     assign value     = in_rgb[(2-channel)*10 +: 10];
     assign segment   = value[9:6];
     assign low_knot  = knot[5'(segment)];
-    assign high_knot = knot[5'(segment) + 5'd1];
+    assign high_knot = next_knot[segment];
 
     for (genvar i = 0; i < 17; i++) begin : g_knot
       assign knot[i] = knots[(channel*17 + i)*10 +: 10];
+    end
+
+    // Pair each segment with its upper knot, so no index runs past the table
+    for (genvar i = 0; i < 16; i++) begin : g_next
+      assign next_knot[i] = knot[i + 1];
     end
 
     // Select the segment

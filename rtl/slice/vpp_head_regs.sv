@@ -74,7 +74,14 @@ module vpp_head_regs (
     end
   end
 
-  assign status_error = |status_q;
+  // Register the error summary for the configuration bus
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_error <= 1'b0;
+    end else begin
+      status_error <= |status_q;
+    end
+  end
 
   // Gate the knot clocks per channel
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
