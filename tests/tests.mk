@@ -59,3 +59,35 @@ vpp_slice-floorplan-check: vpp_slice-place
 .PHONY: test
 test:
 	tests/run_all.sh
+
+# Reset, hold-buffer and bus-plan checks, each with its bad case
+CHECKS_BUILD ?= $(BUILD)/checks
+TOP_FINAL_DEF := $(BUILD)/arvensis_vpp/final/arvensis_vpp.def
+BUS_PLAN_STAGE := $(if $(wildcard $(TOP_FINAL_DEF)),final,place)
+
+.PHONY: xreset hold-area bus-plan
+
+xreset: export FOUR_STATE_SIM := $(SIM) sim
+xreset:
+	BUILD_DIR=$(CHECKS_BUILD)/xreset tests/xreset/run.sh
+	tests/expect_fail.sh xreset_skid_valid_unreset 'eg0_valid is x after reset' \
+		env BUILD_DIR=$(CHECKS_BUILD)/xreset_case tests/xreset/run.sh --case tests/cases/xreset_skid_valid_unreset.patch
+
+# The layouts are read as they stand, so that no flow stage runs from here
+hold-area:
+	python3 tests/hold_area.py --slice-def $(BUILD)/vpp_slice/final/vpp_slice.def --top-def $(TOP_FINAL_DEF)
+	tests/expect_fail.sh hold_area_delay_cells 'FAIL hold buffers over 10%' python3 tests/hold_area.py \
+		--slice-def $(BUILD)/vpp_slice/final/vpp_slice.def --case hold_area_delay_cells
+
+# Until the top is routed this runs on its placement, where the layers cannot be judged and it fails.
+# The bad case runs first, so that it is seen while the routed top still misses the plan.
+BUS_PLAN_INPUTS = --def $(BUILD)/arvensis_vpp/$(BUS_PLAN_STAGE)/arvensis_vpp.def \
+	--netlist $(BUILD)/arvensis_vpp/$(BUS_PLAN_STAGE)/arvensis_vpp.v \
+	--slice-netlist $(BUILD)/vpp_slice/final/vpp_slice.v --slice-lef $(BUILD)/vpp_slice/abstract/vpp_slice.lef
+
+bus-plan:
+	@mkdir -p $(CHECKS_BUILD)
+	sed -f tests/cases/bus_plan_lanes_metal2.sed doc/bus_plan.rst > $(CHECKS_BUILD)/bus_plan_lanes_metal2.rst
+	tests/expect_fail.sh bus_plan_lanes_metal2 'paths between the pins on Metal2' python3 tests/bus_plan_check.py \
+		$(BUS_PLAN_INPUTS) --plan $(CHECKS_BUILD)/bus_plan_lanes_metal2.rst
+	python3 tests/bus_plan_check.py $(BUS_PLAN_INPUTS)
