@@ -3,7 +3,7 @@
 
 # Holds a placed DEF and the flow's settings to the floorplan and scan targets of the
 # specification. Tolerances: the slice core aspect within 2% of 1:2, its utilization within
-# 4 points of 52% (taps, tree and repair move it after the floorplan sized it), and
+# 1 point of 52% (the tree and repair add about 0.3 points after placement), and
 # distances within 1 um (half a site and rounding to the manufacturing grid).
 
 import argparse
@@ -272,7 +272,7 @@ def check_slice(design, macros, settings):
             area += size[0] * size[1]
     utilization = 100.0 * area / (width * height)
     target = 100.0 * settings["target_utilization"]
-    check(abs(utilization - target) <= 4.0, f"utilization {utilization:.1f}% is {target:g}% within 4 points")
+    check(abs(utilization - target) <= 1.0, f"utilization {utilization:.1f}% is {target:g}% within 1 point")
 
     print("floorplan_check: macro orientation")
     srams = sorted(((component["at"][1], name, component) for name, component in design["components"].items()

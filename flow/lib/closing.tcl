@@ -1,4 +1,4 @@
-# Clock, routing and repair figures
+# Clock, routing and ECO helpers
 
 # Arrival of a rising clock edge at a pin, midway between early and late
 proc clock_pin_arrival {pin corner} {
@@ -278,40 +278,3 @@ proc failing_hold_pins {corner limit} {
     return [lrange $pins 0 [expr {$limit - 1}]]
 }
 
-# Rename the DEF's generated vias after the sign-off platform's rules
-# Sign-off reads the DEF with the ORFS platform's technology LEF, whose generate rules for the
-# top vias have other names than the kit's. Each generated via in a DEF states its own cuts and
-# enclosures, so only the name of the rule changes; rules pair up by their layers.
-proc match_platform_via_rules {def platform_lef} {
-    set fh [open $platform_lef]
-    set text [read $fh]
-    close $fh
-    set platform_rules {}
-    foreach {whole name body} [regexp -all -nocase -inline {VIARULE (\S+) GENERATE(.*?)END \1} $text] {
-        set layers [lsort [regexp -all -inline {LAYER \S+} $body]]
-        dict set platform_rules $layers $name
-    }
-    set renames {}
-    foreach rule [[ord::get_db_tech] getViaGenerateRules] {
-        set layers {}
-        for {set i 0} {$i < [$rule getViaLayerRuleCount]} {incr i} {
-            lappend layers "LAYER [[[$rule getViaLayerRule $i] getLayer] getName]"
-        }
-        set layers [lsort $layers]
-        if {![dict exists $platform_rules $layers]} {
-            flow_fail "the platform has no generate rule on the layers of [$rule getName]"
-            continue
-        }
-        set name [dict get $platform_rules $layers]
-        if {$name ne [$rule getName]} { lappend renames "+ VIARULE [$rule getName] " "+ VIARULE $name " }
-    }
-    set fh [open $def]
-    set text [read $fh]
-    close $fh
-    set count 0
-    foreach {from to} $renames { incr count [regsub -all -- [string map {+ \\+} $from] $text $to text] }
-    set fh [open $def w]
-    puts -nonewline $fh $text
-    close $fh
-    puts "check: $count generated vias renamed after the platform's rules ([expr {[llength $renames] / 2}] rules)"
-}

@@ -35,9 +35,16 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"merge_gds: no cell {args.top} in {args.def_file}")
-    vias = [cell.name for cell in layout.each_cell() if cell.name.startswith("VIA_")]
-    if not vias:
-        sys.exit("merge_gds: the DEF brought no via cells, so the LEF's vias are missing")
+    # Every via that the DEF's wiring names became a cell
+    # A via placed in a wire follows the point it sits on, as in "( 100 200 ) Via1_XY".
+    vias = {cell.name[4:] for cell in layout.each_cell() if cell.name.startswith("VIA_")}
+    with open(args.def_file) as handle:
+        text = handle.read()
+    wiring = re.findall(r"^(?:SPECIAL)?NETS\b.*?^END (?:SPECIAL)?NETS", text, re.M | re.S)
+    used = set(re.findall(r"\)\s+(?!NEW\b|RECT\b|MASK\b|VIRTUAL\b)([A-Za-z_]\w*)", "".join(wiring)))
+    lost = sorted(used - vias)
+    if not used or lost:
+        sys.exit(f"merge_gds: {len(lost)} vias of the DEF's wiring have no layout, such as {lost[:3]}")
 
     # Empty the cells' LEF views, then read their layouts
     for cell in layout.each_cell():
@@ -86,8 +93,10 @@ def main():
     if bare:
         print(f"merge_gds: drew metal under {bare} bare pin shapes")
 
+    # Leave the date out, so that the same DEF always gives the same file
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     merged.write(args.out, save)
     print(f"merge_gds: wrote {args.out}, {len(vias)} via cells, {errors} errors")
     if errors:

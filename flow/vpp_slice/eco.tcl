@@ -12,8 +12,9 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 # Time on sign-off's parasitics where a run left them, else on an extraction of our own
 # Sign-off extracts the final DEF, whose nets are the routed ones plus fill.
 set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-if {[file exists $parasitics/slow.spef] && [file exists $parasitics/fast.spef]} {
-    foreach corner $corners { read_spef -corner $corner $parasitics/$corner.spef }
+set spef_files [lmap corner $corners { lindex [glob -nocomplain $parasitics/${corner}_*.spef] 0 }]
+if {"" ni $spef_files} {
+    foreach corner $corners spef $spef_files { read_spef -corner $corner $spef }
     puts "eco: timed on sign-off's parasitics in $parasitics"
 } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

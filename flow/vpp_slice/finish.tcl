@@ -26,7 +26,6 @@ puts "check: $markers routing markers, $antennas antenna violations"
 # Write the database, DEF and the netlist without fill
 stage_end
 write_verilog -remove_cells $fill_cells $stage_out/$block_name.v
-match_platform_via_rules $stage_out/$block_name.def $platform_dir/lef/sg13g2_tech.lef
 end_on_failures
 
 # Report on extracted wires

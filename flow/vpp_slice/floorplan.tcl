@@ -35,21 +35,16 @@ foreach inst [$db_block getInsts] {
         if {[$master isSequential]} { incr flops }
     }
 }
-set grown_area [expr {$cell_area * (1 + $tree_repair_growth) + $flops * $scan_growth_per_flop}]
-set core_area [expr {($grown_area + $sram_area) / $target_utilization}]
-puts [format "floorplan: cells %.0f um2 (%d flops), grown %.0f um2, line stores %.0f um2, core %.0f um2" \
-    $cell_area $flops $grown_area $sram_area $core_area]
+set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
+puts [format "floorplan: cells %.0f um2 (%d flops), line stores %.0f um2, core %.0f um2, %.1f%% before the tree and repair" \
+    $cell_area $flops $sram_area $core_area [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
 
-# Size the core at 1:2 on whole sites and rows
+# Lay out the fixed outline
 set sram_master [[sram_instance [lindex $sram_pairs 0 0]] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set least_height [expr {$south_band + 4 * $sram_height + $sram_back_gap + 2 * 60.0}]
-set core_height [expr {max($core_width * $aspect_ratio, $least_height)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-if {$rows % 2} { incr rows }
+set sites $core_sites
+set rows $core_rows
 initialize_floorplan -site $site -sites $sites -rows $rows -core_space $core_margin
 kit_tracks
 align_tracks

@@ -10,9 +10,9 @@ kit_routing_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # Guard every input port with a diode
-# The slice's abstract carries no antenna values, so the top's router cannot see that a wire
-# to an input ends on a gate in here. A diode on the port's net protects that gate from the
-# longest wire the top may draw.
+# The top's router knows the gates in here only by the areas in the abstract, and cannot
+# repair an antenna on their side. A diode on each port's net protects them from the longest
+# wire the top may draw, and the abstract states its area.
 set diodes [guard_input_ports $antenna_cell]
 detailed_placement
 global_connect

@@ -160,9 +160,12 @@ $(SLICE_BUILD)/eco/done: $(SLICE_BUILD)/eco/key
 	@touch $@
 
 vpp_slice-eco:
-	@if python3 flow/lib/timing_misses.py $(SLICE_SIGNOFF)/report.json; then \
+	@python3 flow/lib/timing_misses.py $(SLICE_SIGNOFF)/report.json; status=$$?; \
+	if [ $$status -eq 0 ]; then \
 		$(MAKE) --no-print-directory $(SLICE_BUILD)/eco/done && \
 		$(MAKE) --no-print-directory vpp_slice-final vpp_slice-abstract SLICE_FINISH_FROM=eco; \
-	else \
+	elif [ $$status -eq 1 ]; then \
 		echo "eco: sign-off timing in $(SLICE_SIGNOFF) has no misses, nothing to mend"; \
+	else \
+		exit 1; \
 	fi
