@@ -110,7 +110,7 @@ offset (word)   name             access  reset         function
 ==============  ===============  ======  ============  ===================================================
 
 Other offsets read zero and ignore writes, without an error. Bits outside a register's fields read
-zero. ``status_error`` is high while any STATUS flag is set.
+zero, and a write ignores them. ``status_error`` is high while any STATUS flag is set.
 
 A write to CONTROL or a gamma knot takes effect at once, on the next pixel that reaches the stage.
 To change a curve without a visible seam, write it during the blanking lines. A STATUS flag that is
