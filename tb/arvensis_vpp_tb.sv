@@ -9,6 +9,8 @@ module arvensis_vpp_tb;
   localparam int HEADS       = 4;
   localparam int SCALER_TAPS = 2;
   localparam int LINE_TIME   = 2400;
+  localparam int ACTIVE_LINES = 720;
+  localparam int FRAME_LINES  = 750;
   localparam int LINE_PIXELS = 1280;
   localparam int LINE_LIMIT  = 1600;
   localparam int FIRST_PIXEL = 136;
@@ -164,7 +166,11 @@ module arvensis_vpp_tb;
   // Line lock and line tracking
   bit     lock_on = 1'b0;
   longint next_strobe = 0;
+  int     strobe_gap = LINE_TIME;
+  int     strobe_total = 0;
+  int     strobe_limit = 32'h7FFF_FFFF;
   int     strobe_count = 0;
+  bit     tracking_on = 1'b1;
   longint strobe_cycle [MAX_LINES + 8];
 
   bit     line_seen     [HEADS][MAX_LINES];
@@ -219,6 +225,7 @@ module arvensis_vpp_tb;
     logic [31:0] mask;
 
     words_out[h]++;
+    if (!tracking_on) return;
     if (word[30]) begin
       if (current_line[h] >= 0 && pixel_index[h] != LINE_PIXELS)
         fail($sformatf("head %0d: line %0d cut after %0d pixels", h, current_line[h], pixel_index[h]));
@@ -396,11 +403,12 @@ module arvensis_vpp_tb;
 
     // Strobe line_lock
     line_lock = 1'b0;
-    if (lock_on && rst_n && cycle + 1 >= next_strobe) begin
+    if (lock_on && rst_n && cycle + 1 >= next_strobe && strobe_total < strobe_limit) begin
       line_lock = 1'b1;
       if (strobe_count < MAX_LINES + 8) strobe_cycle[strobe_count] = cycle + 1;
       strobe_count++;
-      next_strobe = cycle + 1 + LINE_TIME;
+      strobe_total++;
+      next_strobe = cycle + 1 + strobe_gap;
     end
   end
 
@@ -537,6 +545,7 @@ module arvensis_vpp_tb;
 
   task automatic bring_up();
     clear_tracking();
+    strobe_total = 0;
     rst_n = 1'b0;
     presetn = 1'b0;
     pclk_wait(6);
@@ -699,12 +708,97 @@ module arvensis_vpp_tb;
     setup_head(0, FMT_480I, 0, 21);
     setup_head(1, FMT_480I, 1, 22);
     setup_head(2, FMT_576I, 0, 23);
-    setup_head(3, FMT_576I, 1, 24);
+    setup_head(3, FMT_480I, 0, 24);
     bring_up();
     start_lines(4'hF);
     end_lines(11);
     check_timing(0, 11, 1'b0);
     for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+    second_frame(3);
+  endtask
+
+  // Strobe line_lock every few clocks until the strobe count reaches total.
+  // Each strobe during a running line counts as a skipped line.
+  task automatic fast_strobes(int total);
+    if (!lock_on) next_strobe = cycle + 4;
+    strobe_gap = 8;
+    strobe_limit = total;
+    lock_on = 1'b1;
+    while (strobe_total < total) @(posedge clk);
+  endtask
+
+  // Check that irq follows the flags of head h alone, then clear them one at a time
+  task automatic clear_flags(int h, logic [2:0] flags, bit upward);
+    logic [2:0] left;
+
+    left = flags;
+    reg_write(ADDR_IRQ_ENABLE, 32'(1 << h));
+    expect_status(h, flags);
+    reg_expect(ADDR_IRQ_STATUS, 32'(1 << h), 32'(1 << h), $sformatf("IRQ_STATUS of head %0d", h));
+    expect_irq(1'b1);
+    if (flags != 3'b111) begin
+      head_write(h, REG_STATUS, 32'(~flags & 3'b111));
+      expect_status(h, flags);
+    end
+    for (int k = 0; k < 3; k++) begin
+      int b;
+      b = upward ? k : 2 - k;
+      if (flags[b]) begin
+        head_write(h, REG_STATUS, 32'(1 << b));
+        left[b] = 1'b0;
+        expect_status(h, left);
+        expect_irq(left != 3'b000);
+      end
+    end
+    reg_expect(ADDR_IRQ_STATUS, 32'(1 << h), 32'h0, $sformatf("IRQ_STATUS of head %0d after its clears", h));
+  endtask
+
+  // Skip the rest of the frame while head h alone reads its field, then check
+  // lines of the next frame. From line 15 on a 480i head needs field lines past
+  // the five that are deblocked before the frame starts, so those lines show
+  // whether the new frame's store positions follow on from the last frame.
+  task automatic second_frame(int h);
+    localparam int SKIP_TO = 16;
+    longint started;
+
+    // Skip to blanking, so every head overruns and underflows
+    for (int k = 0; k < HEADS; k++) if (k != h) word_limit[k] = word_index[k];
+    tracking_on = 1'b0;
+    fast_strobes(ACTIVE_LINES + 1);
+    wait_cycle(cycle + LINE_TIME);
+    note($sformatf("skipped to blanking, head %0d has read %0d of %0d words", h, word_index[h], stream_words[h]));
+
+    // Clear every flag of every head while head h reads on
+    for (int k = 0; k < HEADS; k++) clear_flags(k, 3'b011, k[0]);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    expect_irq(1'b0);
+
+    // Wait for the next header and a full FIFO behind it
+    started = cycle;
+    while (cycle < started + 200000 && (word_index[h] < stream_words[h] + PREFILL_WORDS || ready_low_run[h] < PREFILL_LOW))
+      @(posedge clk);
+    if (word_index[h] < stream_words[h] + PREFILL_WORDS) fail($sformatf("head %0d did not read its field", h));
+    note($sformatf("head %0d read the rest of its field in %0d clocks", h, cycle - started));
+    fast_strobes(FRAME_LINES);
+
+    // Run line 0, then skip to line SKIP_TO and run two lines
+    clear_tracking();
+    tracking_on = 1'b1;
+    for (int k = 0; k < HEADS; k++)
+      for (int l = 0; l < MAX_LINES; l++) begin
+        pixel_check[k][l] = (k == h);
+        line_expected[k][l] = (l == 0 || l >= SKIP_TO);
+      end
+    fast_strobes(FRAME_LINES + 1);
+    wait_cycle(strobe_cycle[0] + FIRST_PIXEL + 8);
+    fast_strobes(FRAME_LINES + SKIP_TO);
+    strobe_gap = LINE_TIME;
+    strobe_limit = 32'h7FFF_FFFF;
+    next_strobe = strobe_cycle[0] + 2 * LINE_TIME;
+    end_lines(SKIP_TO + 1);
+    check_timing(0, SKIP_TO + 1, 1'b0);
+    expect_frame(h, SKIP_TO + 1);
+    for (int k = 0; k < HEADS; k++) expect_status(k, k == h ? 3'b001 : 3'b011);
   endtask
 
   task automatic run_sparse_ingress();
@@ -1045,9 +1139,11 @@ module arvensis_vpp_tb;
       end
     end
 
-    // Put bad headers ahead of heads 1 and 2
+    // Put a bad header ahead of every head
+    lead_words[0].push_back(32'h8000_0000 ^ picture[0].header_word());
     lead_words[1].push_back(32'hF5A0_0008 | picture[1].header_word());
     lead_words[2].push_back(32'hF5A1_0000 | picture[2].header_word());
+    lead_words[3].push_back(32'hF5A0_8000 | picture[3].header_word());
     reader_on = 1'b1;
 
     // Read every gamma knot at reset, then load and read a test curve
@@ -1070,28 +1166,11 @@ module arvensis_vpp_tb;
     head_expect(2, REG_CONTROL, 32'h1, "CONTROL");
 
     // Check header errors and the interrupt
-    expect_status(0, 3'b000);
-    expect_status(1, 3'b100);
-    expect_status(2, 3'b100);
-    expect_status(3, 3'b000);
-    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h6, "IRQ_STATUS");
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b100);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'hF, "IRQ_STATUS");
     expect_irq(1'b0);
-    reg_write(ADDR_IRQ_ENABLE, 32'h9);
-    expect_irq(1'b0);
-    reg_write(ADDR_IRQ_ENABLE, 32'h4);
-    expect_irq(1'b1);
-    head_write(2, REG_STATUS, 32'h3);
-    expect_status(2, 3'b100);
-    expect_irq(1'b1);
-    head_write(2, REG_STATUS, 32'h4);
-    expect_status(2, 3'b000);
-    expect_irq(1'b0);
-    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h2, "IRQ_STATUS after a clear");
-    reg_write(ADDR_IRQ_ENABLE, 32'h2);
-    expect_irq(1'b1);
-    head_write(1, REG_STATUS, 32'h4);
-    expect_irq(1'b0);
-    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after both clears");
+    for (int h = 0; h < HEADS; h++) clear_flags(h, 3'b100, h[0]);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after the clears");
 
     // Check pixels with the new matrices and curves
     reader_on = 1'b0;
@@ -1198,7 +1277,7 @@ module arvensis_vpp_tb;
     clear_tracking();
 
     // Stop a run that hangs
-    watchdog_ns = 200000.0 * period_ns;
+    watchdog_ns = (test_name == "interlaced" ? 300000.0 : 200000.0) * period_ns;
     fork
       begin
         #(watchdog_ns);
