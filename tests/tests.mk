@@ -91,3 +91,26 @@ bus-plan:
 	tests/expect_fail.sh bus_plan_lanes_metal2 'paths between the pins on Metal2' python3 tests/bus_plan_check.py \
 		$(BUS_PLAN_INPUTS) --plan $(CHECKS_BUILD)/bus_plan_lanes_metal2.rst
 	python3 tests/bus_plan_check.py $(BUS_PLAN_INPUTS)
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff signoff signoff-slice signoff-top
+
+handoff: vpp_slice-final vpp_slice-abstract arvensis_vpp-final arvensis_vpp-abstract
+	@mkdir -p $(HANDOFF)
+	cp $(foreach suffix,gds v spef sdc,$(BUILD)/arvensis_vpp/final/arvensis_vpp.$(suffix)) $(HANDOFF)/
+	cp $(BUILD)/arvensis_vpp/abstract/arvensis_vpp.lef $(BUILD)/arvensis_vpp/abstract/arvensis_vpp_*.lib $(HANDOFF)/
+	cp $(foreach suffix,gds v spef sdc,$(BUILD)/vpp_slice/final/vpp_slice.$(suffix)) $(HANDOFF)/
+	cp $(BUILD)/vpp_slice/abstract/vpp_slice.lef $(BUILD)/vpp_slice/abstract/vpp_slice_*.lib $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# Whole sign-off of both levels, the slice first, then the project's own checks
+signoff-slice: vpp_slice-final vpp_slice-abstract
+	signoff run signoff/vpp_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: arvensis_vpp-final
+	signoff run signoff/arvensis_vpp.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
+		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check

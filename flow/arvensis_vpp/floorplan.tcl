@@ -89,7 +89,7 @@ for {set index 0} {$index < 4} {incr index} {
 cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo -row_min_width 20
 
 source [file join [file dirname [info script]] pins.tcl]
-check_constrained $stage_out/reports/check_setup.rpt
+check_top_constrained $stage_out/reports/check_setup.rpt
 
 # Swap flops for scan flops before the grid is built
 source $flow_root/flow/lib/scan_swap.tcl

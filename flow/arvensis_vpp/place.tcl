@@ -11,11 +11,12 @@ global_placement -timing_driven -density $place_density
 set scan_report $stage_out/reports/scan_chains.rpt
 source $flow_root/flow/lib/scan_stitch.tcl
 
-check_constrained $stage_out/reports/check_setup.rpt
+check_top_constrained $stage_out/reports/check_setup.rpt
 
 # Buffer ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
+
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

@@ -2,6 +2,7 @@
 
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 foreach lib {kit checks stage report} { source $flow_root/flow/lib/$lib.tcl }
+source $flow_root/flow/arvensis_vpp/levels.tcl
 
 set block_name arvensis_vpp
 set block_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -76,5 +77,5 @@ proc top_stage_begin {stage previous} {
     }
     kit_dont_use
     kit_parasitics
-    read_constraints $::block_sdc
+    read_top_constraints $::block_sdc
 }

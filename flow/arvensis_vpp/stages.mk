@@ -6,7 +6,7 @@ TOP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/arvensis_vpp/func.sdc
 TOP_SETTINGS := THREADS=$(THREADS) $(TOOL_VERSIONS)
-TOP_SETUP := flow/arvensis_vpp/setup.tcl $(TOP_SDC) $(FLOW_LIB)
+TOP_SETUP := flow/arvensis_vpp/setup.tcl flow/arvensis_vpp/levels.tcl $(TOP_SDC) $(FLOW_LIB)
 
 # Slice views: the slice flow's abstract when it exists, else a placeholder
 SLICE_ABSTRACT ?= $(BUILD)/vpp_slice/abstract
@@ -18,6 +18,11 @@ endif
 export SLICE_LEF := $(abspath $(SLICE_VIEWS)/vpp_slice.lef)
 export SLICE_SLOW_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_slow.lib)
 export SLICE_FAST_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_fast.lib)
+
+# Slice clock figures: its timing views, and the report of its final layout for the register mean
+export SLICE_CLOCK_SUMMARY := $(abspath $(BUILD)/vpp_slice/final/summary.txt)
+SLICE_CLOCK := $(SLICE_CLOCK_SUMMARY) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+TOP_CLOSING := $(TOP_SETUP) flow/arvensis_vpp/margins.tcl $(SLICE_CLOCK)
 
 .PHONY: arvensis_vpp-synth arvensis_vpp-floorplan arvensis_vpp-place arvensis_vpp-clock \
 	arvensis_vpp-picture arvensis_vpp-scan-flush arvensis_vpp-floorplan-check
@@ -63,11 +68,87 @@ $(TOP_BUILD)/place/done: $(TOP_BUILD)/place/key
 
 # Clock trunk and tree
 $(TOP_BUILD)/clock/key: $(TOP_BUILD)/place/done FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/place/$(TOP).odb $(TOP_SETUP) flow/arvensis_vpp/clock.tcl,$(TOP_SETTINGS))
+	$(call stage_key,$@,$(TOP_BUILD)/place/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/clock.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/clock/done: $(TOP_BUILD)/clock/key
 	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/clock.tcl,$(TOP_BUILD)/clock/clock.log)
 	@touch $@
+
+# Diodes, global and detailed routing, antenna and timing repair
+.PHONY: arvensis_vpp-route
+arvensis_vpp-route: $(TOP_BUILD)/route/done
+
+$(TOP_BUILD)/route/key: $(TOP_BUILD)/clock/done FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/clock/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/route.tcl,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/route/done: $(TOP_BUILD)/route/key
+	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/route.tcl,$(TOP_BUILD)/route/route.log)
+	@touch $@
+
+# Fill, final database, netlist and parasitics
+.PHONY: arvensis_vpp-final arvensis_vpp-route-picture
+arvensis_vpp-final: $(TOP_BUILD)/final/$(TOP).gds
+
+$(TOP_BUILD)/final/key: $(TOP_BUILD)/route/done FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/route/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/finish.tcl,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/final/done: $(TOP_BUILD)/final/key
+	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/finish.tcl,$(TOP_BUILD)/final/final.log)
+	@touch $@
+
+# GDS of the final DEF merged with the cells', FIFOs' and slices' layouts
+# The slice's layout brings its line stores, whose bit kit holds empty placeholder cells.
+SLICE_FINAL_GDS := $(BUILD)/vpp_slice/final/vpp_slice.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(TOP_MACROS),$(KIT_REFS)/sg13g2_sram/lef/$(macro).lef) $(SLICE_LEF)
+TOP_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(TOP_MACROS),$(KIT_REFS)/sg13g2_sram/gds/$(macro).gds) $(SLICE_FINAL_GDS)
+
+# The slice's layout is keyed by its content, never made a prerequisite, so that no slice stage
+# runs from here.
+$(TOP_BUILD)/final/gds.key: $(TOP_BUILD)/final/done FORCE
+	@test -f $(SLICE_FINAL_GDS) || { echo "gds: $(SLICE_FINAL_GDS) is missing, the slice flow makes it"; exit 1; }
+	$(call stage_key,$@,$(TOP_BUILD)/final/$(TOP).def $(SLICE_FINAL_GDS) $(SLICE_LEF) flow/lib/merge_gds.py,)
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/gds.key
+	@echo "gds: $@"
+	$(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(TOP_BUILD)/final/$(TOP).def --top $(TOP) \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(TOP_LEFS) \
+		--gds $(TOP_GDS) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@.part \
+		> $(TOP_BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/final/merge_gds.log; exit 1; }
+	@grep '^merge_gds: ' $(TOP_BUILD)/final/merge_gds.log | tail -3
+	@mv $@.part $@
+
+# Flat timing of both levels' final netlists and parasitics
+.PHONY: arvensis_vpp-flat-timing arvensis_vpp-flat-timing-case
+FLAT_SLICE := $(BUILD)/vpp_slice/final
+FLAT_OUT ?= $(TOP_BUILD)/flat_timing
+
+arvensis_vpp-flat-timing: $(TOP_BUILD)/final/done
+	PNR="$(PNR)" THREADS=$(THREADS) FLAT_OUT=$(abspath $(FLAT_OUT)) \
+	FLAT_TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v FLAT_TOP_SPEF=$(TOP_BUILD)/final/$(TOP).spef \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/vpp_slice.v FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF_OVERRIDE),$(FLAT_SLICE)/vpp_slice.spef) \
+	FLAT_FUNC_SDC=constraints/arvensis_vpp/func.sdc FLAT_SHIFT_SDC=constraints/arvensis_vpp/shift.sdc \
+	tests/flat_timing/run.sh
+
+# The same on a slice parasitics file that the case's script spoils; it must fail
+FLAT_CASE ?= tests/cases/flat_timing/slice_spef_without_nets.sed
+arvensis_vpp-flat-timing-case: $(TOP_BUILD)/final/done
+	@mkdir -p $(TOP_BUILD)/flat_timing_case
+	sed -f $(FLAT_CASE) $(FLAT_SLICE)/vpp_slice.spef > $(TOP_BUILD)/flat_timing_case/vpp_slice.spef
+	@if $(MAKE) --no-print-directory arvensis_vpp-flat-timing FLAT_OUT=$(TOP_BUILD)/flat_timing_case \
+		FLAT_SLICE_SPEF_OVERRIDE=$(TOP_BUILD)/flat_timing_case/vpp_slice.spef; then \
+		echo "flat-timing case $(FLAT_CASE): accepted, the check is broken"; exit 1; \
+	else \
+		echo "flat-timing case $(FLAT_CASE): refused, as it must be"; \
+	fi
+
+# Picture of the routed top
+arvensis_vpp-route-picture: $(TOP_BUILD)/final/done
+	PICTURE_DEF=$(abspath $(TOP_BUILD)/final/$(TOP).def) PICTURE_PNG=$(abspath $(TOP_BUILD)/final/$(TOP).png) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/arvensis_vpp/picture.tcl \
+		> $(TOP_BUILD)/final/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
+	@echo "picture: $(TOP_BUILD)/final/$(TOP).png"
 
 # Picture of the placed top
 arvensis_vpp-picture: $(TOP_BUILD)/place/done
@@ -89,3 +170,22 @@ arvensis_vpp-scan-flush: $(TOP_BUILD)/place/done
 		--chains $(TOP_BUILD)/place/reports/scan_chains.rpt --work $(TOP_BUILD)/scan_flush \
 		$(if $(wildcard $(SLICE_PLACED)/vpp_slice.v),--netlist $(SLICE_PLACED)/vpp_slice.v \
 		--through vpp_slice=$(SLICE_PLACED)/reports/scan_chains.rpt,--shell $(SLICE_SLOW_LIB) --only 4,5)
+
+# Abstract and timing views of the top, one corner a session
+.PHONY: arvensis_vpp-abstract
+arvensis_vpp-abstract: $(TOP_BUILD)/abstract/done
+
+$(TOP_BUILD)/abstract/key: $(TOP_BUILD)/final/done FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).spef \
+		$(TOP_SETUP) flow/arvensis_vpp/abstract.tcl,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/abstract/done: $(TOP_BUILD)/abstract/key
+	@for corner in slow fast typ; do \
+		echo "stage: flow/arvensis_vpp/abstract.tcl at $$corner"; \
+		log=$(TOP_BUILD)/abstract/abstract_$$corner.log; \
+		VIEW_CORNER=$$corner BLOCK_BUILD=$(abspath $(TOP_BUILD)) $(PNR) -threads $(THREADS) -no_splash \
+			-exit flow/arvensis_vpp/abstract.tcl > $$log 2>&1 \
+			|| { grep -E 'FLOW-FAIL|Error|ERROR' $$log | head -20; tail -5 $$log; exit 1; }; \
+		grep -E '^(stage|check): ' $$log; \
+	done
+	@touch $@

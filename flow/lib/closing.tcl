@@ -174,7 +174,7 @@ proc routing_markers {report} {
 
 # Read an SDC whose set_driving_cell leaves out the clock ports
 # A timing model counts the clock port's driving cell into every arc from the clock.
-proc read_constraints_without_clock_drive {sdc} {
+proc read_constraints_without_clock_drive {sdc {reader read_constraints}} {
     rename ::set_driving_cell ::set_driving_cell_everywhere
     proc ::set_driving_cell {args} {
         set sources {}
@@ -188,7 +188,7 @@ proc read_constraints_without_clock_drive {sdc} {
         ::set_driving_cell_everywhere {*}[lrange $args 0 end-1] $ports
     }
     try {
-        read_constraints $sdc
+        $reader $sdc
     } finally {
         rename ::set_driving_cell {}
         rename ::set_driving_cell_everywhere ::set_driving_cell
