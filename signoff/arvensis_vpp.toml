@@ -2,6 +2,9 @@
 include = "signoff/arvensis_vpp.limits.toml"
 design = "design.json"
 
+# The top holds four slices, so its tools get three times the usual time
+patience = 3
+
 [files]
 synth = "build/arvensis_vpp/synth/arvensis_vpp.v"
 def = "build/arvensis_vpp/final/arvensis_vpp.def"
