@@ -3,8 +3,9 @@ Arvensis-VPP bus plan
 
 The long buses of Arvensis-VPP run between the south strip of the top and the four slices, and
 from slice to slice through the 40 um channels. Every bus is registered at both ends, so no wire
-spans more than one clock. This page is the first cut, written before layout. The routed top is
-held to it by a check that is still to come.
+spans more than one clock. The routed top is held to this plan by ``make bus-plan``
+(``tests/bus_plan_check.py``), which traces stations and cycles through both netlists and reads
+each bus's layers from the routed wires.
 
 Buses
 -----
@@ -22,7 +23,7 @@ Buses
    * - ingress
      - 35 in, 4 back
      - west pin to the write port of each FIFO along the logic rows beside the FIFO row, up to 4.2 mm
-     - Metal3
+     - Metal3, Metal5 along the strip, Metal2, Metal4 down
      - pin register, FIFO write register, repeaters only along the strip
      - 2
    * - FIFO to slice
@@ -40,11 +41,11 @@ Buses
    * - egress ports
      - 4 x 34
      - east lanes of ``u_slice3`` down the 120 um east margin, then along the strip to the east pins
-     - Metal2, Metal4 down, Metal3 across
+     - Metal2, Metal4 down, Metal3, Metal5 across
      - 3, 2, 1 and 0 aligners, then a port register, all two-entry
      - see below
    * - configuration
-     - 86
+     - 41 in, 34 back
      - strip centre to each slice's south edge
      - Metal3, Metal5
      - registered at the top and in the slice
@@ -52,9 +53,14 @@ Buses
    * - line lock
      - 2 a slice
      - south pin to each slice
-     - Metal3, Metal4
+     - Metal2, Metal4 up, Metal3, Metal5 across
      - pin register, counter register, one register a slice
      - 3
+
+The first cut put the strip buses on Metal3 alone, because each FIFO blocks Metal1 to Metal4 and
+its supply straps take the Metal5 above it. Over the logic rows beside the FIFO row Metal5 is free,
+and the router takes it for the long ingress runs, so the routed plan names both horizontal layers
+there and both vertical layers for the short drops.
 
 The configuration bus carries ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``
 into a slice and ``cfg_rvalid``, ``cfg_rdata[31:0]`` and ``status_error`` back.
