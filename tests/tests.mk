@@ -114,3 +114,10 @@ signoff-top: arvensis_vpp-final
 signoff:
 	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
 		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check
+
+# Layout pictures for runs/pictures, made smaller to commit
+.PHONY: pictures
+pictures: vpp_slice-route-picture arvensis_vpp-route-picture
+	@mkdir -p runs/pictures
+	convert $(BUILD)/vpp_slice/route/vpp_slice.png -resize 480x -strip runs/pictures/vpp_slice.png
+	convert $(BUILD)/arvensis_vpp/final/arvensis_vpp.png -resize 960x -strip runs/pictures/arvensis_vpp.png

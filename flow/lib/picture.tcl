@@ -1,7 +1,8 @@
 # Layout picture from a stage's DEF
 
 set kit_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Every DEF of the flow names its generated vias after the platform technology LEF
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $::env(PICTURE_MACROS) { read_lef $kit_refs/sg13g2_sram/lef/$macro.lef }
 read_def $::env(PICTURE_DEF)
