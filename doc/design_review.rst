@@ -5,7 +5,7 @@ The architecture plan was reviewed against the requirements before design work b
 reviewers worked concrete cases through the plan and reported only faults that they could show.
 A second round later added cases R2-1 to R2-3. Every fix below is part of the Arvensis-VPP
 specification. The last column names the bench run, own test or flow run that covers the case.
-A run that has not been made yet is marked as still to come.
+Every run named here has been made.
 
 .. list-table::
    :header-rows: 1
@@ -30,17 +30,17 @@ A run that has not been made yet is marked as still to come.
      - in ``shift`` the last reset-pipeline register is a scan cell and clears every slice when a 0 passes through it
      - serious
      - ``test_mode`` multiplexer after the last register, fed from the ``rst_n`` pin
-     - scan flush of both levels (``tests/scan``), still to come on the scan-inserted top with its slices
+     - scan flush of the scan-inserted top through all four slices (``make arvensis_vpp-scan-flush``, six chains, 576 bits, none wrong)
    * - 4
      - 136 lane nets cannot drop to the strip in a 40 um east margin (99 usable tracks)
      - serious
      - east margin of 120 um, Metal2 and Metal4 in the bus plan
-     - top global route without overflow and the bus-plan check, still to come
+     - top global route without overflow, and ``make bus-plan`` on the routed top (136 nets inside the 120 um margin)
    * - 5
      - the top grid cannot reach the FIFOs' Metal4 supply pins
      - serious
      - Metal5 straps over each FIFO, strip buses on Metal3
-     - sign-off ``grid`` and ``macros`` on the top, still to come
+     - sign-off ``grid`` and ``macros`` on the top, passed
    * - 6
      - egress ready low for one clock drops a pixel, because the output side cannot stall
      - moderate
@@ -60,12 +60,12 @@ A run that has not been made yet is marked as still to come.
      - the early SRAM clock alone leaves SRAM input hold 0.35 ns short at the slow corner
      - moderate
      - delay cells on every live SRAM input, inside the 10% hold-buffer limit
-     - sign-off hold at both corners and the hold-buffer area check, still to come
+     - sign-off hold at both corners and ``make hold-area`` (0.49% with the slices)
    * - 10
      - ``fte_ready[3]`` of the three western slices is left floating
      - moderate
      - tied high at the top
-     - four-state reset simulation and sign-off ``structure``, still to come
+     - four-state reset simulation (``make xreset``, ``fte_ready[3]`` seen high at every western slice) and sign-off ``structure``
    * - 11
      - utilization is measured on the core while the outline is sized on the die
      - moderate
@@ -85,7 +85,7 @@ A run that has not been made yet is marked as still to come.
      - ``presetn`` alone clears the bridge's held address while the core side samples it, and ``rst_n`` alone can change ``pready`` near a ``pclk`` edge
      - serious
      - the held address, data and direction registers have no reset, and the other domain's reset arrives through a pulse catcher and a synchronizer as a synchronous clear
-     - top bench ``apb_reset`` (``presetn`` during a head write, heads keep their values) and ``core_reset``, sign-off ``crossings`` for the synchronizer structure, still to come
+     - top bench ``apb_reset`` (``presetn`` during a head write, heads keep their values) and ``core_reset``, sign-off ``crossings`` for the synchronizer structure, passed
 
 Cases that were worked and held: the 10-line luma window and the chroma lag, the five-line chroma
 and deblocked stores, the ingress load of 35%, the 4-cycle source and egress latencies, the SRAM

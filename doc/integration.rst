@@ -29,7 +29,7 @@ Figures that rest on the kit's typical-only data are marked as estimates in the 
 Placement and pins
 ------------------
 
-The block is about 5.35 x 2.87 mm. Ingress pins are on the west edge, the four egress ports on the
+The block is 5350.08 x 2910.60 um. Ingress pins are on the west edge, the four egress ports on the
 east edge, and APB, ``line_lock``, resets, test pins and the clock on the south edge, with ``clk``
 at the south-west corner. Keep the frame-buffer reader within the 3.2 ns ingress budget and the
 transmitters within the 5.1 ns egress budget. The block routes signals on Metal1 to Metal5 only,

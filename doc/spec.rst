@@ -443,6 +443,14 @@ The SRAM clock pins may be clocked up to 0.4 ns early, so each live SRAM input s
 two delay cells. The 58 live inputs of each of the 20 SRAMs add about 0.6% of cell area, inside the
 10% hold-buffer limit.
 
+Every slice port keeps 3.48 ns between its pin and its register. A hop between two registers of
+different blocks has 9.259 - 0.28 = 8.979 ns, so each side's budget is an input or output delay of
+5.5 ns from the mean clock arrival, and the 2.0 ns between the two pins is left for the top's wires
+and repeaters. In shift mode every port keeps half the 40 ns period. The top's port budgets are the
+requirements' own (ingress 3.2 ns, egress 5.1 ns, ``line_lock`` 4.2 ns, APB 10 ns against ``pclk``).
+The test pins of the top keep 2 ns in the functional mode, as they come from the chip's test
+controller beside the block.
+
 Clock tree targets are an insertion delay of at most 5.1 ns and a skew of at most 0.8 ns over every
 flop and SRAM clock pin of both levels. Registers on the two sides of a hop between the top and a
 slice, or between two slices, lie within 0.2 ns of each other.
@@ -460,11 +468,13 @@ and Metal5. The west and east lane pins sit at the same heights.
 =================================  ==================================================================
 item                               derivation
 =================================  ==================================================================
-standard cells (estimate)          0.55 mm2 after scan, clock tree and repair
-core area                          (0.55 + 1.057) / 0.52 = 3.09 mm2
-slice core (estimate)              1,245 x 2,490 um, fixed from the measured area at RTL freeze
-slice die                          core plus 5 um on every side
-top die                            40 + 4 slice dies + 3 x 40 + 120 wide, about 5.3 x 2.9 mm
+line stores                        4 x 685.49 x 385.37 um = 1.057 mm2
+standard cells                     0.587 mm2 in the first routed slice, after scan, tree and repair
+slice core at RTL freeze           (0.587 + 1.057) / 0.52 = 3.161 mm2, laid out as 2,619 sites by
+                                   666 rows, 1257.12 x 2517.48 um (1:2.003, 52.0%)
+slice die                          core plus 5 um on every side, 1267.12 x 2527.48 um, 3.203 mm2
+top die                            40 + 4 x 1267.12 + 3 x 40 + 120 = 5348.5 um wide, with the
+                                   strip and margins 2910.6 um high, 5350.08 x 2910.60 um, 15.57 mm2
 =================================  ==================================================================
 
 The top places the slices in a row with 40 um channels, a 40 um margin to the west and a 120 um
