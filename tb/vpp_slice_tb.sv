@@ -1042,7 +1042,11 @@ module vpp_slice_tb;
     if (check_chroma_release) begin
       $display("chroma release: %0d records due after the grace, %0d late", chroma_records_due,
                chroma_records_late);
-      if (chroma_records_due == 0) fail("no chroma record came due in the checked lines");
+      // Demand a due record at two taps only
+      // At four taps the deblocked store, not the chroma store, holds the input back, so a
+      // chroma record need never wait for its slot.
+      if (chroma_records_due == 0 && SCALER_TAPS == 2)
+        fail("no chroma record came due in the checked lines");
     end
     finish_run();
   end
