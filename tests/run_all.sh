@@ -10,6 +10,7 @@ checks=(
   bench-slice
   bench-slice-taps4
   latency
+  xreset
   ci-flow
   vpp_slice-floorplan-check
   flow-cases
