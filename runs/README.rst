@@ -74,3 +74,12 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - n/a
      - n/a
      - n/a
+   * - top, whole sign-off
+     - a6fe969
+     - SIGNOFF PASS
+     - +1.167
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 15.46
