@@ -26,7 +26,7 @@ whose layouts are rebuilt byte for byte by the later commits
 | clock skew over both levels | at most 0.8 ns | 0.12 ns | 0.26 ns flat |
 | registers on either side of a hop | within 0.2 ns | n/a | 0.11 ns worst, flat |
 | hold buffers | under 10% of cell area | 0.37% | 0.49% with the four slices |
-| slice outline | 1:2 at 52% | core 1257.12 x 2517.48 um, 52.0% | die 5350.08 x 2910.60 um |
+| outline | slice core 1:2 at 52%, 5 um die margin | core 1257.12 x 2517.48 um (3.165 mm2) at 52.0%, die 1267.12 x 2527.48 um (3.203 mm2) | die 5350.08 x 2910.60 um (15.572 mm2) |
 | channels between slices | at most 40 um | n/a | 40 um, east margin 120 um |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
 | static IR drop | 1.5% a level, 3% in all | 0.06% | 0.12% (estimate: the slices' power from their views) |
