@@ -80,7 +80,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (23 minutes on a clean clone here, 14 checks): model check, slice benches, latency probe, slice flow to placement with its checks and equivalence, early sign-off of both levels, function sign-off of both levels with coverage and mutants, bad cases |
+| `make test` | the test command of the continuous integration (23 minutes on a clean clone here, 14 checks): model check, slice benches, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off of both levels, function sign-off of both levels with coverage and mutants, bad cases |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on the slice and then the top, and the project's own checks: flat timing, scan flush, four-state reset, hold-buffer area, bus plan, latency, floorplan |
 | `make handoff` | builds the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) of both levels into `build/handoff` |
 | `make bench-slice`, `make bench-top` | the testbenches outside sign-off |
