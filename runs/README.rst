@@ -83,3 +83,12 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - 0
      - 15.46
+   * - make signoff, both levels and the own checks
+     - 2c995da
+     - SIGNOFF PASS on both levels
+     - +0.419 / +1.167
+     - 0
+     - +0.068 / +0.055
+     - 0
+     - 0
+     - 3.165 / 15.46

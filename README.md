@@ -42,7 +42,11 @@ whose layouts are rebuilt byte for byte by the later commits
 Both levels are signed off. `signoff run` ends in SIGNOFF PASS on `vpp_slice` (29 checks, commit
 `9ff1be1`) and on `arvensis_vpp` (30 checks, commit `a6fe969`, with the slice's pass found by its
 `levels` check), and every own check of `make signoff` passes
-([runs/own-checks.txt](runs/own-checks.txt), commit `3d5faa9`). `signoff/pending` lists nothing.
+([runs/own-checks.txt](runs/own-checks.txt), commit `3d5faa9`). One later `make signoff` at commit
+`2c995da` gave SIGNOFF PASS on both levels again, with the record checks matching
+`runs/signoff.csv`, and passed every own check ([runs/make-signoff.txt](runs/make-signoff.txt)).
+Its hand-off step collided with a second `make handoff` started by hand and passed when run alone.
+`signoff/pending` lists nothing.
 The RTL is frozen: the slice outline was fixed from the first routed slice, and after freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
