@@ -67,3 +67,8 @@ max = 1600
 [[goal]]
 figure = "bench_head_skew"         # FIGURE head_skew: worst spread between heads of a line's first pixel
 max = 0
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline: die 5350.08 x 2910.60 um, 40 um channels
+min = 15571500
+max = 15572400

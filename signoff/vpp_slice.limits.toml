@@ -29,3 +29,8 @@ uncertainty_ns = [0.05, 0.28]
 [[goal]]
 figure = "bench_line_clocks"       # FIGURE line_clocks: clocks to deliver a 1280-pixel line
 max = 1600
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline: die 1267.12 x 2527.48 um, core 1:2 at 52%
+min = 3202300
+max = 3202950
