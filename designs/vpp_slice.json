@@ -4,6 +4,7 @@
     "rtl/common/vpp_clock_gate.sv",
     "rtl/common/vpp_reset_sync.sv",
     "rtl/common/vpp_skid.sv",
+    "rtl/common/vpp_slot_pkg.sv",
     "rtl/common/vpp_sync.sv",
     "rtl/slice/vpp_block_classifier.sv",
     "rtl/slice/vpp_chroma_fetch.sv",

@@ -18,22 +18,10 @@ module vpp_block_classifier (
   output logic [2:0]  class_head
 );
 
+  import vpp_slot_pkg::*;
+
   localparam int BLOCKS = 90;
   localparam logic [6:0] LAST_BLOCK = 7'd89;
-
-  function automatic logic [9:0] slot_base(input logic [2:0] slot);
-    case (slot)
-      3'd0:    return 10'd0;
-      3'd1:    return 10'd180;
-      3'd2:    return 10'd360;
-      3'd3:    return 10'd540;
-      default: return 10'd720;
-    endcase
-  endfunction
-
-  function automatic logic [2:0] slot_next(input logic [2:0] slot);
-    return (slot == 3'd4) ? 3'd0 : slot + 3'd1;
-  endfunction
 
   // Compare a pixel pair; bit 1 flags a step of +1, bit 0 a step of -1
   function automatic logic [1:0] pair_step(input logic [7:0] first, input logic [7:0] second);

@@ -32,6 +32,8 @@ module vpp_deblock_filter (
   output logic [31:0] deblocked_wr_data
 );
 
+  import vpp_slot_pkg::*;
+
   localparam logic [7:0] LAST_COLUMN = 8'd180;
   localparam logic [7:0] LAST_WORD   = 8'd179;
 
@@ -43,24 +45,6 @@ module vpp_deblock_filter (
     RUN,
     DRAIN
   } state_t;
-
-  function automatic logic [9:0] slot_base(input logic [2:0] slot);
-    case (slot)
-      3'd0:    return 10'd0;
-      3'd1:    return 10'd180;
-      3'd2:    return 10'd360;
-      3'd3:    return 10'd540;
-      default: return 10'd720;
-    endcase
-  endfunction
-
-  function automatic logic [2:0] slot_next(input logic [2:0] slot);
-    return (slot == 3'd4) ? 3'd0 : slot + 3'd1;
-  endfunction
-
-  function automatic logic [2:0] slot_prev(input logic [2:0] slot);
-    return (slot == 3'd0) ? 3'd4 : slot - 3'd1;
-  endfunction
 
   state_t      state_q;
   logic        active_q;

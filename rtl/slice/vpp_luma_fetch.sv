@@ -19,6 +19,8 @@ module vpp_luma_fetch #(
   output logic [TAPS*8-1:0]  right
 );
 
+  import vpp_slot_pkg::*;
+
   localparam logic [7:0] TAIL_GROUP = 8'd180;
 
   logic [1:0]  sub_q;
@@ -101,7 +103,7 @@ module vpp_luma_fetch #(
   assign issue   = slot_valid_q && !slot_tail && ({1'b0, sub_q} < 3'(TAPS))
                    && read_mask[sub_q[$clog2(TAPS)-1:0]];
   assign rd_en   = en & issue;
-  assign rd_addr = slot_start(store_slot[sub_q[$clog2(TAPS)-1:0]*3 +: 3]) + {2'b00, slot_group_q};
+  assign rd_addr = slot_base(store_slot[sub_q[$clog2(TAPS)-1:0]*3 +: 3]) + {2'b00, slot_group_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,15 +189,5 @@ module vpp_luma_fetch #(
       col_valid <= feeding && !first_pixel;
     end
   end
-
-  function automatic logic [9:0] slot_start(input logic [2:0] number);
-    case (number)
-      3'd0:    return 10'd0;
-      3'd1:    return 10'd180;
-      3'd2:    return 10'd360;
-      3'd3:    return 10'd540;
-      default: return 10'd720;
-    endcase
-  endfunction
 
 endmodule

@@ -34,6 +34,8 @@ module vpp_unpacker (
   output logic [31:0] wr_data
 );
 
+  import vpp_slot_pkg::*;
+
   localparam logic [15:0] SYNC_CODE = 16'hF5A0;
   localparam logic [7:0]  LAST_WORD = 8'd179;
 
@@ -44,20 +46,6 @@ module vpp_unpacker (
       2'd2:    return 10'd576;
       default: return 10'd288;
     endcase
-  endfunction
-
-  function automatic logic [9:0] slot_base(input logic [2:0] slot);
-    case (slot)
-      3'd0:    return 10'd0;
-      3'd1:    return 10'd180;
-      3'd2:    return 10'd360;
-      3'd3:    return 10'd540;
-      default: return 10'd720;
-    endcase
-  endfunction
-
-  function automatic logic [2:0] slot_next(input logic [2:0] slot);
-    return (slot == 3'd4) ? 3'd0 : slot + 3'd1;
   endfunction
 
   // Slots a frame of this format advances the deblocked store by (lines mod 5)
