@@ -43,7 +43,8 @@ signoff-early-slice: vpp_slice-place
 	signoff run signoff/vpp_slice.toml --early $(BUILD)/vpp_slice/place/vpp_slice.def -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/ci-vpp_slice-early
 
-signoff-early-top: arvensis_vpp-synth
+signoff-early-top:
+	$(MAKE) --no-print-directory arvensis_vpp-synth SLICE_VIEWS_FROM=placeholder
 	signoff run signoff/arvensis_vpp.toml --early $(BUILD)/arvensis_vpp/synth/arvensis_vpp.v -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/ci-arvensis_vpp-early
 

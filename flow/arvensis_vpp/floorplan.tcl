@@ -2,26 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 top_stage_begin floorplan synth
-
-set db_block [ord::get_db_block]
-set dbu [$db_block getDbUnitsPerMicron]
-set snap [expr {round($manufacturing_grid * $dbu)}]
-proc to_dbu {value} { expr {round($value * $::dbu / $::snap) * $::snap} }
+source $flow_root/flow/lib/floorplan.tcl
 
 # Find a macro by its instance or wrapper name
-proc macro_instance {name} {
-    set found {}
-    foreach inst [$::db_block getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp "^${name}(\[./\]|$)" [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        flow_fail "expected one macro under $name, found [llength $found]"
-        end_on_failures
-    }
-    return [lindex $found 0]
-}
+proc macro_instance {name} { find_macro "^${name}(\[./\]|$)" "macro under $name" }
 
 # Size the die from the slice abstract
 set slice_master [[macro_instance [lindex $slices 0]] getMaster]
@@ -97,12 +81,6 @@ source $flow_root/flow/lib/scan_swap.tcl
 source [file join [file dirname [info script]] pdn.tcl]
 
 # Check macros and supplies
-check_macros
-check_supply_pins
-check_grid {VDD VSS}
-write_report floorplan.rpt { report_design_area }
-set fh [open $stage_out/summary.txt w]
-dict for {key value} [core_utilization] { puts $fh [format "%s %.3f" $key $value] }
-close $fh
+check_floorplan
 
 stage_end

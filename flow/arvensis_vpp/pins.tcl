@@ -9,16 +9,6 @@ set die [$db_block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
 
-proc port_bits {pattern} {
-    set bits {}
-    foreach bterm [$::db_block getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend bits [$bterm getName] }
-    }
-    lsort -dictionary $bits
-}
-
-proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
-
 proc place_row {names layer x y dx dy} {
     foreach name $names {
         place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary

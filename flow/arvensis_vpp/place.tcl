@@ -1,6 +1,7 @@
 # Top placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/layout.tcl
 top_stage_begin place floorplan
 kit_routing_layers
 
@@ -13,23 +14,7 @@ source $flow_root/flow/lib/scan_stitch.tcl
 
 check_top_constrained $stage_out/reports/check_setup.rpt
 
-# Buffer ports and repair slew, load and fanout
-estimate_parasitics -placement
-buffer_ports
-
-repair_design
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-
-# Legalize
-detailed_placement
-global_connect
-check_placement -verbose
-check_supply_pins
-
-# Report
-estimate_parasitics -placement
-stage_reports
-write_report worst_paths.rpt { report_checks -path_delay max -corner slow -group_path_count 10 -format full }
+# Buffer ports, repair, legalize and report
+repair_placement
 
 stage_end

@@ -56,26 +56,5 @@ set place_density 0.55
 
 # Load the kit, the slice views and the design as the previous stage left it
 proc top_stage_begin {stage previous} {
-    set ::stage $stage
-    set ::stage_start [clock milliseconds]
-    set ::stage_out [stage_dir $stage]
-    file mkdir $::stage_out/reports
-    puts "stage: $::block_name $stage from $previous"
-
-    read_kit_lefs $::block_macros
-    read_lef $::slice_lef
-    define_corners {*}$::corners
-    foreach corner $::corners {
-        foreach lib [corner_lib_files $corner $::block_macros] { read_liberty -corner $corner $lib }
-        read_liberty -corner $corner [dict get $::slice_libs $corner]
-    }
-    if {$previous eq "synth"} {
-        read_verilog [stage_dir synth]/$::block_name.v
-        link_design $::block_name
-    } else {
-        read_db [stage_dir $previous]/$::block_name.odb
-    }
-    kit_dont_use
-    kit_parasitics
-    read_top_constraints $::block_sdc
+    stage_begin $stage $previous [list $::slice_lef] $::slice_libs read_top_constraints
 }

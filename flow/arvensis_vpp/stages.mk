@@ -8,12 +8,15 @@ TOP_SDC := constraints/arvensis_vpp/func.sdc
 TOP_SETTINGS := THREADS=$(THREADS) $(TOOL_VERSIONS)
 TOP_SETUP := flow/arvensis_vpp/setup.tcl flow/arvensis_vpp/levels.tcl $(TOP_SDC) $(FLOW_LIB)
 
-# Slice views: the slice flow's abstract when it exists, else a placeholder
-SLICE_ABSTRACT ?= $(BUILD)/vpp_slice/abstract
-ifneq ($(wildcard $(SLICE_ABSTRACT)/vpp_slice.lef),)
-SLICE_VIEWS := $(SLICE_ABSTRACT)
-else
+# Slice views: the slice flow's abstract, which make builds first
+# CI synthesizes the top before the slice is laid out, so it asks for the placeholder views.
+SLICE_VIEWS_FROM ?= abstract
+ifeq ($(SLICE_VIEWS_FROM),placeholder)
 SLICE_VIEWS := $(TOP_BUILD)/placeholder
+else ifeq ($(SLICE_VIEWS_FROM),abstract)
+SLICE_VIEWS := $(BUILD)/vpp_slice/abstract
+else
+$(error SLICE_VIEWS_FROM must be abstract or placeholder, not $(SLICE_VIEWS_FROM))
 endif
 export SLICE_LEF := $(abspath $(SLICE_VIEWS)/vpp_slice.lef)
 export SLICE_SLOW_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_slow.lib)
@@ -104,10 +107,7 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/s
 TOP_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(TOP_MACROS),$(KIT_REFS)/sg13g2_sram/gds/$(macro).gds) $(SLICE_FINAL_GDS)
 
-# The slice's layout is keyed by its content, never made a prerequisite, so that no slice stage
-# runs from here.
-$(TOP_BUILD)/final/gds.key: $(TOP_BUILD)/final/done FORCE
-	@test -f $(SLICE_FINAL_GDS) || { echo "gds: $(SLICE_FINAL_GDS) is missing, the slice flow makes it"; exit 1; }
+$(TOP_BUILD)/final/gds.key: $(TOP_BUILD)/final/done $(SLICE_FINAL_GDS) FORCE
 	$(call stage_key,$@,$(TOP_BUILD)/final/$(TOP).def $(SLICE_FINAL_GDS) $(SLICE_LEF) flow/lib/merge_gds.py,)
 
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/gds.key

@@ -5,15 +5,17 @@ set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::tech_lef $::kit_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 set ::cell_lef $::kit_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-# Corners: slow for setup, fast for hold
+# Corners: slow for setup, fast for hold, typical for the timing views only
 set ::corners {slow fast}
 set ::cell_lib_name {
     slow sg13g2_stdcell_slow_1p08V_125C
     fast sg13g2_stdcell_fast_1p32V_m40C
+    typ sg13g2_stdcell_typ_1p20V_25C
 }
 set ::sram_lib_suffix {
     slow slow_1p08V_125C
     fast fast_1p32V_m55C
+    typ typ_1p20V_25C
 }
 
 proc corner_lib_files {corner macros} {
@@ -34,10 +36,13 @@ proc read_kit_lefs {macros} {
     foreach lef [macro_lef_files $macros] { read_lef $lef }
 }
 
-proc read_kit_libs {macros} {
-    define_corners {*}$::corners
-    foreach corner $::corners {
+# Read the kit's views of each corner, then a hardened block's view of that corner
+proc read_kit_libs {macros {corners {}} {block_libs {}}} {
+    if {![llength $corners]} { set corners $::corners }
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib [corner_lib_files $corner $macros] { read_liberty -corner $corner $lib }
+        if {[dict exists $block_libs $corner]} { read_liberty -corner $corner [dict get $block_libs $corner] }
     }
 }
 

@@ -4,8 +4,8 @@ proc stage_dir {stage} {
     return $::env(BLOCK_BUILD)/$stage
 }
 
-# Load the kit and the design as the previous stage left it
-proc stage_begin {stage previous} {
+# Load the kit, any hardened blocks' views and the design as the previous stage left it
+proc stage_begin {stage previous {block_lefs {}} {block_libs {}} {reader read_constraints}} {
     set ::stage $stage
     set ::stage_start [clock milliseconds]
     set ::stage_out [stage_dir $stage]
@@ -13,7 +13,8 @@ proc stage_begin {stage previous} {
     puts "stage: $::block_name $stage from $previous"
 
     read_kit_lefs $::block_macros
-    read_kit_libs $::block_macros
+    foreach lef $block_lefs { read_lef $lef }
+    read_kit_libs $::block_macros $::corners $block_libs
     if {$previous eq "synth"} {
         read_verilog [stage_dir synth]/$::block_name.v
         link_design $::block_name
@@ -22,7 +23,23 @@ proc stage_begin {stage previous} {
     }
     kit_dont_use
     kit_parasitics
-    read_constraints $::block_sdc
+    $reader $::block_sdc
+}
+
+# Load one corner of the final layout for its timing view
+# With several corners loaded, every view would take the slow corner's clock-to-output, which
+# hides hold misses at the level above.
+proc view_stage_begin {corner {block_lefs {}} {block_libs {}}} {
+    set ::stage abstract
+    set ::stage_out [stage_dir abstract]
+    file mkdir $::stage_out/reports
+    puts "stage: $::block_name views at the $corner corner from final"
+
+    read_kit_lefs $::block_macros
+    foreach lef $block_lefs { read_lef $lef }
+    read_kit_libs $::block_macros [list $corner] $block_libs
+    read_db [stage_dir final]/$::block_name.odb
+    read_spef [stage_dir final]/$::block_name.spef
 }
 
 proc stage_end {} {

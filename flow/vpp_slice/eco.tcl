@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/closing.tcl
+source $flow_root/flow/lib/layout.tcl
 source [file join [file dirname [info script]] margins.tcl]
 set ::clock_tree_built 1
 stage_begin eco route
@@ -74,14 +75,7 @@ check_placement -verbose
 check_supply_pins
 
 # Check routes, antennas and wiring
-detailed_route -check_only -output_drc $stage_out/reports/route_drc.rpt
-set markers [routing_markers $stage_out/reports/route_drc.rpt]
-if {$markers} { flow_fail "$markers routing markers, see reports/route_drc.rpt" }
-set antennas [check_antennas -report_file $stage_out/reports/antenna.rpt]
-if {$antennas} { flow_fail "$antennas antenna violations, see reports/antenna.rpt" }
-set faults [check_wiring]
-if {$faults} { flow_fail "$faults wiring faults" }
-puts "check: $markers routing markers, $antennas antenna violations, $faults wiring faults"
+set checked [check_routes -wiring]
 stage_end
 
 # Report before and after on extracted wires
@@ -91,5 +85,4 @@ set after [corner_slacks]
 dict for {key value} $before { puts [format "eco: %-22s %8s -> %8s" $key $value [dict get $after $key]] }
 add_summary $after
 add_summary [hold_cell_figures]
-add_summary [list eco_hold_pads $padded eco_nets [llength $changed] routing_markers $markers \
-    antenna_violations $antennas]
+add_summary [list eco_hold_pads $padded eco_nets [llength $changed] {*}$checked]

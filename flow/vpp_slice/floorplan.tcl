@@ -2,24 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin floorplan synth
-
-set db_block [ord::get_db_block]
-set dbu [$db_block getDbUnitsPerMicron]
+source $flow_root/flow/lib/floorplan.tcl
 
 # Find the line store macros by wrapper name
-proc sram_instance {wrapper} {
-    set found {}
-    foreach inst [$::db_block getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${wrapper}\[./\]" [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        flow_fail "expected one line store under $wrapper, found [llength $found]"
-        end_on_failures
-    }
-    return [lindex $found 0]
-}
+proc sram_instance {wrapper} { find_macro "(^|\[./\])${wrapper}\[./\]" "line store under $wrapper" }
 
 # Measure the synthesized cells and line stores
 set cell_area 0.0
@@ -91,8 +77,6 @@ puts "floorplan: line store pins on the $edge edge"
 # Two facing pairs at the west edge, pins toward a channel between them
 set free_height [expr {$core_y1 - $core_y0 - $south_band - 4 * $sram_height - $sram_back_gap}]
 set channel [expr {floor($free_height / 2 / $row_height) * $row_height}]
-set snap [expr {round($manufacturing_grid * $dbu)}]
-proc to_dbu {value} { expr {round($value * $::dbu / $::snap) * $::snap} }
 
 set top_y $core_y1
 set placed {}
@@ -129,21 +113,11 @@ source [file join [file dirname [info script]] pins.tcl]
 check_constrained $stage_out/reports/check_setup.rpt
 
 # Swap flops for scan flops before the grid is built
-if {[file exists $flow_root/flow/lib/scan_swap.tcl]} {
-    source $flow_root/flow/lib/scan_swap.tcl
-} else {
-    puts "floorplan: NOTE flow/lib/scan_swap.tcl is missing, flops stay plain; this floorplan is not scan-complete"
-}
+source $flow_root/flow/lib/scan_swap.tcl
 
 source [file join [file dirname [info script]] pdn.tcl]
 
 # Check macros and supplies
-check_macros
-check_supply_pins
-check_grid {VDD VSS}
-write_report floorplan.rpt { report_design_area }
-set fh [open $stage_out/summary.txt w]
-dict for {key value} [core_utilization] { puts $fh [format "%s %.3f" $key $value] }
-close $fh
+check_floorplan
 
 stage_end

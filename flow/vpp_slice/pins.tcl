@@ -9,16 +9,6 @@ set die [$db_block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
 
-proc port_bits {pattern} {
-    set bits {}
-    foreach bterm [$::db_block getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend bits [$bterm getName] }
-    }
-    lsort -dictionary $bits
-}
-
-proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
-
 # Lanes in the south band
 # Lane j bit k sits at the same height on both edges, so the hop between slices runs straight.
 set lane_y [on_track [expr {$core_y0 + 40.0}] 0.42]

@@ -1,6 +1,7 @@
 # Slice placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/layout.tcl
 stage_begin place floorplan
 kit_routing_layers
 
@@ -8,31 +9,12 @@ kit_routing_layers
 global_placement -timing_driven -density $place_density
 
 # Stitch scan chains by location
-if {[file exists $flow_root/flow/lib/scan_stitch.tcl]} {
-    set scan_report $stage_out/reports/scan_chains.rpt
-    source $flow_root/flow/lib/scan_stitch.tcl
-} else {
-    puts "place: NOTE flow/lib/scan_stitch.tcl is missing, chains stay unstitched; this placement is not scan-complete"
-}
+set scan_report $stage_out/reports/scan_chains.rpt
+source $flow_root/flow/lib/scan_stitch.tcl
 
 check_constrained $stage_out/reports/check_setup.rpt
 
-# Buffer ports and repair slew, load and fanout
-estimate_parasitics -placement
-buffer_ports
-repair_design
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-
-# Legalize
-detailed_placement
-global_connect
-check_placement -verbose
-check_supply_pins
-
-# Report
-estimate_parasitics -placement
-stage_reports
-write_report worst_paths.rpt { report_checks -path_delay max -corner slow -group_path_count 10 -format full }
+# Buffer ports, repair, legalize and report
+repair_placement
 
 stage_end

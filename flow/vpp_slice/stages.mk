@@ -139,6 +139,8 @@ $(SLICE_BUILD)/abstract/done: $(SLICE_BUILD)/abstract/key
 	done
 	@touch $@
 
+$(addprefix $(SLICE_BUILD)/abstract/$(SLICE),.lef _slow.lib _fast.lib _typ.lib): $(SLICE_BUILD)/abstract/done ;
+
 # Picture of the routed slice
 vpp_slice-route-picture: $(SLICE_BUILD)/route/done
 	PICTURE_DEF=$(SLICE_BUILD)/route/$(SLICE).def PICTURE_MACROS="$(SLICE_MACROS)" \
