@@ -27,8 +27,11 @@ FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl))
 # Slice stages
 include flow/vpp_slice/stages.mk
 
-# Top stages, once they are written
--include flow/arvensis_vpp/stages.mk
+# Top stages
+include flow/arvensis_vpp/stages.mk
+
+# Hand-off views
+include flow/handoff.mk
 
 # Testbenches and own checks
 include tests/tests.mk

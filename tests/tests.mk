@@ -93,17 +93,8 @@ bus-plan:
 		$(BUS_PLAN_INPUTS) --plan $(CHECKS_BUILD)/bus_plan_lanes_metal2.rst
 	python3 tests/bus_plan_check.py $(BUS_PLAN_INPUTS)
 
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff signoff signoff-slice signoff-top
-
-handoff: vpp_slice-final vpp_slice-abstract arvensis_vpp-final arvensis_vpp-abstract
-	@mkdir -p $(HANDOFF)
-	cp $(foreach suffix,gds v spef sdc,$(BUILD)/arvensis_vpp/final/arvensis_vpp.$(suffix)) $(HANDOFF)/
-	cp $(BUILD)/arvensis_vpp/abstract/arvensis_vpp.lef $(BUILD)/arvensis_vpp/abstract/arvensis_vpp_*.lib $(HANDOFF)/
-	cp $(foreach suffix,gds v spef sdc,$(BUILD)/vpp_slice/final/vpp_slice.$(suffix)) $(HANDOFF)/
-	cp $(BUILD)/vpp_slice/abstract/vpp_slice.lef $(BUILD)/vpp_slice/abstract/vpp_slice_*.lib $(HANDOFF)/
-	@ls $(HANDOFF)
+# Hand-off views of both levels are made by flow/handoff.mk
+.PHONY: signoff signoff-slice signoff-top
 
 # Whole sign-off of both levels, the slice first, then the project's own checks
 signoff-slice: vpp_slice-final vpp_slice-abstract

@@ -54,7 +54,10 @@ set scan_sync_patterns {*stage1_q*}
 # Global placement
 set place_density 0.55
 
+# Views of the hardened blocks inside, and the reader of this level's constraints
+set level_views [list [list $slice_lef] $slice_libs read_top_constraints]
+
 # Load the kit, the slice views and the design as the previous stage left it
 proc top_stage_begin {stage previous} {
-    stage_begin $stage $previous [list $::slice_lef] $::slice_libs read_top_constraints
+    stage_begin $stage $previous {*}$::level_views
 }

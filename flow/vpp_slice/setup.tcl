@@ -8,6 +8,9 @@ set block_macros {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set block_sdc $flow_root/constraints/vpp_slice/func.sdc
 set block_shift_sdc $flow_root/constraints/vpp_slice/shift.sdc
 
+# Views of the hardened blocks inside, and the reader of this level's constraints
+set level_views {{} {} read_constraints}
+
 # Line stores, north to south, by the wrapper instance that holds each macro
 set sram_pairs {{u_luma_a u_luma_b} {u_chroma u_deblocked}}
 
