@@ -1,5 +1,7 @@
 # Testbenches and own checks
 
+include tests/flat_timing/ports.mk
+
 export VERILATE
 SIGNOFF_JOBS ?= 6
 

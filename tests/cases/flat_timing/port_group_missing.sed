@@ -1,0 +1,2 @@
+# Port groups without status_error, which leaves that slice port in no group
+/^status_error /d
