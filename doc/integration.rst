@@ -4,59 +4,336 @@ Arvensis-VPP integration notes
 Arvensis-VPP is delivered as one hardened block, ``arvensis_vpp``, that contains four hardened
 ``vpp_slice`` partitions and four input FIFOs. You place it next to the frame-buffer reader on its
 west side and the four display transmitters on its east side. This page gives what chip
-integration needs beyond the ports and registers of the Arvensis-VPP interface description.
+integration needs beyond the ports and registers of the Arvensis-VPP interface description. Each
+figure names the commit of the run it comes from.
 
 Views
 -----
 
-``make handoff`` builds every view from the repository and copies it to ``build/handoff/``.
+``make handoff`` writes the views of each level into a folder of its own,
+``build/handoff/arvensis_vpp/`` and ``build/handoff/vpp_slice/``. In the table, ``BLOCK`` stands
+for the level's name.
 
-================================  ==============================================================
-view                              contents
-================================  ==============================================================
-``arvensis_vpp.gds``              the block, merged with the slices, the FIFOs and the kit cells
-``arvensis_vpp.lef``              abstract with pins, supply pins on TopMetal2 and obstructions
-``arvensis_vpp_{slow,typ,fast}``  timing views, one corner each, written from the final layout
-``.lib``
-``arvensis_vpp.v``                final netlist of the top, with the slices as instances
-``vpp_slice.v``                   final netlist of the slice
-``*.spef``                        extracted parasitics of the top and of the slice
-``arvensis_vpp.sdc``              the functional constraints the block was closed with
-================================  ==============================================================
+==================  ==========================================================================
+file                contents
+==================  ==========================================================================
+``BLOCK.lef``       abstract with signal pins, supply pins and obstructions
+``BLOCK_slow.lib``  timing view at the slow corner (1.08 V, 125 C)
+``BLOCK_typ.lib``   timing view at the typical corner (1.20 V, 25 C)
+``BLOCK_fast.lib``  timing view at the fast corner (1.32 V, -40 C)
+``BLOCK.v``         final netlist. The top's holds the slices as instances.
+``BLOCK.spef``      parasitics extracted from the final layout
+``func.sdc``        functional constraints, written from the final layout by a timing session,
+                    with every budget resolved to numbers
+``shift.sdc``       scan shift constraints, written the same way
+``BLOCK.gds``       final layout. The top's is merged with the slices, the FIFOs and the kit cells.
+==================  ==========================================================================
 
-Figures that rest on the kit's typical-only data are marked as estimates in the run records.
+``build/handoff/manifest.txt`` lists every file with its size, SHA-256 and the commit it was built
+from. Use the views of one manifest together. A gate-level simulation or flat timing run of the
+block reads both netlists and both parasitics files, the slice's once for each of the four
+instances.
 
-Placement and pins
-------------------
+Pins and sides
+--------------
 
-The block is 5350.08 x 2910.60 um. Ingress pins are on the west edge, the four egress ports on the
-east edge, and APB, ``line_lock``, resets, test pins and the clock on the south edge, with ``clk``
-at the south-west corner. Keep the frame-buffer reader within the 3.2 ns ingress budget and the
-transmitters within the 5.1 ns egress budget. The block routes signals on Metal1 to Metal5 only,
-so you can route over it on TopMetal1 and TopMetal2 between its straps.
+The block is 5350.08 x 2910.60 um. Its signals use Metal2 to Metal5 only, so you can route over it
+on TopMetal1 and TopMetal2 between its straps.
+
+============================================  ======  ===============================  =========
+group                                         dir     edge                             layer
+============================================  ======  ===============================  =========
+``in_valid``, ``in_head``, ``in_data``        in      west, centred on the strip       Metal3
+``in_ready``                                  out     west, with the ingress inputs    Metal3
+``egN_valid``, ``egN_data``                   out     east, head by head in the strip  Metal3
+``egN_ready``                                 in      east, with its head's outputs    Metal3
+``clk``                                       in      south, at the south-west corner  Metal4
+``rst_n``, ``line_lock``                      in      south, west of the APB pins      Metal4
+``pclk``, ``presetn``                         in      south, middle                    Metal4
+``psel``, ``penable``, ``pwrite``             in      south, middle                    Metal4
+``paddr``, ``pwdata``                         in      south, middle                    Metal4
+``prdata``, ``pready``, ``pslverr``, ``irq``  out     south, middle                    Metal4
+``test_mode``, ``scan_en``, ``scan_in``       in      south, east of the APB pins      Metal4
+``scan_out``                                  out     south, east of the APB pins      Metal4
+``VDD``, ``VSS``                              supply  straps over the whole block      TopMetal2
+============================================  ======  ===============================  =========
+
+Clock and port budgets
+----------------------
+
+``clk`` is 108 MHz and ``pclk`` 50 MHz, asynchronous to each other. Inside the block ``clk``
+reaches the registers of both levels at a mean of 3.88 ns after the pin at the slow corner and
+1.66 ns at the fast corner, at most 3.96 ns, with a skew of 0.26 ns (flat timing, commit
+``2c995da``). The top's own sign-off puts the mean of its own registers at 4.03 ns and 1.65 ns
+(commit ``2c995da``).
+
+Every port budget counts from that mean register arrival, not from the clock pin. The split of a
+register-to-register hop into budgets is derived in the Arvensis-VPP specification, section
+Memories and timing budgets. Clock the registers on the far side of each port at the block's mean
+arrival, and keep the frame-buffer reader within the 3.2 ns ingress budget, the transmitters within
+the 5.1 ns egress budget, ``line_lock`` within 4.2 ns and the APB master within 10 ns against
+``pclk``. Every minimum input and output delay is 0 ns, with 0.05 ns of hold uncertainty.
+
+Drive ``rst_n`` and ``presetn`` asynchronously. Each is synchronized inside. After ``rst_n`` ends,
+the frame-buffer reader must restart every head at a frame header, and the first ``line_lock``
+strobe after it is a frame start. ``line_lock`` must come every 2,400 clocks, one clock wide. A
+frame is 750 strobes.
+
+Hold at the egress ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The thinnest margin of the design is hold at the egress ports at the fast corner, where flat timing
+of both levels measures +8 ps (``eg1_data[15]``, commit ``2c995da``). The +55 ps that the top's own
+sign-off reports is its worst hold anywhere, at the write data of FIFO 1
+(``u_fifo1.u_macro/A_DIN[17]``). The same sign-off reads +153 ps at ``eg1_data[15]``.
+
+The port register and its path are the same in both runs. The runs differ in the register that the
+0 ns minimum output delay counts from. ``at_mean_arrival`` takes the register clock pin nearest the
+mean of the registers being timed. In sign-off of the top alone the slices are views, so it takes a
+top register, ``u_port1.skid_data_q[25]``, on the same branch of the top's tree as the port
+registers. In flat timing the mean covers the 20,865 registers of both levels, and it takes a slice
+register, ``u_slice0/u_input.u_filter.window_left_q[0][19]``, whose clock leaves the port registers'
+path after the eighth buffer of the clock trunk. The flat timing check counts the hold requirement
+from that register's late clock arrival and gives back only the pessimism of the path both clocks
+share, 0.058 ns.
+
+=============================================  ===========================  ===========
+run                                            reference register           hold (ns)
+=============================================  ===========================  ===========
+top sign-off with the slices' views            ``u_port1.skid_data_q[25]``  +0.153
+flat timing of both levels                     slice register               +0.008
+=============================================  ===========================  ===========
+
+Both rows come from runs at commit ``2c995da``. Your receiving registers share no clock path with
+the port registers inside the block, so take +8 ps as the margin and check hold at the egress ports
+in your own chip timing with the delivered views.
+
+Slice ports and budgets
+-----------------------
+
+You need this table when you re-time the top with the slice's abstract. Every slice port has an
+input or output delay against the mean arrival of ``clk`` at the slice's registers, 5.5 ns in the
+functional mode and 20 ns in shift mode, with 0 ns for hold. The slack columns give the worst
+path through the group over the four instances in flat timing of both levels (``make flat-ports``,
+commit ``RELEASE_COMMIT``), setup at the slow corner and hold at the fast one, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 11 10 10 13 13 13 13
+
+   * - group
+     - dir
+     - edge, layer
+     - budget, func / shift
+     - counts from
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - ``src_valid``, ``src_data``
+     - in
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +6.336 ``u_slice2``
+     - +0.310 ``u_slice1``
+     - +37.077 ``u_slice2``
+     - +0.310 ``u_slice1``
+   * - ``src_credit``
+     - out
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +5.707 ``u_slice3``
+     - +0.451 ``u_slice0``
+     - +36.448 ``u_slice3``
+     - +0.451 ``u_slice0``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +4.627 ``u_slice3``
+     - +0.303 ``u_slice1``
+     - +35.368 ``u_slice3``
+     - +0.303 ``u_slice1``
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +4.310 ``u_slice3``
+     - +0.483 ``u_slice1``
+     - +35.051 ``u_slice3``
+     - +0.483 ``u_slice1``
+   * - ``status_error``
+     - out
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +5.544 ``u_slice3``
+     - +0.279 ``u_slice1``
+     - +36.285 ``u_slice3``
+     - +0.279 ``u_slice1``
+   * - ``line_start``
+     - in
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +7.201 ``u_slice3``
+     - +0.217 ``u_slice1``
+     - +37.942 ``u_slice3``
+     - +0.217 ``u_slice1``
+   * - ``frame_start``
+     - in
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +6.941 ``u_slice0``
+     - +0.243 ``u_slice1``
+     - +37.682 ``u_slice0``
+     - +0.243 ``u_slice1``
+   * - ``rst_n``
+     - in
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +3.703 ``u_slice3``
+     - +0.303 ``u_slice2``
+     - +3.742 ``u_slice3``
+     - not timed
+   * - ``ftw_valid``, ``ftw_data`` (west lanes)
+     - in
+     - west, Metal3
+     - 5.5 / 20
+     - slice mean
+     - +5.457 ``u_slice2``
+     - +0.374 ``u_slice2``
+     - +36.199 ``u_slice2``
+     - +0.374 ``u_slice2``
+   * - ``ftw_ready``
+     - out
+     - west, Metal3
+     - 5.5 / 20
+     - slice mean
+     - +5.508 ``u_slice1``
+     - +0.447 ``u_slice3``
+     - +36.250 ``u_slice1``
+     - +0.447 ``u_slice3``
+   * - ``fte_valid``, ``fte_data`` (east lanes)
+     - out
+     - east, Metal3
+     - 5.5 / 20
+     - slice mean
+     - +4.417 ``u_slice3``
+     - +0.253 ``u_slice3``
+     - +35.158 ``u_slice3``
+     - +0.253 ``u_slice3``
+   * - ``fte_ready``
+     - in
+     - east, Metal3
+     - 5.5 / 20
+     - slice mean
+     - +5.508 ``u_slice0``
+     - +0.300 ``u_slice3``
+     - +36.250 ``u_slice0``
+     - +0.300 ``u_slice3``
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +1.949 ``u_slice3``
+     - +0.301 ``u_slice0``
+     - +17.029 ``u_slice0``
+     - +0.301 ``u_slice0``
+   * - ``scan_out``
+     - out
+     - south, Metal4
+     - 5.5 / 20
+     - slice mean
+     - +3.805 ``u_slice3``
+     - +0.663 ``u_slice3``
+     - +16.546 ``u_slice3``
+     - +0.663 ``u_slice3``
+
+``clk`` enters each slice in the middle of its south edge on Metal4. At the slice's first clock
+buffer the rising edge arrives 2.16 ns (early) to 2.43 ns (late) after the top's ``clk`` pin at the
+slow corner and 0.92 to 1.04 ns at the fast corner, over the four instances.
+
+Both hold columns come from the same fast corner and match, because hold does not depend on the
+period. In shift mode ``scan_en`` and ``test_mode`` are held at 1, and ``test_mode`` takes the
+slices' reset from the ``rst_n`` pin, which is static and is not checked for hold. The worst
+functional setup through the test inputs is the top's ``scan_en`` pin with its 2 ns budget. The
+lanes of ``u_slice0``'s west edge and lane 3 of ``u_slice0`` to ``u_slice2`` are tied or open at
+the top and carry no path.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are on TopMetal2 straps that run over the whole block. Feed them from the chip
-grid along their full length. The static drop inside the block is held to 1.5% of the supply at
-each level, so the chip grid must keep its own share within the rest of the 3% budget.
+``VDD`` and ``VSS`` come in on TopMetal2 straps that run over the whole block. Feed them from the
+chip grid along their full length.
 
-Clock and reset
----------------
+=========================================  ===================  ===================================
+figure                                     value                run
+=========================================  ===================  ===================================
+power of the block, typical corner         118.9 mW             top sign-off, commit ``2c995da``
+slices and FIFOs, from their views         109.7 mW             top sign-off, commit ``2c995da``
+power of one slice, typical corner         27.2 mW              slice sign-off, commit ``2c995da``
+static IR drop, slice                      0.060%, 0.72 mV      slice sign-off, commit ``2c995da``
+static IR drop, top (estimate)             0.117%, 1.40 mV      top sign-off, commit ``2c995da``
+=========================================  ===================  ===================================
 
-``clk`` is 108 MHz and ``pclk`` 50 MHz, asynchronous to each other. The insertion delay inside the
-block is about 4 ns at the slow corner, and the port budgets count from the mean arrival at the
-block's registers. Drive ``rst_n`` and ``presetn`` asynchronously. Each is synchronized inside. After
-``rst_n`` ends, the frame-buffer reader must restart every head at a frame header, and the first
-``line_lock`` strobe after it is a frame start.
+The power figures are for the workload bench at 108 MHz and leave out glitch power, because the
+activity comes from a simulation without cell delays.
 
-``line_lock`` must come every 2,400 clocks, one clock wide. A frame is 750 strobes.
+The specification allows a static drop of 3% on each rail, 1.5% for each level, because the drops
+of the two levels add. Each level was analysed with ideal supplies at its own supply pins. The
+slice's drop is measured on its layout. The top's is an estimate, because the slices' currents come
+from their timing views. Together the two levels take under 0.18% on either rail. The drop of your
+grid up to the block's TopMetal2 pins is outside this budget. If your chip's budget counts from the
+pads to the cells, the block leaves about 2.8% of the supply to your grid.
 
 Test
 ----
 
 The block has six scan chains. Chains 0 to 3 run through chain ``k`` of ``u_slice0`` to
 ``u_slice3`` in turn, chain 4 holds the top's ``clk`` registers and chain 5 its ``pclk`` registers.
-In shift mode hold ``test_mode`` and ``scan_en`` high and drive both clock pins at 25 MHz.
-``test_mode`` also bypasses the reset synchronizers, so ``rst_n`` must be high during shift.
+The longest chain holds 4,900 flops. A flush of all six chains on the final netlists compared 576
+bits with none wrong (``make arvensis_vpp-scan-flush``, commit ``3d5faa9``).
+
+===================  ===============  ==============  =============================================
+pin                  functional       shift           effect
+===================  ===============  ==============  =============================================
+``test_mode``        0                1               opens every clock gate and takes every reset
+                                                      from its pin, bypassing the synchronizers
+``scan_en``          0                1               selects the scan input of every flop
+``rst_n``            as needed        1               reaches the registers directly in test mode,
+                                                      so it must stay high during shift
+``presetn``          as needed        1               the same for the ``pclk`` registers
+``clk``, ``pclk``    108 / 50 MHz     25 MHz          the tester's shift clock on both pins
+===================  ===============  ==============  =============================================
+
+``test_mode`` is a static strap, held low in functional operation. In shift mode ``scan_in`` and
+``scan_out`` keep 20 ns, half the 40 ns period, on the tester's side of each pin, counted from the
+mean register arrival of the chain's clock (``pclk`` for chain 5). In the functional mode the scan
+pins keep 2 ns against ``clk`` (10 ns against ``pclk`` for chain 5), because they come from the
+chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.835 ns
+of setup and +8 ps of hold (commit ``2c995da``).
+
+What is not signed off
+----------------------
+
+These points remain open or rest on estimates:
+
+- Hold at the egress ports, +8 ps in flat timing, must be checked again in your chip timing.
+- The top's IR drop is an estimate, because the slices' currents come from their views. The power
+  figures leave out glitch power.
+- Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode of its own.
+- The benches simulate the first lines of a frame and, in two runs, a frame end and a second
+  frame. The 750-line wrap of the line counter at the top and sequence numbers past 8,192 lines are
+  not simulated.
+- Seven mutants survive that no bench can reach, each with its reason in run record 02.
+- The slice is built with 2 scaler taps. The 4-tap build passes the slice bench but has not been
+  taken through layout.
+- The top's design rule decks ran the kit's main rules. The extra rules ran on each slice's layout.

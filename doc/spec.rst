@@ -426,15 +426,61 @@ flops. It is function, so it stays.
 Memories and timing budgets
 ---------------------------
 
+The core clock ``clk`` has a period of 9.259 ns. Both levels are closed with 0.28 ns of setup and
+0.05 ns of hold uncertainty and a 5% derate on cell and wire delays. Clock tree targets are an
+insertion delay of at most 5.1 ns and a skew of at most 0.8 ns over every flop and SRAM clock pin of
+both levels. Registers on the two sides of a hop between the top and a slice, or between two slices,
+lie within 0.2 ns of each other.
+
+Port budgets
+~~~~~~~~~~~~
+
+A hop between registers of two blocks (the top and a slice, or two slices) crosses two pins. The
+period less the setup uncertainty is split into the launching block's time from its register to its
+pin, the top's wires and repeaters between the two pins, and the capturing block's time from its
+pin to its register. Each block sees the two parts outside it as one input or output delay of
+5.5 ns.
+
+=====================================  =============================================================
+item                                   derivation
+=====================================  =============================================================
+``clk`` period                         9.259 ns (108 MHz)
+left after setup uncertainty           9.259 - 0.28 = 8.979 ns
+port budget of each block              input or output delay of 5.5 ns
+each block, between pin and register   8.979 - 5.5 = 3.479 ns
+top's wires and repeaters, pin to pin  8.979 - 2 x 3.479 = 2.021 ns
+hold                                   input and output delay of 0 ns, 0.05 ns uncertainty
+shift mode, 25 MHz                     input or output delay of 40 / 2 = 20 ns, which leaves
+                                       40 - 0.28 - 20 = 19.72 ns inside each block
+=====================================  =============================================================
+
+The constraints round the two shares to 3.48 ns and 2.0 ns, which add up to only 8.96 ns. The
+19 ps left over falls to the top's wires. The exact shares add up to 8.979 ns (3.479 + 2.021 +
+3.479), and each budget is the far block's share plus the wires (3.479 + 2.021 = 5.5 ns).
+
+A budget counts from the mean arrival of ``clk`` at the registers of the level being timed, not from
+the clock pin. The constraints take that point from the sign-off helper ``at_mean_arrival``, which
+names as reference of every input and output delay the register clock pin nearest the mean at every
+corner. SRAMs, clock gates and, where the top is timed with their views, the slices are left out of
+the mean. A block's own share therefore also covers the spread of its registers around the mean.
+Before the clock tree is built the budgets count from the ideal clock edge.
+
+The top's port budgets are the requirements' own (ingress 3.2 ns, egress 5.1 ns, ``line_lock``
+4.2 ns, APB 10 ns against ``pclk``), counted from the same point. The test pins of the top keep 2 ns
+in the functional mode, as they come from the chip's test controller beside the block.
+
+SRAMs
+~~~~~
+
 Every SRAM has ``A_DLY`` and ``B_DLY`` tied high, its BIST inputs tied inactive and its bit masks
 tied to all ones, behind a wrapper. The 1024x32 read is the tightest path of the design.
 
 ==============================  =====================================================
 item                            figure
 ==============================  =====================================================
-period less setup uncertainty   9.259 - 0.280 = 8.979 ns
 SRAM clock to ``DOUT``, slow    7.60 ns, 7.98 ns with the 5% derate
-margin for the ``DOUT`` flop    1.0 ns, less its setup; 0.4 ns more where the SRAM clock is early
+margin for the ``DOUT`` flop    8.979 - 7.98 = 1.0 ns less its setup, and 0.4 ns more where
+                                the SRAM clock is early
 SRAM input hold, slow / fast    up to 1.05 ns / 0.40 ns
 flop clock to output            about 0.3 ns
 ==============================  =====================================================
@@ -442,18 +488,6 @@ flop clock to output            about 0.3 ns
 The SRAM clock pins may be clocked up to 0.4 ns early, so each live SRAM input still needs one or
 two delay cells. The 58 live inputs of each of the 20 SRAMs add about 0.6% of cell area, inside the
 10% hold-buffer limit.
-
-Every slice port keeps 3.48 ns between its pin and its register. A hop between two registers of
-different blocks has 9.259 - 0.28 = 8.979 ns, so each side's budget is an input or output delay of
-5.5 ns from the mean clock arrival, and the 2.0 ns between the two pins is left for the top's wires
-and repeaters. In shift mode every port keeps half the 40 ns period. The top's port budgets are the
-requirements' own (ingress 3.2 ns, egress 5.1 ns, ``line_lock`` 4.2 ns, APB 10 ns against ``pclk``).
-The test pins of the top keep 2 ns in the functional mode, as they come from the chip's test
-controller beside the block.
-
-Clock tree targets are an insertion delay of at most 5.1 ns and a skew of at most 0.8 ns over every
-flop and SRAM clock pin of both levels. Registers on the two sides of a hop between the top and a
-slice, or between two slices, lie within 0.2 ns of each other.
 
 Floorplan
 ---------
