@@ -15,6 +15,9 @@ module arvensis_vpp_tb;
   localparam int LINE_LIMIT  = 1600;
   localparam int FIRST_PIXEL = 136;
   localparam int MAX_LINES   = 48;
+  localparam int LONG_FRAMES = 2;
+  localparam int LONG_LINES  = LONG_FRAMES * FRAME_LINES + 12;
+  localparam int TRACKED     = LONG_LINES;
   localparam int PREFILL_LOW   = 1000;
   localparam int PREFILL_WORDS = 3000;
 
@@ -139,6 +142,8 @@ module arvensis_vpp_tb;
   int            stream_words [HEADS];
   int            word_index   [HEADS];
   int            word_limit   [HEADS];
+  int            stream_origin [HEADS];
+  vpp_picture    stream_queue [HEADS][$];
   bit [31:0]     lead_words   [HEADS][$];
   bit            reader_on = 1'b0;
   int            reader_percent = 94;
@@ -159,9 +164,24 @@ module arvensis_vpp_tb;
     stream_words[h] = picture[h].num_words();
     word_index[h] = 0;
     word_limit[h] = 32'h7FFF_FFFF;
+    stream_origin[h] = 0;
+    stream_queue[h].delete();
     lead_words[h].delete();
     note($sformatf("head %0d streams %s, seed %0d", h, format_name(format, parity), seed));
   endtask
+
+  // Take the next stream word of head h. The picture repeats unless another is queued behind it.
+  function automatic logic [31:0] next_stream_word(int h);
+    logic [31:0] word;
+    if (stream_queue[h].size() > 0 && word_index[h] - stream_origin[h] == stream_words[h]) begin
+      picture[h] = stream_queue[h].pop_front();
+      stream_words[h] = picture[h].num_words();
+      stream_origin[h] = word_index[h];
+    end
+    word = picture[h].stream_word((word_index[h] - stream_origin[h]) % stream_words[h]);
+    word_index[h]++;
+    return word;
+  endfunction
 
   // Line lock and line tracking
   bit     lock_on = 1'b0;
@@ -171,16 +191,17 @@ module arvensis_vpp_tb;
   int     strobe_limit = 32'h7FFF_FFFF;
   int     strobe_count = 0;
   bit     tracking_on = 1'b1;
-  longint strobe_cycle [MAX_LINES + 8];
+  int     tracked_lines = MAX_LINES;
+  longint strobe_cycle [TRACKED + 8];
 
-  bit     line_seen     [HEADS][MAX_LINES];
-  int     line_pixels   [HEADS][MAX_LINES];
-  longint line_first    [HEADS][MAX_LINES];
-  longint line_last     [HEADS][MAX_LINES];
-  bit     line_expected [HEADS][MAX_LINES];
-  bit     pixel_check   [HEADS][MAX_LINES];
-  int     line_mismatch [HEADS][MAX_LINES];
-  bit     timing_check  [HEADS][MAX_LINES];
+  bit     line_seen     [HEADS][TRACKED];
+  int     line_pixels   [HEADS][TRACKED];
+  longint line_first    [HEADS][TRACKED];
+  longint line_last     [HEADS][TRACKED];
+  bit     line_expected [HEADS][TRACKED];
+  bit     pixel_check   [HEADS][TRACKED];
+  int     line_mismatch [HEADS][TRACKED];
+  bit     timing_check  [HEADS][TRACKED];
   int     current_line  [HEADS];
   int     pixel_index   [HEADS];
   int     mismatches    [HEADS];
@@ -189,16 +210,29 @@ module arvensis_vpp_tb;
   bit     switch_seen     [HEADS];
   longint switch_deadline [HEADS];
 
+  // Models of each frame and the strobes that gave a frame start, for the long run
+  bit            frames_on = 1'b0;
+  vpp_picture    frame_picture [HEADS][LONG_FRAMES + 1];
+  vpp_head_model frame_model   [HEADS][LONG_FRAMES + 1];
+  int            frame_starts  [HEADS][$];
+
+  // Expected egress word of pixel j in the line of strobe label
+  function automatic logic [31:0] model_word(int h, int label, int j);
+    if (frames_on) return frame_model[h][label / FRAME_LINES].egress_word(label % FRAME_LINES, j);
+    return model[h].egress_word(label, j);
+  endfunction
+
   function automatic void clear_tracking();
     strobe_count = 0;
-    for (int k = 0; k < MAX_LINES + 8; k++) strobe_cycle[k] = 0;
+    for (int k = 0; k < TRACKED + 8; k++) strobe_cycle[k] = 0;
     for (int h = 0; h < HEADS; h++) begin
       current_line[h] = -1;
       pixel_index[h] = 0;
       mismatches[h] = 0;
       switch_line[h] = -1;
       switch_seen[h] = 1'b0;
-      for (int l = 0; l < MAX_LINES; l++) begin
+      frame_starts[h].delete();
+      for (int l = 0; l < TRACKED; l++) begin
         line_seen[h][l] = 1'b0;
         line_pixels[h][l] = 0;
         line_mismatch[h][l] = 0;
@@ -214,7 +248,7 @@ module arvensis_vpp_tb;
   // Find the last strobe sampled before clock t
   function automatic int line_at(longint t);
     for (int k = strobe_count - 1; k >= 0; k--)
-      if (k < MAX_LINES + 8 && strobe_cycle[k] < t) return k;
+      if (k < TRACKED + 8 && strobe_cycle[k] < t) return k;
     return -1;
   endfunction
 
@@ -235,13 +269,21 @@ module arvensis_vpp_tb;
         current_line[h] = -1;
         return;
       end
-      if (label >= MAX_LINES) begin
+      if (label >= tracked_lines) begin
         fail($sformatf("head %0d: line %0d beyond the tracked lines", h, label));
         current_line[h] = -1;
         return;
       end
       if (label <= current_line[h] || line_seen[h][label])
         fail($sformatf("head %0d: second start of line %0d", h, label));
+      if (frames_on && label % FRAME_LINES >= ACTIVE_LINES)
+        fail($sformatf("head %0d: line start at strobe %0d, in blanking line %0d", h, label, label % FRAME_LINES));
+      if (word[31]) frame_starts[h].push_back(label);
+      if (frames_on && word[31] && label % FRAME_LINES != 0)
+        fail($sformatf("head %0d: frame start at strobe %0d, expected at %0d", h, label,
+                       (label + FRAME_LINES / 2) / FRAME_LINES * FRAME_LINES));
+      if (frames_on && !word[31] && label % FRAME_LINES == 0)
+        fail($sformatf("head %0d: no frame start at strobe %0d", h, label));
       current_line[h] = label;
       pixel_index[h] = 0;
       line_seen[h][label] = 1'b1;
@@ -262,10 +304,10 @@ module arvensis_vpp_tb;
       if (word == expected && previous != expected) switch_seen[h] = 1'b1;
       if (word == previous && !switch_seen[h] && (t <= switch_deadline[h] || previous == expected)) expected = previous;
     end else if (pixel_check[h][label]) begin
-      expected = model[h].egress_word(label, pixel_index[h]);
+      expected = model_word(h, label, pixel_index[h]);
       mask = 32'hFFFF_FFFF;
     end else begin
-      expected = model[h].egress_word(label, pixel_index[h]);
+      expected = model_word(h, label, pixel_index[h]);
       mask = 32'hC000_0000;
       if (word != expected) line_mismatch[h][label]++;
     end
@@ -395,8 +437,7 @@ module arvensis_vpp_tb;
         if (lead_words[h].size() > 0) begin
           in_data = lead_words[h].pop_front();
         end else begin
-          in_data = picture[h].stream_word(word_index[h] % stream_words[h]);
-          word_index[h]++;
+          in_data = next_stream_word(h);
         end
       end
     end
@@ -405,7 +446,7 @@ module arvensis_vpp_tb;
     line_lock = 1'b0;
     if (lock_on && rst_n && cycle + 1 >= next_strobe && strobe_total < strobe_limit) begin
       line_lock = 1'b1;
-      if (strobe_count < MAX_LINES + 8) strobe_cycle[strobe_count] = cycle + 1;
+      if (strobe_count < TRACKED + 8) strobe_cycle[strobe_count] = cycle + 1;
       strobe_count++;
       strobe_total++;
       next_strobe = cycle + 1 + strobe_gap;
@@ -656,9 +697,12 @@ module arvensis_vpp_tb;
   endtask
 
   task automatic expect_frame(int h, int line);
+    expect_frame_of(h, picture[h], line);
+  endtask
+
+  task automatic expect_frame_of(int h, vpp_picture shown, int line);
     logic [31:0] value;
-    value = {6'd0, 10'(line), 13'd0, 1'(picture[h].parity & (picture[h].format == FMT_480I || picture[h].format == FMT_576I)),
-             2'(picture[h].format)};
+    value = {6'd0, 10'(line), 13'd0, 1'(shown.parity & format_interlaced(shown.format)), 2'(shown.format)};
     reg_expect(head_address(h, REG_FRAME), 32'hFFFF_FFFF, value, $sformatf("head %0d FRAME", h));
   endtask
 
@@ -1249,6 +1293,102 @@ module arvensis_vpp_tb;
     check_timing(0, 11, 1'b0);
   endtask
 
+  // Run two whole frames and the first lines of a third, with a new picture on every head in
+  // every frame. Every active line is compared with the model of its frame, and every head must
+  // show its frame starts at strobes 0, 750 and 1500 alone.
+  task automatic run_long_frames();
+    int formats [HEADS][LONG_FRAMES + 1] = '{'{FMT_576P, FMT_480I, FMT_576P}, '{FMT_480P, FMT_480P, FMT_576I},
+                                             '{FMT_576I, FMT_576I, FMT_480P}, '{FMT_480I, FMT_576P, FMT_480I}};
+    int parities [HEADS][LONG_FRAMES + 1] = '{'{0, 0, 0}, '{0, 0, 1}, '{0, 1, 0}, '{1, 0, 0}};
+    bit [9:0] curve [17];
+    longint compared;
+    int lines_compared;
+    longint started;
+
+    // Queue the pictures of every frame behind the first
+    for (int h = 0; h < HEADS; h++) begin
+      setup_head(h, formats[h][0], parities[h][0], 100 + 10 * h);
+      frame_picture[h][0] = picture[h];
+      for (int f = 1; f <= LONG_FRAMES; f++) begin
+        frame_picture[h][f] = new(formats[h][f], parities[h][f], 100 + 10 * h + f);
+        stream_queue[h].push_back(frame_picture[h][f]);
+        note($sformatf("head %0d frame %0d streams %s", h, f, format_name(formats[h][f], parities[h][f])));
+      end
+    end
+
+    // Set two heads to BT.709 and give head 2 a falling red curve
+    bring_up();
+    set_matrix(1, 1'b1);
+    set_matrix(3, 1'b1);
+    for (int i = 0; i < 17; i++) curve[i] = 10'(1023 - reset_knot(i));
+    load_curve(2, 0, curve);
+    for (int h = 0; h < HEADS; h++)
+      for (int f = 0; f <= LONG_FRAMES; f++) begin
+        frame_model[h][f] = new(SCALER_TAPS);
+        frame_model[h][f].load(frame_picture[h][f]);
+        frame_model[h][f].matrix = model[h].matrix;
+        frame_model[h][f].knot = model[h].knot;
+      end
+
+    // Expect output on active lines only
+    frames_on = 1'b1;
+    tracked_lines = LONG_LINES;
+    for (int h = 0; h < HEADS; h++)
+      for (int l = 0; l < TRACKED; l++) line_expected[h][l] = (l % FRAME_LINES < ACTIVE_LINES);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    start_lines(4'hF);
+    started = cycle;
+
+    // Read FRAME of every head on both sides of each wrap
+    for (int f = 1; f <= LONG_FRAMES; f++) begin
+      int wrap = f * FRAME_LINES;
+      wait_strobe(wrap - FRAME_LINES / 2);
+      note($sformatf("strobe %0d, words out %0d %0d %0d %0d, %0d errors", wrap - FRAME_LINES / 2,
+                     words_out[0], words_out[1], words_out[2], words_out[3], errors));
+      wait_strobe(wrap - 1);
+      wait_cycle(strobe_cycle[wrap - 1] + 300);
+      for (int h = 0; h < HEADS; h++) begin
+        expect_frame_of(h, frame_picture[h][f - 1], FRAME_LINES - 1);
+        expect_status(h, 3'b000);
+      end
+      wait_strobe(wrap);
+      wait_cycle(strobe_cycle[wrap] + 300);
+      for (int h = 0; h < HEADS; h++) expect_frame_of(h, frame_picture[h][f], 0);
+      note($sformatf("wrap %0d at strobe %0d, FRAME read on every head, %0d errors", f, wrap, errors));
+    end
+
+    end_lines(LONG_LINES - 1);
+    check_timing(0, LONG_LINES - 1, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS");
+
+    // Expect a frame start in every frame
+    for (int h = 0; h < HEADS; h++)
+      if (frame_starts[h].size() != (LONG_LINES - 1) / FRAME_LINES + 1)
+        fail($sformatf("head %0d: %0d frame starts, expected %0d", h, frame_starts[h].size(),
+                       (LONG_LINES - 1) / FRAME_LINES + 1));
+
+    // Count what was compared
+    compared = 0;
+    lines_compared = 0;
+    for (int h = 0; h < HEADS; h++)
+      for (int l = 0; l < LONG_LINES; l++)
+        if (pixel_check[h][l] && line_seen[h][l]) begin
+          compared += line_pixels[h][l];
+          if (line_pixels[h][l] == LINE_PIXELS) lines_compared++;
+        end
+    if (lines_compared != HEADS * (LONG_FRAMES * ACTIVE_LINES + LONG_LINES - LONG_FRAMES * FRAME_LINES))
+      fail($sformatf("%0d lines compared on the four heads", lines_compared));
+    $display("TOTAL strobes %0d, frames %0d whole, line counter wraps %0d, %0d clocks", strobe_count,
+             LONG_FRAMES, LONG_FRAMES, cycle - started);
+    $display("TOTAL lines compared %0d on %0d heads, pixels compared %0d", lines_compared, HEADS, compared);
+    for (int h = 0; h < HEADS; h++) begin
+      string starts = "";
+      for (int k = 0; k < frame_starts[h].size(); k++) starts = {starts, $sformatf(" %0d", frame_starts[h][k])};
+      $display("TOTAL head %0d frame starts at strobes%s", h, starts);
+    end
+  endtask
+
   // Main sequence
   initial begin
     string test_name;
@@ -1278,6 +1418,7 @@ module arvensis_vpp_tb;
 
     // Stop a run that hangs
     watchdog_ns = (test_name == "interlaced" ? 300000.0 : 200000.0) * period_ns;
+    if (test_name == "long_frames") watchdog_ns = real'((LONG_LINES + 60) * LINE_TIME) * period_ns;
     fork
       begin
         #(watchdog_ns);
@@ -1297,6 +1438,7 @@ module arvensis_vpp_tb;
       "registers":         run_registers();
       "overrun_underflow": run_overrun_underflow();
       "sparse_ingress":    run_sparse_ingress();
+      "long_frames":       run_long_frames();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -223,6 +223,7 @@ module vpp_slice_tb;
     bit check_latency;
     int start;
     bit first_seen;
+    int chroma_sequence;
   } line_job_t;
 
   vpp_picture    frame_pictures[$];
@@ -242,7 +243,14 @@ module vpp_slice_tb;
   int            strobe_cycle = 0;
   int            chroma_lowest = 0;
   bit            verbose_lines = 1'b1;
+  bit            line_reports = 1'b1;
   bit            reset_reported = 1'b0;
+
+  // Chroma lines count on across frames, so the output frame's line k is chroma line base + k
+  localparam int CHROMA_COUNT = 8192;
+  int            chroma_sequence_base = 0;
+  int            lines_past_count = 0;
+  int            highest_chroma_checked = -1;
 
   function automatic bit [31:0] lane_word(int lane);
     return fte_data[32 * lane +: 32];
@@ -293,10 +301,14 @@ module vpp_slice_tb;
           int clocks;
           clocks = cycle - jobs[0].start;
           if (jobs[0].check_latency && clocks > worst_line_clocks) worst_line_clocks = clocks;
-          if (verbose_lines || jobs[0].check_pixels)
+          if (line_reports && (verbose_lines || jobs[0].check_pixels))
             $display("line %0d done: %0d clocks from line_start to last pixel%s", line, clocks,
                      jobs[0].check_pixels ? ", pixels checked" : "");
-          if (jobs[0].check_pixels) lines_checked++;
+          if (jobs[0].check_pixels) begin
+            lines_checked++;
+            if (jobs[0].chroma_sequence >= CHROMA_COUNT) lines_past_count++;
+            if (jobs[0].chroma_sequence > highest_chroma_checked) highest_chroma_checked = jobs[0].chroma_sequence;
+          end
           lines_done++;
           void'(jobs.pop_front());
           pixel_index = 0;
@@ -308,7 +320,10 @@ module vpp_slice_tb;
         strobe_cycle = cycle;
         if (frame_start) begin
           output_line = 0;
-          if (frame_pictures.size() > 0) output_picture = frame_pictures.pop_front();
+          if (frame_pictures.size() > 0) begin
+            if (output_picture != null) chroma_sequence_base += output_picture.chroma_lines;
+            output_picture = frame_pictures.pop_front();
+          end
           if (output_picture != null) head.load(output_picture);
         end else begin
           output_line = output_line + 1;
@@ -326,6 +341,7 @@ module vpp_slice_tb;
             job.check_latency = !latency_free_line.exists(output_line);
             job.start = cycle;
             job.first_seen = 1'b0;
+            job.chroma_sequence = chroma_sequence_base + chroma_lowest;
             jobs.push_back(job);
           end
         end
@@ -612,6 +628,7 @@ module vpp_slice_tb;
     stream_first.delete();
     frame_pictures.delete();
     output_picture = null;
+    chroma_sequence_base = 0;
     head = new(SCALER_TAPS);
   endtask
 
@@ -999,6 +1016,89 @@ module vpp_slice_tb;
         fail($sformatf("lane %0d: %0d words left, %0d received", j, lane_count[j], lane_received[j]));
   endtask
 
+  // Run whole frames until the chroma line count has passed 8,192, so that the count's bit 13
+  // is set in the output side's release target. Every active line is compared with the model.
+  // The frames are mostly 576p, which has the most chroma lines, with a frame of each other
+  // format in every eight. +frames=N cuts the plan short.
+  localparam int PAST_COUNT_LINES = 64;
+
+  task automatic run_long_chroma();
+    int formats[$];
+    int parities[$];
+    int planned = 0;
+    int frame_limit = 0;
+    int queued = 0;
+    int minimum_past;
+
+    // Plan frames until the last ends past the count
+    void'($value$plusargs("frames=%d", frame_limit));
+    while (planned < CHROMA_COUNT + PAST_COUNT_LINES && (frame_limit == 0 || formats.size() < frame_limit)) begin
+      int f = formats.size();
+      case (f % 8)
+        3:       begin formats.push_back(FMT_480I); parities.push_back(f / 8 % 2); end
+        5:       begin formats.push_back(FMT_480P); parities.push_back(0); end
+        7:       begin formats.push_back(FMT_576I); parities.push_back(1 - f / 8 % 2); end
+        default: begin formats.push_back(FMT_576P); parities.push_back(0); end
+      endcase
+      planned += format_source_lines(formats[f]) / 2;
+    end
+    $display("long_chroma: %0d frames with %0d chroma lines", formats.size(), planned);
+    watchdog_cycles = cycle + formats.size() * FRAME_LINES * LINE_CLOCKS + 100000;
+
+    initial_reset();
+    line_reports = 1'b0;
+    for (; queued < 2 && queued < formats.size(); queued++)
+      queue_frame(new(formats[queued], parities[queued], seed + 100 + queued));
+    source_enable = 1'b1;
+    preroll();
+    start_lines();
+
+    for (int f = 0; f < formats.size(); f++) begin
+      // Queue one more frame once this one shows, and forget the frames before it
+      wait_strobes(f * FRAME_LINES + 2);
+      if (queued < formats.size()) begin
+        queue_frame(new(formats[queued], parities[queued], seed + 100 + queued));
+        queued++;
+      end
+      while (stream_pictures.size() > 0 && stream_pictures[0] != output_picture) begin
+        void'(stream_pictures.pop_front());
+        void'(stream_first.pop_front());
+      end
+
+      // Check the flags in the blanking lines
+      wait_strobes(f * FRAME_LINES + ACTIVE_LINES + 2);
+      wait_line_clock(600);
+      expect_status(3'b000);
+      $display("frame %0d (format %0d) done at clock %0d: chroma lines %0d to %0d, %0d lines checked, %0d errors",
+               f, formats[f], cycle, chroma_sequence_base, chroma_sequence_base + output_picture.chroma_lines - 1,
+               lines_checked, errors);
+      if (errors > 0) begin
+        $display("long_chroma: stopped after frame %0d on its errors", f);
+        break;
+      end
+    end
+    stop_lines();
+
+    // Expect every active line checked, and enough of them past the count
+    minimum_past = PAST_COUNT_LINES * ACTIVE_LINES / (format_source_lines(FMT_576P) / 2);
+    if (lines_checked != formats.size() * ACTIVE_LINES)
+      fail($sformatf("%0d lines checked, expected %0d", lines_checked, formats.size() * ACTIVE_LINES));
+    if (lines_skipped != 0) fail($sformatf("%0d lines skipped", lines_skipped));
+    if (lines_past_count < minimum_past)
+      fail($sformatf("%0d lines checked past chroma line %0d, expected at least %0d", lines_past_count,
+                     CHROMA_COUNT, minimum_past));
+    expect_status(3'b000);
+    $display("TOTAL frames %0d, lines checked %0d, chroma lines released %0d", formats.size(), lines_checked,
+             chroma_sequence_base + (output_picture != null ? output_picture.chroma_lines : 0));
+    $display("TOTAL lines checked past chroma line %0d: %0d, highest lowest needed chroma line of a checked line %0d",
+             CHROMA_COUNT, lines_past_count, highest_chroma_checked);
+  endtask
+
+  task automatic queue_frame(vpp_picture picture);
+    push_picture(picture);
+    frame_pictures.push_back(picture);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1015,6 +1115,7 @@ module vpp_slice_tb;
       "header_error": watchdog_cycles = 100000;
       "registers":    watchdog_cycles = 100000;
       "reset":        watchdog_cycles = 100000;
+      "long_chroma":  watchdog_cycles = 100000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1022,7 +1123,7 @@ module vpp_slice_tb;
     endcase
     $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
     check_chroma_release = test_name inside {"workload", "formats", "backpressure", "mixed", "underflow",
-                                             "frame_change", "header_error"};
+                                             "frame_change", "header_error", "long_chroma"};
     case (test_name)
       "workload":     run_workload();
       "formats":      run_formats();
@@ -1034,6 +1135,7 @@ module vpp_slice_tb;
       "frame_change": run_frame_change();
       "header_error": run_header_error();
       "registers":    run_registers();
+      "long_chroma":  run_long_chroma();
       default:        run_reset();
     endcase
     repeat (20) @(posedge clk);

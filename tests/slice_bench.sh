@@ -17,12 +17,16 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --model-patch) model_patch=$2; shift 2 ;;
     --taps) taps=$2; shift 2 ;;
+    --limit) run_limit_s=$2; shift 2 ;;
     --help)
-      echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--taps N] [RUN ...]"
+      echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--taps N] [--limit SECONDS] [RUN ...]"
       echo "Runs: $all_runs"
+      echo "Long run outside this list: long_chroma"
       echo "BUILD_DIR sets the build folder (default build/slice_bench), EXTRA_SOURCES adds"
-      echo "model files, and SKIP_BUILD=1 reuses the last build. --taps builds a copy of the"
-      echo "slice and the bench with another SCALER_TAPS."
+      echo "model files, SKIP_BUILD=1 reuses the last build, RTL_EDIT applies a sed script to"
+      echo "a copy of the RTL, and PLUSARGS adds plusargs to every run. --taps builds a copy of"
+      echo "the slice and the bench with another SCALER_TAPS. --limit sets the time limit of"
+      echo "each run (default $run_limit_s s)."
       exit 0 ;;
     *) runs="$runs $1"; shift ;;
   esac
@@ -38,25 +42,40 @@ sources=(
   "$cell_dir/sg13g2_udp.v"
   "$cell_dir/sg13g2_stdcell.v"
 )
-bench=tb/vpp_slice_tb.sv
-slice=rtl/slice/vpp_slice.sv
 mkdir -p "$build/src"
+
+# Copy the RTL and apply an edit, to see a run fail on a broken design
+rtl=rtl
+if [ -n "${RTL_EDIT:-}" ]; then
+  rtl=$build/rtl_edited
+  rm -rf "$rtl"
+  cp -r rtl "$rtl"
+  echo "applying $RTL_EDIT to a copy of the RTL"
+  sed -i -f "$RTL_EDIT" "$rtl"/*/*.sv
+  if diff -rq rtl "$rtl" > /dev/null; then
+    echo "slice bench: $RTL_EDIT changed nothing"
+    exit 1
+  fi
+fi
+
+bench=tb/vpp_slice_tb.sv
+slice=$rtl/slice/vpp_slice.sv
 if [ -n "$taps" ]; then
   echo "building a copy with SCALER_TAPS = $taps"
-  sed -E "s/(parameter int SCALER_TAPS = )[0-9]+/\1$taps/" rtl/slice/vpp_slice.sv > "$build/src/vpp_slice.sv"
+  sed -E "s/(parameter int SCALER_TAPS = )[0-9]+/\1$taps/" "$rtl/slice/vpp_slice.sv" > "$build/src/vpp_slice.sv"
   sed -E "s/(localparam int SCALER_TAPS = )[0-9]+/\1$taps/" tb/vpp_slice_tb.sv > "$build/src/vpp_slice_tb.sv"
   grep -q "SCALER_TAPS = $taps" "$build/src/vpp_slice.sv" || { echo "could not set SCALER_TAPS in the slice"; exit 1; }
   grep -q "SCALER_TAPS = $taps" "$build/src/vpp_slice_tb.sv" || { echo "could not set SCALER_TAPS in the bench"; exit 1; }
   slice=$build/src/vpp_slice.sv
   bench=$build/src/vpp_slice_tb.sv
 fi
-for file in rtl/common/*.sv $(ls rtl/slice/*.sv | grep -v '/vpp_slice.sv$') "$slice" tb/models/*.v tb/models/*.sv ${EXTRA_SOURCES:-}; do
+for file in "$rtl"/common/*.sv $(ls "$rtl"/slice/*.sv | grep -v '/vpp_slice.sv$') "$slice" tb/models/*.v tb/models/*.sv ${EXTRA_SOURCES:-}; do
   [ -f "$file" ] && sources+=("$file")
 done
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "missing $file"; exit 1; }
 done
-[ -f rtl/slice/vpp_slice.sv ] || { echo "missing rtl/slice/vpp_slice.sv"; exit 1; }
+[ -f "$rtl/slice/vpp_slice.sv" ] || { echo "missing $rtl/slice/vpp_slice.sv"; exit 1; }
 
 cp model/vpp_model_pkg.sv "$build/src/vpp_model_pkg.sv"
 if [ -n "$model_patch" ]; then
@@ -81,7 +100,7 @@ for run in $runs; do
   log="$build/$run.log"
   start_ms=$(date +%s%3N)
   set +e
-  timeout "$run_limit_s" "$build/obj/vpp_slice_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  timeout "$run_limit_s" "$build/obj/vpp_slice_tb" "+test=$run" "+period_ns=$period_ns" ${PLUSARGS:-} > "$log" 2>&1
   status=$?
   set -e
   elapsed_ms=$(( $(date +%s%3N) - start_ms ))
@@ -95,11 +114,12 @@ for run in $runs; do
     verdict=FAIL
     failed=$(( failed + 1 ))
   fi
+  [ "$status" -eq 124 ] && echo "    $run stopped at the time limit of $run_limit_s s"
   printf "%-14s %-8s %8.2f\n" "$run" "$verdict" "$(echo "$elapsed_ms / 1000" | bc -l)"
   if [ "$verdict" = FAIL ]; then
     grep -m 5 -E "ERROR|%Error|%Fatal|BENCH FAIL|watchdog" "$log" | sed 's/^/    /' || true
   fi
-  grep -h "^FIGURE" "$log" | sed 's/^/    /' || true
+  grep -h -E "^(FIGURE|TOTAL)" "$log" | sed 's/^/    /' || true
 done
 printf "total run time %.2f s\n" "$(echo "$total_ms / 1000" | bc -l)"
 if [ "$failed" -ne 0 ]; then

@@ -8,9 +8,19 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/top_bench}
 period=9.259
 limit_seconds=40
+run_limit_s=120
 runs=(workload interlaced backpressure ingress_stall core_reset apb_reset registers overrun_underflow sparse_ingress)
-if [ $# -gt 0 ]; then
-  runs=("$@")
+
+# A long run outside the list (long_frames) needs --limit, the time limit of each run in seconds
+chosen=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --limit) run_limit_s=$2; shift 2 ;;
+    *) chosen+=("$1"); shift ;;
+  esac
+done
+if [ ${#chosen[@]} -gt 0 ]; then
+  runs=("${chosen[@]}")
 fi
 
 cd "$root"
@@ -67,8 +77,9 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  timeout 120 "$build/obj/arvensis_vpp_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  timeout "$run_limit_s" "$build/obj/arvensis_vpp_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
   status=$?
+  [ $status -eq 124 ] && echo "$run stopped at the time limit of $run_limit_s s"
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)
   verdict=PASS
@@ -76,7 +87,7 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  grep "^FIGURE" "$log"
+  grep -E "^(FIGURE|TOTAL)" "$log"
   printf '%-20s %s  %5.1f s  (%s)\n' "$run" "$verdict" "$seconds" "$log"
   if [ $verdict = FAIL ]; then
     grep -m 8 -e "ERROR" -e "%Error" -e "BENCH FAIL" "$log" | sed 's/^/    /'
@@ -85,7 +96,7 @@ done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'all runs took %.1f s (limit %d s)\n' "$total" "$limit_seconds"
 
-if [ "$(echo "$total > $limit_seconds" | bc)" = 1 ] && [ $# -eq 0 ]; then
+if [ "$(echo "$total > $limit_seconds" | bc)" = 1 ] && [ ${#chosen[@]} -eq 0 ]; then
   echo "TOP BENCH FAIL: runs took longer than $limit_seconds s"
   exit 1
 fi
