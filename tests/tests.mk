@@ -1,6 +1,7 @@
 # Testbenches and own checks
 
 include tests/flat_timing/ports.mk
+include tests/long/long.mk
 
 export VERILATE
 SIGNOFF_JOBS ?= 6
@@ -107,7 +108,8 @@ signoff-top: arvensis_vpp-final
 
 signoff:
 	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
-		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check
+		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check flat-ports \
+		long-top long-slice
 
 # Layout pictures for runs/pictures, made smaller to commit
 .PHONY: pictures
