@@ -26,3 +26,22 @@ gated with ``rst_n`` to keep it low in reset, so the slice's reset input reached
 through the output side's enable, every pixel register. The ready flop now resets to 0 and rises on
 the first edge after reset, and the worst synthesis estimate became -0.19 ns on a classifier
 register, which placement closed.
+
+Corrected plan
+--------------
+
+The plan's 19,000 cells a slice assumed about 6,000 for the input side and a few hundred for the head
+registers. With the sizes measured above at 2 taps, the corrected planned size of a slice is:
+
+========================================  ===============
+part                                      cells
+========================================  ===============
+output side, 2 taps                       14,300
+input side (window, classifier, filter)   10,500
+head registers and gamma knots            2,600
+rest of the slice, by difference          about 940
+slice, corrected plan                     about 28,300
+========================================  ===============
+
+The configured ceiling (``cells`` in the slice's sign-off configuration) stays at 38,000, twice the
+original plan, so the corrected plan uses 74% of it.
