@@ -1029,6 +1029,7 @@ module vpp_slice_tb;
     int frame_limit = 0;
     int queued = 0;
     int minimum_past;
+    vpp_picture next_picture;
 
     // Plan frames until the last ends past the count
     void'($value$plusargs("frames=%d", frame_limit));
@@ -1047,8 +1048,10 @@ module vpp_slice_tb;
 
     initial_reset();
     line_reports = 1'b0;
-    for (; queued < 2 && queued < formats.size(); queued++)
-      queue_frame(new(formats[queued], parities[queued], seed + 100 + queued));
+    for (; queued < 2 && queued < formats.size(); queued++) begin
+      next_picture = new(formats[queued], parities[queued], seed + 100 + queued);
+      queue_frame(next_picture);
+    end
     source_enable = 1'b1;
     preroll();
     start_lines();
@@ -1057,7 +1060,8 @@ module vpp_slice_tb;
       // Queue one more frame once this one shows, and forget the frames before it
       wait_strobes(f * FRAME_LINES + 2);
       if (queued < formats.size()) begin
-        queue_frame(new(formats[queued], parities[queued], seed + 100 + queued));
+        next_picture = new(formats[queued], parities[queued], seed + 100 + queued);
+        queue_frame(next_picture);
         queued++;
       end
       while (stream_pictures.size() > 0 && stream_pictures[0] != output_picture) begin
