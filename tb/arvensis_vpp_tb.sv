@@ -186,6 +186,7 @@ module arvensis_vpp_tb;
   // Line lock and line tracking
   bit     lock_on = 1'b0;
   longint next_strobe = 0;
+  longint lone_strobe = -1;
   int     strobe_gap = LINE_TIME;
   int     strobe_total = 0;
   int     strobe_limit = 32'h7FFF_FFFF;
@@ -451,6 +452,7 @@ module arvensis_vpp_tb;
       strobe_total++;
       next_strobe = cycle + 1 + strobe_gap;
     end
+    if (cycle + 1 == lone_strobe) line_lock = 1'b1;
   end
 
   // APB master
@@ -748,9 +750,21 @@ module arvensis_vpp_tb;
     expect_irq(1'b0);
   endtask
 
+  // Paint the last block column of the first two block rows with rows that alternate between
+  // two patterns. The pair through the clamped pixels past the line end then wins in column 719
+  // of every built line, so an error in the clamp changes the last pixels of the output lines.
+  function automatic void paint_line_end(vpp_picture shown);
+    for (int y = 0; y < 16; y++)
+      for (int x = 712; x < 720; x++)
+        if (y % 2 == 0) shown.luma[y][x] = (x == 716) ? 8'd128 : 8'd0;
+        else shown.luma[y][x] = (x == 718) ? 8'd128 : 8'd255;
+  endfunction
+
   task automatic run_interlaced();
     setup_head(0, FMT_480I, 0, 21);
     setup_head(1, FMT_480I, 1, 22);
+    paint_line_end(picture[1]);
+    model[1].load(picture[1]);
     setup_head(2, FMT_576I, 0, 23);
     setup_head(3, FMT_480I, 0, 24);
     bring_up();
@@ -872,6 +886,8 @@ module arvensis_vpp_tb;
   task automatic run_backpressure();
     workload_heads(30);
     bring_up();
+    sink_mode[1] = SINK_RANDOM;
+    pause_percent[1] = 3;
     sink_mode[2] = SINK_RANDOM;
     pause_percent[2] = 8;
     drop_pixel[2] = 600;
@@ -886,6 +902,7 @@ module arvensis_vpp_tb;
     end_lines(7);
 
     for (int l = 0; l < MAX_LINES; l++) begin
+      timing_check[1][l] = 1'b0;
       timing_check[2][l] = 1'b0;
       timing_check[3][l] = 1'b0;
     end
@@ -1049,6 +1066,42 @@ module arvensis_vpp_tb;
     head_expect(0, REG_CONTROL, 32'h0, "CONTROL after both resets");
     head_expect(0, REG_STATUS, 32'h0, "STATUS after both resets");
     head_expect(0, REG_FRAME, 32'h0, "FRAME after both resets");
+    strobe_at_reset_end();
+  endtask
+
+  // Strobe line_lock on the last clock edge before in_ready rises after rst_n. The core is
+  // still in reset at that edge, so the strobe must start no line on any head.
+  task automatic strobe_at_reset_end();
+    longint released;
+    int ready_edge;
+    longint words_before [HEADS];
+
+    // Find the edge at which in_ready rises
+    @(posedge clk);
+    #2.0 rst_n = 1'b0;
+    clk_wait(6);
+    #2.0 rst_n = 1'b1;
+    released = cycle;
+    while (in_ready == 4'd0 && cycle < released + 20) @(negedge clk);
+    ready_edge = int'(cycle - released);
+    note($sformatf("in_ready rises at the clock edge %0d after the release of rst_n", ready_edge));
+    if (in_ready != 4'hF) fail($sformatf("in_ready %b after the release of rst_n", in_ready));
+
+    // Repeat the reset with a strobe at the edge before
+    clear_tracking();
+    for (int h = 0; h < HEADS; h++) words_before[h] = words_out[h];
+    @(posedge clk);
+    #2.0 rst_n = 1'b0;
+    clk_wait(6);
+    #2.0 rst_n = 1'b1;
+    lone_strobe = cycle + ready_edge - 1;
+    clk_wait(LINE_TIME);
+    lone_strobe = -1;
+    for (int h = 0; h < HEADS; h++) begin
+      if (words_out[h] != words_before[h])
+        fail($sformatf("head %0d: %0d egress words after a strobe in core reset", h, words_out[h] - words_before[h]));
+      expect_status(h, 3'b000);
+    end
   endtask
 
   // Release presetn on a falling pclk edge and start an access at once

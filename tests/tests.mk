@@ -31,6 +31,12 @@ latency:
 own-cases:
 	tests/expect_fail.sh top_bench_bt709_red 'BENCH FAIL' env RTL_EDIT=tests/cases/top_bench_bt709_red.sed \
 		BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh registers
+	tests/expect_fail.sh top_bench_chroma_phase_free 'ERROR head 1 line' \
+		env RTL_EDIT=tests/cases/top_bench_chroma_phase_free.sed BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh backpressure
+	tests/expect_fail.sh top_bench_line_end_clamp 'ERROR head 1 line' \
+		env RTL_EDIT=tests/cases/top_bench_line_end_clamp.sed BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh interlaced
+	tests/expect_fail.sh top_bench_line_lock_unreset 'line start before any line_lock' \
+		env RTL_EDIT=tests/cases/top_bench_line_lock_unreset.sed BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh core_reset
 
 # Sign-off function checks, each in its own folder
 signoff-function-slice:
