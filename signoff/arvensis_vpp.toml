@@ -92,7 +92,3 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_apb_reset_sync.stage2_q", "u_core_reset.feed_q[4]"]
 reason = "each side of the bridge catches the other domain's reset in a pulse catcher followed by a two-flop synchronizer"
-
-# The slices' layouts pass the extra rules in their own sign-off, so the top runs the main rules
-[decks]
-extra_rules = false
