@@ -64,8 +64,8 @@ Clock and port budgets
 ``clk`` is 108 MHz and ``pclk`` 50 MHz, asynchronous to each other. Inside the block ``clk``
 reaches the registers of both levels at a mean of 3.88 ns after the pin at the slow corner and
 1.66 ns at the fast corner, at most 3.96 ns, with a skew of 0.26 ns (flat timing, commit
-``2c995da``). The top's own sign-off puts the mean of its own registers at 4.03 ns and 1.65 ns
-(commit ``2c995da``).
+``0ec3c51``). The top's own sign-off puts the mean of its own registers at 4.03 ns and 1.65 ns
+(commit ``0ec3c51``).
 
 Every port budget counts from that mean register arrival, not from the clock pin. The split of a
 register-to-register hop into budgets is derived in the Arvensis-VPP specification, section
@@ -83,7 +83,7 @@ Hold at the egress ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The thinnest margin of the design is hold at the egress ports at the fast corner, where flat timing
-of both levels measures +8 ps (``eg1_data[15]``, commit ``2c995da``). The +55 ps that the top's own
+of both levels measures +8 ps (``eg1_data[15]``, commit ``0ec3c51``). The +55 ps that the top's own
 sign-off reports is its worst hold anywhere, at the write data of FIFO 1
 (``u_fifo1.u_macro/A_DIN[17]``). The same sign-off reads +153 ps at ``eg1_data[15]``.
 
@@ -104,7 +104,7 @@ top sign-off with the slices' views            ``u_port1.skid_data_q[25]``  +0.1
 flat timing of both levels                     slice register               +0.008
 =============================================  ===========================  ===========
 
-Both rows come from runs at commit ``2c995da``. Your receiving registers share no clock path with
+Both rows come from runs at commit ``0ec3c51``. Your receiving registers share no clock path with
 the port registers inside the block, so take +8 ps as the margin and check hold at the egress ports
 in your own chip timing with the delivered views.
 
@@ -115,7 +115,7 @@ You need this table when you re-time the top with the slice's abstract. Every sl
 input or output delay against the mean arrival of ``clk`` at the slice's registers, 5.5 ns in the
 functional mode and 20 ns in shift mode, with 0 ns for hold. The slack columns give the worst
 path through the group over the four instances in flat timing of both levels (``make flat-ports``,
-commit ``RELEASE_COMMIT``), setup at the slow corner and hold at the fast one, in ns.
+commit ``0ec3c51``), setup at the slow corner and hold at the fast one, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +277,11 @@ chip grid along their full length.
 =========================================  ===================  ===================================
 figure                                     value                run
 =========================================  ===================  ===================================
-power of the block, typical corner         118.9 mW             top sign-off, commit ``2c995da``
-slices and FIFOs, from their views         109.7 mW             top sign-off, commit ``2c995da``
-power of one slice, typical corner         27.2 mW              slice sign-off, commit ``2c995da``
-static IR drop, slice                      0.060%, 0.72 mV      slice sign-off, commit ``2c995da``
-static IR drop, top (estimate)             0.117%, 1.40 mV      top sign-off, commit ``2c995da``
+power of the block, typical corner         118.9 mW             top sign-off, commit ``0ec3c51``
+slices and FIFOs, from their views         109.7 mW             top sign-off, commit ``0ec3c51``
+power of one slice, typical corner         27.2 mW              slice sign-off, commit ``0ec3c51``
+static IR drop, slice                      0.060%, 0.72 mV      slice sign-off, commit ``0ec3c51``
+static IR drop, top (estimate)             0.117%, 1.40 mV      top sign-off, commit ``0ec3c51``
 =========================================  ===================  ===================================
 
 The power figures are for the workload bench at 108 MHz and leave out glitch power, because the
@@ -300,7 +300,7 @@ Test
 The block has six scan chains. Chains 0 to 3 run through chain ``k`` of ``u_slice0`` to
 ``u_slice3`` in turn, chain 4 holds the top's ``clk`` registers and chain 5 its ``pclk`` registers.
 The longest chain holds 4,900 flops. A flush of all six chains on the final netlists compared 576
-bits with none wrong (``make arvensis_vpp-scan-flush``, commit ``3d5faa9``).
+bits with none wrong (``make arvensis_vpp-scan-flush``, commit ``0ec3c51``).
 
 ===================  ===============  ==============  =============================================
 pin                  functional       shift           effect
@@ -319,7 +319,7 @@ pin                  functional       shift           effect
 mean register arrival of the chain's clock (``pclk`` for chain 5). In the functional mode the scan
 pins keep 2 ns against ``clk`` (10 ns against ``pclk`` for chain 5), because they come from the
 chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.835 ns
-of setup and +8 ps of hold (commit ``2c995da``).
+of setup and +8 ps of hold (commit ``0ec3c51``).
 
 What is not signed off
 ----------------------
@@ -330,10 +330,11 @@ These points remain open or rest on estimates:
 - The top's IR drop is an estimate, because the slices' currents come from their views. The power
   figures leave out glitch power.
 - Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode of its own.
-- The benches simulate the first lines of a frame and, in two runs, a frame end and a second
-  frame. The 750-line wrap of the line counter at the top and sequence numbers past 8,192 lines are
-  not simulated.
-- Seven mutants survive that no bench can reach, each with its reason in run record 02.
+- The long bench runs reach the 750-line wrap of the top's line counter and the slice past 8,192
+  chroma lines, with an ideal source and sink. The 16-bit wrap of the slice's sequence counters at
+  65,536 lines is not simulated.
+- Some mutants survive that no bench can reach, each with its reason in run record 02.
 - The slice is built with 2 scaler taps. The 4-tap build passes the slice bench but has not been
   taken through layout.
-- The top's design rule decks ran the kit's main rules. The extra rules ran on each slice's layout.
+- The design rule decks of both levels ran the kit's main and extra rules without the density
+  rules, because the block carries no metal fill. Fill it with the rest of your chip.

@@ -92,3 +92,21 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - 0
      - 3.165 / 15.46
+   * - rebuild of the signed-off commit from a clean checkout (record 05)
+     - 2c995da
+     - GDS of both levels
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3.165 / 15.46
+   * - make signoff from an empty build folder, both levels and the own checks (record 05)
+     - 0ec3c51
+     - SIGNOFF PASS on both levels, every own check passed
+     - +0.419 / +1.167
+     - 0
+     - +0.068 / +0.055
+     - 0
+     - 0
+     - 3.165 / 15.46

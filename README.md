@@ -8,13 +8,20 @@ registers, line lock and the egress ports.
 
 ![Routed top](runs/pictures/arvensis_vpp.png)
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one `make signoff` from an empty build
+folder at commit `0ec3c51`, which gave SIGNOFF PASS on both levels and passed every own check
+([runs/make-signoff.txt](runs/make-signoff.txt)), and from `signoff run --release` on both levels
+at the release commit ([runs/README.rst](runs/README.rst)). The commits between them change the top
+bench and its bad cases, take out a setting of the top's sign-off configuration that had no effect,
+and change documents. They change no input of the layouts, which are byte for byte those signed off
+at commit `2c995da` (record 05).
+
 ## Targets and results
 
-Measured on the final layouts. The slice figures come from its whole sign-off run at commit
-`9ff1be1` (SIGNOFF PASS, excerpt in [runs/vpp_slice-signoff.txt](runs/vpp_slice-signoff.txt)). The
-top's come from its whole sign-off run and from the flat timing of both levels at commit `031df8d`,
-whose layouts are rebuilt byte for byte by the later commits
-([runs/README.rst](runs/README.rst), records 03 and 04).
+Measured on the final layouts in the whole sign-off runs of `make signoff` at commit `0ec3c51`,
+and by the own checks of the same run (excerpts in [runs/](runs/)).
 
 | target (requirements) | limit | slice | top, and flat over both levels |
 |---|---|---|---|
@@ -25,7 +32,7 @@ whose layouts are rebuilt byte for byte by the later commits
 | clock insertion delay | at most 5.1 ns | 1.82 ns | 3.96 ns flat |
 | clock skew over both levels | at most 0.8 ns | 0.12 ns | 0.26 ns flat |
 | registers on either side of a hop | within 0.2 ns | n/a | 0.11 ns worst, flat |
-| hold buffers | under 10% of cell area | 0.37% | 0.49% with the four slices |
+| hold buffers | under 10% of cell area | 0.38% | 2.28% of the top's own cells, 0.49% with the four slices |
 | outline | slice core 1:2 at 52%, 5 um die margin | core 1257.12 x 2517.48 um (3.165 mm2) at 52.0%, die 1267.12 x 2527.48 um (3.203 mm2) | die 5350.08 x 2910.60 um (15.572 mm2) |
 | channels between slices | at most 40 um | n/a | 40 um, east margin 120 um |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
@@ -33,36 +40,40 @@ whose layouts are rebuilt byte for byte by the later commits
 | FIFO read to slice input, slice output to port | at most 5 cycles, equal for all heads | n/a | 4 and 4 cycles on every head (`make latency`) |
 | line time (`FIGURE line_clocks`) | at most 1,600 clocks | 1,408 | 1,415 |
 | head alignment (`FIGURE head_skew`) | 0 | n/a | 0 |
-| cells | plan 19,000 a slice, 9,000 at the top | 28,549 (2 scaler taps) | 4,663 of its own |
-| DRC and LVS | clean | clean | LVS clean, DRC in the run below |
-| bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 99.2%, 27 of 30 and 17 of 20 | top bench 26 of 30 and 15 of 20 |
+| cells, without buffers and ties | plan 19,000 a slice, corrected to about 28,300 (record 01); ceiling 38,000; 9,000 planned at the top, ceiling 18,000 | 28,549 (2 scaler taps; 30,292 with buffers) | 4,662 of its own, with buffers |
+| DRC and LVS | clean | DRC clean, 862 rules of the kit's main and extra decks; LVS clean | DRC clean, 862 rules of the main and extra decks, the slices checked in their own run; LVS clean |
+| bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 99.2%, 27 of 30 and 17 of 20 | 99.5% / 98.4%, 27 of 30 and 15 of 20 (19 of 20 with the release commit's bench) |
 
 ## Status
 
-Both levels are signed off. `signoff run` ends in SIGNOFF PASS on `vpp_slice` (29 checks, commit
-`9ff1be1`) and on `arvensis_vpp` (30 checks, commit `a6fe969`, with the slice's pass found by its
-`levels` check), and every own check of `make signoff` passes
-([runs/own-checks.txt](runs/own-checks.txt), commit `3d5faa9`). One later `make signoff` at commit
-`2c995da` gave SIGNOFF PASS on both levels again, with the record checks matching
-`runs/signoff.csv`, and passed every own check ([runs/make-signoff.txt](runs/make-signoff.txt)).
-Its hand-off step collided with a second `make handoff` started by hand and passed when run alone.
-`signoff/pending` lists nothing.
-The RTL is frozen: the slice outline was fixed from the first routed slice, and after freeze an RTL
-change needs a reason from a report, a review or a failing test.
+Both levels are signed off at commit `0ec3c51`. `make signoff` from an empty build folder rebuilt
+both levels and gave SIGNOFF PASS on `vpp_slice` (30 checks) and on `arvensis_vpp` (31 checks,
+with the die-area goals held and the slice's pass found by `levels`). The record checks matched
+`runs/signoff.csv`. Every own check passed: flat timing in both modes and corners, scan flush of
+all six chains, four-state reset, hold-buffer area, bus plan, latency, both floorplan checks, the
+port-group report and the long runs. The hand-off step ran first and alone. `signoff/pending`
+lists nothing. The RTL is frozen. Its one change after freeze (record 05) moved shared functions
+into a package, with the synthesized netlist unchanged and equivalence proved.
 
 What these results leave open:
 
 - The thinnest margin is flat hold at the fast corner, +8 ps at the egress ports. Sign-off of the
-  top alone, which times the slices by their views, reads +55 ps.
+  top alone reads +153 ps there, and +55 ps at its worst endpoint, a FIFO's write data. The
+  difference comes from the reference register of the port budgets (integration notes, Hold at
+  the egress ports).
 - The top's IR drop is an estimate, because the slices' power comes from their timing views. Each
   slice's own drop (0.06%) is measured on its layout.
-- The benches simulate the first lines of a frame and, in two runs, a frame end and a second frame.
-  The 750-line wrap of the line counter at the top and sequence numbers past 8,192 lines are not
-  simulated.
-- Seven mutants survive that no bench can reach, each with its reason in record 02.
+- The long runs reach the 750-line wrap of the top's line counter twice and the slice past 8,192
+  chroma lines. The 16-bit wrap of the slice's sequence counters at 65,536 lines is not simulated,
+  and the long runs use an ideal source and sink.
+- Mutants that no bench can reach survive in the draws, each with its reason in record 02: three
+  of the slice's 30 and three of its 20 control mutants, and three of the top's 30 and one of its
+  20. The slice's #4 (bit 13 of the chroma release target) is caught by the long slice run, which
+  sign-off does not run.
 - The slice is built with 2 scaler taps. The 4-tap build passes the slice bench but has not been
   taken through layout.
-- The top's decks ran the kit's main rules. The extra rules ran on each slice's layout.
+- The design rule decks ran without the density rules, since the block carries no metal fill.
+- The top bench's own limit of 40 s counts wall-clock time and can fail on a loaded machine.
 
 ## Documents
 
@@ -84,10 +95,12 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (23 minutes on a clean clone here, 14 checks): model check, slice benches, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off of both levels, function sign-off of both levels with coverage and mutants, bad cases |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on the slice and then the top, and the project's own checks: flat timing, scan flush, four-state reset, hold-buffer area, bus plan, latency, floorplan |
-| `make handoff` | builds the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) of both levels into `build/handoff` |
+| `make test` | the test command of the continuous integration (17 minutes on a clean clone of commit `0ec3c51`, 14 checks): model check, slice benches, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off of both levels, function sign-off of both levels with coverage and mutants, bad cases |
+| `make signoff` | rebuilds both levels to GDS, builds the hand-off views, runs `signoff run` on the slice and then the top, and the project's own checks: flat timing, scan flush, four-state reset, hold-buffer area, bus plan, latency, floorplan, port groups, long runs (about 1 hour 55 minutes) |
+| `make handoff` | builds the hand-off views of both levels into `build/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top` | the testbenches outside sign-off |
+| `make long-top`, `make long-slice` | the long bench runs, two whole frames of the top and 34 frames of a slice, with their bad cases |
+| `make flat-ports` | the worst flat slack through each slice port group |
 
 `build/` holds every product. It is never committed, and every result rebuilds from the committed
 files.
