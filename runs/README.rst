@@ -110,3 +110,30 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - 0
      - 3.165 / 15.46
+   * - slice, ``signoff run --release`` (runs/vpp_slice-release.txt)
+     - ab58950
+     - SIGNOFF PASS, release; the 590 main rules
+     - +0.419
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 3.165
+   * - top, ``signoff run --release`` (runs/arvensis_vpp-release.txt)
+     - ab58950
+     - SIGNOFF PASS, release; 862 main and extra rules
+     - +1.167
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 15.46
+   * - make handoff from an empty build folder (runs/handoff-manifest.txt)
+     - ab58950
+     - 18 views, equal to those of 0ec3c51
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -10,13 +10,17 @@ registers, line lock and the egress ports.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one `make signoff` from an empty build
-folder at commit `0ec3c51`, which gave SIGNOFF PASS on both levels and passed every own check
-([runs/make-signoff.txt](runs/make-signoff.txt)), and from `signoff run --release` on both levels
-at the release commit ([runs/README.rst](runs/README.rst)). The commits between them change the top
-bench and its bad cases, take out a setting of the top's sign-off configuration that had no effect,
-and change documents. They change no input of the layouts, which are byte for byte those signed off
-at commit `2c995da` (record 05).
+Release 1.0 is the annotated tag `v1.0` on commit `ab58950`. At that commit `signoff run --release`
+gave SIGNOFF PASS on both levels ([runs/vpp_slice-release.txt](runs/vpp_slice-release.txt),
+[runs/arvensis_vpp-release.txt](runs/arvensis_vpp-release.txt)), and `make handoff` built the views
+of both levels from an empty build folder ([runs/handoff-manifest.txt](runs/handoff-manifest.txt)).
+The figures below come from one `make signoff` from an empty build folder at commit `0ec3c51`, which
+gave SIGNOFF PASS on both levels and passed every own check
+([runs/make-signoff.txt](runs/make-signoff.txt)). The commits from `0ec3c51` to `ab58950` change the
+top bench and its bad cases, take out a setting of the top's sign-off configuration that had no
+effect, and change documents. They change no input of the layouts, which are byte for byte those
+signed off at commit `2c995da` (record 05), and the release runs gave the same figures. Later
+commits change only the records and the README.
 
 ## Targets and results
 
@@ -41,8 +45,8 @@ and by the own checks of the same run (excerpts in [runs/](runs/)).
 | line time (`FIGURE line_clocks`) | at most 1,600 clocks | 1,408 | 1,415 |
 | head alignment (`FIGURE head_skew`) | 0 | n/a | 0 |
 | cells, without buffers and ties | plan 19,000 a slice, corrected to about 28,300 (record 01); ceiling 38,000; 9,000 planned at the top, ceiling 18,000 | 28,549 (2 scaler taps; 30,292 with buffers) | 4,662 of its own, with buffers |
-| DRC and LVS | clean | DRC clean, 862 rules of the kit's main and extra decks; LVS clean | DRC clean, 862 rules of the main and extra decks, the slices checked in their own run; LVS clean |
-| bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 99.2%, 27 of 30 and 17 of 20 | 99.5% / 98.4%, 27 of 30 and 15 of 20 (19 of 20 with the release commit's bench) |
+| DRC and LVS | clean | DRC clean, 862 rules of the kit's main and extra decks (the release run: the 590 main rules, as at any release over 10,000 cells); LVS clean | DRC clean, 862 rules of the main and extra decks, the slices checked in their own run; LVS clean |
+| bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 99.2%, 27 of 30 and 17 of 20 | 99.5% / 98.4%, 27 of 30 and 15 of 20; 27 of 30 and 19 of 20 with the bench of the release commit |
 
 ## Status
 
@@ -95,7 +99,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (17 minutes on a clean clone of commit `0ec3c51`, 14 checks): model check, slice benches, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off of both levels, function sign-off of both levels with coverage and mutants, bad cases |
+| `make test` | the test command of the continuous integration (17 minutes on a clean clone of commit `ab58950`, 14 checks): model check, slice benches, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off of both levels, function sign-off of both levels with coverage and mutants, bad cases |
 | `make signoff` | rebuilds both levels to GDS, builds the hand-off views, runs `signoff run` on the slice and then the top, and the project's own checks: flat timing, scan flush, four-state reset, hold-buffer area, bus plan, latency, floorplan, port groups, long runs (about 1 hour 55 minutes) |
 | `make handoff` | builds the hand-off views of both levels into `build/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top` | the testbenches outside sign-off |
