@@ -1,17 +1,9 @@
 # Slack through the slice ports in flat timing
 
-set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
-source $flow_root/flow/lib/kit.tcl
+source [file join [file dirname [info script]] flat_design.tcl]
 
-set mode $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
-set out $::env(FLAT_OUT)
 set group_file $::env(FLAT_PORT_GROUPS)
-set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
-set sdc [dict get [list func $::env(FLAT_FUNC_SDC) shift $::env(FLAT_SHIFT_SDC)] $mode]
 set side [dict get {slow max fast min} $corner]
-file mkdir $out
 
 proc ports_fail {what} {
     puts stderr "PORTS-FAIL: $what"
@@ -38,16 +30,8 @@ foreach line [split [read $fh] \n] {
 close $fh
 if {![dict size $groups]} { ports_fail "$group_file holds no group" }
 
-# Load one corner and both netlists
-define_corners $corner
-foreach lib [corner_lib_files $corner $macros] { read_liberty -corner $corner $lib }
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design arvensis_vpp
-
-# Read each level's parasitics, the slice's once for each instance
-read_spef $::env(FLAT_TOP_SPEF)
-foreach name $slices { read_spef -path $name $::env(FLAT_SLICE_SPEF) }
+# Load one corner, both netlists and their parasitics
+load_flat_design
 
 # Read the mode's constraints after the tree
 set ::clock_tree_built 1
