@@ -20,7 +20,8 @@ gave SIGNOFF PASS on both levels and passed every own check
 top bench and its bad cases, take out a setting of the top's sign-off configuration that had no
 effect, and change documents. They change no input of the layouts, which are byte for byte those
 signed off at commit `2c995da` (record 05), and the release runs gave the same figures. Later
-commits change only the records and the README.
+commits change the records, the README and the set-up of the two flat timing scripts, which give
+the same reports as before.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ and by the own checks of the same run (excerpts in [runs/](runs/)).
 
 ## Status
 
-Both levels are signed off at commit `0ec3c51`. `make signoff` from an empty build folder rebuilt
+Both levels are signed off at commit `0ec3c51`, and with `--release` at `ab58950`. `make signoff` from an empty build folder rebuilt
 both levels and gave SIGNOFF PASS on `vpp_slice` (30 checks) and on `arvensis_vpp` (31 checks,
 with the die-area goals held and the slice's pass found by `levels`). The record checks matched
 `runs/signoff.csv`. Every own check passed: flat timing in both modes and corners, scan flush of
@@ -73,10 +74,12 @@ What these results leave open:
 - Mutants that no bench can reach survive in the draws, each with its reason in record 02: three
   of the slice's 30 and three of its 20 control mutants, and three of the top's 30 and one of its
   20. The slice's #4 (bit 13 of the chroma release target) is caught by the long slice run, which
-  sign-off does not run.
+  sign-off does not run. Five of the reasons (slice #0, #93, #101, #102 and top #109) rest on
+  reading the design and short trial runs, not on a proof.
 - The slice is built with 2 scaler taps. The 4-tap build passes the slice bench but has not been
   taken through layout.
 - The design rule decks ran without the density rules, since the block carries no metal fill.
+- Capture with `test_mode` high and `scan_en` low is not a timed mode of its own.
 - The top bench's own limit of 40 s counts wall-clock time and can fail on a loaded machine.
 
 ## Documents
