@@ -45,18 +45,8 @@ sources=(
 mkdir -p "$build/src"
 
 # Copy the RTL and apply an edit, to see a run fail on a broken design
-rtl=rtl
-if [ -n "${RTL_EDIT:-}" ]; then
-  rtl=$build/rtl_edited
-  rm -rf "$rtl"
-  cp -r rtl "$rtl"
-  echo "applying $RTL_EDIT to a copy of the RTL"
-  sed -i -f "$RTL_EDIT" "$rtl"/*/*.sv
-  if diff -rq rtl "$rtl" > /dev/null; then
-    echo "slice bench: $RTL_EDIT changed nothing"
-    exit 1
-  fi
-fi
+source "$root/tests/rtl_edit.sh"
+rtl=$(rtl_folder "$root" "$build") || exit 1
 
 bench=tb/vpp_slice_tb.sv
 slice=$rtl/slice/vpp_slice.sv

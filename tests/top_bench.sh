@@ -28,18 +28,8 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # Copy the RTL and apply an edit, to see the bench fail on a broken design
-rtl=$root/rtl
-if [ -n "${RTL_EDIT:-}" ]; then
-  rtl=$build/rtl_edited
-  rm -rf "$rtl"
-  cp -r "$root/rtl" "$rtl"
-  echo "applying $RTL_EDIT to a copy of the RTL"
-  sed -i -f "$RTL_EDIT" "$rtl"/*/*.sv
-  if diff -rq "$root/rtl" "$rtl" > /dev/null; then
-    echo "BUILD FAIL: $RTL_EDIT changed nothing"
-    exit 1
-  fi
-fi
+source "$root/tests/rtl_edit.sh"
+rtl=$(rtl_folder "$root" "$build") || exit 1
 
 files=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
