@@ -20,8 +20,9 @@ gave SIGNOFF PASS on both levels and passed every own check
 top bench and its bad cases, take out a setting of the top's sign-off configuration that had no
 effect, and change documents. They change no input of the layouts, which are byte for byte those
 signed off at commit `2c995da` (record 05), and the release runs gave the same figures. Later
-commits change the records, the README and the set-up of the two flat timing scripts, which give
-the same reports as before.
+commits change the records, the README, the set-up of the two flat timing scripts (same reports as
+before) and the benches' shell scripts, which now share the step that edits a copy of the RTL for a
+bad case (every bench run and bad case passes as before).
 
 ## Targets and results
 
