@@ -1,6 +1,7 @@
 {
   "top": "vpp_slice",
   "files": [
+    "rtl/config/2tap/vpp_config_pkg.sv",
     "rtl/common/vpp_clock_gate.sv",
     "rtl/common/vpp_reset_sync.sv",
     "rtl/common/vpp_skid.sv",

@@ -7,7 +7,7 @@ module arvensis_vpp_tb;
   import vpp_model_pkg::*;
 
   localparam int HEADS       = 4;
-  localparam int SCALER_TAPS = 2;
+  localparam int SCALER_TAPS = vpp_config_pkg::SCALER_TAPS;  // the build's configuration
   localparam int LINE_TIME   = 2400;
   localparam int ACTIVE_LINES = 720;
   localparam int FRAME_LINES  = 750;

@@ -9,7 +9,7 @@ module vpp_slice_tb;
   localparam int ACTIVE_LINES = 720;
   localparam int LATENCY = 128;
   localparam int LINE_PIXELS = 1280;
-  localparam int SCALER_TAPS = 2;
+  localparam int SCALER_TAPS = vpp_config_pkg::SCALER_TAPS;  // the build's configuration
   localparam int CREDITS = 8;
   localparam int CREDIT_DELAY = 4;
   localparam int MAX_REPORTS = 20;

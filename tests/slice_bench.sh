@@ -5,28 +5,27 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 VERILATE=${VERILATE:?run this through make, which names the simulator}
+config=${VPP_CONFIG:?run this through make, which names the build configuration}
 build=${BUILD_DIR:-build/slice_bench}
 period_ns=9.259
 run_limit_s=60
 
 all_runs="workload formats backpressure lanes mixed overrun_skip underflow frame_change header_error registers reset"
 model_patch=""
-taps=""
 runs=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --model-patch) model_patch=$2; shift 2 ;;
-    --taps) taps=$2; shift 2 ;;
     --limit) run_limit_s=$2; shift 2 ;;
     --help)
-      echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--taps N] [--limit SECONDS] [RUN ...]"
+      echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--limit SECONDS] [RUN ...]"
       echo "Runs: $all_runs"
       echo "Long run outside this list: long_chroma"
       echo "BUILD_DIR sets the build folder (default build/slice_bench), EXTRA_SOURCES adds"
       echo "model files, SKIP_BUILD=1 reuses the last build, RTL_EDIT applies a sed script to"
-      echo "a copy of the RTL, and PLUSARGS adds plusargs to every run. --taps builds a copy of"
-      echo "the slice and the bench with another SCALER_TAPS. --limit sets the time limit of"
-      echo "each run (default $run_limit_s s)."
+      echo "a copy of the RTL, and PLUSARGS adds plusargs to every run. VPP_CONFIG names the build"
+      echo "configuration (2tap or 4tap), whose package sets the scaler taps of the slice and the"
+      echo "bench. --limit sets the time limit of each run (default $run_limit_s s)."
       exit 0 ;;
     *) runs="$runs $1"; shift ;;
   esac
@@ -49,17 +48,11 @@ source "$root/tests/rtl_edit.sh"
 rtl=$(rtl_folder "$root" "$build") || exit 1
 
 bench=tb/vpp_slice_tb.sv
-slice=$rtl/slice/vpp_slice.sv
-if [ -n "$taps" ]; then
-  echo "building a copy with SCALER_TAPS = $taps"
-  sed -E "s/(parameter int SCALER_TAPS = )[0-9]+/\1$taps/" "$rtl/slice/vpp_slice.sv" > "$build/src/vpp_slice.sv"
-  sed -E "s/(localparam int SCALER_TAPS = )[0-9]+/\1$taps/" tb/vpp_slice_tb.sv > "$build/src/vpp_slice_tb.sv"
-  grep -q "SCALER_TAPS = $taps" "$build/src/vpp_slice.sv" || { echo "could not set SCALER_TAPS in the slice"; exit 1; }
-  grep -q "SCALER_TAPS = $taps" "$build/src/vpp_slice_tb.sv" || { echo "could not set SCALER_TAPS in the bench"; exit 1; }
-  slice=$build/src/vpp_slice.sv
-  bench=$build/src/vpp_slice_tb.sv
-fi
-for file in "$rtl"/common/*.sv $(ls "$rtl"/slice/*.sv | grep -v '/vpp_slice.sv$') "$slice" tb/models/*.v tb/models/*.sv ${EXTRA_SOURCES:-}; do
+config_pkg=$rtl/config/$config/vpp_config_pkg.sv
+[ -f "$config_pkg" ] || { echo "no configuration package for $config in $rtl/config"; exit 1; }
+sources+=("$config_pkg")
+echo "build configuration $config"
+for file in "$rtl"/common/*.sv "$rtl"/slice/*.sv tb/models/*.v tb/models/*.sv ${EXTRA_SOURCES:-}; do
   [ -f "$file" ] && sources+=("$file")
 done
 for file in "${sources[@]}"; do

@@ -3,6 +3,7 @@
 
 set -u
 VERILATE=${VERILATE:?run this through make, which names the simulator}
+config=${VPP_CONFIG:?run this through make, which names the build configuration}
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/top_bench}
@@ -35,6 +36,7 @@ files=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$rtl/config/$config/vpp_config_pkg.sv"
   model/vpp_model_pkg.sv
   "$rtl"/common/*.sv
   "$rtl"/slice/*.sv

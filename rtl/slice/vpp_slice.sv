@@ -1,8 +1,8 @@
 // Post-processor slice
 
 module vpp_slice #(
-  // Two taps bring the slice nearest its planned size; four are built as well
-  parameter int SCALER_TAPS = 2
+  // Set by the build's configuration package: 2 taps in release 1.0, 4 in the derivative
+  parameter int SCALER_TAPS = vpp_config_pkg::SCALER_TAPS
 ) (
   input  logic         clk,
   input  logic         rst_n,

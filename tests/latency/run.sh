@@ -4,6 +4,7 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$repo/rtl
+config=${VPP_CONFIG:?run this through make, which names the build configuration}
 case_patch=""
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -45,6 +46,7 @@ for d in common top slice; do
   ls "$rtl/$d"/*.sv >/dev/null 2>&1 || fail "no RTL in $rtl/$d"
 done
 [ -f "$rtl/slice/vpp_slice.sv" ] || fail "vpp_slice.sv not found in $rtl/slice"
+[ -f "$rtl/config/$config/vpp_config_pkg.sv" ] || fail "no configuration package for $config in $rtl/config"
 
 # Build
 echo "latency: building in $build"
@@ -53,7 +55,7 @@ $VERILATE --binary --timing -j "$jobs" --x-initial-edge --timescale 1ns/1ps -DFU
   -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-lint -Wno-style \
   --Mdir "$build/obj_dir" --top-module latency_probe_tb \
   "$repo/tests/latency/latency_probe_tb.sv" \
-  "$rtl"/common/*.sv "$rtl"/top/*.sv "$rtl"/slice/*.sv \
+  "$rtl/config/$config/vpp_config_pkg.sv" "$rtl"/common/*.sv "$rtl"/top/*.sv "$rtl"/slice/*.sv \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \

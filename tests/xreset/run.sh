@@ -4,6 +4,7 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$repo/rtl
+config=${VPP_CONFIG:?run this through make, which names the build configuration}
 case_patch=""
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -51,6 +52,7 @@ if [ -n "$case_patch" ]; then
   fi
   rtl=$build/case/rtl
 fi
+[ -f "$rtl/config/$config/vpp_config_pkg.sv" ] || fail "no configuration package for $config in $rtl/config"
 for dir in common slice top; do
   ls "$rtl/$dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl/$dir"
 done
@@ -60,7 +62,7 @@ list=$build/files.f
 {
   echo "+define+FUNCTIONAL"
   printf '%s\n' "${models[@]}"
-  printf '%s\n' "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv
+  printf '%s\n' "$rtl/config/$config/vpp_config_pkg.sv" "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv
   echo "$repo/tests/xreset/xreset_tb.sv"
 } > "$list"
 

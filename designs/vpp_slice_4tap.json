@@ -1,0 +1,93 @@
+{
+  "top": "vpp_slice",
+  "files": [
+    "rtl/config/4tap/vpp_config_pkg.sv",
+    "rtl/common/vpp_clock_gate.sv",
+    "rtl/common/vpp_reset_sync.sv",
+    "rtl/common/vpp_skid.sv",
+    "rtl/common/vpp_slot_pkg.sv",
+    "rtl/common/vpp_sync.sv",
+    "rtl/slice/vpp_block_classifier.sv",
+    "rtl/slice/vpp_chroma_fetch.sv",
+    "rtl/slice/vpp_colour_converter.sv",
+    "rtl/slice/vpp_column_buffer.sv",
+    "rtl/slice/vpp_csa_tree.sv",
+    "rtl/slice/vpp_deblock_filter.sv",
+    "rtl/slice/vpp_deblock_pixel.sv",
+    "rtl/slice/vpp_deinterlacer.sv",
+    "rtl/slice/vpp_gamma.sv",
+    "rtl/slice/vpp_head_regs.sv",
+    "rtl/slice/vpp_horizontal_scaler.sv",
+    "rtl/slice/vpp_input_queue.sv",
+    "rtl/slice/vpp_input_side.sv",
+    "rtl/slice/vpp_interpolator.sv",
+    "rtl/slice/vpp_line_plan.sv",
+    "rtl/slice/vpp_line_timing.sv",
+    "rtl/slice/vpp_luma_fetch.sv",
+    "rtl/slice/vpp_output_side.sv",
+    "rtl/slice/vpp_poly_filter.sv",
+    "rtl/slice/vpp_read_queue.sv",
+    "rtl/slice/vpp_scaler_coeffs.sv",
+    "rtl/slice/vpp_slice.sv",
+    "rtl/slice/vpp_sram_1024x32.sv",
+    "rtl/slice/vpp_unpacker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "vpp_slice_tb",
+    "files": [
+      "model/vpp_model_pkg.sv",
+      "tb/vpp_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=backpressure",
+      "+test=lanes",
+      "+test=mixed",
+      "+test=overrun_skip",
+      "+test=underflow",
+      "+test=frame_change",
+      "+test=header_error",
+      "+test=registers",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vpp_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/vpp_slice/setup.tcl",
+    "sdc": [
+      "constraints/vpp_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_clocks",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Efficient Algorithm and Architecture for Post-Processor in HDTV"
+    ]
+  }
+}
