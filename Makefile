@@ -12,6 +12,19 @@ all: ci-flow
 
 include tools/tools.mk
 
+# Build configuration: 2tap builds release 1.0 (levels vpp_slice and arvensis_vpp), 4tap the
+# derivative of release 1.1 (levels vpp_slice_4tap and arvensis_vpp_4tap). Module names stay the
+# same; the configuration names the RTL's configuration package, the build folders, the flow's
+# settings file and the sign-off configurations.
+CONFIG ?= 2tap
+CONFIGS := 2tap 4tap
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG must be one of $(CONFIGS), not $(CONFIG))
+endif
+LEVEL_SUFFIX := $(if $(filter 2tap,$(CONFIG)),,_$(CONFIG))
+CONFIG_RTL := rtl/config/$(CONFIG)/vpp_config_pkg.sv
+export VPP_CONFIG := $(CONFIG)
+
 # Stage keys
 # A stage re-runs only when the hash of its scripts, settings and inputs changes. The key file keeps
 # its date while the hash stays, so make compares contents rather than dates.

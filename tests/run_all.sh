@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 checks=(
   model-check
   bench-slice
-  bench-slice-taps4
+  function-4tap
   latency
   xreset
   ci-flow
@@ -23,14 +23,15 @@ checks=(
 )
 [ $# -gt 0 ] && checks=("$@")
 
-mkdir -p build/test-logs
+logs=${TEST_LOGS:-build/test-logs}
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
 for check in "${checks[@]}"; do
   start=$(date +%s)
   echo "=== $check"
-  if make --no-print-directory "$check" > "build/test-logs/$check.log" 2>&1; then
+  if make --no-print-directory "$check" > "$logs/$check.log" 2>&1; then
     passed=$((passed + 1))
     verdict=passed
   else
@@ -38,7 +39,7 @@ for check in "${checks[@]}"; do
     failures+=("$check")
     verdict=FAILED
   fi
-  tail -n 6 "build/test-logs/$check.log" | sed 's/^/    /'
+  tail -n 6 "$logs/$check.log" | sed 's/^/    /'
   echo "=== $check $verdict in $(( $(date +%s) - start )) s"
 done
 

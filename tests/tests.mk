@@ -4,65 +4,65 @@ include tests/flat_timing/ports.mk
 include tests/long/long.mk
 
 export VERILATE
+export TEST_LOGS := $(BUILD)/test-logs$(LEVEL_SUFFIX)
 SIGNOFF_JOBS ?= 6
 
-.PHONY: bench-slice bench-slice-taps4 bench-top model-check latency own-cases \
+.PHONY: bench-slice bench-top model-check latency own-cases \
 	signoff-function-slice signoff-function-top signoff-early-slice signoff-early-top
 
 # Testbench runs outside sign-off
+# Each configuration builds in folders of its own
 bench-slice:
-	tests/slice_bench.sh
-
-bench-slice-taps4:
-	BUILD_DIR=$(BUILD)/slice_bench_taps4 tests/slice_bench.sh --taps 4 workload formats
+	BUILD_DIR=$(BUILD)/slice_bench$(LEVEL_SUFFIX) tests/slice_bench.sh
 
 bench-top:
-	tests/top_bench.sh
+	BUILD_DIR=$(abspath $(BUILD))/top_bench$(LEVEL_SUFFIX) tests/top_bench.sh
 
 # Own checks, each with the bad case that it must fail on
 model-check:
 	tests/model/run.sh
 	tests/expect_fail.sh model_bad_tie 'FAIL three-way tie' tests/model/run.sh --case tests/cases/model_bad_tie.patch
 
+latency: export LATENCY_BUILD := $(abspath $(BUILD))/latency$(LEVEL_SUFFIX)
 latency:
 	tests/latency/run.sh
 	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh --case tests/cases/latency_extra_stage.patch
 
 own-cases:
 	tests/expect_fail.sh top_bench_bt709_red 'BENCH FAIL' env RTL_EDIT=tests/cases/top_bench_bt709_red.sed \
-		BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh registers
+		BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh registers
 	tests/expect_fail.sh top_bench_chroma_phase_free 'ERROR head 1 line' \
-		env RTL_EDIT=tests/cases/top_bench_chroma_phase_free.sed BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh backpressure
+		env RTL_EDIT=tests/cases/top_bench_chroma_phase_free.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh backpressure
 	tests/expect_fail.sh top_bench_line_end_clamp 'ERROR head 1 line' \
-		env RTL_EDIT=tests/cases/top_bench_line_end_clamp.sed BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh interlaced
+		env RTL_EDIT=tests/cases/top_bench_line_end_clamp.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh interlaced
 	tests/expect_fail.sh top_bench_line_lock_unreset 'line start before any line_lock' \
-		env RTL_EDIT=tests/cases/top_bench_line_lock_unreset.sed BUILD_DIR=$(BUILD)/top_bench_case tests/top_bench.sh core_reset
+		env RTL_EDIT=tests/cases/top_bench_line_lock_unreset.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh core_reset
 
 # Sign-off function checks, each in its own folder
 signoff-function-slice:
-	signoff run signoff/vpp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/ci-vpp_slice-function
+	signoff run signoff/$(SLICE_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-$(SLICE_LEVEL)-function
 
 signoff-function-top:
-	signoff run signoff/arvensis_vpp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/ci-arvensis_vpp-function
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-$(TOP_LEVEL)-function
 
 # Constraints and taps before routing
 signoff-early-slice: vpp_slice-place
-	signoff run signoff/vpp_slice.toml --early $(BUILD)/vpp_slice/place/vpp_slice.def -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/ci-vpp_slice-early
+	signoff run signoff/$(SLICE_LEVEL).toml --early $(SLICE_BUILD)/place/vpp_slice.def -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-$(SLICE_LEVEL)-early
 
 signoff-early-top:
 	$(MAKE) --no-print-directory arvensis_vpp-synth SLICE_VIEWS_FROM=placeholder
-	signoff run signoff/arvensis_vpp.toml --early $(BUILD)/arvensis_vpp/synth/arvensis_vpp.v -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/ci-arvensis_vpp-early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/synth/arvensis_vpp.v -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-$(TOP_LEVEL)-early
 
 # Floorplan and scan targets of the placed slice
 vpp_slice-floorplan-check: vpp_slice-place
-	python3 tests/floorplan_check.py --level slice --def $(BUILD)/vpp_slice/place/vpp_slice.def \
-		--chains $(BUILD)/vpp_slice/place/reports/scan_chains.rpt
+	python3 tests/floorplan_check.py --level slice --def $(SLICE_BUILD)/place/vpp_slice.def \
+		--chains $(SLICE_BUILD)/place/reports/scan_chains.rpt
 	tests/expect_fail.sh floorplan_slice_lane_west 'fte_valid[0] on west' python3 tests/floorplan_check.py --level slice \
-		--def $(BUILD)/vpp_slice/place/vpp_slice.def --chains $(BUILD)/vpp_slice/place/reports/scan_chains.rpt \
+		--def $(SLICE_BUILD)/place/vpp_slice.def --chains $(SLICE_BUILD)/place/reports/scan_chains.rpt \
 		--case floorplan_slice_lane_west
 
 # Every check of the continuous integration
@@ -71,8 +71,8 @@ test:
 	tests/run_all.sh
 
 # Reset, hold-buffer and bus-plan checks, each with its bad case
-CHECKS_BUILD ?= $(BUILD)/checks
-TOP_FINAL_DEF := $(BUILD)/arvensis_vpp/final/arvensis_vpp.def
+CHECKS_BUILD ?= $(BUILD)/checks$(LEVEL_SUFFIX)
+TOP_FINAL_DEF := $(TOP_BUILD)/final/arvensis_vpp.def
 BUS_PLAN_STAGE := $(if $(wildcard $(TOP_FINAL_DEF)),final,place)
 
 .PHONY: xreset hold-area bus-plan
@@ -85,15 +85,15 @@ xreset:
 
 # The layouts are read as they stand, so that no flow stage runs from here
 hold-area:
-	python3 tests/hold_area.py --slice-def $(BUILD)/vpp_slice/final/vpp_slice.def --top-def $(TOP_FINAL_DEF)
+	python3 tests/hold_area.py --slice-def $(SLICE_BUILD)/final/vpp_slice.def --top-def $(TOP_FINAL_DEF)
 	tests/expect_fail.sh hold_area_delay_cells 'FAIL hold buffers over 10%' python3 tests/hold_area.py \
-		--slice-def $(BUILD)/vpp_slice/final/vpp_slice.def --case hold_area_delay_cells
+		--slice-def $(SLICE_BUILD)/final/vpp_slice.def --case hold_area_delay_cells
 
 # Until the top is routed this runs on its placement, where the layers cannot be judged and it fails.
 # The bad case runs first, so that it is seen while the routed top still misses the plan.
-BUS_PLAN_INPUTS = --def $(BUILD)/arvensis_vpp/$(BUS_PLAN_STAGE)/arvensis_vpp.def \
-	--netlist $(BUILD)/arvensis_vpp/$(BUS_PLAN_STAGE)/arvensis_vpp.v \
-	--slice-netlist $(BUILD)/vpp_slice/final/vpp_slice.v --slice-lef $(BUILD)/vpp_slice/abstract/vpp_slice.lef
+BUS_PLAN_INPUTS = --def $(TOP_BUILD)/$(BUS_PLAN_STAGE)/arvensis_vpp.def \
+	--netlist $(TOP_BUILD)/$(BUS_PLAN_STAGE)/arvensis_vpp.v \
+	--slice-netlist $(SLICE_BUILD)/final/vpp_slice.v --slice-lef $(SLICE_BUILD)/abstract/vpp_slice.lef
 
 bus-plan:
 	@mkdir -p $(CHECKS_BUILD)
@@ -107,10 +107,10 @@ bus-plan:
 
 # Whole sign-off of both levels, the slice first, then the project's own checks
 signoff-slice: vpp_slice-final vpp_slice-abstract
-	signoff run signoff/vpp_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_JOBS)
 
 signoff-top: arvensis_vpp-final
-	signoff run signoff/arvensis_vpp.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS)
 
 signoff:
 	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
@@ -121,5 +121,20 @@ signoff:
 .PHONY: pictures
 pictures: vpp_slice-route-picture arvensis_vpp-route-picture
 	@mkdir -p runs/pictures
-	convert $(BUILD)/vpp_slice/route/vpp_slice.png -resize 480x -strip runs/pictures/vpp_slice.png
-	convert $(BUILD)/arvensis_vpp/final/arvensis_vpp.png -resize 960x -strip runs/pictures/arvensis_vpp.png
+	convert $(SLICE_BUILD)/route/vpp_slice.png -resize 480x -strip runs/pictures/$(SLICE_LEVEL).png
+	convert $(TOP_BUILD)/final/arvensis_vpp.png -resize 960x -strip runs/pictures/$(TOP_LEVEL).png
+
+# The derivative of release 1.1 (4 scaler taps)
+.PHONY: signoff-4tap function-4tap
+
+# Both derivative levels from whatever the build folder holds (from nothing in an empty one), their
+# whole sign-off and every own check, as make signoff does for release 1.0
+signoff-4tap:
+	$(MAKE) --no-print-directory signoff CONFIG=4tap
+
+# The derivative's lock, design and bench checks of both levels, for the continuous integration
+function-4tap:
+	signoff run signoff/vpp_slice_4tap.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-vpp_slice_4tap-function
+	signoff run signoff/arvensis_vpp_4tap.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-arvensis_vpp_4tap-function

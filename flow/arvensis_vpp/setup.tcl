@@ -3,6 +3,7 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 foreach lib {kit checks stage report} { source $flow_root/flow/lib/$lib.tcl }
 source $flow_root/flow/arvensis_vpp/levels.tcl
+source_config
 
 set block_name arvensis_vpp
 set block_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}

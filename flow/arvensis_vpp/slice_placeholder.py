@@ -41,8 +41,8 @@ def bits(name, width):
     return [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
 
 
-def die_size(root, build):
-    slice_def = os.path.join(build, "vpp_slice", "floorplan", "vpp_slice.def")
+def die_size(root, slice_build):
+    slice_def = os.path.join(slice_build, "floorplan", "vpp_slice.def")
     if os.path.exists(slice_def):
         text = open(slice_def).read()
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -62,7 +62,7 @@ def snap(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True)
-    parser.add_argument("--build", required=True)
+    parser.add_argument("--slice-build", required=True, help="the slice level's build folder")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -75,7 +75,7 @@ def main():
         source = "interface description"
     if not ports:
         sys.exit("slice_placeholder: no slice ports found")
-    width, height, margin, size_source = die_size(args.root, args.build)
+    width, height, margin, size_source = die_size(args.root, args.slice_build)
     print(f"slice_placeholder: {len(ports)} ports from {source}")
     print(f"slice_placeholder: die {width:.2f} x {height:.2f} um from {size_source}")
     widths = {name: width_ for name, _, width_ in ports}

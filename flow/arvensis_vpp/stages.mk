@@ -1,12 +1,13 @@
 # Top stages
 
 TOP := arvensis_vpp
-TOP_BUILD := $(BUILD)/$(TOP)
+TOP_LEVEL := $(TOP)$(LEVEL_SUFFIX)
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/arvensis_vpp/func.sdc
-TOP_SETTINGS := THREADS=$(THREADS) $(TOOL_VERSIONS)
-TOP_SETUP := flow/arvensis_vpp/setup.tcl flow/arvensis_vpp/levels.tcl $(TOP_SDC) $(FLOW_LIB)
+TOP_SETTINGS := THREADS=$(THREADS) CONFIG=$(CONFIG) $(TOOL_VERSIONS)
+TOP_SETUP := flow/arvensis_vpp/setup.tcl flow/arvensis_vpp/levels.tcl flow/config/$(CONFIG).tcl $(TOP_SDC) $(FLOW_LIB)
 
 # Slice views: the slice flow's abstract, which make builds first
 # CI synthesizes the top before the slice is laid out, so it asks for the placeholder views.
@@ -14,7 +15,7 @@ SLICE_VIEWS_FROM ?= abstract
 ifeq ($(SLICE_VIEWS_FROM),placeholder)
 SLICE_VIEWS := $(TOP_BUILD)/placeholder
 else ifeq ($(SLICE_VIEWS_FROM),abstract)
-SLICE_VIEWS := $(BUILD)/vpp_slice/abstract
+SLICE_VIEWS := $(SLICE_BUILD)/abstract
 else
 $(error SLICE_VIEWS_FROM must be abstract or placeholder, not $(SLICE_VIEWS_FROM))
 endif
@@ -23,7 +24,7 @@ export SLICE_SLOW_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_slow.lib)
 export SLICE_FAST_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_fast.lib)
 
 # Slice clock figures: its timing views, and the report of its final layout for the register mean
-export SLICE_CLOCK_SUMMARY := $(abspath $(BUILD)/vpp_slice/final/summary.txt)
+export SLICE_CLOCK_SUMMARY := $(abspath $(SLICE_BUILD)/final/summary.txt)
 SLICE_CLOCK := $(SLICE_CLOCK_SUMMARY) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 TOP_CLOSING := $(TOP_SETUP) flow/arvensis_vpp/margins.tcl $(SLICE_CLOCK)
 
@@ -38,16 +39,17 @@ arvensis_vpp-clock: $(TOP_BUILD)/clock/done
 # Placeholder slice views
 $(TOP_BUILD)/placeholder/key: FORCE
 	$(call stage_key,$@,flow/arvensis_vpp/slice_placeholder.py flow/vpp_slice/setup.tcl doc/interface.rst \
-		$(wildcard rtl/slice/vpp_slice.sv $(BUILD)/vpp_slice/floorplan/vpp_slice.def),)
+		$(wildcard rtl/slice/vpp_slice.sv $(SLICE_BUILD)/floorplan/vpp_slice.def),$(CONFIG))
 
 $(TOP_BUILD)/placeholder/vpp_slice.lef: $(TOP_BUILD)/placeholder/key
-	python3 flow/arvensis_vpp/slice_placeholder.py --root . --build $(BUILD) --out $(dir $@)
+	python3 flow/arvensis_vpp/slice_placeholder.py --root . --slice-build $(SLICE_BUILD) --out $(dir $@)
 
 # Synthesis with the slices as black boxes, read from their slow view
 $(TOP_BUILD)/synth/key: $(SLICE_VIEWS)/vpp_slice.lef FORCE
 	$(call stage_key,$@,$(TOP_RTL) $(TOP_SDC) $(SLICE_SLOW_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SETTINGS))
 
-$(TOP_BUILD)/synth/$(TOP).v: SLOW_CELL_LIB += $(SLICE_SLOW_LIB)
+# Private, so that a slice synthesis that make runs on the way reads only its own libraries
+$(TOP_BUILD)/synth/$(TOP).v: private SLOW_CELL_LIB += $(SLICE_SLOW_LIB)
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/key
 	$(call run_synth,$(TOP),$(TOP_RTL),$(TOP_MACROS),$(TOP_SDC),$(TOP_BUILD)/synth)
 
@@ -101,7 +103,7 @@ $(TOP_BUILD)/final/done: $(TOP_BUILD)/final/key
 
 # GDS of the final DEF merged with the cells', FIFOs' and slices' layouts
 # The slice's layout brings its line stores, whose bit kit holds empty placeholder cells.
-SLICE_FINAL_GDS := $(BUILD)/vpp_slice/final/vpp_slice.gds
+SLICE_FINAL_GDS := $(SLICE_BUILD)/final/vpp_slice.gds
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(TOP_MACROS),$(KIT_REFS)/sg13g2_sram/lef/$(macro).lef) $(SLICE_LEF)
 TOP_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -121,7 +123,7 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/gds.key
 
 # Flat timing of both levels' final netlists and parasitics
 .PHONY: arvensis_vpp-flat-timing arvensis_vpp-flat-timing-case
-FLAT_SLICE := $(BUILD)/vpp_slice/final
+FLAT_SLICE := $(SLICE_BUILD)/final
 FLAT_OUT ?= $(TOP_BUILD)/flat_timing
 
 arvensis_vpp-flat-timing: $(TOP_BUILD)/final/done
@@ -164,7 +166,7 @@ arvensis_vpp-floorplan-check: $(TOP_BUILD)/place/done
 
 # Flush of every chain, through the placed slice netlist
 # Without a placed slice, only the top's own chains 4 and 5 are shifted, and the run says so.
-SLICE_PLACED := $(BUILD)/vpp_slice/place
+SLICE_PLACED := $(SLICE_BUILD)/place
 arvensis_vpp-scan-flush: $(TOP_BUILD)/place/done
 	tests/scan/scan_flush.sh --top $(TOP) --netlist $(TOP_BUILD)/place/$(TOP).v \
 		--chains $(TOP_BUILD)/place/reports/scan_chains.rpt --work $(TOP_BUILD)/scan_flush \

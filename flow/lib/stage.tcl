@@ -1,5 +1,18 @@
 # Stage entry and exit
 
+# Source the build configuration's settings, flow/config/$VPP_CONFIG.tcl, which make exports
+proc source_config {} {
+    if {![info exists ::env(VPP_CONFIG)]} {
+        error "VPP_CONFIG is not set: run the stage through make, which names the build configuration"
+    }
+    set file [file join $::flow_root flow config $::env(VPP_CONFIG).tcl]
+    if {![file exists $file]} {
+        error "no settings for build configuration $::env(VPP_CONFIG): $file is missing"
+    }
+    uplevel #0 [list source $file]
+    set ::build_config $::env(VPP_CONFIG)
+}
+
 proc stage_dir {stage} {
     return $::env(BLOCK_BUILD)/$stage
 }

@@ -14,11 +14,8 @@ set level_views {{} {} read_constraints}
 # Line stores, north to south, by the wrapper instance that holds each macro
 set sram_pairs {{u_luma_a u_luma_b} {u_chroma u_deblocked}}
 
-# Core outline, fixed at RTL freeze
-# The first routed slice holds 587,245 um2 of cells and 1,056,669 um2 of line stores. At 52% that
-# asks for 3.161 mm2 of core, which is 2,619 sites by 666 rows (1257.12 x 2517.48 um, 1:2.003).
-set core_sites 2619
-set core_rows 666
+# Core outline: the build configuration's settings
+source_config
 set target_utilization 0.52
 set aspect_ratio 2.0
 set core_margin 5.0

@@ -1,12 +1,13 @@
 # Slice stages
 
 SLICE := vpp_slice
-SLICE_BUILD := $(BUILD)/$(SLICE)
+SLICE_LEVEL := $(SLICE)$(LEVEL_SUFFIX)
+SLICE_BUILD := $(BUILD)/$(SLICE_LEVEL)
 SLICE_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist
-SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_RTL := $(CONFIG_RTL) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC := constraints/vpp_slice/func.sdc
-SLICE_SETTINGS := THREADS=$(THREADS) $(TOOL_VERSIONS)
-SLICE_SETUP := flow/vpp_slice/setup.tcl $(SLICE_SDC) $(FLOW_LIB)
+SLICE_SETTINGS := THREADS=$(THREADS) CONFIG=$(CONFIG) $(TOOL_VERSIONS)
+SLICE_SETUP := flow/vpp_slice/setup.tcl flow/config/$(CONFIG).tcl $(SLICE_SDC) $(FLOW_LIB)
 SLICE_CLOSING := $(SLICE_SETUP) flow/vpp_slice/margins.tcl
 
 .PHONY: vpp_slice-synth vpp_slice-floorplan vpp_slice-place vpp_slice-equiv vpp_slice-picture \
@@ -150,7 +151,7 @@ vpp_slice-route-picture: $(SLICE_BUILD)/route/done
 	@echo "picture: $(SLICE_BUILD)/route/$(SLICE).png"
 
 # ECO of the routed slice on sign-off's parasitics, run only where sign-off timing has misses
-SLICE_SIGNOFF := $(BUILD)/signoff/vpp_slice-pnr
+SLICE_SIGNOFF := $(BUILD)/signoff/$(SLICE_LEVEL)-pnr
 
 $(SLICE_BUILD)/eco/key: $(SLICE_BUILD)/route/done FORCE
 	$(call stage_key,$@,$(SLICE_BUILD)/route/$(SLICE).odb $(SLICE_CLOSING) flow/vpp_slice/eco.tcl \
