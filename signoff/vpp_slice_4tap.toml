@@ -1,0 +1,8 @@
+# vpp_slice_4tap: the slice built with 4 scaler taps, the derivative of release 1.1
+include = ["signoff/vpp_slice_4tap.limits.toml", "signoff/parts/vpp_slice.toml"]
+design = "designs/vpp_slice_4tap.json"
+
+[files]
+synth = "build/vpp_slice_4tap/synth/vpp_slice.v"
+def = "build/vpp_slice_4tap/final/vpp_slice.def"
+gds = "build/vpp_slice_4tap/final/vpp_slice.gds"
