@@ -40,9 +40,20 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" \
-    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
-    [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]]
+
+# Start the die at the origin
+# The rows start on the site and row grid (5.28 and 7.56 um), and a die 5 um around them would lie
+# inside the abstract, which always starts at the origin. Channels at the top are then wider between
+# the dies than between the abstracts.
+if {$die_at_origin} {
+    $db_block setDieArea [odb::new_Rect 0 0 [to_dbu [expr {$core_x1 + $core_margin}]] \
+        [to_dbu [expr {$core_y1 + $core_margin}]]]
+}
+set die [$db_block getDieArea]
+puts [format "floorplan: core %.2f x %.2f um at %.2f %.2f, die %.2f x %.2f um from %.2f %.2f" \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0 \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+    [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}]]
 
 # Find the edge that carries the macro's signal pins
 proc pin_edge {master} {
