@@ -18,6 +18,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PLAIN_SEQUENTIAL = re.compile(r"^sg13g2_(df|dl[hl])")
 TOLERANCE_UM = 1.0
+EXACT_UM = 0.005
 ROW_HEIGHT_UM = 3.78
 
 failures = []
@@ -182,7 +183,7 @@ def check_common(design, macros, halo, chains_expected, chain_report):
             check(max(lengths) - min(lengths) <= 1, f"chains on {clock} are balanced ({lengths})")
 
 
-def check_top(design, macros, settings):
+def check_top(design, macros, settings, slice_die=None):
     die = design["die"]
     components = design["components"]
     slices = sorted((component["at"][0], name) for name, component in components.items()
@@ -200,6 +201,17 @@ def check_top(design, macros, settings):
     for left, right in zip(boxes, boxes[1:]):
         channel = right[0] - left[2]
         check(channel <= settings["slice_channel"] + TOLERANCE_UM, f"channel {channel:.2f} um is at most {settings['slice_channel']:g}")
+
+    # Measure the plain channels between the slices' dies, which may lie inside their abstracts
+    if slice_die:
+        orients = sorted({components[name]["orient"] for name in names})
+        check(orients in (["N"], ["R0"]), f"slices unrotated ({', '.join(orients)})")
+        dies = [(box[0] + slice_die[0], box[1] + slice_die[1], box[0] + slice_die[2], box[1] + slice_die[3])
+                for box in boxes]
+        for name, left, right in zip(names, dies, dies[1:]):
+            channel = right[0] - left[2]
+            check(channel <= settings["slice_channel"] + EXACT_UM,
+                  f"channel east of {name} between the slice dies {channel:.2f} um is at most {settings['slice_channel']:g}")
     east = die[2] - boxes[-1][2]
     check(east >= settings["east_margin"] - TOLERANCE_UM, f"east margin {east:.2f} um is at least {settings['east_margin']:g}")
     strip = min(box[1] for box in boxes) - die[1]
@@ -301,6 +313,7 @@ def main():
     parser.add_argument("--level", choices=["top", "slice"], required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--slice-def", help="the slice's final DEF, whose die the top's channels are measured between")
     parser.add_argument("--chains", help="chain report of the scan stitching")
     parser.add_argument("--case", help="a bad case of tests/cases, applied to the DEF or settings")
     args = parser.parse_args()
@@ -329,7 +342,14 @@ def main():
     print(f"floorplan_check: {args.level} {args.def_file}, {len(design['components'])} instances")
 
     if args.level == "top":
-        check_top(design, macros, settings)
+        slice_die = None
+        if args.slice_def:
+            if not os.path.exists(args.slice_def):
+                sys.exit(f"floorplan_check: FAIL: {args.slice_def} is missing")
+            slice_die = read_def(open(args.slice_def).read())["die"]
+            print(f"floorplan_check: slice die from {slice_die[0]:.2f} {slice_die[1]:.2f} to "
+                  f"{slice_die[2]:.2f} {slice_die[3]:.2f} um in its abstract")
+        check_top(design, macros, settings, slice_die)
         check_common(design, macros, settings["fifo_halo"], {4: "clk", 5: "pclk"}, args.chains)
     else:
         check_slice(design, macros, settings)

@@ -5,7 +5,7 @@ source $flow_root/flow/lib/closing.tcl
 source $flow_root/flow/lib/layout.tcl
 source [file join [file dirname [info script]] margins.tcl]
 set ::clock_tree_built 1
-top_stage_begin final route
+top_stage_begin final $::env(FINISH_FROM)
 set_propagated_clock [all_clocks]
 kit_routing_layers
 

@@ -212,24 +212,12 @@ proc worst_offset {offsets} {
 
 # Put delay after the root on the early branch until the offsets stop falling
 proc balance_trunk {} {
-    set block [ord::get_db_block]
     set offsets [trunk_offsets]
     set worst [worst_offset $offsets]
     set lines [list "start: $offsets"]
     for {set k 0} {$k < 40} {incr k} {
         set branch [expr {[dict get $offsets slice_offset_slow_ns] > 0 ? "top" : "slices"}]
-        set first [$block findInst clk_trunk_$branch]
-        set box [$first getBBox]
-        unset_dont_touch [get_cells clk_trunk_$branch]
-        insert_buffer -buffer_cell $::trunk_delay_cell -load_pins [get_pins clk_trunk_$branch/A] \
-            -location [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]] \
-            -buffer_name clk_trunk_delay_${branch}_$k -net_name clk_trunk_delay_${branch}_${k}_out
-        set_dont_touch [get_cells clk_trunk_$branch]
-        set inst {}
-        foreach iterm [[[$first findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set inst [[$iterm getInst] getName] }
-        }
-        if {![string match clk_trunk_delay_* $inst]} { error "balance_trunk: no delay buffer found ahead of clk_trunk_$branch" }
+        set inst [add_trunk_delay $branch clk_trunk_delay_${branch}_$k]
         estimate_parasitics -placement
         set next [trunk_offsets]
         set next_worst [worst_offset $next]
@@ -246,6 +234,25 @@ proc balance_trunk {} {
     }
     foreach line $lines { puts "clock: $line" }
     return $lines
+}
+
+# Put a delay buffer ahead of a branch's first buffer, and return its name
+# insert_buffer appends a number to the name that it is given, so the buffer is found by its net.
+proc add_trunk_delay {branch name} {
+    set block [ord::get_db_block]
+    set first [$block findInst clk_trunk_$branch]
+    set box [$first getBBox]
+    unset_dont_touch [get_cells clk_trunk_$branch]
+    insert_buffer -buffer_cell $::trunk_delay_cell -load_pins [get_pins clk_trunk_$branch/A] \
+        -location [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]] \
+        -buffer_name $name -net_name ${name}_out
+    set_dont_touch [get_cells clk_trunk_$branch]
+    set inst {}
+    foreach iterm [[[$first findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set inst [[$iterm getInst] getName] }
+    }
+    if {![string match ${name}* $inst]} { error "add_trunk_delay: no delay buffer found ahead of clk_trunk_$branch" }
+    return $inst
 }
 
 # Take a delay buffer out of the trunk again

@@ -90,13 +90,29 @@ $(TOP_BUILD)/route/done: $(TOP_BUILD)/route/key
 	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/route.tcl,$(TOP_BUILD)/route/route.log)
 	@touch $@
 
-# Fill, final database, netlist and parasitics
+# Trunk ECO on the routed top, which balances the slices' registers against the top's again
+# Routing moved the 4-tap top's registers 0.08 ns ahead of the slices' at the slow corner and
+# 0.06 ns at the fast one, which took flat hold at the egress ports below zero (record 06).
+.PHONY: arvensis_vpp-eco
+arvensis_vpp-eco: $(TOP_BUILD)/eco/done
+
+$(TOP_BUILD)/eco/key: $(TOP_BUILD)/route/done FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/route/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/eco.tcl,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/eco/done: $(TOP_BUILD)/eco/key
+	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+	@touch $@
+
+# Fill, final database, netlist and parasitics, from the routes or from the trunk ECO
+# Release 1.0 finishes from the routes; the derivative from the ECO.
+TOP_FINISH_FROM ?= $(if $(filter 4tap,$(CONFIG)),eco,route)
 .PHONY: arvensis_vpp-final arvensis_vpp-route-picture
 arvensis_vpp-final: $(TOP_BUILD)/final/$(TOP).gds
 
-$(TOP_BUILD)/final/key: $(TOP_BUILD)/route/done FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/route/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/finish.tcl,$(TOP_SETTINGS))
+$(TOP_BUILD)/final/key: $(TOP_BUILD)/$(TOP_FINISH_FROM)/done FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/$(TOP_FINISH_FROM)/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/finish.tcl,$(TOP_SETTINGS) from $(TOP_FINISH_FROM))
 
+$(TOP_BUILD)/final/done: export FINISH_FROM := $(TOP_FINISH_FROM)
 $(TOP_BUILD)/final/done: $(TOP_BUILD)/final/key
 	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/finish.tcl,$(TOP_BUILD)/final/final.log)
 	@touch $@
@@ -162,7 +178,8 @@ arvensis_vpp-picture: $(TOP_BUILD)/place/done
 # Floorplan and scan targets of the placed top
 arvensis_vpp-floorplan-check: $(TOP_BUILD)/place/done
 	python3 tests/floorplan_check.py --level top --def $(TOP_BUILD)/place/$(TOP).def \
-		--lef $(SLICE_LEF) --chains $(TOP_BUILD)/place/reports/scan_chains.rpt
+		--lef $(SLICE_LEF) --slice-def $(SLICE_BUILD)/final/vpp_slice.def \
+		--chains $(TOP_BUILD)/place/reports/scan_chains.rpt
 
 # Flush of every chain, through the placed slice netlist
 # Without a placed slice, only the top's own chains 4 and 5 are shifted, and the run says so.
