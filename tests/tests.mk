@@ -106,11 +106,14 @@ bus-plan:
 .PHONY: signoff signoff-slice signoff-top
 
 # Whole sign-off of both levels, the slice first, then the project's own checks
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-slice: vpp_slice-final vpp_slice-abstract
-	signoff run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: arvensis_vpp-final
-	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
