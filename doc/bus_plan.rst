@@ -22,7 +22,7 @@ Buses
      - cycles
    * - ingress
      - 35 in, 4 back
-     - west pin to the write port of each FIFO along the logic rows beside the FIFO row, up to 4.2 mm
+     - west pin to the write port of each FIFO along the logic rows beside the FIFO row, up to 4.2 mm (4.4 mm in the 4-tap build)
      - Metal3, Metal5 along the strip, Metal2, Metal4 down
      - pin register, FIFO write register, repeaters only along the strip
      - 2

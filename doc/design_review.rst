@@ -3,7 +3,9 @@ Design review record
 
 The architecture plan was reviewed against the requirements before design work began. The
 reviewers worked concrete cases through the plan and reported only faults that they could show.
-A second round later added cases R2-1 to R2-3. Every fix below is part of the Arvensis-VPP
+A second round later added cases R2-1 to R2-3. The floorplan of the 4-tap build (specification,
+section Floorplan, 4-tap build) had the same review against the requirements, which added cases
+R3-1 to R3-4. Every fix below is part of the Arvensis-VPP
 specification. The last column names the bench run, own test or flow run that covers the case.
 Every run named here has been made.
 
@@ -20,7 +22,7 @@ Every run named here has been made.
      - 480i with one interpolator at 4 taps: 1,440 built pixels in a 1,280-clock line give 1,747 clocks, over 1,600
      - serious
      - two interpolators at 4 taps, two built pixels a clock
-     - 4-tap slice bench (``tests/slice_bench.sh --taps 4``, 576i workload, ``line_clocks`` 1,408), top bench ``interlaced`` at the built 2 taps
+     - slice and top benches in the 4-tap configuration (sign-off ``bench`` of ``vpp_slice_4tap`` and ``arvensis_vpp_4tap``, ``line_clocks`` 1,408 and 1,415), top bench ``interlaced`` at both tap counts
    * - 2
      - a reset of one domain alone desynchronizes the request and acknowledge toggles, so a write is lost or a phantom request appears
      - serious
@@ -86,6 +88,26 @@ Every run named here has been made.
      - serious
      - the held address, data and direction registers have no reset, and the other domain's reset arrives through a pulse catcher and a synchronizer as a synchronous clear
      - top bench ``apb_reset`` (``presetn`` during a head write, heads keep their values) and ``core_reset``, sign-off ``crossings`` for the synchronizer structure, passed
+   * - R3-1
+     - the slice's die starts 0.28 um and 2.56 um inside its abstract, which the top spaces 40 um apart, so the channels between the slice dies are 40.28 um, over the 40 um allowed
+     - moderate
+     - the 4-tap slice's die starts at the abstract's origin. Release 1.0 stays as released and is listed as open
+     - top floorplan check (``make arvensis_vpp-floorplan-check``), which now measures the channels between the slice dies: 40.00 um in the 4-tap build, 40.28 um and a listed failure in release 1.0
+   * - R3-2
+     - the outline took the growth from synthesis to routing as a ratio of two builds of different RTL, and landed at 51.8%
+     - minor
+     - the outline is fixed from the routed cell area of the first 4-tap layout, as for the 2-tap slice
+     - record 06 (first layout 51.8%, fixed outline 52.3% after its own repair), sign-off ``placement``
+   * - R3-3
+     - more current on the same grid cannot move the slice's drop further inside its share, and the quoted increase had no source
+     - minor
+     - the drops of both levels are scaled by the measured power, and the sign-off figures given
+     - sign-off ``ir`` of ``vpp_slice_4tap`` and ``arvensis_vpp_4tap``
+   * - R3-4
+     - the longer runs named the source distribution, which does not grow, and left out the ingress run and the clock trunk, which grow 148 um
+     - minor
+     - a table of every run that grows, and the ingress length of the bus plan raised to 4.4 mm
+     - flat timing of both levels in the 4-tap build (``make arvensis_vpp-flat-timing CONFIG=4tap``) and ``make bus-plan CONFIG=4tap``
 
 Cases that were worked and held: the 10-line luma window and the chroma lag, the five-line chroma
 and deblocked stores, the ingress load of 35%, the 4-cycle source and egress latencies, the SRAM

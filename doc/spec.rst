@@ -166,8 +166,9 @@ luma of output line ``o`` (0 to 719) sits at ``n = o H``, the chroma at ``n = o 
 ``n = 9j`` in luma, with ``base = n >> 4`` and ``phase = (n & 15) >> 1``, and at ``n = 9j`` in
 chroma with ``base = n >> 5`` and ``phase = (n & 31) >> 2``.
 
-``SCALER_TAPS`` is 2 or 4, and the slice is built with 2 (see Size). A 4-tap filter reads samples ``base - 1`` to ``base + 2``, a 2-tap filter
-``base`` and ``base + 1``, clamped to the plane, and forms
+``SCALER_TAPS`` is 2 or 4. Release 1.0 builds the slice with 2 and the 4-tap derivative with 4
+(see Size). A 4-tap filter reads samples ``base - 1`` to ``base + 2``, a 2-tap filter ``base`` and
+``base + 1``, clamped to the plane, and forms
 
 ::
 
@@ -417,11 +418,16 @@ slice, at the slow corner and without buffers, gives these counts:
 2                  28,342      4,899      472,669
 =================  ==========  =========  =================
 
-Two taps come nearest the plan, so the slice is built with 2. The output side then needs only one
-interpolator, because two vertical taps never span more than one missing line. The 4-tap build
-stays in the RTL and passes the same slice testbench. The rest of the excess over the plan is in the
-input side's line windows and filter pipeline and in the head registers, whose gamma tables are
-flops. It is function, so it stays.
+Two taps come nearest the plan, so release 1.0 builds the slice with 2. The output side then needs
+only one interpolator, because two vertical taps never span more than one missing line. The rest of
+the excess over the plan is in the input side's line windows and filter pipeline and in the head
+registers, whose gamma tables are flops. It is function, so it stays.
+
+Release 1.1 adds the planned 4-tap slice as a second build of the same RTL. A configuration package
+(``rtl/config/2tap`` or ``rtl/config/4tap``) sets ``SCALER_TAPS``, and the top instantiates the
+slice without a parameter override. At the frozen RTL the 4-tap synthesis gives 35,252 cells
+without buffers (37,505 with them), 5,609 registers and 568,144 um2 of cells, inside the ceiling of
+38,000 cells.
 
 Memories and timing budgets
 ---------------------------
@@ -516,6 +522,74 @@ margin to the east, which carries the 136 egress lane nets down to the south str
 about 300 um high, holds the four FIFOs, each centred under its slice, and the top logic. Ingress
 is on the west edge, egress on the east, APB, ``line_lock``, reset, test and the clock on the south
 edge, the clock at the south-west corner.
+
+4-tap build
+~~~~~~~~~~~
+
+The 4-tap slice keeps the floorplan rules above: a 1:2 portrait core at 52% utilization, a margin of
+at least 5 um, the SRAM column against the west edge and a south band of at least 350 um. Its
+outline is derived from its own build in two steps, as for the 2-tap slice: a first layout on a core
+sized from the 4-tap synthesis, then the outline fixed from that layout's routed cell area.
+
+=================================  ==================================================================
+item                               derivation
+=================================  ==================================================================
+standard cells, synthesized        568,144 um2 (35,252 cells without buffers)
+first layout                       568,144 x 1.2445 = 0.707 mm2, with the 2-tap slice's growth
+                                   from the frozen synthesis to the first routed slice, gives a core
+                                   of (0.707 + 1.057) / 0.52 = 3.392 mm2, 2,713 sites by 689 rows
+standard cells, routed             0.699 mm2 in the first 4-tap layout, after scan, tree and repair
+slice core at freeze               (0.699 + 1.057) / 0.52 = 3.376 mm2, laid out as 2,707 sites by
+                                   687 rows, 1299.36 x 2596.86 um (1:1.999, 52.0%)
+slice die                          from the origin to 5 um past the core, 1309.64 x 2609.42 um,
+                                   3.417 mm2
+top die                            40 + 4 x 1309.64 + 3 x 40 + 120 = 5518.6 um wide and
+                                   300 + 40 + 2609.42 + 40 = 2989.4 um high, rounded up to whole
+                                   sites and rows: 5519.04 x 2989.98 um, 16.50 mm2
+=================================  ==================================================================
+
+The rows start on the site and row grid, 5.28 um east and 7.56 um north of the die's origin. The
+2-tap slice's die lies 5 um around its core, so it starts 0.28 um and 2.56 um inside its abstract,
+and its channels measure 40.28 um between the slice dies. The 4-tap slice's die starts at the
+origin, so its abstract and its die are one box and its channels measure 40.00 um. The margins are
+then 5.28 um on the west, 7.56 um on the south and 5 um on the other two sides.
+
+The SRAMs keep their order and facing. The taller core widens the logic channel between the two
+facing pairs from 302.40 to 340.20 um, and the south band is 354.98 um high. The ports, their sides
+and the lane heights (47.56 to 275.94 um above the die's south edge, equal on the west and east
+edges) are those of the 2-tap slice. The top's channels, margins and strip keep their widths, and
+each FIFO stays centred under its slice.
+
+The slices are 42.24 um wider, which lengthens these runs of the top:
+
+========================================  ===============  =============================================
+run                                       longer by        reason
+========================================  ===============  =============================================
+lane hop between two slices               0 um             still one 40 um channel
+lane path inside a slice                  42.24 um         within the slice's own 3.479 ns share
+FIFO to its slice                         0 um             each FIFO is centred under its slice
+configuration and ``line_lock``, from     21 to 63 um      the die's centre moves 84.48 um east
+the strip's middle to the slices
+ingress, west pin to FIFO 3               147.84 um        about 4.4 mm in all, against 4.2 mm
+clock trunk, corner to ``u_slice3``       147.84 um        the trunk delay is balanced again
+========================================  ===============  =============================================
+
+At about 0.1 ns a millimetre of buffered Metal3 or Metal4 at the slow corner, the longest addition
+costs under 0.02 ns, against the top's share of 2.021 ns of a hop and the ingress register's whole
+period. The top's RTL is unchanged, so the latencies stay 4 cycles from the FIFO read to the slice
+input register and 4 cycles from the slice output register to the egress port, equal on every head
+and within the limit of 5.
+
+The clock budgets are those of both levels together: an insertion delay of at most 5.1 ns and a
+skew of at most 0.8 ns. The top delays its trunk until the slices' registers and its own meet at one
+mean arrival, so a slice tree of another depth or a longer trunk changes only that delay.
+
+The IR-drop shares stay 1.5% for each level. The drop of a level grows with its current on an
+unchanged strap pattern, and with the length of its rails between straps. At the typical corner
+the 4-tap slice takes 32.4 mW against 27.2 mW (+19%), which scales the 2-tap slice's drop of 0.060%
+to 0.071%. Its sign-off measures 0.083%, because the taller core also carries the current further.
+The top's drop, an estimate from the slices' views, scales the same way from 0.12% to about 0.14%.
+Both stay far inside their shares.
 
 Power
 -----

@@ -16,7 +16,7 @@ output side then holds 14,300 cells against 21,000 at four taps. The rest of the
 input side (about 10,500 cells for the 10-line window, the classifier and the filter pipeline) and
 the head registers (about 2,600 cells, mostly the 51 gamma knots), which the plan sized at 6,000 and
 a few hundred. Both are function and stay. The 4-tap build is kept and passes the slice bench
-(``make bench-slice-taps4``, ``line_clocks`` 1,408).
+(``make bench-slice-taps4``, ``line_clocks`` 1,408; since release 1.1 the whole slice bench runs at 4 taps with ``make bench-slice CONFIG=4tap``).
 
 Cause and fix of the synthesis estimate
 ---------------------------------------
