@@ -588,8 +588,9 @@ The IR-drop shares stay 1.5% for each level. The drop of a level grows with its 
 unchanged strap pattern, and with the length of its rails between straps. At the typical corner
 the 4-tap slice takes 32.4 mW against 27.2 mW (+19%), which scales the 2-tap slice's drop of 0.060%
 to 0.071%. Its sign-off measures 0.083%, because the taller core also carries the current further.
-The top's drop, an estimate from the slices' views, scales the same way from 0.12% to about 0.14%.
-Both stay far inside their shares.
+Scaled the same way, the top's drop would go from 0.12% to about 0.14%. Its sign-off reads 0.118%
+against 0.117%, because the slices' currents there come from their timing views, so the top's
+figure stays an estimate. Both levels stay far inside their shares.
 
 Power
 -----
