@@ -7,12 +7,21 @@ west side and the four display transmitters on its east side. This page gives wh
 integration needs beyond the ports and registers of the Arvensis-VPP interface description. Each
 figure names the commit of the run it comes from.
 
+The block comes in two configurations with the same ports, registers, clocks and modes. Release
+1.0 builds the slice with 2 scaler taps. Release 1.1 adds a derivative whose slice has the 4-tap
+vertical and horizontal filters, for sharper edges and less aliasing when SD sources are scaled to
+720p. Its levels are named ``arvensis_vpp_4tap`` and ``vpp_slice_4tap``, while the modules inside
+keep the names ``arvensis_vpp`` and ``vpp_slice``. The derivative's die is 6% larger. Where this
+page gives one figure, it holds for both configurations.
+
 Views
 -----
 
 ``make handoff`` writes the views of each level into a folder of its own,
-``build/handoff/arvensis_vpp/`` and ``build/handoff/vpp_slice/``. In the table, ``BLOCK`` stands
-for the level's name.
+``build/handoff/arvensis_vpp/`` and ``build/handoff/vpp_slice/``. ``make handoff CONFIG=4tap``
+writes the derivative's into ``build/handoff_4tap/arvensis_vpp_4tap/`` and
+``build/handoff_4tap/vpp_slice_4tap/``, and ``make handoff-all`` writes both. In the table,
+``BLOCK`` stands for the module's name, which both configurations share.
 
 ==================  ==========================================================================
 file                contents
@@ -29,16 +38,18 @@ file                contents
 ``BLOCK.gds``       final layout. The top's is merged with the slices, the FIFOs and the kit cells.
 ==================  ==========================================================================
 
-``build/handoff/manifest.txt`` lists every file with its size, SHA-256 and the commit it was built
-from. Use the views of one manifest together. A gate-level simulation or flat timing run of the
-block reads both netlists and both parasitics files, the slice's once for each of the four
+``build/handoff/manifest.txt`` (``build/handoff_4tap/manifest.txt`` for the derivative) lists every
+file with its size, SHA-256 and the commit it was built from. Use the views of one manifest
+together, and never mix the two configurations' views. A gate-level simulation or flat timing run
+of the block reads both netlists and both parasitics files, the slice's once for each of the four
 instances.
 
 Pins and sides
 --------------
 
-The block is 5350.08 x 2910.60 um. Its signals use Metal2 to Metal5 only, so you can route over it
-on TopMetal1 and TopMetal2 between its straps.
+The block is 5350.08 x 2910.60 um (15.572 mm2), and the 4-tap derivative 5519.04 x 2989.98 um
+(16.502 mm2). The pins keep their edges, order and layers in both. The signals use Metal2 to
+Metal5 only, so you can route over the block on TopMetal1 and TopMetal2 between its straps.
 
 ============================================  ======  ===============================  =========
 group                                         dir     edge                             layer
@@ -65,7 +76,8 @@ Clock and port budgets
 reaches the registers of both levels at a mean of 3.88 ns after the pin at the slow corner and
 1.66 ns at the fast corner, at most 3.96 ns, with a skew of 0.26 ns (flat timing, commit
 ``0ec3c51``). The top's own sign-off puts the mean of its own registers at 4.03 ns and 1.65 ns
-(commit ``0ec3c51``).
+(commit ``0ec3c51``). In the 4-tap derivative the mean is 3.76 ns at the slow corner and 1.61 ns at
+the fast corner, at most 3.86 ns, with a skew of 0.31 ns (flat timing, commit ``b036ff7``).
 
 Every port budget counts from that mean register arrival, not from the clock pin. The split of a
 register-to-register hop into budgets is derived in the Arvensis-VPP specification, section
@@ -107,6 +119,13 @@ flat timing of both levels                     slice register               +0.0
 Both rows come from runs at commit ``0ec3c51``. Your receiving registers share no clock path with
 the port registers inside the block, so take +8 ps as the margin and check hold at the egress ports
 in your own chip timing with the delivered views.
+
+The derivative's top was laid out anew, and flat timing gives +28 ps at its egress ports
+(``eg1_data[27]``, commit ``b036ff7``). The same reference register sets it: a slice register near
+the mean of all 23,701 registers. The clock trunk sets how far the port registers launch ahead of
+that register. After routing, the top's registers had moved 55 ps ahead of the slices' at the fast
+corner, and flat hold read -10 ps, so a trunk ECO added one delay buffer ahead of the top's tree.
+The offset is now +13 ps at the fast corner and -17 ps at the slow one (run record 06).
 
 Slice ports and budgets
 -----------------------
@@ -268,39 +287,146 @@ functional setup through the test inputs is the top's ``scan_en`` pin with its 2
 lanes of ``u_slice0``'s west edge and lane 3 of ``u_slice0`` to ``u_slice2`` are tied or open at
 the top and carry no path.
 
+In the 4-tap derivative the groups keep their edges, layers and budgets. Flat timing of both levels
+of the derivative (``make flat-ports CONFIG=4tap``, commit ``b036ff7``) gives these worst slacks
+through each group, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 13 13 13 13
+
+   * - group
+     - dir
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - ``src_valid``, ``src_data``
+     - in
+     - +6.528 ``u_slice0``
+     - +0.286 ``u_slice0``
+     - +37.269 ``u_slice0``
+     - +0.286 ``u_slice0``
+   * - ``src_credit``
+     - out
+     - +5.606 ``u_slice3``
+     - +0.557 ``u_slice3``
+     - +36.347 ``u_slice3``
+     - +0.557 ``u_slice3``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - +4.979 ``u_slice0``
+     - +0.319 ``u_slice1``
+     - +35.720 ``u_slice0``
+     - +0.319 ``u_slice1``
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - +3.987 ``u_slice3``
+     - +0.474 ``u_slice2``
+     - +34.728 ``u_slice3``
+     - +0.474 ``u_slice2``
+   * - ``status_error``
+     - out
+     - +6.693 ``u_slice3``
+     - +0.294 ``u_slice2``
+     - +37.434 ``u_slice3``
+     - +0.294 ``u_slice2``
+   * - ``line_start``
+     - in
+     - +6.789 ``u_slice0``
+     - +0.362 ``u_slice1``
+     - +37.530 ``u_slice0``
+     - +0.362 ``u_slice1``
+   * - ``frame_start``
+     - in
+     - +7.003 ``u_slice0``
+     - +0.342 ``u_slice1``
+     - +37.744 ``u_slice0``
+     - +0.342 ``u_slice1``
+   * - ``rst_n``
+     - in
+     - +3.834 ``u_slice3``
+     - +0.313 ``u_slice2``
+     - +3.501 ``u_slice3``
+     - not timed
+   * - ``ftw_valid``, ``ftw_data`` (west lanes)
+     - in
+     - +5.523 ``u_slice3``
+     - +0.345 ``u_slice2``
+     - +36.264 ``u_slice3``
+     - +0.345 ``u_slice2``
+   * - ``ftw_ready``
+     - out
+     - +5.538 ``u_slice2``
+     - +0.466 ``u_slice2``
+     - +36.279 ``u_slice2``
+     - +0.466 ``u_slice2``
+   * - ``fte_valid``, ``fte_data`` (east lanes)
+     - out
+     - +4.006 ``u_slice3``
+     - +0.255 ``u_slice3``
+     - +34.747 ``u_slice3``
+     - +0.255 ``u_slice3``
+   * - ``fte_ready``
+     - in
+     - +5.538 ``u_slice1``
+     - +0.322 ``u_slice3``
+     - +36.279 ``u_slice1``
+     - +0.322 ``u_slice3``
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - +1.569 ``u_slice1``
+     - +0.405 ``u_slice0``
+     - +17.088 ``u_slice0``
+     - +0.405 ``u_slice0``
+   * - ``scan_out``
+     - out
+     - +2.010 ``u_slice3``
+     - +0.723 ``u_slice3``
+     - +14.751 ``u_slice3``
+     - +0.723 ``u_slice3``
+
+``clk`` enters each 4-tap slice at the same place. Its rising edge arrives 2.17 to 2.44 ns after
+the top's ``clk`` pin at the slow corner and 0.93 to 1.05 ns at the fast corner.
+
 Power
 -----
 
 ``VDD`` and ``VSS`` come in on TopMetal2 straps that run over the whole block. Feed them from the
 chip grid along their full length.
 
-=========================================  ===================  ===================================
-figure                                     value                run
-=========================================  ===================  ===================================
-power of the block, typical corner         118.9 mW             top sign-off, commit ``0ec3c51``
-slices and FIFOs, from their views         109.7 mW             top sign-off, commit ``0ec3c51``
-power of one slice, typical corner         27.2 mW              slice sign-off, commit ``0ec3c51``
-static IR drop, slice                      0.060%, 0.72 mV      slice sign-off, commit ``0ec3c51``
-static IR drop, top (estimate)             0.117%, 1.40 mV      top sign-off, commit ``0ec3c51``
-=========================================  ===================  ===================================
+=========================================  ===================  ===================
+figure                                     release 1.0          4-tap derivative
+=========================================  ===================  ===================
+power of the block, typical corner         118.9 mW             139.6 mW
+slices and FIFOs, from their views         109.7 mW             130.3 mW
+power of one slice, typical corner         27.2 mW              32.4 mW
+static IR drop, slice                      0.060%, 0.72 mV      0.083%, 1.00 mV
+static IR drop, top (estimate)             0.117%, 1.40 mV      0.118%, 1.41 mV
+=========================================  ===================  ===================
+
+The release 1.0 column comes from the sign-off runs at commit ``0ec3c51``, the derivative's from
+those at commit ``b036ff7``.
 
 The power figures are for the workload bench at 108 MHz and leave out glitch power, because the
 activity comes from a simulation without cell delays.
 
-The specification allows a static drop of 3% on each rail, 1.5% for each level, because the drops
-of the two levels add. Each level was analysed with ideal supplies at its own supply pins. The
-slice's drop is measured on its layout. The top's is an estimate, because the slices' currents come
-from their timing views. Together the two levels take under 0.18% on either rail. The drop of your
-grid up to the block's TopMetal2 pins is outside this budget. If your chip's budget counts from the
-pads to the cells, the block leaves about 2.8% of the supply to your grid.
+The specification allows a static drop of 3% on each rail, 1.5% for each level, because the drops of
+the two levels add. Each level was analysed with ideal supplies at its own supply pins. The slice's
+drop is measured on its layout. The top's is an estimate, because the slices' currents come from
+their timing views. Together the two levels take under 0.18% on either rail, and 0.21% in the
+derivative. The drop of your grid up to the block's TopMetal2 pins is outside this budget. If your
+chip's budget counts from the pads to the cells, the block leaves about 2.8% of the supply to your
+grid.
 
 Test
 ----
 
 The block has six scan chains. Chains 0 to 3 run through chain ``k`` of ``u_slice0`` to
 ``u_slice3`` in turn, chain 4 holds the top's ``clk`` registers and chain 5 its ``pclk`` registers.
-The longest chain holds 4,900 flops. A flush of all six chains on the final netlists compared 576
-bits with none wrong (``make arvensis_vpp-scan-flush``, commit ``0ec3c51``).
+The longest chain holds 4,900 flops (5,612 in the 4-tap derivative). A flush of all six chains on
+the final netlists compared 576 bits with none wrong in both configurations
+(``make arvensis_vpp-scan-flush``, commits ``0ec3c51`` and ``b036ff7``).
 
 ===================  ===============  ==============  =============================================
 pin                  functional       shift           effect
@@ -319,14 +445,19 @@ pin                  functional       shift           effect
 mean register arrival of the chain's clock (``pclk`` for chain 5). In the functional mode the scan
 pins keep 2 ns against ``clk`` (10 ns against ``pclk`` for chain 5), because they come from the
 chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.835 ns
-of setup and +8 ps of hold (commit ``0ec3c51``).
+of setup and +8 ps of hold (commit ``0ec3c51``), and in the derivative +2.343 ns and +28 ps (commit
+``b036ff7``).
 
 What is not signed off
 ----------------------
 
 These points remain open or rest on estimates:
 
-- Hold at the egress ports, +8 ps in flat timing, must be checked again in your chip timing.
+- Hold at the egress ports, +8 ps in flat timing (+28 ps in the derivative), must be checked again
+  in your chip timing.
+- In release 1.0 the slice's die starts 0.28 um and 2.56 um inside its abstract, so the channels
+  between the slices' dies are 40.28 um, against the requirements' 40 um at most. The derivative's
+  channels are 40.00 um.
 - The top's IR drop is an estimate, because the slices' currents come from their views. The power
   figures leave out glitch power.
 - Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode of its own.
@@ -334,7 +465,5 @@ These points remain open or rest on estimates:
   chroma lines, with an ideal source and sink. The 16-bit wrap of the slice's sequence counters at
   65,536 lines is not simulated.
 - Some mutants survive that no bench can reach, each with its reason in run record 02.
-- The slice is built with 2 scaler taps. The 4-tap build passes the slice bench but has not been
-  taken through layout.
 - The design rule decks of both levels ran the kit's main and extra rules without the density
   rules, because the block carries no metal fill. Fill it with the rest of your chip.
