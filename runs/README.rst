@@ -137,3 +137,75 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - n/a
      - n/a
      - n/a
+   * - release 1.0 rebuilt with the configuration package and settings (record 06)
+     - 32de70e
+     - synthesized netlists, DEF and GDS of both levels and the 18 hand-off views equal to record 05
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - slice synthesis at the frozen RTL, 4 taps (record 06)
+     - a226ec3
+     - synthesis
+     - -0.69 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.568 cells
+   * - 4-tap slice, first layout, whole sign-off (record 06)
+     - 5a04f01
+     - all 29 checks passed but record, which had no row
+     - +0.656
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 3.392
+   * - 4-tap slice at freeze, whole sign-off with ``--record`` (record 06)
+     - 6118c87
+     - SIGNOFF PASS
+     - +0.715
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 3.374
+   * - 4-tap top before the trunk ECO, flat timing (record 06)
+     - 6118c87
+     - flat hold missed at the egress ports
+     - +0.700 flat
+     - 0
+     - -0.010 flat
+     - 0
+     - n/a
+     - 16.39
+   * - 4-tap top after the trunk ECO, whole sign-off with ``--record`` (record 06)
+     - 32de70e
+     - SIGNOFF PASS, flat hold +0.028
+     - +1.220
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 16.39
+   * - ``make signoff-4tap SIGNOFF_FLAGS=--release`` from an empty build folder (runs/make-signoff-4tap.txt)
+     - b036ff7
+     - 14 of 14 steps; SIGNOFF PASS with ``--release`` on both levels (590 main rules for the slice, 862 for the top), every own check passed
+     - +0.715 / +1.220
+     - 0
+     - +0.057 / +0.101
+     - 0
+     - 0
+     - 3.374 / 16.39
+   * - release 1.0, own checks of make signoff again on the rebuilt layouts (runs/own-checks-2tap-rerun.txt)
+     - b036ff7
+     - 10 of 11 passed; the top floorplan check finds 40.28 um between the slice dies (design review R3-1)
+     - +0.620 flat
+     - 0
+     - +0.008 flat
+     - n/a
+     - n/a
+     - n/a
