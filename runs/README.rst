@@ -209,3 +209,12 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - n/a
      - n/a
      - n/a
+   * - release 1.0, ``make signoff`` from an empty build folder (runs/make-signoff-2tap-1.1.txt)
+     - bb4043c
+     - 13 of 14 steps; SIGNOFF PASS on both levels, the 18 hand-off views unchanged; the top floorplan check fails on 40.28 um between the slice dies
+     - +0.419 / +1.167
+     - 0
+     - +0.068 / +0.055
+     - 0
+     - 0
+     - 3.165 / 15.46

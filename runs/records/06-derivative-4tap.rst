@@ -25,6 +25,13 @@ file                           record 05           commit ``32de70e``
 ``vpp_slice.gds``              7fafc93794344e47    7fafc93794344e47
 =============================  ==================  ==================
 
+With the derivative complete, ``make signoff`` from an empty build folder at commit ``bb4043c``
+rebuilt release 1.0 again. Its hand-off views were the 18 files of the manifest, both whole sign-off
+runs gave SIGNOFF PASS with the record checks matched (``vpp_slice`` 30 checks, ``arvensis_vpp``
+31), and every own check passed but the top floorplan check. That check now also measures the
+channels between the slices' dies, and release 1.0's measure 40.28 um (design review R3-1,
+``runs/make-signoff-2tap-1.1.txt``).
+
 Outline
 -------
 

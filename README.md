@@ -43,8 +43,7 @@ signed off at commit `2c995da` (record 05), and the release runs gave the same f
 commits change the records, the README, the set-up of the two flat timing scripts (same reports as
 before) and the benches' shell scripts, which now share the step that edits a copy of the RTL for a
 bad case (every bench run and bad case passes as before). Release 1.1 changes no input of release
-1.0's layouts. Its `make signoff` was not run again for release 1.1, because its layouts and views
-are the same files.
+1.0's layouts, and its `make signoff` and `make handoff` still build release 1.0 (Status).
 
 ## Targets and results
 
@@ -82,11 +81,14 @@ Release 1.0: both levels are signed off at commit `0ec3c51`, and with `--release
 found by `levels`). The record checks matched `runs/signoff.csv`. Every own check passed at that
 commit: flat timing in both modes and corners, scan flush of all six chains, four-state reset,
 hold-buffer area, bus plan, latency, both floorplan checks, the port-group report and the long runs.
-At commit `b036ff7` these own checks ran again on release 1.0 rebuilt from a new build folder, and
-all passed but the top floorplan check, which now also measures the channels between the slices'
-dies and finds 40.28 um (see below, and [runs/own-checks-2tap-rerun.txt](runs/own-checks-2tap-rerun.txt)). The RTL is frozen. Its one change after freeze (record
-05) moved shared functions into a package, with the synthesized netlist unchanged and equivalence
-proved. Release 1.1 takes the scaler taps from a configuration package, with the 2-tap netlist
+With release 1.1 in place, `make signoff` from an empty build folder at commit `bb4043c` rebuilt
+release 1.0 with the same hand-off views, gave SIGNOFF PASS on `vpp_slice` (30 checks) and
+`arvensis_vpp` (31 checks), with the record checks matched, and passed every own check but the top
+floorplan check, which now also measures the channels between the slices' dies and finds 40.28 um
+(see below, [runs/make-signoff-2tap-1.1.txt](runs/make-signoff-2tap-1.1.txt) and
+[runs/own-checks-2tap-rerun.txt](runs/own-checks-2tap-rerun.txt)). The RTL is frozen. Its one
+change after freeze (record 05) moved shared functions into a package, with the synthesized netlist
+unchanged and equivalence proved. Release 1.1 takes the scaler taps from a configuration package, with the 2-tap netlist
 unchanged.
 
 The 4-tap derivative: both levels are signed off with `--release` at commit `b036ff7`, in a
@@ -109,10 +111,12 @@ What these results leave open:
   and the long runs use an ideal source and sink.
 - Mutants that no bench can reach survive in the draws, each with its reason in record 02: three
   of the slice's 30 and three of its 20 control mutants, and three of the top's 30 and one of its
-  20. The 4-tap draws leave the same slice survivors (record 06). The slice's #4 (bit 13 of the
+  20. The 4-tap draws leave the same survivors at both levels (record 06). The slice's #4 (bit 13 of the
   chroma release target) is caught by the long slice run, which sign-off does not run. Five of the
   reasons (slice #0, #93, #101, #102 and top #109) rest on reading the design and short trial
   runs, not on a proof, and their hold at 4 taps rests on reading too.
+- The slice bench compares only the first lines of a 480i field. The bottom lines are compared by
+  the top's long run, outside sign-off, and were checked at 4 taps by a trial run (record 06).
 - The design rule decks ran without the density rules, since the block carries no metal fill.
 - Capture with `test_mode` high and `scan_en` low is not a timed mode of its own.
 - The top bench's own limit of 40 s counts wall-clock time and can fail on a loaded machine.
