@@ -5,9 +5,8 @@ The architecture plan was reviewed against the requirements before design work b
 reviewers worked concrete cases through the plan and reported only faults that they could show.
 A second round later added cases R2-1 to R2-3. The floorplan of the 4-tap build (specification,
 section Floorplan, 4-tap build) had the same review against the requirements, which added cases
-R3-1 to R3-4. Every fix below is part of the Arvensis-VPP
-specification. The last column names the bench run, own test or flow run that covers the case.
-Every run named here has been made.
+R3-1 to R3-4. Every fix below is part of the Arvensis-VPP specification. The last column names the
+bench run, own test or flow run that covers the case. Every run named here has been made.
 
 .. list-table::
    :header-rows: 1

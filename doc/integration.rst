@@ -414,8 +414,8 @@ activity comes from a simulation without cell delays.
 The specification allows a static drop of 3% on each rail, 1.5% for each level, because the drops of
 the two levels add. Each level was analysed with ideal supplies at its own supply pins. The slice's
 drop is measured on its layout. The top's is an estimate, because the slices' currents come from
-their timing views. Together the two levels take under 0.18% on either rail, and 0.21% in the
-derivative. The drop of your grid up to the block's TopMetal2 pins is outside this budget. If your
+their timing views. Together the two levels take under 0.18% on either rail, and about 0.20% in
+the derivative. The drop of your grid up to the block's TopMetal2 pins is outside this budget. If your
 chip's budget counts from the pads to the cells, the block leaves about 2.8% of the supply to your
 grid.
 

@@ -555,10 +555,11 @@ origin, so its abstract and its die are one box and its channels measure 40.00 u
 then 5.28 um on the west, 7.56 um on the south and 5 um on the other two sides.
 
 The SRAMs keep their order and facing. The taller core widens the logic channel between the two
-facing pairs from 302.40 to 340.20 um, and the south band is 354.98 um high. The ports, their sides
-and the lane heights (47.56 to 275.94 um above the die's south edge, equal on the west and east
-edges) are those of the 2-tap slice. The top's channels, margins and strip keep their widths, and
-each FIFO stays centred under its slice.
+facing pairs from 302.40 to 340.20 um, and the south band is 354.98 um high. The ports and their
+sides are those of the 2-tap slice, and the lane pins stand at the same heights in the abstract,
+47.5 to 274.3 um above its origin and equal on the west and east edges. In the 4-tap slice that
+origin is the die's south edge; in the 2-tap slice the die's edge lies 2.56 um above it. The top's
+channels, margins and strip keep their widths, and each FIFO stays centred under its slice.
 
 The slices are 42.24 um wider, which lengthens these runs of the top:
 

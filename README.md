@@ -26,7 +26,8 @@ every own check ([runs/make-signoff-4tap.txt](runs/make-signoff-4tap.txt),
 [runs/arvensis_vpp_4tap-release.txt](runs/arvensis_vpp_4tap-release.txt)).
 `make handoff CONFIG=4tap` writes the derivative's views
 ([runs/handoff-4tap-manifest.txt](runs/handoff-4tap-manifest.txt)). The derivative's outline,
-first layout and closure are in run record 06.
+first layout and closure are in run record 06, and its layout pictures in
+[runs/pictures](runs/pictures) (`arvensis_vpp_4tap.png`, `vpp_slice_4tap.png`).
 
 ## Release 1.0
 
