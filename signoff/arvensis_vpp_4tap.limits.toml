@@ -67,3 +67,8 @@ max = 1600
 [[goal]]
 figure = "bench_head_skew"         # FIGURE head_skew: worst spread between heads of a line's first pixel
 max = 0
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline: die 5519.04 x 2989.98 um, 40 um channels between the slice dies
+min = 16501400
+max = 16502300

@@ -17,8 +17,3 @@ lef = "build/vpp_slice_4tap/abstract/vpp_slice.lef"
 gds = "build/vpp_slice_4tap/final/vpp_slice.gds"
 lib = { slow = "build/vpp_slice_4tap/abstract/vpp_slice_slow.lib", typical = "build/vpp_slice_4tap/abstract/vpp_slice_typ.lib", fast = "build/vpp_slice_4tap/abstract/vpp_slice_fast.lib" }
 report = "build/signoff/vpp_slice_4tap/report.json"
-
-[[goal]]
-figure = "die_area_um2"            # frozen outline: die 5519.04 x 2989.98 um, 40 um channels
-min = 16501400
-max = 16502300

@@ -29,3 +29,8 @@ uncertainty_ns = [0.05, 0.28]
 [[goal]]
 figure = "bench_line_clocks"       # FIGURE line_clocks: clocks to deliver a 1280-pixel line
 max = 1600
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline: die 1309.64 x 2609.42 um from the origin, core 1:2 at 52%
+min = 3417100
+max = 3417700

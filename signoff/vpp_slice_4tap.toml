@@ -6,8 +6,3 @@ design = "designs/vpp_slice_4tap.json"
 synth = "build/vpp_slice_4tap/synth/vpp_slice.v"
 def = "build/vpp_slice_4tap/final/vpp_slice.def"
 gds = "build/vpp_slice_4tap/final/vpp_slice.gds"
-
-[[goal]]
-figure = "die_area_um2"            # frozen outline: die 1309.64 x 2609.42 um from the origin, core 1:2 at 52%
-min = 3417100
-max = 3417700
