@@ -183,7 +183,7 @@ def check_common(design, macros, halo, chains_expected, chain_report):
             check(max(lengths) - min(lengths) <= 1, f"chains on {clock} are balanced ({lengths})")
 
 
-def check_top(design, macros, settings, slice_die=None):
+def check_top(design, macros, settings, slice_die):
     die = design["die"]
     components = design["components"]
     slices = sorted((component["at"][0], name) for name, component in components.items()
@@ -196,22 +196,25 @@ def check_top(design, macros, settings, slice_die=None):
     check(names == ["u_slice0", "u_slice1", "u_slice2", "u_slice3"], f"slices west to east ({', '.join(names)})")
 
     print("floorplan_check: margins and channels")
-    west = boxes[0][0] - die[0]
-    check(abs(west - settings["west_margin"]) <= TOLERANCE_UM, f"west margin {west:.2f} um is {settings['west_margin']:g}")
+    orients = sorted({components[name]["orient"] for name in names})
+    check(orients in (["N"], ["R0"]), f"slices unrotated ({', '.join(orients)})")
     for left, right in zip(boxes, boxes[1:]):
         channel = right[0] - left[2]
         check(channel <= settings["slice_channel"] + TOLERANCE_UM, f"channel {channel:.2f} um is at most {settings['slice_channel']:g}")
 
-    # Measure the plain channels between the slices' dies, which may lie inside their abstracts
-    if slice_die:
-        orients = sorted({components[name]["orient"] for name in names})
-        check(orients in (["N"], ["R0"]), f"slices unrotated ({', '.join(orients)})")
-        dies = [(box[0] + slice_die[0], box[1] + slice_die[1], box[0] + slice_die[2], box[1] + slice_die[3])
-                for box in boxes]
-        for name, left, right in zip(names, dies, dies[1:]):
-            channel = right[0] - left[2]
-            check(channel <= settings["slice_channel"] + EXACT_UM,
-                  f"channel east of {name} between the slice dies {channel:.2f} um is at most {settings['slice_channel']:g}")
+    # Measure margins and plain channels from the slices' dies, which may lie inside their abstracts
+    dies = [(box[0] + slice_die[0], box[1] + slice_die[1], box[0] + slice_die[2], box[1] + slice_die[3])
+            for box in boxes]
+    west = dies[0][0] - die[0]
+    check(abs(west - settings["west_margin"]) <= EXACT_UM,
+          f"west margin to the first slice die {west:.2f} um is {settings['west_margin']:g}")
+    for name, left, right in zip(names, dies, dies[1:]):
+        channel = right[0] - left[2]
+        check(channel <= settings["slice_channel"] + EXACT_UM,
+              f"channel east of {name} between the slice dies {channel:.2f} um is at most {settings['slice_channel']:g}")
+    strip_channel = min(box[1] for box in dies) - die[1] - settings["strip_height"]
+    check(abs(strip_channel - settings["strip_channel"]) <= EXACT_UM,
+          f"channel from the strip to the slice dies {strip_channel:.2f} um is {settings['strip_channel']:g}")
     east = die[2] - boxes[-1][2]
     check(east >= settings["east_margin"] - TOLERANCE_UM, f"east margin {east:.2f} um is at least {settings['east_margin']:g}")
     strip = min(box[1] for box in boxes) - die[1]
@@ -342,13 +345,11 @@ def main():
     print(f"floorplan_check: {args.level} {args.def_file}, {len(design['components'])} instances")
 
     if args.level == "top":
-        slice_die = None
-        if args.slice_def:
-            if not os.path.exists(args.slice_def):
-                sys.exit(f"floorplan_check: FAIL: {args.slice_def} is missing")
-            slice_die = read_def(open(args.slice_def).read())["die"]
-            print(f"floorplan_check: slice die from {slice_die[0]:.2f} {slice_die[1]:.2f} to "
-                  f"{slice_die[2]:.2f} {slice_die[3]:.2f} um in its abstract")
+        if not args.slice_def or not os.path.exists(args.slice_def):
+            sys.exit(f"floorplan_check: FAIL: the top needs the slice's final DEF (--slice-def {args.slice_def})")
+        slice_die = read_def(open(args.slice_def).read())["die"]
+        print(f"floorplan_check: slice die from {slice_die[0]:.2f} {slice_die[1]:.2f} to "
+              f"{slice_die[2]:.2f} {slice_die[3]:.2f} um in its abstract")
         check_top(design, macros, settings, slice_die)
         check_common(design, macros, settings["fifo_halo"], {4: "clk", 5: "pclk"}, args.chains)
     else:

@@ -23,12 +23,31 @@ align_tracks
 puts [format "floorplan: slice %.2f x %.2f um, die %.2f x %.2f um" \
     $slice_width $slice_height $die_width $die_height]
 
+# Find the slice die inside its abstract
+# The abstract starts at the origin, but a die drawn around rows on the site grid can start inside
+# it. Margins and channels are measured to the die, so the placement takes the die's offset.
+set slice_die [list 0 0 $slice_width $slice_height]
+if {$::env(SLICE_DIE_DEF) ne ""} {
+    set def_file [open $::env(SLICE_DIE_DEF)]
+    while {[gets $def_file line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+            set slice_die [lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $def_units} }]
+            break
+        }
+    }
+    close $def_file
+}
+lassign $slice_die die_x0 die_y0 die_x1 die_y1
+set slice_die_width [expr {$die_x1 - $die_x0}]
+puts [format "floorplan: slice die from %.2f %.2f to %.2f %.2f um in its abstract" {*}$slice_die]
+
 # Slices in a row, south pins toward the strip
-set slice_y [expr {$strip_height + $strip_channel}]
+set slice_y [expr {$strip_height + $strip_channel - $die_y0}]
 set slice_pins {}
 for {set index 0} {$index < 4} {incr index} {
     set inst [macro_instance [lindex $slices $index]]
-    set x [expr {$west_margin + $index * ($slice_width + $slice_channel)}]
+    set x [expr {$west_margin - $die_x0 + $index * ($slice_die_width + $slice_channel)}]
     $inst setOrient R0
     $inst setLocation [to_dbu $x] [to_dbu $slice_y]
     $inst setPlacementStatus FIRM

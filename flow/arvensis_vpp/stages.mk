@@ -23,6 +23,10 @@ export SLICE_LEF := $(abspath $(SLICE_VIEWS)/vpp_slice.lef)
 export SLICE_SLOW_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_slow.lib)
 export SLICE_FAST_LIB := $(abspath $(SLICE_VIEWS)/vpp_slice_fast.lib)
 
+# Slice die, which the floorplan measures margins and channels to
+# The placeholder's die fills its abstract.
+export SLICE_DIE_DEF := $(if $(filter abstract,$(SLICE_VIEWS_FROM)),$(abspath $(SLICE_BUILD)/final/vpp_slice.def))
+
 # Slice clock figures: its timing views, and the report of its final layout for the register mean
 export SLICE_CLOCK_SUMMARY := $(abspath $(SLICE_BUILD)/final/summary.txt)
 SLICE_CLOCK := $(SLICE_CLOCK_SUMMARY) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
@@ -55,7 +59,7 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/key
 
 # Floorplan, pins, scan flops and power grid
 $(TOP_BUILD)/floorplan/key: $(TOP_BUILD)/synth/$(TOP).v FORCE
-	$(call stage_key,$@,$< $(SLICE_LEF) $(TOP_SETUP) flow/lib/scan_swap.tcl \
+	$(call stage_key,$@,$< $(SLICE_LEF) $(SLICE_DIE_DEF) $(TOP_SETUP) flow/lib/scan_swap.tcl \
 		$(addprefix flow/arvensis_vpp/,floorplan.tcl pins.tcl pdn.tcl),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/floorplan/done: $(TOP_BUILD)/floorplan/key
@@ -103,9 +107,9 @@ $(TOP_BUILD)/eco/done: $(TOP_BUILD)/eco/key
 	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/eco.tcl,$(TOP_BUILD)/eco/eco.log)
 	@touch $@
 
-# Fill, final database, netlist and parasitics, from the routes or from the trunk ECO
-# Release 1.0 finishes from the routes; the derivative from the ECO.
-TOP_FINISH_FROM ?= $(if $(filter 4tap,$(CONFIG)),eco,route)
+# Fill, final database, netlist and parasitics, from the trunk ECO
+# Release 1.0 finished from the routes, at its own commit.
+TOP_FINISH_FROM ?= eco
 .PHONY: arvensis_vpp-final arvensis_vpp-route-picture
 arvensis_vpp-final: $(TOP_BUILD)/final/$(TOP).gds
 
@@ -176,10 +180,14 @@ arvensis_vpp-picture: $(TOP_BUILD)/place/done
 	@echo "picture: $(TOP_BUILD)/place/$(TOP).png"
 
 # Floorplan and scan targets of the placed top
+TOP_FLOORPLAN_CHECK = python3 tests/floorplan_check.py --level top --def $(TOP_BUILD)/place/$(TOP).def \
+	--lef $(SLICE_LEF) --slice-def $(SLICE_BUILD)/final/vpp_slice.def --chains $(TOP_BUILD)/place/reports/scan_chains.rpt
+
 arvensis_vpp-floorplan-check: $(TOP_BUILD)/place/done
-	python3 tests/floorplan_check.py --level top --def $(TOP_BUILD)/place/$(TOP).def \
-		--lef $(SLICE_LEF) --slice-def $(SLICE_BUILD)/final/vpp_slice.def \
-		--chains $(TOP_BUILD)/place/reports/scan_chains.rpt
+	$(TOP_FLOORPLAN_CHECK)
+	tests/expect_fail.sh floorplan_pin_wrong_side 'eg0_valid on west' $(TOP_FLOORPLAN_CHECK) --case floorplan_pin_wrong_side
+	tests/expect_fail.sh floorplan_slice_dies_apart 'between the slice dies 40.28 um' \
+		$(TOP_FLOORPLAN_CHECK) --case floorplan_slice_dies_apart
 
 # Flush of every chain, through the placed slice netlist
 # Without a placed slice, only the top's own chains 4 and 5 are shifted, and the run says so.
