@@ -1496,6 +1496,9 @@ module arvensis_vpp_tb;
     endcase
 
     note($sformatf("%s ended at cycle %0d with %0d errors", test_name, cycle, errors));
+
+    // Give the clocks of the whole run, reset included, for its budget
+    $display("TOTAL clocks %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish(0);

@@ -37,6 +37,8 @@ own-cases:
 		env RTL_EDIT=tests/cases/top_bench_line_end_clamp.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh interlaced
 	tests/expect_fail.sh top_bench_line_lock_unreset 'line start before any line_lock' \
 		env RTL_EDIT=tests/cases/top_bench_line_lock_unreset.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh core_reset
+	tests/expect_fail.sh top_bench_reader_one_credit 'over its clock budget' \
+		env RTL_EDIT=tests/cases/top_bench_reader_one_credit.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh workload
 
 # Sign-off function checks, each in its own folder
 signoff-function-slice:

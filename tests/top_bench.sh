@@ -8,11 +8,11 @@ config=${VPP_CONFIG:?run this through make, which names the build configuration}
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/top_bench}
 period=9.259
-limit_seconds=40
 run_limit_s=120
 runs=(workload interlaced backpressure ingress_stall core_reset apb_reset registers overrun_underflow sparse_ingress)
 
-# A long run outside the list (long_frames) needs --limit, the time limit of each run in seconds
+# Stop a run only when the simulator hangs. The run's clock budget below is the test limit.
+# A long run outside the list (long_frames) needs --limit, the time limit of each run in seconds.
 chosen=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -51,6 +51,40 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 files+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 files+=(tb/arvensis_vpp_tb.sv)
 
+# Clock budgets
+# Every line that a run asks for takes the line time of 2,400 clocks (Arvensis-VPP specification,
+# Line timing). Every start of the core adds 20,000 clocks. Its prefill moves about 3,500 words a
+# head (18 records that the stores take before the first line, 8 in the queue, 256 in the FIFO)
+# over one port that the bench offers on 94% of clocks, about 14,900 clocks, and then holds
+# in_ready low for 1,000 clocks. Rounding up to 20,000 also covers reset and the few register
+# accesses that a run makes outside its lines. A head register access is taken as 15 pclk cycles
+# (12 of them waiting for the bridge), or 33 clocks.
+line_time=2400
+core_start=20000
+head_access=33
+budget_of() {
+  case $1 in
+    workload)          echo $(( 20 * line_time + core_start )) ;;
+    # Run 12 lines, skip a frame with 754 strobes 8 clocks apart, wait a line, and give the next
+    # frame's lines 0, 16 and 17 four line times. Reading the rest of a 480i field and the next
+    # one's first records is taken as 240 lines, each written, classified and deblocked in turn
+    # (180 + 90 + 540 clocks).
+    interlaced)        echo $(( 17 * line_time + core_start + 754 * 8 + 240 * 810 )) ;;
+    backpressure)      echo $(( 8 * line_time + core_start )) ;;
+    ingress_stall)     echo $(( 13 * line_time + core_start )) ;;
+    # Start the core twice for 5 and 6 lines, and wait a line after the last reset
+    core_reset)        echo $(( 12 * line_time + 2 * core_start )) ;;
+    apb_reset)         echo $(( 8 * line_time + core_start )) ;;
+    # Check the head registers and load and read back every gamma knot, 723 head accesses
+    registers)         echo $(( 5 * line_time + core_start + 723 * head_access )) ;;
+    overrun_underflow) echo $(( 12 * line_time + core_start )) ;;
+    sparse_ingress)    echo $(( 16 * line_time + core_start )) ;;
+    # Run two frames of 750 lines and 12 lines more
+    long_frames)       echo $(( 1512 * line_time + core_start )) ;;
+    *)                 return 1 ;;
+  esac
+}
+
 # Build
 echo "building the bench in $build"
 build_start=$(date +%s)
@@ -63,8 +97,10 @@ if ! $VERILATE --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZEROD
 fi
 echo "built in $(( $(date +%s) - build_start )) s"
 
-# Run each entry and judge it by its log
+# Run each entry and judge it by its log and its clock budget
 failed=0
+clocks_total=0
+budget_total=0
 total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
@@ -77,21 +113,34 @@ for run in "${runs[@]}"; do
   verdict=PASS
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
     verdict=FAIL
-    failed=$((failed + 1))
   fi
-  grep -E "^(FIGURE|TOTAL)" "$log"
-  printf '%-20s %s  %5.1f s  (%s)\n' "$run" "$verdict" "$seconds" "$log"
+
+  # Hold the run to its budget
+  clocks=$(sed -n 's/^TOTAL clocks \([0-9][0-9]*\)$/\1/p' "$log" | tail -n 1)
+  budget=$(budget_of "$run")
+  overrun=""
+  if [ -z "$budget" ]; then
+    overrun="$run has no clock budget"
+  elif [ -z "$clocks" ]; then
+    overrun="$run gave no clock count"
+  elif [ "$clocks" -gt "$budget" ]; then
+    overrun="$run took $clocks clocks, over its clock budget of $budget"
+  fi
+  [ -n "$overrun" ] && verdict=FAIL
+  [ $verdict = FAIL ] && failed=$((failed + 1))
+  clocks_total=$((clocks_total + ${clocks:-0}))
+  budget_total=$((budget_total + ${budget:-0}))
+
+  grep -E "^(FIGURE|TOTAL)" "$log" | grep -v "^TOTAL clocks"
+  printf '%-20s %s  %8s of %8s clocks  %5.1f s  (%s)\n' "$run" "$verdict" "${clocks:--}" "${budget:--}" "$seconds" "$log"
+  [ -n "$overrun" ] && echo "    $overrun"
   if [ $verdict = FAIL ]; then
     grep -m 8 -e "ERROR" -e "%Error" -e "BENCH FAIL" "$log" | sed 's/^/    /'
   fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
-printf 'all runs took %.1f s (limit %d s)\n' "$total" "$limit_seconds"
+printf 'all runs took %d of %d clocks, in %.1f s\n' "$clocks_total" "$budget_total" "$total"
 
-if [ "$(echo "$total > $limit_seconds" | bc)" = 1 ] && [ ${#chosen[@]} -eq 0 ]; then
-  echo "TOP BENCH FAIL: runs took longer than $limit_seconds s"
-  exit 1
-fi
 if [ $failed -ne 0 ]; then
   echo "TOP BENCH FAIL: $failed of ${#runs[@]} runs failed"
   exit 1
