@@ -15,14 +15,15 @@ module vpp_slice_tb;
   localparam int MAX_REPORTS = 20;
 
   // Clock and reset
-  real period_ns = 9.259;
+  // The period is a parameter, not the plusarg itself, because a delay that a plusarg sets puts
+  // the simulator into a form that runs the bench about three times slower. +period_ns must
+  // give the same period.
+  parameter real PERIOD_NS = 9.259;
+  real period_ns = PERIOD_NS;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  initial forever #(PERIOD_NS / 2.0) clk = ~clk;
 
   // Slice ports
   logic         line_start = 1'b0;
@@ -224,6 +225,11 @@ module vpp_slice_tb;
     int start;
     bit first_seen;
     int chroma_sequence;
+    int chroma_high;
+    int luma_low;
+    int luma_high;
+    bit [2:0] near_wraps;
+    int mismatches;
   } line_job_t;
 
   vpp_picture    frame_pictures[$];
@@ -251,6 +257,53 @@ module vpp_slice_tb;
   int            chroma_sequence_base = 0;
   int            lines_past_count = 0;
   int            highest_chroma_checked = -1;
+
+  // Sequence wraps: deblocked lines at 65,536 and 131,072, chroma lines at 65,536
+  // A frame whose source lines come within one 576p frame of a wrap is near it, and every line
+  // of a near frame must be compared pixel by pixel.
+  localparam int SEQUENCE_COUNT = 65536;
+  localparam int WRAPS = 3;
+  localparam int NEAR_LINES = 576;
+  localparam int WRAP_AT[WRAPS] = '{SEQUENCE_COUNT, 2 * SEQUENCE_COUNT, SEQUENCE_COUNT};
+  localparam bit WRAP_CHROMA[WRAPS] = '{1'b0, 1'b0, 1'b1};
+  int            luma_sequence_base = 0;
+  int            frames_taken = 0;
+  int            luma_taken = 0;
+  bit [2:0]      frame_near_wraps = '0;
+  int            wrap_before[WRAPS] = '{default: 0};
+  int            wrap_across[WRAPS] = '{default: 0};
+  int            wrap_after[WRAPS] = '{default: 0};
+  int            wrap_differing[WRAPS] = '{default: 0};
+
+  function automatic string wrap_name(int w);
+    if (WRAP_CHROMA[w]) return $sformatf("chroma line %0d", WRAP_AT[w]);
+    return $sformatf("deblocked line %0d", WRAP_AT[w]);
+  endfunction
+
+  // Return the wraps near a frame whose first source line has sequence number luma_base
+  function automatic bit [2:0] wraps_near_frame(int luma_base, int lines);
+    bit [2:0] near = '0;
+    for (int w = 0; w < WRAPS; w++) begin
+      int scale = WRAP_CHROMA[w] ? 2 : 1;
+      int first = luma_base / scale;
+      int last = (luma_base + lines) / scale - 1;
+      near[w] = last >= WRAP_AT[w] - NEAR_LINES / scale && first < WRAP_AT[w] + NEAR_LINES / scale;
+    end
+    return near;
+  endfunction
+
+  // Sort a compared line by the source lines it reads: all before a wrap, across it or all after
+  function automatic void count_wrap_line(line_job_t job);
+    for (int w = 0; w < WRAPS; w++) begin
+      int low = WRAP_CHROMA[w] ? job.chroma_sequence : job.luma_low;
+      int high = WRAP_CHROMA[w] ? job.chroma_high : job.luma_high;
+      if (!job.near_wraps[w]) continue;
+      if (job.mismatches > 0) wrap_differing[w]++;
+      if (high < WRAP_AT[w]) wrap_before[w]++;
+      else if (low >= WRAP_AT[w]) wrap_after[w]++;
+      else wrap_across[w]++;
+    end
+  endfunction
 
   function automatic bit [31:0] lane_word(int lane);
     return fte_data[32 * lane +: 32];
@@ -294,8 +347,10 @@ module vpp_slice_tb;
         end else begin
           expected = {pixel_index == 0 && line == 0, pixel_index == 0, seen[29:0]};
         end
-        if (seen != expected)
+        if (seen != expected) begin
+          jobs[0].mismatches++;
           fail($sformatf("line %0d pixel %0d: seen %h, expected %h", line, pixel_index, seen, expected));
+        end
         pixel_index++;
         if (pixel_index == LINE_PIXELS) begin
           int clocks;
@@ -304,7 +359,11 @@ module vpp_slice_tb;
           if (line_reports && (verbose_lines || jobs[0].check_pixels))
             $display("line %0d done: %0d clocks from line_start to last pixel%s", line, clocks,
                      jobs[0].check_pixels ? ", pixels checked" : "");
+          if (jobs[0].near_wraps != 0 && !jobs[0].check_pixels)
+            fail($sformatf("line %0d near a sequence wrap (deblocked lines %0d to %0d) not compared",
+                           line, jobs[0].luma_low, jobs[0].luma_high));
           if (jobs[0].check_pixels) begin
+            count_wrap_line(jobs[0]);
             lines_checked++;
             if (jobs[0].chroma_sequence >= CHROMA_COUNT) lines_past_count++;
             if (jobs[0].chroma_sequence > highest_chroma_checked) highest_chroma_checked = jobs[0].chroma_sequence;
@@ -321,10 +380,16 @@ module vpp_slice_tb;
         if (frame_start) begin
           output_line = 0;
           if (frame_pictures.size() > 0) begin
-            if (output_picture != null) chroma_sequence_base += output_picture.chroma_lines;
+            if (output_picture != null) begin
+              chroma_sequence_base += output_picture.chroma_lines;
+              luma_sequence_base += output_picture.lines;
+            end
             output_picture = frame_pictures.pop_front();
           end
-          if (output_picture != null) head.load(output_picture);
+          if (output_picture != null) begin
+            head.load(output_picture);
+            frame_near_wraps = wraps_near_frame(luma_sequence_base, output_picture.lines);
+          end
         end else begin
           output_line = output_line + 1;
         end
@@ -342,6 +407,17 @@ module vpp_slice_tb;
             job.start = cycle;
             job.first_seen = 1'b0;
             job.chroma_sequence = chroma_sequence_base + chroma_lowest;
+            job.chroma_high = 0;
+            job.luma_low = 0;
+            job.luma_high = 0;
+            job.near_wraps = '0;
+            job.mismatches = 0;
+            if (output_picture != null) begin
+              job.chroma_high = chroma_sequence_base + head.chroma_highest_needed(output_line);
+              job.luma_low = luma_sequence_base + head.lowest_needed(output_line);
+              job.luma_high = luma_sequence_base + head.highest_needed(output_line);
+              job.near_wraps = frame_near_wraps;
+            end
             jobs.push_back(job);
           end
         end
@@ -600,7 +676,7 @@ module vpp_slice_tb;
   // Common steps
   // Release the drivers a quarter clock ahead of the edge that releases rst_n
   task automatic release_reset();
-    #(period_ns * 0.25);
+    #(PERIOD_NS * 0.25);
     hold_drivers = 1'b0;
     @(posedge clk);
     rst_n <= 1'b1;
@@ -617,7 +693,7 @@ module vpp_slice_tb;
 
   // Assert rst_n between clock edges and clear the bench side
   task automatic assert_reset();
-    #(period_ns * 0.3);
+    #(PERIOD_NS * 0.3);
     rst_n = 1'b0;
     hold_drivers = 1'b1;
     lines_enable = 1'b0;
@@ -629,6 +705,8 @@ module vpp_slice_tb;
     frame_pictures.delete();
     output_picture = null;
     chroma_sequence_base = 0;
+    luma_sequence_base = 0;
+    frame_near_wraps = '0;
     head = new(SCALER_TAPS);
   endtask
 
@@ -1103,9 +1181,265 @@ module vpp_slice_tb;
     frame_pictures.push_back(picture);
   endtask
 
+  // Sequence registers of a drained slice
+  // After whole frames with nothing more queued, every line count, written count, release
+  // target and released count of the slice equals the lines taken since reset modulo 65,536,
+  // and every slot counter equals it modulo 5. The header bases and slots, and the output
+  // side's frame bases and slots, still hold the first line of the last frame. The frame id is
+  // the frame count modulo 2 and the header sequence the frame count modulo 256. Chroma counts
+  // are half the luma counts, because every format has half as many chroma lines as lines.
+  // The plan's margins are left out: each strobe recomputes them from the written counts and
+  // bases before the underflow check reads them. Every other register is frame local and is
+  // loaded again by the next header or frame start.
+  typedef enum {
+    FRAME_PARITY, FRAME_COUNT, LUMA, LUMA_SLOT, CHROMA, CHROMA_SLOT,
+    LUMA_BEFORE, LUMA_BEFORE_SLOT, CHROMA_BEFORE, CHROMA_BEFORE_SLOT
+  } sequence_kind_t;
+
+  function automatic int sequence_value(sequence_kind_t kind, int frames, int luma, int last_lines);
+    int chroma = luma / 2;
+    int luma_before = luma - last_lines;
+    int chroma_before = chroma - last_lines / 2;
+    case (kind)
+      FRAME_PARITY:       return frames % 2;
+      FRAME_COUNT:        return frames % 256;
+      LUMA:               return luma % SEQUENCE_COUNT;
+      LUMA_SLOT:          return luma % 5;
+      CHROMA:             return chroma % SEQUENCE_COUNT;
+      CHROMA_SLOT:        return chroma % 5;
+      LUMA_BEFORE:        return luma_before % SEQUENCE_COUNT;
+      LUMA_BEFORE_SLOT:   return luma_before % 5;
+      CHROMA_BEFORE:      return chroma_before % SEQUENCE_COUNT;
+      default:            return chroma_before % 5;
+    endcase
+  endfunction
+
+  // Reach the slice's sequence registers only in the long-run build
+  // Sign-off builds the bench without this access, so the wrap runs then fail at their first
+  // preload or drain check.
+`ifdef VPP_SEQUENCE_ACCESS
+`include "vpp_slice_sequence.svh"
+`else
+  task automatic visit_sequence_registers(bit write, int frames, int luma, int last_lines);
+    fail("the sequence registers need the bench built by tests/slice_bench.sh");
+  endtask
+
+  task automatic check_drained(string where, int frames, int luma, int last_lines);
+    fail($sformatf("%s: the sequence registers need the bench built by tests/slice_bench.sh", where));
+  endtask
+`endif
+
+  // Load the sequence registers of a slice drained after a number of frames
+  // The state must be reachable: every format has a multiple of 48 lines, and the lines of the
+  // frames before the last must lie between 240 and 576 a frame.
+  task automatic preload_drained(int frames, int luma, int last_lines);
+    if (luma % 48 != 0 || !(last_lines inside {240, 288, 480, 576}) ||
+        luma - last_lines < 240 * (frames - 1) || luma - last_lines > 576 * (frames - 1))
+      fail($sformatf("no run of %0d frames ends at deblocked line %0d after a frame of %0d lines",
+                     frames, luma, last_lines));
+    @(negedge clk);
+    visit_sequence_registers(1'b1, frames, luma, last_lines);
+    luma_sequence_base = luma;
+    chroma_sequence_base = luma / 2;
+    frames_taken = frames;
+    luma_taken = luma;
+    @(posedge clk);
+    check_drained("preload", frames, luma, last_lines);
+  endtask
+
+  // Wrap runs
+  localparam int SOURCE_GAP_PERCENT = 30;
+  localparam int SINK_READY_PERCENT = 80;
+  localparam int DRAIN_FRAMES = 100;
+
+  int          wrap_formats[$];
+  int          wrap_parities[$];
+  int          wrap_luma_base[$];
+  int          luma_planned = 0;
+  int unsigned sink_state = 32'h51C4_0B0E;
+
+  function automatic void plan_frame(int format, int parity);
+    wrap_formats.push_back(format);
+    wrap_parities.push_back(parity);
+    wrap_luma_base.push_back(luma_planned);
+    luma_planned += format_source_lines(format);
+  endfunction
+
+  // Wait for a number of strobes with the egress refusing words at random
+  task automatic wait_strobes_stalled(int count);
+    while (strobes < count) begin
+      own_ready <= chance(sink_state, SINK_READY_PERCENT);
+      @(posedge clk);
+    end
+    own_ready <= 1'b1;
+  endtask
+
+  task automatic start_traffic();
+    source_gap_percent = SOURCE_GAP_PERCENT;
+    lane_traffic = 1'b1;
+    lane_valid_percent = 70;
+    lane_ready_percent = 80;
+  endtask
+
+  task automatic stop_traffic();
+    lane_traffic = 1'b0;
+    lane_ready_percent = 100;
+    repeat (10) @(posedge clk);
+    for (int j = 0; j < 3; j++)
+      if (lane_sent[j] != lane_received[j] || lane_count[j] != 0)
+        fail($sformatf("lane %0d: %0d words sent, %0d received", j, lane_sent[j], lane_received[j]));
+  endtask
+
+  // Show planned frames first to first + count - 1 from a drained slice, then drain it again
+  // Every line is compared pixel by pixel, and each frame's flags and frame register are read in
+  // its blanking lines.
+  task automatic show_frames(int first, int count);
+    int queued = first;
+    int last = first + count - 1;
+    vpp_picture next_picture;
+
+    if (wrap_luma_base[first] != luma_taken)
+      fail($sformatf("frame %0d planned at deblocked line %0d, the slice is at %0d", first,
+                     wrap_luma_base[first], luma_taken));
+    for (; queued < first + 2 && queued <= last; queued++) begin
+      next_picture = new(wrap_formats[queued], wrap_parities[queued], seed + 200 + queued);
+      queue_frame(next_picture);
+    end
+    source_enable = 1'b1;
+    preroll();
+    check_from = 0;
+    check_to = ACTIVE_LINES - 1;
+    start_lines();
+
+    for (int f = 0; f < count; f++) begin
+      // Queue one more frame once this one shows, and forget the frames before it
+      wait_strobes_stalled(f * FRAME_LINES + 2);
+      if (queued <= last) begin
+        next_picture = new(wrap_formats[queued], wrap_parities[queued], seed + 200 + queued);
+        queue_frame(next_picture);
+        queued++;
+      end
+      while (stream_pictures.size() > 0 && stream_pictures[0] != output_picture) begin
+        void'(stream_pictures.pop_front());
+        void'(stream_first.pop_front());
+      end
+
+      // Check the flags and the frame register in the blanking lines
+      wait_strobes_stalled(f * FRAME_LINES + ACTIVE_LINES + 2);
+      wait_line_clock(600);
+      expect_status(3'b000);
+      expect_frame_register(output_picture, ACTIVE_LINES + 1);
+      $display("frame %0d (format %0d) done at clock %0d: deblocked lines %0d to %0d, chroma lines %0d to %0d, %0d lines compared, %0d errors",
+               first + f, wrap_formats[first + f], cycle, luma_sequence_base,
+               luma_sequence_base + output_picture.lines - 1, chroma_sequence_base,
+               chroma_sequence_base + output_picture.chroma_lines - 1, lines_checked, errors);
+      if (errors > 0) begin
+        $display("stopped after frame %0d on its errors", first + f);
+        stop_lines();
+        return;
+      end
+    end
+
+    // Drain through the last blanking line
+    wait_strobes_stalled(count * FRAME_LINES);
+    stop_lines();
+    frames_taken += count;
+    luma_taken = wrap_luma_base[last] + format_source_lines(wrap_formats[last]);
+    check_drained($sformatf("frame %0d", last), frames_taken, luma_taken, format_source_lines(wrap_formats[last]));
+  endtask
+
+  // Expect every wrap crossed, with a frame of compared lines on each side
+  task automatic check_wraps(int frames);
+    for (int w = 0; w < WRAPS; w++) begin
+      $display("TOTAL wrap at %s: %0d lines compared before, %0d across, %0d after", wrap_name(w),
+               wrap_before[w], wrap_across[w], wrap_after[w]);
+      if (wrap_differing[w] > 0)
+        $display("TOTAL lines near the wrap at %s that differ from the model: %0d", wrap_name(w),
+                 wrap_differing[w]);
+      if (wrap_before[w] < ACTIVE_LINES || wrap_across[w] == 0 || wrap_after[w] < ACTIVE_LINES)
+        fail($sformatf("wrap at %s not crossed with a frame compared on each side", wrap_name(w)));
+    end
+    if (lines_done != frames * ACTIVE_LINES)
+      fail($sformatf("%0d lines done, expected %0d", lines_done, frames * ACTIVE_LINES));
+    if (lines_skipped != 0) fail($sformatf("%0d lines skipped", lines_skipped));
+    if (lines_checked != lines_done) fail($sformatf("%0d of %0d lines compared", lines_checked, lines_done));
+    $display("TOTAL frames planned %0d, lines done %0d, compared %0d, deblocked lines %0d, chroma lines %0d, clocks %0d",
+             frames, lines_done, lines_checked, luma_taken, luma_taken / 2, cycle);
+  endtask
+
+  // Run frames from reset through both wraps of the deblocked line count and the wrap of the
+  // chroma line count, which falls in the second, with no register preloaded. The formats follow
+  // long_chroma, so the wraps fall in frames 134 (576p) and 269 (480p). The slice is drained and
+  // its sequence registers checked every 100 frames and at the end. +frames=N cuts the plan short.
+  task automatic run_wrap_full();
+    int frame_limit = 0;
+    void'($value$plusargs("frames=%d", frame_limit));
+    while (luma_planned < 2 * SEQUENCE_COUNT + 2 * NEAR_LINES &&
+           (frame_limit == 0 || wrap_formats.size() < frame_limit)) begin
+      int f = wrap_formats.size();
+      case (f % 8)
+        3:       plan_frame(FMT_480I, f / 8 % 2);
+        5:       plan_frame(FMT_480P, 0);
+        7:       plan_frame(FMT_576I, 1 - f / 8 % 2);
+        default: plan_frame(FMT_576P, 0);
+      endcase
+    end
+    $display("wrap_full: %0d frames, %0d deblocked lines", wrap_formats.size(), luma_planned);
+    watchdog_cycles = wrap_formats.size() * FRAME_LINES * LINE_CLOCKS +
+                      (wrap_formats.size() / DRAIN_FRAMES + 1) * 100000;
+    line_reports = 1'b0;
+    initial_reset();
+    start_traffic();
+    for (int first = 0; first < wrap_formats.size() && errors == 0; first += DRAIN_FRAMES)
+      show_frames(first, first + DRAIN_FRAMES <= wrap_formats.size() ? DRAIN_FRAMES : wrap_formats.size() - first);
+    stop_traffic();
+    expect_status(3'b000);
+    check_wraps(wrap_formats.size());
+  endtask
+
+  // Run the frames around the wraps from preloaded sequence registers, in two parts with a reset
+  // between them. The first starts after 254 frames of 480i and 480p (238 and 16) and crosses
+  // deblocked line 65,536, chroma line 32,768 and header sequence 255. The second starts after
+  // 300 frames of 480i, 576i and 576p (123, 4 and 173) and crosses deblocked line 131,072 and
+  // chroma line 65,536. See visit_sequence_registers for the preloaded registers.
+  task automatic run_wrap();
+    $display("wrap: preloaded sequence registers, three frames across each wrap");
+    watchdog_cycles = 6 * FRAME_LINES * LINE_CLOCKS + 400000;
+    line_reports = 1'b0;
+    initial_reset();
+    preload_drained(254, 64800, 240);
+    luma_planned = 64800;
+    plan_frame(FMT_576I, 1);
+    plan_frame(FMT_480P, 0);
+    plan_frame(FMT_480I, 0);
+    start_traffic();
+    show_frames(0, 3);
+    stop_traffic();
+
+    // Skip the second part after errors in the first
+    if (errors == 0) begin
+      pulse_reset(4);
+      preload_drained(300, 130320, 576);
+      luma_planned = 130320;
+      plan_frame(FMT_576P, 0);
+      plan_frame(FMT_576I, 1);
+      plan_frame(FMT_480P, 0);
+      start_traffic();
+      show_frames(3, 3);
+      stop_traffic();
+      expect_status(3'b000);
+    end
+    check_wraps(6);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_ns) &&
+        (period_ns < PERIOD_NS - 0.0005 || period_ns > PERIOD_NS + 0.0005)) begin
+      fail($sformatf("+period_ns=%0.3f, but the bench was built for %0.3f ns", period_ns, PERIOD_NS));
+      finish_run();
+    end
     head = new(SCALER_TAPS);
     case (test_name)
       "workload":     watchdog_cycles = 100000;
@@ -1120,6 +1454,8 @@ module vpp_slice_tb;
       "registers":    watchdog_cycles = 100000;
       "reset":        watchdog_cycles = 100000;
       "long_chroma":  watchdog_cycles = 100000;
+      "wrap":         watchdog_cycles = 100000;
+      "wrap_full":    watchdog_cycles = 100000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1127,7 +1463,8 @@ module vpp_slice_tb;
     endcase
     $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
     check_chroma_release = test_name inside {"workload", "formats", "backpressure", "mixed", "underflow",
-                                             "frame_change", "header_error", "long_chroma"};
+                                             "frame_change", "header_error", "long_chroma", "wrap",
+                                             "wrap_full"};
     case (test_name)
       "workload":     run_workload();
       "formats":      run_formats();
@@ -1140,6 +1477,8 @@ module vpp_slice_tb;
       "header_error": run_header_error();
       "registers":    run_registers();
       "long_chroma":  run_long_chroma();
+      "wrap":         run_wrap();
+      "wrap_full":    run_wrap_full();
       default:        run_reset();
     endcase
     repeat (20) @(posedge clk);

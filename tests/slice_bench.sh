@@ -20,7 +20,8 @@ while [ $# -gt 0 ]; do
     --help)
       echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--limit SECONDS] [RUN ...]"
       echo "Runs: $all_runs"
-      echo "Long run outside this list: long_chroma"
+      echo "Long runs outside this list: long_chroma, wrap (from preloaded sequence registers, a few"
+      echo "minutes) and wrap_full (from reset through every sequence wrap, about an hour)"
       echo "BUILD_DIR sets the build folder (default build/slice_bench), EXTRA_SOURCES adds"
       echo "model files, SKIP_BUILD=1 reuses the last build, RTL_EDIT applies a sed script to"
       echo "a copy of the RTL, and PLUSARGS adds plusargs to every run. VPP_CONFIG names the build"
@@ -70,7 +71,7 @@ fi
 echo "building the slice testbench in $build"
 build_start=$(date +%s)
 [ -n "${SKIP_BUILD:-}" ] || $VERILATE --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --Mdir "$build/obj" --top-module vpp_slice_tb -o vpp_slice_tb \
+  --Mdir "$build/obj" --top-module vpp_slice_tb -o vpp_slice_tb -GPERIOD_NS=$period_ns +define+VPP_SEQUENCE_ACCESS -Itb \
   "$build/src/vpp_model_pkg.sv" "${sources[@]}" "$bench" > "$build/build.log" 2>&1 \
   || { grep -m 20 -E "%Error" "$build/build.log"; echo "slice bench: build failed"; exit 1; }
 echo "build took $(( $(date +%s) - build_start )) s"
