@@ -40,7 +40,7 @@ Buses
      - 1 a slice
    * - egress ports
      - 4 x 34
-     - east lanes of ``u_slice3`` down the 120 um east margin, then along the strip to the east pins
+     - east lanes of ``u_slice3`` down the east margin of at least 120 um, then along the strip to the east pins
      - Metal2, Metal4 down, Metal3, Metal5 across
      - 3, 2, 1 and 0 aligners, then a port register, all two-entry
      - see below
@@ -97,4 +97,5 @@ on Metal3 and Metal5, straight across, because the lane pins of both edges sit a
 heights. The east margin carries 4 x 34 = 136 nets down to the strip on the two vertical layers.
 At 0.48 um pitch a 120 um margin holds 250 tracks on each of Metal2 and Metal4. With the global
 router's reductions of 0.65 on Metal2 and 0.15 on Metal4, about 87 + 212 = 299 tracks remain for
-136 nets, less what the power straps take.
+136 nets, less what the power straps take. The margins are 121.60 um in the 2-tap top and
+120.48 um in the 4-tap top, and the bus plan check accepts any margin of 120 um or more.

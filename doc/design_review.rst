@@ -90,8 +90,8 @@ bench run, own test or flow run that covers the case. Every run named here has b
    * - R3-1
      - the slice's die starts 0.28 um and 2.56 um inside its abstract, which the top spaces 40 um apart, so the channels between the slice dies are 40.28 um, over the 40 um allowed
      - moderate
-     - the 4-tap slice's die starts at the abstract's origin. Release 1.0 stays as released and is listed as open
-     - top floorplan check (``make arvensis_vpp-floorplan-check``), which now measures the channels between the slice dies: 40.00 um in the 4-tap build, 40.28 um and a listed failure in release 1.0
+     - the 4-tap slice's die starts at the abstract's origin. From release 1.2 the top places the slices by their dies, so the 2-tap top, whose slice layout is unchanged, also has 40 um channels
+     - top floorplan check (``make arvensis_vpp-floorplan-check``), which measures the margin and channels to the slice dies in both configurations: 40.00 um in both from release 1.2 (40.28 um in release 1.0), and its bad case ``floorplan_slice_dies_apart`` (40.28 um) fails
    * - R3-2
      - the outline took the growth from synthesis to routing as a ratio of two builds of different RTL, and landed at 51.8%
      - minor

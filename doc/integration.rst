@@ -10,7 +10,8 @@ figure names the commit of the run it comes from.
 The block comes in two configurations with the same ports, registers, clocks and modes. Release
 1.0 builds the slice with 2 scaler taps. Release 1.1 adds a derivative whose slice has the 4-tap
 vertical and horizontal filters, for sharper edges and less aliasing when SD sources are scaled to
-720p. Its levels are named ``arvensis_vpp_4tap`` and ``vpp_slice_4tap``, while the modules inside
+720p. Release 1.2 re-issues the 2-tap top with its slices placed by their dies, so that the
+channels between them are 40 um, and leaves the derivative as it was. Its levels are named ``arvensis_vpp_4tap`` and ``vpp_slice_4tap``, while the modules inside
 keep the names ``arvensis_vpp`` and ``vpp_slice``. The derivative's die is 6% larger. Where this
 page gives one figure, it holds for both configurations.
 
@@ -73,10 +74,9 @@ Clock and port budgets
 ----------------------
 
 ``clk`` is 108 MHz and ``pclk`` 50 MHz, asynchronous to each other. Inside the block ``clk``
-reaches the registers of both levels at a mean of 3.88 ns after the pin at the slow corner and
-1.66 ns at the fast corner, at most 3.96 ns, with a skew of 0.26 ns (flat timing, commit
-``0ec3c51``). The top's own sign-off puts the mean of its own registers at 4.03 ns and 1.65 ns
-(commit ``0ec3c51``). In the 4-tap derivative the mean is 3.76 ns at the slow corner and 1.61 ns at
+reaches the registers of both levels at a mean of 4.00 ns after the pin at the slow corner and
+1.70 ns at the fast corner, at most 4.13 ns, with a skew of 0.31 ns (flat timing of release 1.2,
+commit ``4089169``; release 1.0 had a mean of 3.88 ns and 1.66 ns). In the 4-tap derivative the mean is 3.76 ns at the slow corner and 1.61 ns at
 the fast corner, at most 3.86 ns, with a skew of 0.31 ns (flat timing, commit ``b036ff7``).
 
 Every port budget counts from that mean register arrival, not from the clock pin. The split of a
@@ -94,38 +94,41 @@ frame is 750 strobes.
 Hold at the egress ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The thinnest margin of the design is hold at the egress ports at the fast corner, where flat timing
-of both levels measures +8 ps (``eg1_data[15]``, commit ``0ec3c51``). The +55 ps that the top's own
-sign-off reports is its worst hold anywhere, at the write data of FIFO 1
-(``u_fifo1.u_macro/A_DIN[17]``). The same sign-off reads +153 ps at ``eg1_data[15]``.
+The thinnest hold margin of the design is at the egress ports at the fast corner. Flat timing of
+both levels measures +49 ps in release 1.2 (``eg0_data[28]``, commit ``4089169``) and +28 ps in the
+derivative (``eg1_data[27]``, commit ``b036ff7``). Release 1.0 measured +8 ps (``eg1_data[15]``,
+commit ``0ec3c51``). The top's own sign-off reads more, because it counts from another register.
 
-The port register and its path are the same in both runs. The runs differ in the register that the
-0 ns minimum output delay counts from. ``at_mean_arrival`` takes the register clock pin nearest the
-mean of the registers being timed. In sign-off of the top alone the slices are views, so it takes a
-top register, ``u_port1.skid_data_q[25]``, on the same branch of the top's tree as the port
-registers. In flat timing the mean covers the 20,865 registers of both levels, and it takes a slice
-register, ``u_slice0/u_input.u_filter.window_left_q[0][19]``, whose clock leaves the port registers'
+The output delay of 0 ns for hold counts from the register that ``at_mean_arrival`` takes, the
+register clock pin nearest the mean of the registers being timed. In sign-off of the top alone the
+slices are views, so it takes a top register on the same branch of the top's tree as the port
+registers. In flat timing the mean covers the registers of both levels (20,865 in the 2-tap build,
+23,701 in the 4-tap build), and it takes a slice register, whose clock leaves the port registers'
 path after the eighth buffer of the clock trunk. The flat timing check counts the hold requirement
 from that register's late clock arrival and gives back only the pessimism of the path both clocks
-share, 0.058 ns.
+share, about 0.058 ns. The clock trunk therefore sets the margin: the later the port registers are
+clocked against the slices' registers, the more hold they have.
 
-=============================================  ===========================  ===========
-run                                            reference register           hold (ns)
-=============================================  ===========================  ===========
-top sign-off with the slices' views            ``u_port1.skid_data_q[25]``  +0.153
-flat timing of both levels                     slice register               +0.008
-=============================================  ===========================  ===========
+After routing, the top's registers stand ahead of the slices' (a positive trunk offset), and a
+trunk ECO on the routed database adds a delay buffer ahead of the top's tree while its estimate
+says the worse of the two corners' offsets falls. Both configurations finish from that ECO.
 
-Both rows come from runs at commit ``0ec3c51``. Your receiving registers share no clock path with
-the port registers inside the block, so take +8 ps as the margin and check hold at the egress ports
-in your own chip timing with the delivered views.
+==================================  ============  ==============  ==============  ===========
+top                                 commit        trunk offset    trunk offset    flat hold,
+                                                  slow (ns)       fast (ns)       egress (ns)
+==================================  ============  ==============  ==============  ===========
+release 1.0, finished from route    ``0ec3c51``   +0.043          +0.036          +0.008
+release 1.2, as routed              ``4089169``   +0.056          +0.047          +0.004
+release 1.2, after the trunk ECO    ``4089169``   -0.067          -0.004          +0.049
+4-tap, as routed                    ``b036ff7``   +0.082          +0.055          -0.010
+4-tap, after the trunk ECO          ``b036ff7``   -0.017          +0.013          +0.028
+==================================  ============  ==============  ==============  ===========
 
-The derivative's top was laid out anew, and flat timing gives +28 ps at its egress ports
-(``eg1_data[27]``, commit ``b036ff7``). The same reference register sets it: a slice register near
-the mean of all 23,701 registers. The clock trunk sets how far the port registers launch ahead of
-that register. After routing, the top's registers had moved 55 ps ahead of the slices' at the fast
-corner, and flat hold read -10 ps, so a trunk ECO added one delay buffer ahead of the top's tree.
-The offset is now +13 ps at the fast corner and -17 ps at the slow one (run record 06).
+In release 1.2 the ECO's estimate of the slow offset was -0.039 ns, and the routed buffer gave
+-0.067 ns. The registers on either side of a hop between the levels then differ by up to 0.155 ns
+at the slow corner (0.101 ns before the ECO), within the 0.2 ns allowed. Your receiving registers
+share no clock path with the port registers inside the block, so take the flat figure as the
+margin and check hold at the egress ports in your own chip timing with the delivered views.
 
 Slice ports and budgets
 -----------------------
@@ -133,8 +136,8 @@ Slice ports and budgets
 You need this table when you re-time the top with the slice's abstract. Every slice port has an
 input or output delay against the mean arrival of ``clk`` at the slice's registers, 5.5 ns in the
 functional mode and 20 ns in shift mode, with 0 ns for hold. The slack columns give the worst
-path through the group over the four instances in flat timing of both levels (``make flat-ports``,
-commit ``0ec3c51``), setup at the slow corner and hold at the fast one, in ns.
+path through the group over the four instances in flat timing of both levels of release 1.2
+(``make flat-ports``, commit ``4089169``), setup at the slow corner and hold at the fast one, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -154,131 +157,131 @@ commit ``0ec3c51``), setup at the slow corner and hold at the fast one, in ns.
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +6.336 ``u_slice2``
-     - +0.310 ``u_slice1``
-     - +37.077 ``u_slice2``
-     - +0.310 ``u_slice1``
+     - +6.281 ``u_slice1``
+     - +0.316 ``u_slice0``
+     - +37.022 ``u_slice1``
+     - +0.316 ``u_slice0``
    * - ``src_credit``
      - out
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +5.707 ``u_slice3``
-     - +0.451 ``u_slice0``
-     - +36.448 ``u_slice3``
-     - +0.451 ``u_slice0``
+     - +5.799 ``u_slice1``
+     - +0.456 ``u_slice3``
+     - +36.540 ``u_slice1``
+     - +0.456 ``u_slice3``
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +4.627 ``u_slice3``
-     - +0.303 ``u_slice1``
-     - +35.368 ``u_slice3``
-     - +0.303 ``u_slice1``
+     - +4.867 ``u_slice3``
+     - +0.339 ``u_slice1``
+     - +35.608 ``u_slice3``
+     - +0.339 ``u_slice1``
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +4.310 ``u_slice3``
-     - +0.483 ``u_slice1``
-     - +35.051 ``u_slice3``
-     - +0.483 ``u_slice1``
+     - +4.554 ``u_slice3``
+     - +0.377 ``u_slice1``
+     - +35.295 ``u_slice3``
+     - +0.377 ``u_slice1``
    * - ``status_error``
      - out
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +5.544 ``u_slice3``
-     - +0.279 ``u_slice1``
-     - +36.285 ``u_slice3``
-     - +0.279 ``u_slice1``
+     - +6.377 ``u_slice3``
+     - +0.224 ``u_slice1``
+     - +37.118 ``u_slice3``
+     - +0.224 ``u_slice1``
    * - ``line_start``
      - in
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +7.201 ``u_slice3``
-     - +0.217 ``u_slice1``
-     - +37.942 ``u_slice3``
-     - +0.217 ``u_slice1``
+     - +6.986 ``u_slice0``
+     - +0.230 ``u_slice2``
+     - +37.727 ``u_slice0``
+     - +0.230 ``u_slice2``
    * - ``frame_start``
      - in
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +6.941 ``u_slice0``
-     - +0.243 ``u_slice1``
-     - +37.682 ``u_slice0``
-     - +0.243 ``u_slice1``
+     - +6.831 ``u_slice2``
+     - +0.270 ``u_slice0``
+     - +37.572 ``u_slice2``
+     - +0.270 ``u_slice0``
    * - ``rst_n``
      - in
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +3.703 ``u_slice3``
-     - +0.303 ``u_slice2``
-     - +3.742 ``u_slice3``
+     - +3.511 ``u_slice0``
+     - +0.337 ``u_slice2``
+     - +3.079 ``u_slice3``
      - not timed
    * - ``ftw_valid``, ``ftw_data`` (west lanes)
      - in
      - west, Metal3
      - 5.5 / 20
      - slice mean
-     - +5.457 ``u_slice2``
-     - +0.374 ``u_slice2``
-     - +36.199 ``u_slice2``
-     - +0.374 ``u_slice2``
+     - +5.388 ``u_slice2``
+     - +0.354 ``u_slice2``
+     - +36.129 ``u_slice2``
+     - +0.354 ``u_slice2``
    * - ``ftw_ready``
      - out
      - west, Metal3
      - 5.5 / 20
      - slice mean
-     - +5.508 ``u_slice1``
-     - +0.447 ``u_slice3``
-     - +36.250 ``u_slice1``
-     - +0.447 ``u_slice3``
+     - +5.485 ``u_slice2``
+     - +0.428 ``u_slice2``
+     - +36.226 ``u_slice2``
+     - +0.428 ``u_slice2``
    * - ``fte_valid``, ``fte_data`` (east lanes)
      - out
      - east, Metal3
      - 5.5 / 20
      - slice mean
-     - +4.417 ``u_slice3``
-     - +0.253 ``u_slice3``
-     - +35.158 ``u_slice3``
-     - +0.253 ``u_slice3``
+     - +4.559 ``u_slice3``
+     - +0.196 ``u_slice3``
+     - +35.300 ``u_slice3``
+     - +0.196 ``u_slice3``
    * - ``fte_ready``
      - in
      - east, Metal3
      - 5.5 / 20
      - slice mean
-     - +5.508 ``u_slice0``
-     - +0.300 ``u_slice3``
-     - +36.250 ``u_slice0``
-     - +0.300 ``u_slice3``
+     - +5.485 ``u_slice1``
+     - +0.324 ``u_slice3``
+     - +36.226 ``u_slice1``
+     - +0.324 ``u_slice3``
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - in
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +1.949 ``u_slice3``
-     - +0.301 ``u_slice0``
-     - +17.029 ``u_slice0``
-     - +0.301 ``u_slice0``
+     - +2.042 ``u_slice1``
+     - +0.335 ``u_slice0``
+     - +16.891 ``u_slice0``
+     - +0.335 ``u_slice0``
    * - ``scan_out``
      - out
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +3.805 ``u_slice3``
-     - +0.663 ``u_slice3``
-     - +16.546 ``u_slice3``
-     - +0.663 ``u_slice3``
+     - +3.768 ``u_slice3``
+     - +0.552 ``u_slice3``
+     - +16.509 ``u_slice3``
+     - +0.552 ``u_slice3``
 
 ``clk`` enters each slice in the middle of its south edge on Metal4. At the slice's first clock
-buffer the rising edge arrives 2.16 ns (early) to 2.43 ns (late) after the top's ``clk`` pin at the
-slow corner and 0.92 to 1.04 ns at the fast corner, over the four instances.
+buffer the rising edge arrives 2.26 ns (early) to 2.54 ns (late) after the top's ``clk`` pin at the
+slow corner and 0.97 to 1.09 ns at the fast corner, over the four instances.
 
 Both hold columns come from the same fast corner and match, because hold does not depend on the
 period. In shift mode ``scan_en`` and ``test_mode`` are held at 1, and ``test_mode`` takes the
@@ -396,17 +399,18 @@ Power
 chip grid along their full length.
 
 =========================================  ===================  ===================
-figure                                     release 1.0          4-tap derivative
+figure                                     2-tap, release 1.2   4-tap derivative
 =========================================  ===================  ===================
 power of the block, typical corner         118.9 mW             139.6 mW
 slices and FIFOs, from their views         109.7 mW             130.3 mW
 power of one slice, typical corner         27.2 mW              32.4 mW
 static IR drop, slice                      0.060%, 0.72 mV      0.083%, 1.00 mV
-static IR drop, top (estimate)             0.117%, 1.40 mV      0.118%, 1.41 mV
+static IR drop, top (estimate)             0.134%, 1.61 mV      0.118%, 1.41 mV
 =========================================  ===================  ===================
 
-The release 1.0 column comes from the sign-off runs at commit ``0ec3c51``, the derivative's from
-those at commit ``b036ff7``.
+The 2-tap column comes from the sign-off runs of release 1.2 (the slice at commit ``0ec3c51``,
+whose layout is unchanged, and the top at commit ``4089169``), the derivative's from those at
+commit ``b036ff7``. Release 1.0's top read 0.117% (1.40 mV).
 
 The power figures are for the workload bench at 108 MHz and leave out glitch power, because the
 activity comes from a simulation without cell delays.
@@ -414,8 +418,8 @@ activity comes from a simulation without cell delays.
 The specification allows a static drop of 3% on each rail, 1.5% for each level, because the drops of
 the two levels add. Each level was analysed with ideal supplies at its own supply pins. The slice's
 drop is measured on its layout. The top's is an estimate, because the slices' currents come from
-their timing views. Together the two levels take under 0.18% on either rail, and about 0.20% in
-the derivative. The drop of your grid up to the block's TopMetal2 pins is outside this budget. If your
+their timing views. Together the two levels take about 0.19% on either rail in the 2-tap build,
+and about 0.20% in the derivative. The drop of your grid up to the block's TopMetal2 pins is outside this budget. If your
 chip's budget counts from the pads to the cells, the block leaves about 2.8% of the supply to your
 grid.
 
@@ -426,7 +430,7 @@ The block has six scan chains. Chains 0 to 3 run through chain ``k`` of ``u_slic
 ``u_slice3`` in turn, chain 4 holds the top's ``clk`` registers and chain 5 its ``pclk`` registers.
 The longest chain holds 4,900 flops (5,612 in the 4-tap derivative). A flush of all six chains on
 the final netlists compared 576 bits with none wrong in both configurations
-(``make arvensis_vpp-scan-flush``, commits ``0ec3c51`` and ``b036ff7``).
+(``make arvensis_vpp-scan-flush``, commits ``4089169`` and ``b036ff7``).
 
 ===================  ===============  ==============  =============================================
 pin                  functional       shift           effect
@@ -444,26 +448,23 @@ pin                  functional       shift           effect
 ``scan_out`` keep 20 ns, half the 40 ns period, on the tester's side of each pin, counted from the
 mean register arrival of the chain's clock (``pclk`` for chain 5). In the functional mode the scan
 pins keep 2 ns against ``clk`` (10 ns against ``pclk`` for chain 5), because they come from the
-chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.835 ns
-of setup and +8 ps of hold (commit ``0ec3c51``), and in the derivative +2.343 ns and +28 ps (commit
-``b036ff7``).
+chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.764 ns
+of setup and +49 ps of hold in release 1.2 (commit ``4089169``), and in the derivative +2.343 ns and
++28 ps (commit ``b036ff7``).
 
 What is not signed off
 ----------------------
 
 These points remain open or rest on estimates:
 
-- Hold at the egress ports, +8 ps in flat timing (+28 ps in the derivative), must be checked again
+- Hold at the egress ports, +49 ps in flat timing (+28 ps in the derivative), must be checked again
   in your chip timing.
-- In release 1.0 the slice's die starts 0.28 um and 2.56 um inside its abstract, so the channels
-  between the slices' dies are 40.28 um, against the requirements' 40 um at most. The derivative's
-  channels are 40.00 um.
 - The top's IR drop is an estimate, because the slices' currents come from their views. The power
   figures leave out glitch power.
 - Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode of its own.
-- The long bench runs reach the 750-line wrap of the top's line counter and the slice past 8,192
-  chroma lines, with an ideal source and sink. The 16-bit wrap of the slice's sequence counters at
-  65,536 lines is not simulated.
+- The slice bench runs through the 16-bit wrap of the slice's sequence counts at both tap counts,
+  from reset outside sign-off and from preloaded registers inside it (run record 07). The long
+  runs of the top and of the slice's chroma count use an ideal source and sink.
 - Some mutants survive that no bench can reach, each with its reason in run record 02.
 - The design rule decks of both levels ran the kit's main and extra rules without the density
   rules, because the block carries no metal fill. Fill it with the rest of your chip.

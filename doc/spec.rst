@@ -513,12 +513,15 @@ standard cells                     0.587 mm2 in the first routed slice, after sc
 slice core at RTL freeze           (0.587 + 1.057) / 0.52 = 3.161 mm2, laid out as 2,619 sites by
                                    666 rows, 1257.12 x 2517.48 um (1:2.003, 52.0%)
 slice die                          core plus 5 um on every side, 1267.12 x 2527.48 um, 3.203 mm2
-top die                            40 + 4 x 1267.12 + 3 x 40 + 120 = 5348.5 um wide, with the
-                                   strip and margins 2910.6 um high, 5350.08 x 2910.60 um, 15.57 mm2
+top die                            40 + 4 x 1267.40 (the abstract) + 3 x 40 + 120 = 5349.6 um
+                                   wide, with the strip and margins 2910.6 um high, rounded up to
+                                   whole sites and rows: 5350.08 x 2910.60 um, 15.57 mm2
 =================================  ==================================================================
 
-The top places the slices in a row with 40 um channels, a 40 um margin to the west and a 120 um
-margin to the east, which carries the 136 egress lane nets down to the south strip. The strip,
+The top places the slices in a row by their dies, with 40 um channels between the dies, a 40 um
+margin to the west of the first die and a 40 um channel between the strip and the dies. The die
+width is fixed from the abstracts, so at least 120 um remain to the east, which carry the 136
+egress lane nets down to the south strip. The strip,
 about 300 um high, holds the four FIFOs, each centred under its slice, and the top logic. Ingress
 is on the west edge, egress on the east, APB, ``line_lock``, reset, test and the clock on the south
 edge, the clock at the south-west corner.
@@ -549,10 +552,13 @@ top die                            40 + 4 x 1309.64 + 3 x 40 + 120 = 5518.6 um w
 =================================  ==================================================================
 
 The rows start on the site and row grid, 5.28 um east and 7.56 um north of the die's origin. The
-2-tap slice's die lies 5 um around its core, so it starts 0.28 um and 2.56 um inside its abstract,
-and its channels measure 40.28 um between the slice dies. The 4-tap slice's die starts at the
-origin, so its abstract and its die are one box and its channels measure 40.00 um. The margins are
-then 5.28 um on the west, 7.56 um on the south and 5 um on the other two sides.
+2-tap slice's die lies 5 um around its core, so it starts 0.28 um and 2.56 um inside its abstract.
+Release 1.0's top spaced the abstracts 40 um apart, so its dies stood 40.28 um apart. From release
+1.2 the top places the slices by their dies, at 39.72 + 1307.12 k um east and 337.44 um north for
+slice k, and the 2-tap channels measure 40.00 um, with 121.60 um left to the east. The 4-tap slice's
+die starts at the origin, so its abstract and its die are one box, its slices stand at
+40 + 1349.64 k um and 340 um, and its east margin is 120.48 um. The 4-tap slice's margins are then
+5.28 um on the west, 7.56 um on the south and 5 um on the other two sides.
 
 The SRAMs keep their order and facing. The taller core widens the logic channel between the two
 facing pairs from 302.40 to 340.20 um, and the south band is 354.98 um high. The ports and their
