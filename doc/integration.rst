@@ -76,7 +76,7 @@ Clock and port budgets
 ``clk`` is 108 MHz and ``pclk`` 50 MHz, asynchronous to each other. Inside the block ``clk``
 reaches the registers of both levels at a mean of 4.00 ns after the pin at the slow corner and
 1.70 ns at the fast corner, at most 4.13 ns, with a skew of 0.31 ns (flat timing of release 1.2,
-commit ``4089169``; release 1.0 had a mean of 3.88 ns and 1.66 ns). In the 4-tap derivative the mean is 3.76 ns at the slow corner and 1.61 ns at
+its release run at commit ``245d948``; release 1.0 had a mean of 3.88 ns and 1.66 ns). In the 4-tap derivative the mean is 3.76 ns at the slow corner and 1.61 ns at
 the fast corner, at most 3.86 ns, with a skew of 0.31 ns (flat timing, commit ``b036ff7``).
 
 Every port budget counts from that mean register arrival, not from the clock pin. The split of a
@@ -95,7 +95,7 @@ Hold at the egress ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The thinnest hold margin of the design is at the egress ports at the fast corner. Flat timing of
-both levels measures +49 ps in release 1.2 (``eg0_data[28]``, commit ``4089169``) and +28 ps in the
+both levels measures +49 ps in release 1.2 (``eg0_data[28]``, release run at commit ``245d948``) and +28 ps in the
 derivative (``eg1_data[27]``, commit ``b036ff7``). Release 1.0 measured +8 ps (``eg1_data[15]``,
 commit ``0ec3c51``). The top's own sign-off reads more, because it counts from another register.
 
@@ -119,7 +119,7 @@ top                                 commit        trunk offset    trunk offset  
 ==================================  ============  ==============  ==============  ===========
 release 1.0, finished from route    ``0ec3c51``   +0.043          +0.036          +0.008
 release 1.2, as routed              ``4089169``   +0.056          +0.047          +0.004
-release 1.2, after the trunk ECO    ``4089169``   -0.067          -0.004          +0.049
+release 1.2, after the trunk ECO    ``245d948``   -0.067          -0.004          +0.049
 4-tap, as routed                    ``b036ff7``   +0.082          +0.055          -0.010
 4-tap, after the trunk ECO          ``b036ff7``   -0.017          +0.013          +0.028
 ==================================  ============  ==============  ==============  ===========
@@ -137,7 +137,7 @@ You need this table when you re-time the top with the slice's abstract. Every sl
 input or output delay against the mean arrival of ``clk`` at the slice's registers, 5.5 ns in the
 functional mode and 20 ns in shift mode, with 0 ns for hold. The slack columns give the worst
 path through the group over the four instances in flat timing of both levels of release 1.2
-(``make flat-ports``, commit ``4089169``), setup at the slow corner and hold at the fast one, in ns.
+(``make flat-ports`` in the release run at commit ``245d948``), setup at the slow corner and hold at the fast one, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +408,10 @@ static IR drop, slice                      0.060%, 0.72 mV      0.083%, 1.00 mV
 static IR drop, top (estimate)             0.134%, 1.61 mV      0.118%, 1.41 mV
 =========================================  ===================  ===================
 
-The 2-tap column comes from the sign-off runs of release 1.2 (the slice at commit ``0ec3c51``,
-whose layout is unchanged, and the top at commit ``4089169``), the derivative's from those at
-commit ``b036ff7``. Release 1.0's top read 0.117% (1.40 mV).
+Both columns come from the release sign-off runs at commit ``245d948`` (``make signoff`` and
+``make signoff-4tap`` with ``--release``). The 2-tap slice's layout is release 1.0's and the
+derivative's layouts are release 1.1's, whose runs at ``0ec3c51`` and ``b036ff7`` gave the same
+figures. Release 1.0's top read 0.117% (1.40 mV).
 
 The power figures are for the workload bench at 108 MHz and leave out glitch power, because the
 activity comes from a simulation without cell delays.
@@ -430,7 +431,7 @@ The block has six scan chains. Chains 0 to 3 run through chain ``k`` of ``u_slic
 ``u_slice3`` in turn, chain 4 holds the top's ``clk`` registers and chain 5 its ``pclk`` registers.
 The longest chain holds 4,900 flops (5,612 in the 4-tap derivative). A flush of all six chains on
 the final netlists compared 576 bits with none wrong in both configurations
-(``make arvensis_vpp-scan-flush``, commits ``4089169`` and ``b036ff7``).
+(``make arvensis_vpp-scan-flush``, in the release runs at commit ``245d948``).
 
 ===================  ===============  ==============  =============================================
 pin                  functional       shift           effect
@@ -449,8 +450,8 @@ pin                  functional       shift           effect
 mean register arrival of the chain's clock (``pclk`` for chain 5). In the functional mode the scan
 pins keep 2 ns against ``clk`` (10 ns against ``pclk`` for chain 5), because they come from the
 chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.764 ns
-of setup and +49 ps of hold in release 1.2 (commit ``4089169``), and in the derivative +2.343 ns and
-+28 ps (commit ``b036ff7``).
+of setup and +49 ps of hold in release 1.2 (release run at commit ``245d948``), and in the derivative +2.343 ns and
++28 ps (commit ``b036ff7``, and again in release 1.2's run at ``245d948``).
 
 What is not signed off
 ----------------------

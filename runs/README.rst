@@ -5,7 +5,8 @@ Each row is a run that reached a stage or decided something. Slack and hold are 
 slow setup and fast hold corners, in ns, as sign-off reports them unless the row says otherwise.
 Area is the core. Records of the decisive runs are in ``runs/records``, sign-off excerpts beside
 this file, and ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares.
-The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed layouts.
+The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed layouts;
+``arvensis_vpp-1.0.png`` is release 1.0's top, as made at commit ``1733534`` (record 07).
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,7 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - 0
      - 15.46
-   * - make handoff from an empty build folder (runs/handoff-manifest.txt)
+   * - make handoff from an empty build folder (runs/handoff-manifest-1.0.txt)
      - ab58950
      - 18 views, equal to those of 0ec3c51
      - n/a
@@ -218,3 +219,84 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - 0
      - 3.165 / 15.46
+   * - release 1.0 rebuilt at its own commit with ``make handoff`` from an empty build folder (record 07)
+     - ab58950
+     - hand-off views; synthesized netlists, final DEF and GDS of both levels and the 18 views equal to record 05 and runs/handoff-manifest-1.0.txt
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3.165 / 15.46
+   * - 2-tap top placed by the slice dies, finished from the routes, flat timing (record 07)
+     - 4089169
+     - final; channels 40.00 um between the dies, flat egress hold +0.004
+     - +0.620 flat
+     - 0
+     - +0.004 flat
+     - 0
+     - 0
+     - 15.46
+   * - 2-tap top placed by the slice dies, after the trunk ECO, whole sign-off (record 07)
+     - 4089169
+     - SIGNOFF PASS, 31 checks, record within 2%; flat hold +0.049, hops 0.155
+     - +1.304
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 15.46
+   * - 4-tap top rebuilt with the placement by dies (record 07)
+     - 4089169
+     - final; DEF, GDS, netlist, SPEF and the 18 hand-off views byte for byte those of record 06
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 16.39
+   * - ``make wrap-slice-full``, 2 taps (runs/wrap-slice-full.txt, record 07)
+     - 245d948
+     - 273 frames from reset, no register forced: every wrap crossed, 196,560 lines compared, none wrong, PASS in 2,899 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``make wrap-slice-full``, 4 taps (runs/wrap-slice-full.txt, record 07)
+     - 245d948
+     - 273 frames from reset, no register forced: every wrap crossed, 196,560 lines compared, none wrong, PASS in 2,986 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.2, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (runs/make-signoff-1.2.txt, record 07)
+     - 245d948
+     - 15 of 15 steps; SIGNOFF PASS with ``--release`` on both levels (590 main rules for the slice, 862 for the top), every own check passed; 40.00 um between the slice dies, flat hold +0.049
+     - +0.419 / +1.304
+     - 0
+     - +0.068 / +0.069
+     - 0
+     - 0
+     - 3.165 / 15.46
+   * - release 1.2, ``make signoff-4tap SIGNOFF_FLAGS=--release`` from an empty build folder (runs/make-signoff-4tap-1.2.txt, record 07)
+     - 245d948
+     - 15 of 15 steps; layouts byte for byte release 1.1's; SIGNOFF PASS with ``--release`` on both levels (590 main rules for the slice, 862 for the top), every own check passed
+     - +0.715 / +1.220
+     - 0
+     - +0.057 / +0.101
+     - 0
+     - 0
+     - 3.374 / 16.39
+   * - release 1.2, ``make handoff-all`` in the 2-tap release run's build folder (record 07)
+     - 245d948
+     - 36 views: the 2-tap views of runs/handoff-manifest.txt, and the derivative's, built there from nothing, byte for byte runs/handoff-4tap-manifest.txt
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3.165 / 15.46, 3.374 / 16.39

@@ -12,7 +12,7 @@ Release 1.0 unchanged
 Before any 4-tap layout, release 1.0 was rebuilt from a new build folder with the configuration
 package and the flow's configuration settings in place. The synthesized netlists and the final DEF
 and GDS of both levels are the same files as in record 05 (SHA-256, first 16 digits), and
-``make handoff`` wrote the 18 views of ``runs/handoff-manifest.txt`` byte for byte:
+``make handoff`` wrote the 18 views of ``runs/handoff-manifest-1.0.txt`` byte for byte:
 
 =============================  ==================  ==================
 file                           record 05           commit ``32de70e``

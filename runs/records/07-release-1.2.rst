@@ -37,6 +37,12 @@ strip to the dies                42.56                     40.00
 east margin                      120.48                    121.60
 ===============================  ========================  ========================
 
+``runs/pictures/arvensis_vpp-1.0.png`` is release 1.0's routed top, as ``make pictures`` made it
+at commit ``1733534``, and ``runs/pictures/arvensis_vpp.png`` release 1.2's, made by ``make pictures``
+at commit ``245d948``. At their scale of about 5.6 um a pixel the two look the same: the slices
+moved by 0.28 um to 1.12 um west and 2.56 um south inside the same die, which the table above
+gives in figures.
+
 None of the slice pins lies on the top's routing tracks in either release, or in the derivative:
 the slice's tracks start 0.76 um and 2.98 um from its origin on the 0.48 um and 0.42 um pitches,
 and no slice origin puts them on the top's grid. ``tests/slice_pin_tracks.py`` counts every Metal3
@@ -81,6 +87,90 @@ The whole sign-off of the new top (``signoff run signoff/arvensis_vpp.toml`` at 
 ``4089169``, before the release run) gave SIGNOFF PASS with 31 checks, the record check within 2%
 of release 1.0's row, DRC and LVS clean, IR drop 0.134% (estimate) and 118.95 mW.
 
+Release runs
+------------
+
+Both release runs started from empty build folders at the release commit ``245d948``.
+``make signoff SIGNOFF_FLAGS=--release`` ran the 2-tap configuration's 15 steps in 4,896 s
+(``runs/make-signoff-1.2.txt``). In the derivative's build folder, ``make handoff CONFIG=4tap``
+first built both levels and their views while the 2-tap run worked, and
+``make signoff-4tap SIGNOFF_FLAGS=--release`` then ran its 15 steps there in 4,557 s, started after
+the 2-tap run's sign-off of the top, so that one sign-off run ran at a time
+(``runs/make-signoff-4tap-1.2.txt``). ``make handoff-all`` then ran in the 2-tap run's build
+folder: it kept the 2-tap views and built the derivative's from nothing in 313 s, byte for byte
+those of ``runs/handoff-4tap-manifest.txt``. Both manifests name the release commit in their first
+line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - step
+     - 2 taps
+     - 4 taps
+   * - layouts
+     - top DEF ``40fdaa89313ec504``, GDS ``ce223e6861a28da2``; slice and netlists as in record 05
+     - byte for byte release 1.1's (record 06)
+   * - hand-off views
+     - 18, ``runs/handoff-manifest.txt``
+     - 18, ``runs/handoff-4tap-manifest.txt``
+   * - slice ``--release``
+     - SIGNOFF PASS, 30 checks, the 590 main rules, record matched
+     - SIGNOFF PASS, 30 checks, the 590 main rules, record matched
+   * - top ``--release``
+     - SIGNOFF PASS, 31 checks, 862 rules, die-area goals held, record matched, the slice's pass found by ``levels``
+     - the same
+   * - flat timing, both modes, corners
+     - setup +0.620 ns, hold +0.049 ns, shift +2.764 / +0.049 ns, hops within 0.155 ns
+     - setup +0.700 ns, hold +0.028 ns, shift +2.343 / +0.028 ns, hops within 0.102 ns
+   * - scan flush
+     - 6 chains, longest 4,900 flops, 576 bits, none wrong
+     - 6 chains, longest 5,612 flops, 576 bits, none wrong
+   * - four-state reset, latency
+     - passed, 4 and 4 cycles on every head
+     - passed, 4 and 4 cycles on every head
+   * - hold-buffer area
+     - 0.38% of the slice, 2.50% of the top's own cells
+     - 0.35% of the slice, 2.41% of the top's own cells
+   * - bus plan, floorplan checks
+     - passed; 40.00 um between the slice dies, west margin 40.00 um, strip channel 40.00 um, east margin 121.60 um
+     - passed; 40.00 um between the slice dies, west margin 40.00 um, east margin 120.48 um
+   * - port groups
+     - the table of the integration notes
+     - passed, with both bad cases
+   * - ``long_frames`` (top)
+     - 1,512 strobes, 2 wraps, 5,808 lines compared, 3,645,240 of 3,648,800 clocks
+     - the same
+   * - ``long_chroma`` (slice)
+     - 34 frames, 24,480 lines checked, 400 past chroma line 8,192; both bad cases caught
+     - 34 frames, 24,480 lines checked, 397 past chroma line 8,192; both bad cases caught
+   * - ``wrap`` (slice)
+     - PASS, 63 s, 4,320 lines compared; both bad cases caught
+     - PASS, 52 s, 4,320 lines compared; both bad cases caught
+
+The own checks' excerpts are in ``runs/own-checks-1.2.txt`` and ``runs/own-checks-4tap-1.2.txt``,
+and the sign-off runs' in ``runs/*-release-1.2.txt``. The record checks found every figure within
+its bound of the rows of ``runs/signoff.csv``, which therefore gets no new row. The slices' ``rtl`` check notes that
+54 of 16,127 compare points of the 2-tap slice rest on 20,000 random cycles rather than a proof,
+and 90 of 18,249 of the 4-tap slice: registers behind multipliers and sums, mostly product bits of
+the vertical filters and of gamma (47 and 71), with the interpolators' weights and the block
+classifier's sums (``rtl/points.txt`` in each run's sign-off folder). The project's own equivalence run,
+``make vpp_slice-equiv-netlist`` on each release run's final slice netlist, proved both equal to
+the RTL with ``scan_en`` at 0 (excerpt in ``tools/excerpts``).
+
+Release 1.0 from its own commit
+-------------------------------
+
+Release 1.0 still builds from its tag. In a work tree of ``v1.0`` (commit ``ab58950``) with an
+empty build folder, ``make handoff`` gave synthesized netlists, final DEF and GDS of both levels
+with record 05's checksums (``beec74a5c221cfab``, ``b407ee750f089fc9``, ``b83cf7911ae11942``,
+``7c532bf92502318a``, ``14ae85ec93d15c34``, ``7fafc93794344e47``), and the 18 views of its
+manifest byte for byte. That manifest is now ``runs/handoff-manifest-1.0.txt``;
+``runs/handoff-manifest.txt`` holds release 1.2's. At that commit ``make arvensis_vpp-final``
+alone fails in an empty build folder, because the slice's synthesis then also reads the top's
+list of libraries, which names the slice's own timing view before it exists. ``make handoff`` and
+``make signoff`` build the slice first and pass; release 1.1 made that list private to the top.
+
 Sequence wrap
 -------------
 
@@ -93,7 +183,7 @@ Two slice bench runs now cross them, with the source gapped on 30% of clocks, th
 ready on 80% and the neighbouring lanes' traffic on, as in the short runs:
 
 - ``wrap_full`` (``make wrap-slice-full``) runs 273 frames from reset with no register forced:
-  196,560 output lines, 132,768 deblocked and 66,384 chroma lines, 491,417,118 clocks. It crosses
+  196,560 output lines, 132,768 deblocked and 66,384 chroma lines, 491,417,098 clocks. It crosses
   the deblocked wrap twice (frames 134 and 269) and the chroma wrap once (frame 269), and the 8-bit
   header sequence at frame 255. Every active line of every frame is compared pixel by pixel with
   the model. A frame whose source lines come within 576 deblocked lines of a wrap is near it, and
@@ -154,18 +244,21 @@ run               taps          deblocked 65,536    deblocked 131,072        chr
                                 after)
 ================  ============  ==================  =======================  ========  ==========
 ``wrap_full``     2             1099 / 1 / 1780     1055 / 1 / 1104          1053 /    PASS,
-                                                                             3 / 1104  3,435 s
+                                                                             3 / 1104  2,899 s
 ``wrap_full``     4             1098 / 4 / 1778     1053 / 5 / 1102          1050 /    PASS,
-                                                                             9 / 1101  3,500 s
-``wrap``          2             1391 / 1 / 768      1159 / 3 / 998           1155 /    PASS, 62
-                                                                             5 / 1000  to 84 s
+                                                                             9 / 1101  2,986 s
+``wrap``          2             1391 / 1 / 768      1159 / 3 / 998           1155 /    PASS, 63 s
+                                                                             5 / 1000
 ``wrap``          4             1389 / 5 / 766      1158 / 5 / 997           1150 /    PASS, 88 s
                                                                              15 / 995
 ================  ============  ==================  =======================  ========  ==========
 
 No line differed from the model at any wrap, at either tap count, so the design needs no ECO. The
-full runs ran on the bench of this release before its register access moved into its own file,
-on a machine shared with other runs; alone the bench runs about 193,000 clocks a second.
+``wrap_full`` rows come from ``make wrap-slice-full`` at the release commit ``245d948``, each run
+on one core beside the release sign-off run, at about 167,000 clocks a second
+(``runs/wrap-slice-full.txt``). Both drained the slice after 100, 200 and 273 frames with no
+register wrong, and both first saw the plan cut to two frames fail the wrap check. The ``wrap``
+rows come from the release runs (Release runs, above).
 
 The bad case ``slice_wrap_no_modulus`` compares the deblocked count with the released count as
 17-bit unsigned values instead of through the 16-bit difference. ``wrap`` fails on it at both tap
@@ -181,3 +274,35 @@ cut to two frames, which must fail the wrap check.
 The slice bench's clock period is now a parameter of the bench (``+period_ns`` must give the same
 value), because a delay set by a plusarg made the simulator run the bench about three times
 slower: ``frame_change`` fell from 29.4 s to 9.4 s.
+
+Top bench limit
+---------------
+
+The top bench stopped each run after 40 s of wall-clock time, which a loaded machine can reach
+(record 02). ``tests/top_bench.sh`` now holds each run to a budget of simulated clocks, counted by
+the bench itself (``TOTAL clocks``), and keeps a wall-clock limit only to stop a simulator that
+hangs. Each budget is built from the 2,400-clock line time of the Arvensis-VPP specification (Line
+timing): the lines that the run asks for, 20,000 clocks for each start of the core (reset, the
+prefill of about 14,900 clocks and the release), and the run's own extra work, such as 33 clocks
+for each head register access. No run's checks changed. ``make bench-top`` at commit ``245d948``:
+
+=====================  ==========================  ==========================  ==========
+run                    clocks, 2 taps              clocks, 4 taps              budget
+=====================  ==========================  ==========================  ==========
+``workload``           64,132                      64,132                      68,000
+``interlaced``         215,452                     216,000                     261,232
+``backpressure``       35,331                      35,331                      39,200
+``ingress_stall``      47,311                      47,311                      51,200
+``core_reset``         59,823                      59,825                      68,800
+``apb_reset``          35,603                      35,603                      39,200
+``registers``          29,633                      29,633                      55,859
+``overrun_underflow``  40,396                      40,396                      48,800
+``sparse_ingress``     54,815                      54,815                      58,400
+all nine               582,496                     583,046                     690,691
+``long_frames``        3,645,240                   3,645,240                   3,648,800
+=====================  ==========================  ==========================  ==========
+
+``long_frames`` comes from ``make long-top`` in the release runs. Its budget leaves 3,560
+clocks, about one and a half line times, so it fails on any change that slows two frames by more.
+The bad case ``top_bench_reader_one_credit`` gives the frame-buffer reader one credit instead of
+eight: ``workload`` then passes every data check but runs over its budget, and the bench fails.
