@@ -1107,18 +1107,13 @@ module vpp_slice_tb;
     int frame_limit = 0;
     int queued = 0;
     int minimum_past;
-    vpp_picture next_picture;
 
     // Plan frames until the last ends past the count
     void'($value$plusargs("frames=%d", frame_limit));
     while (planned < CHROMA_COUNT + PAST_COUNT_LINES && (frame_limit == 0 || formats.size() < frame_limit)) begin
       int f = formats.size();
-      case (f % 8)
-        3:       begin formats.push_back(FMT_480I); parities.push_back(f / 8 % 2); end
-        5:       begin formats.push_back(FMT_480P); parities.push_back(0); end
-        7:       begin formats.push_back(FMT_576I); parities.push_back(1 - f / 8 % 2); end
-        default: begin formats.push_back(FMT_576P); parities.push_back(0); end
-      endcase
+      formats.push_back(long_run_format(f));
+      parities.push_back(long_run_parity(f));
       planned += format_source_lines(formats[f]) / 2;
     end
     $display("long_chroma: %0d frames with %0d chroma lines", formats.size(), planned);
@@ -1126,10 +1121,7 @@ module vpp_slice_tb;
 
     initial_reset();
     line_reports = 1'b0;
-    for (; queued < 2 && queued < formats.size(); queued++) begin
-      next_picture = new(formats[queued], parities[queued], seed + 100 + queued);
-      queue_frame(next_picture);
-    end
+    while (queued < 2 && queued < formats.size()) queue_planned_frame(queued, formats, parities, seed + 100);
     source_enable = 1'b1;
     preroll();
     start_lines();
@@ -1137,15 +1129,8 @@ module vpp_slice_tb;
     for (int f = 0; f < formats.size(); f++) begin
       // Queue one more frame once this one shows, and forget the frames before it
       wait_strobes(f * FRAME_LINES + 2);
-      if (queued < formats.size()) begin
-        next_picture = new(formats[queued], parities[queued], seed + 100 + queued);
-        queue_frame(next_picture);
-        queued++;
-      end
-      while (stream_pictures.size() > 0 && stream_pictures[0] != output_picture) begin
-        void'(stream_pictures.pop_front());
-        void'(stream_first.pop_front());
-      end
+      if (queued < formats.size()) queue_planned_frame(queued, formats, parities, seed + 100);
+      forget_shown_frames();
 
       // Check the flags in the blanking lines
       wait_strobes(f * FRAME_LINES + ACTIVE_LINES + 2);
@@ -1180,6 +1165,41 @@ module vpp_slice_tb;
     push_picture(picture);
     frame_pictures.push_back(picture);
   endtask
+
+  // Queue planned frame number queued, with its own picture seed, and count it
+  task automatic queue_planned_frame(ref int queued, input int formats[$], input int parities[$],
+                                     input int seed_base);
+    vpp_picture picture = new(formats[queued], parities[queued], seed_base + queued);
+    queue_frame(picture);
+    queued++;
+  endtask
+
+  // Forget the source pictures of the frames before the one that shows
+  task automatic forget_shown_frames();
+    while (stream_pictures.size() > 0 && stream_pictures[0] != output_picture) begin
+      void'(stream_pictures.pop_front());
+      void'(stream_first.pop_front());
+    end
+  endtask
+
+  // Format schedule of the long runs: mostly 576p, the format with the most lines, with a frame
+  // of each other format in every eight, and the interlaced parities alternating
+  function automatic int long_run_format(int f);
+    case (f % 8)
+      3:       return FMT_480I;
+      5:       return FMT_480P;
+      7:       return FMT_576I;
+      default: return FMT_576P;
+    endcase
+  endfunction
+
+  function automatic int long_run_parity(int f);
+    case (f % 8)
+      3:       return f / 8 % 2;
+      7:       return 1 - f / 8 % 2;
+      default: return 0;
+    endcase
+  endfunction
 
   // Sequence registers of a drained slice
   // After whole frames with nothing more queued, every line count, written count, release
@@ -1296,15 +1316,11 @@ module vpp_slice_tb;
   task automatic show_frames(int first, int count);
     int queued = first;
     int last = first + count - 1;
-    vpp_picture next_picture;
 
     if (wrap_luma_base[first] != luma_taken)
       fail($sformatf("frame %0d planned at deblocked line %0d, the slice is at %0d", first,
                      wrap_luma_base[first], luma_taken));
-    for (; queued < first + 2 && queued <= last; queued++) begin
-      next_picture = new(wrap_formats[queued], wrap_parities[queued], seed + 200 + queued);
-      queue_frame(next_picture);
-    end
+    while (queued < first + 2 && queued <= last) queue_planned_frame(queued, wrap_formats, wrap_parities, seed + 200);
     source_enable = 1'b1;
     preroll();
     check_from = 0;
@@ -1314,15 +1330,8 @@ module vpp_slice_tb;
     for (int f = 0; f < count; f++) begin
       // Queue one more frame once this one shows, and forget the frames before it
       wait_strobes_stalled(f * FRAME_LINES + 2);
-      if (queued <= last) begin
-        next_picture = new(wrap_formats[queued], wrap_parities[queued], seed + 200 + queued);
-        queue_frame(next_picture);
-        queued++;
-      end
-      while (stream_pictures.size() > 0 && stream_pictures[0] != output_picture) begin
-        void'(stream_pictures.pop_front());
-        void'(stream_first.pop_front());
-      end
+      if (queued <= last) queue_planned_frame(queued, wrap_formats, wrap_parities, seed + 200);
+      forget_shown_frames();
 
       // Check the flags and the frame register in the blanking lines
       wait_strobes_stalled(f * FRAME_LINES + ACTIVE_LINES + 2);
@@ -1377,12 +1386,7 @@ module vpp_slice_tb;
     while (luma_planned < 2 * SEQUENCE_COUNT + 2 * NEAR_LINES &&
            (frame_limit == 0 || wrap_formats.size() < frame_limit)) begin
       int f = wrap_formats.size();
-      case (f % 8)
-        3:       plan_frame(FMT_480I, f / 8 % 2);
-        5:       plan_frame(FMT_480P, 0);
-        7:       plan_frame(FMT_576I, 1 - f / 8 % 2);
-        default: plan_frame(FMT_576P, 0);
-      endcase
+      plan_frame(long_run_format(f), long_run_parity(f));
     end
     $display("wrap_full: %0d frames, %0d deblocked lines", wrap_formats.size(), luma_planned);
     watchdog_cycles = wrap_formats.size() * FRAME_LINES * LINE_CLOCKS +

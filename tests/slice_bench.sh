@@ -21,7 +21,7 @@ while [ $# -gt 0 ]; do
       echo "usage: tests/slice_bench.sh [--model-patch PATCH] [--limit SECONDS] [RUN ...]"
       echo "Runs: $all_runs"
       echo "Long runs outside this list: long_chroma, wrap (from preloaded sequence registers, a few"
-      echo "minutes) and wrap_full (from reset through every sequence wrap, about an hour)"
+      echo "minutes) and wrap_full (from reset through every sequence wrap, about 50 minutes)"
       echo "BUILD_DIR sets the build folder (default build/slice_bench), EXTRA_SOURCES adds"
       echo "model files, SKIP_BUILD=1 reuses the last build, RTL_EDIT applies a sed script to"
       echo "a copy of the RTL, and PLUSARGS adds plusargs to every run. VPP_CONFIG names the build"

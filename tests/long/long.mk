@@ -32,7 +32,7 @@ wrap-slice:
 		env RTL_EDIT=tests/cases/slice_wrap_header_step.sed \
 		BUILD_DIR=$(BUILD)/wrap_slice_case$(LEVEL_SUFFIX) tests/slice_bench.sh --limit $(LONG_LIMIT_S) wrap
 
-# Slice frames from reset through every wrap, about an hour
+# Slice frames from reset through every wrap, about 50 minutes
 # The plan cut to two frames must fail the wrap check before the whole run is started.
 wrap-slice-full:
 	tests/expect_fail.sh slice_wrap_two_frames 'not crossed with a frame compared on each side' \
