@@ -300,3 +300,12 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - n/a
      - 3.165 / 15.46, 3.374 / 16.39
+   * - ``make wrap-slice-full`` at both tap counts with the bench's shared frame schedule (runs/wrap-slice-full.txt, record 07)
+     - 4ac099c
+     - logs equal line for line to those at 245d948 apart from run times; PASS in 2,230 s and 2,278 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

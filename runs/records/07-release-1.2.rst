@@ -260,6 +260,12 @@ on one core beside the release sign-off run, at about 167,000 clocks a second
 register wrong, and both first saw the plan cut to two frames fail the wrap check. The ``wrap``
 rows come from the release runs (Release runs, above).
 
+After the release, commit ``4ac099c`` made ``long_chroma`` and the wrap runs share one format
+schedule and one way of queueing frames in the bench, where each had its own copy. At that commit
+``make wrap-slice-full`` at both tap counts gave logs equal line for line to those of the release
+commit, apart from run times (2,230 s and 2,278 s), and ``make wrap-slice``, ``make long-slice``
+and the short runs gave the release runs' figures.
+
 The bad case ``slice_wrap_no_modulus`` compares the deblocked count with the released count as
 17-bit unsigned values instead of through the 16-bit difference. ``wrap`` fails on it at both tap
 counts, with 11 lines near deblocked line 65,536 differing from the model, while the short runs
