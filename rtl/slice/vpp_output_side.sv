@@ -5,6 +5,7 @@ module vpp_output_side #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         line_start,
   input  logic         frame_start,
   input  logic [7:0]   header_seq,

@@ -136,6 +136,7 @@ module vpp_slice #(
   vpp_output_side #(.SCALER_TAPS(SCALER_TAPS)) u_output (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .line_start         (line_start_q),
     .frame_start        (frame_start_q),
     .header_seq         (header_seq),
