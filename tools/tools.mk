@@ -46,6 +46,15 @@ endef
 # Equivalence of a flow netlist with its RTL: $(call run_equiv,TOP,SOURCES,MACROS,NETLIST,SYNTH_DIR,WORK)
 define run_equiv
 	TOP=$(1) SOURCES="$(2)" MACROS="$(3)" NETLIST=$(4) STAGES=$(5) WORK=$(6) THREADS=$(THREADS) \
-	CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIBS="$(foreach macro,$(3),$(call sram_slow_lib,$(macro)))" \
+	CELL_LIB="$(SLOW_CELL_LIB)" SRAM_LIBS="$(foreach macro,$(3),$(call sram_slow_lib,$(macro)))" \
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck/run.sh
+endef
+
+# The same against the RTL of an earlier commit: $(call run_equiv_commit,TOP,SOURCES,MACROS,NETLIST,SYNTH_DIR,WORK,COMMIT)
+# Registers keep their names, so a change that only moves enables onto clock gates proves equal.
+define run_equiv_commit
+	rm -rf $(6)/golden && mkdir -p $(6)/golden
+	git archive $(7) rtl | tar -x -C $(6)/golden
+	GOLDEN_SOURCES="$(addprefix $(6)/golden/,$(2))" GOLDEN_NAME="commit $(7)" \
+	$(call run_equiv,$(1),$(2),$(3),$(4),$(5),$(6))
 endef

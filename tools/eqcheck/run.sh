@@ -13,10 +13,11 @@ work=$(realpath "$WORK")
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 netlist=$(realpath "$NETLIST")
-sources=$(for file in $SOURCES; do realpath "$file"; done)
+sources=$(for file in ${GOLDEN_SOURCES:-$SOURCES}; do realpath "$file"; done)
 libs=$(for lib in $CELL_LIB $SRAM_LIBS; do echo --lib "$(realpath "$lib")"; done)
 cp -r "$(realpath "$STAGES")" "$work/in/stages"
 echo "equiv: $TOP, netlist $NETLIST, work $work"
+[[ -z "${GOLDEN_SOURCES:-}" ]] || echo "equiv: against the RTL of ${GOLDEN_NAME:-other sources}"
 
 # Write the reference without the scan outputs, which the stitched chains drive
 echo "equiv: writing the reference"
@@ -49,8 +50,14 @@ PY
 
 # Run the job
 lib_list=$(for lib in $CELL_LIB $SRAM_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
-sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|${lib_list%, }|g" -e "s|@THREADS@|$THREADS|g" -e "s|@GOLDEN_X@|$golden_x|g" \
+clocks=${CLOCKS:-clk}
+clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
+sed -e "s|@TOP@|$TOP|g" -e "s|@CLOCKS@|${clock_list%, }|g" -e "s|@LIBS@|${lib_list%, }|g" -e "s|@THREADS@|$THREADS|g" -e "s|@GOLDEN_X@|$golden_x|g" \
     "$here/job.yaml.in" > "$work/job.yaml"
+# Several clocks need the control rule off; their crossings are signed off apart
+if [[ $(wc -w <<< "$clocks") -gt 1 ]]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
 echo "equiv: proving, log in $work/eqcheck.log"
 cd "$work"
 set +e
@@ -59,7 +66,7 @@ status=$?
 set -e
 tail -15 run.log
 case $status in
-    0) echo "equiv: PASS, $NETLIST equals the RTL" ;;
+    0) echo "equiv: PASS, $NETLIST equals the RTL${GOLDEN_NAME:+ of $GOLDEN_NAME}" ;;
     1) echo "equiv: FAIL, not equivalent" ;;
     2) echo "equiv: FAIL, no answer" ;;
     *) echo "equiv: FAIL, exit $status" ;;
