@@ -192,43 +192,47 @@ module vpp_slice #(
 
   // Line stores
   vpp_sram_1024x32 u_luma_a (
-    .clk     (clk),
-    .wr_en   (luma_a_wr_en),
-    .wr_addr (luma_a_wr_addr),
-    .wr_data (luma_a_wr_data),
-    .rd_en   (luma_a_rd_en),
-    .rd_addr (luma_a_rd_addr),
-    .rd_data (luma_a_rd_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (luma_a_wr_en),
+    .wr_addr     (luma_a_wr_addr),
+    .wr_data     (luma_a_wr_data),
+    .rd_en       (luma_a_rd_en),
+    .rd_addr     (luma_a_rd_addr),
+    .rd_data     (luma_a_rd_data)
   );
 
   vpp_sram_1024x32 u_luma_b (
-    .clk     (clk),
-    .wr_en   (luma_b_wr_en),
-    .wr_addr (luma_b_wr_addr),
-    .wr_data (luma_b_wr_data),
-    .rd_en   (luma_b_rd_en),
-    .rd_addr (luma_b_rd_addr),
-    .rd_data (luma_b_rd_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (luma_b_wr_en),
+    .wr_addr     (luma_b_wr_addr),
+    .wr_data     (luma_b_wr_data),
+    .rd_en       (luma_b_rd_en),
+    .rd_addr     (luma_b_rd_addr),
+    .rd_data     (luma_b_rd_data)
   );
 
   vpp_sram_1024x32 u_chroma (
-    .clk     (clk),
-    .wr_en   (chroma_wr_en),
-    .wr_addr (chroma_wr_addr),
-    .wr_data (chroma_wr_data),
-    .rd_en   (chroma_rd_en),
-    .rd_addr (chroma_rd_addr),
-    .rd_data (chroma_rd_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (chroma_wr_en),
+    .wr_addr     (chroma_wr_addr),
+    .wr_data     (chroma_wr_data),
+    .rd_en       (chroma_rd_en),
+    .rd_addr     (chroma_rd_addr),
+    .rd_data     (chroma_rd_data)
   );
 
   vpp_sram_1024x32 u_deblocked (
-    .clk     (clk),
-    .wr_en   (deblocked_wr_en),
-    .wr_addr (deblocked_wr_addr),
-    .wr_data (deblocked_wr_data),
-    .rd_en   (deblocked_rd_en),
-    .rd_addr (deblocked_rd_addr),
-    .rd_data (deblocked_rd_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (deblocked_wr_en),
+    .wr_addr     (deblocked_wr_addr),
+    .wr_data     (deblocked_wr_data),
+    .rd_en       (deblocked_rd_en),
+    .rd_addr     (deblocked_rd_addr),
+    .rd_data     (deblocked_rd_data)
   );
 
   // Lane stations, west lane j to east lane j + 1

@@ -2,6 +2,7 @@
 
 module vpp_sram_1024x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        wr_en,
   input  logic [9:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -13,6 +14,7 @@ module vpp_sram_1024x32 (
   logic [31:0] macro_dout;
   logic        rd_pending_q;
   logic [31:0] rd_data_q;
+  logic        read_clk;
 
   // Write on port A, read on port B
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
@@ -57,7 +59,15 @@ module vpp_sram_1024x32 (
     rd_pending_q <= rd_en;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the read data clock
+  vpp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_pending_q),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rd_pending_q) begin
       rd_data_q <= macro_dout;
     end

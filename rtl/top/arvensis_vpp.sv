@@ -127,13 +127,14 @@ module arvensis_vpp (
 
   // Buffer and read head 0
   vpp_sram_256x32 u_fifo0 (
-    .clk     (clk),
-    .wr_en   (fifo_wr_en[0]),
-    .wr_addr (fifo_wr_addr[7:0]),
-    .wr_data (fifo_wr_data),
-    .rd_en   (fifo_rd_en[0]),
-    .rd_addr (fifo_rd_addr[7:0]),
-    .rd_data (fifo_rd_data[31:0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (fifo_wr_en[0]),
+    .wr_addr     (fifo_wr_addr[7:0]),
+    .wr_data     (fifo_wr_data),
+    .rd_en       (fifo_rd_en[0]),
+    .rd_addr     (fifo_rd_addr[7:0]),
+    .rd_data     (fifo_rd_data[31:0])
   );
 
   vpp_fifo_reader u_reader0 (
@@ -150,13 +151,14 @@ module arvensis_vpp (
 
   // Buffer and read head 1
   vpp_sram_256x32 u_fifo1 (
-    .clk     (clk),
-    .wr_en   (fifo_wr_en[1]),
-    .wr_addr (fifo_wr_addr[15:8]),
-    .wr_data (fifo_wr_data),
-    .rd_en   (fifo_rd_en[1]),
-    .rd_addr (fifo_rd_addr[15:8]),
-    .rd_data (fifo_rd_data[63:32])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (fifo_wr_en[1]),
+    .wr_addr     (fifo_wr_addr[15:8]),
+    .wr_data     (fifo_wr_data),
+    .rd_en       (fifo_rd_en[1]),
+    .rd_addr     (fifo_rd_addr[15:8]),
+    .rd_data     (fifo_rd_data[63:32])
   );
 
   vpp_fifo_reader u_reader1 (
@@ -173,13 +175,14 @@ module arvensis_vpp (
 
   // Buffer and read head 2
   vpp_sram_256x32 u_fifo2 (
-    .clk     (clk),
-    .wr_en   (fifo_wr_en[2]),
-    .wr_addr (fifo_wr_addr[23:16]),
-    .wr_data (fifo_wr_data),
-    .rd_en   (fifo_rd_en[2]),
-    .rd_addr (fifo_rd_addr[23:16]),
-    .rd_data (fifo_rd_data[95:64])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (fifo_wr_en[2]),
+    .wr_addr     (fifo_wr_addr[23:16]),
+    .wr_data     (fifo_wr_data),
+    .rd_en       (fifo_rd_en[2]),
+    .rd_addr     (fifo_rd_addr[23:16]),
+    .rd_data     (fifo_rd_data[95:64])
   );
 
   vpp_fifo_reader u_reader2 (
@@ -196,13 +199,14 @@ module arvensis_vpp (
 
   // Buffer and read head 3
   vpp_sram_256x32 u_fifo3 (
-    .clk     (clk),
-    .wr_en   (fifo_wr_en[3]),
-    .wr_addr (fifo_wr_addr[31:24]),
-    .wr_data (fifo_wr_data),
-    .rd_en   (fifo_rd_en[3]),
-    .rd_addr (fifo_rd_addr[31:24]),
-    .rd_data (fifo_rd_data[127:96])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (fifo_wr_en[3]),
+    .wr_addr     (fifo_wr_addr[31:24]),
+    .wr_data     (fifo_wr_data),
+    .rd_en       (fifo_rd_en[3]),
+    .rd_addr     (fifo_rd_addr[31:24]),
+    .rd_data     (fifo_rd_data[127:96])
   );
 
   vpp_fifo_reader u_reader3 (
