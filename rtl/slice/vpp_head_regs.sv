@@ -34,6 +34,8 @@ module vpp_head_regs (
   logic        write_access;
   logic [2:0]  status_clear;
   logic [31:0] read_value;
+  logic        access_clk;
+  logic        read_clk;
 
   // Register the access
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,7 +46,15 @@ module vpp_head_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the access clock
+  vpp_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (cfg_valid) begin
       write_q <= cfg_write;
       addr_q  <= cfg_addr;
@@ -142,7 +152,15 @@ module vpp_head_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the read data clock
+  vpp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (valid_q && !write_q),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (valid_q && !write_q) begin
       cfg_rdata <= read_value;
     end
