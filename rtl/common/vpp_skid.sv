@@ -5,6 +5,7 @@ module vpp_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -21,10 +22,14 @@ module vpp_skid #(
   logic             accept;
   logic             out_free;
   logic             skid_load;
+  logic             out_load;
+  logic             out_clk;
+  logic             skid_clk;
 
   assign accept    = in_valid & in_ready_q;
   assign out_free  = ~out_valid_q | out_ready;
   assign skid_load = accept & ~out_free;
+  assign out_load  = out_free & (skid_valid_q | accept);
 
   // Track occupancy
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,11 +49,29 @@ module vpp_skid #(
     end
   end
 
+  // Gate the data clocks
+  vpp_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  vpp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
   // Move data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (out_free && (skid_valid_q || accept)) begin
       out_data_q <= skid_valid_q ? skid_data_q : in_data;
     end
+  end
+
+  always_ff @(posedge skid_clk) begin
     if (skid_load) begin
       skid_data_q <= in_data;
     end

@@ -306,14 +306,15 @@ module vpp_output_side #(
 
   // Output register, east lane 0
   vpp_skid #(.WIDTH(32)) u_out_reg (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (valid_q[4]),
-    .in_data   ({frame_mark_q[4], line_mark_q[4], corrected}),
-    .in_ready  (out_reg_ready),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_ready (out_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (valid_q[4]),
+    .in_data     ({frame_mark_q[4], line_mark_q[4], corrected}),
+    .in_ready    (out_reg_ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_ready   (out_ready)
   );
 
 endmodule

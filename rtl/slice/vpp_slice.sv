@@ -237,36 +237,39 @@ module vpp_slice #(
 
   // Lane stations, west lane j to east lane j + 1
   vpp_skid #(.WIDTH(32)) u_lane1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (ftw_valid[0]),
-    .in_data   (ftw_data[31:0]),
-    .in_ready  (ftw_ready[0]),
-    .out_valid (fte_valid[1]),
-    .out_data  (fte_data[63:32]),
-    .out_ready (fte_ready[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (ftw_valid[0]),
+    .in_data     (ftw_data[31:0]),
+    .in_ready    (ftw_ready[0]),
+    .out_valid   (fte_valid[1]),
+    .out_data    (fte_data[63:32]),
+    .out_ready   (fte_ready[1])
   );
 
   vpp_skid #(.WIDTH(32)) u_lane2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (ftw_valid[1]),
-    .in_data   (ftw_data[63:32]),
-    .in_ready  (ftw_ready[1]),
-    .out_valid (fte_valid[2]),
-    .out_data  (fte_data[95:64]),
-    .out_ready (fte_ready[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (ftw_valid[1]),
+    .in_data     (ftw_data[63:32]),
+    .in_ready    (ftw_ready[1]),
+    .out_valid   (fte_valid[2]),
+    .out_data    (fte_data[95:64]),
+    .out_ready   (fte_ready[2])
   );
 
   vpp_skid #(.WIDTH(32)) u_lane3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (ftw_valid[2]),
-    .in_data   (ftw_data[95:64]),
-    .in_ready  (ftw_ready[2]),
-    .out_valid (fte_valid[3]),
-    .out_data  (fte_data[127:96]),
-    .out_ready (fte_ready[3])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (ftw_valid[2]),
+    .in_data     (ftw_data[95:64]),
+    .in_ready    (ftw_ready[2]),
+    .out_valid   (fte_valid[3]),
+    .out_data    (fte_data[127:96]),
+    .out_ready   (fte_ready[3])
   );
 
 endmodule

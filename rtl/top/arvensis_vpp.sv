@@ -387,116 +387,126 @@ module arvensis_vpp (
 
   // Align head 3 (lane 0)
   vpp_skid #(.WIDTH(32)) u_align3_0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (east_valid[3][0]),
-    .in_data   (east_data[3][31:0]),
-    .in_ready  (east_ready[3][0]),
-    .out_valid (align3_valid[0]),
-    .out_data  (align3_data[0]),
-    .out_ready (align3_ready[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (east_valid[3][0]),
+    .in_data     (east_data[3][31:0]),
+    .in_ready    (east_ready[3][0]),
+    .out_valid   (align3_valid[0]),
+    .out_data    (align3_data[0]),
+    .out_ready   (align3_ready[0])
   );
 
   vpp_skid #(.WIDTH(32)) u_align3_1 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (align3_valid[0]),
-    .in_data   (align3_data[0]),
-    .in_ready  (align3_ready[0]),
-    .out_valid (align3_valid[1]),
-    .out_data  (align3_data[1]),
-    .out_ready (align3_ready[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (align3_valid[0]),
+    .in_data     (align3_data[0]),
+    .in_ready    (align3_ready[0]),
+    .out_valid   (align3_valid[1]),
+    .out_data    (align3_data[1]),
+    .out_ready   (align3_ready[1])
   );
 
   vpp_skid #(.WIDTH(32)) u_align3_2 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (align3_valid[1]),
-    .in_data   (align3_data[1]),
-    .in_ready  (align3_ready[1]),
-    .out_valid (align3_valid[2]),
-    .out_data  (align3_data[2]),
-    .out_ready (align3_ready[2])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (align3_valid[1]),
+    .in_data     (align3_data[1]),
+    .in_ready    (align3_ready[1]),
+    .out_valid   (align3_valid[2]),
+    .out_data    (align3_data[2]),
+    .out_ready   (align3_ready[2])
   );
 
   // Align head 2 (lane 1)
   vpp_skid #(.WIDTH(32)) u_align2_0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (east_valid[3][1]),
-    .in_data   (east_data[3][63:32]),
-    .in_ready  (east_ready[3][1]),
-    .out_valid (align2_valid[0]),
-    .out_data  (align2_data[0]),
-    .out_ready (align2_ready[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (east_valid[3][1]),
+    .in_data     (east_data[3][63:32]),
+    .in_ready    (east_ready[3][1]),
+    .out_valid   (align2_valid[0]),
+    .out_data    (align2_data[0]),
+    .out_ready   (align2_ready[0])
   );
 
   vpp_skid #(.WIDTH(32)) u_align2_1 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (align2_valid[0]),
-    .in_data   (align2_data[0]),
-    .in_ready  (align2_ready[0]),
-    .out_valid (align2_valid[1]),
-    .out_data  (align2_data[1]),
-    .out_ready (align2_ready[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (align2_valid[0]),
+    .in_data     (align2_data[0]),
+    .in_ready    (align2_ready[0]),
+    .out_valid   (align2_valid[1]),
+    .out_data    (align2_data[1]),
+    .out_ready   (align2_ready[1])
   );
 
   // Align head 1 (lane 2)
   vpp_skid #(.WIDTH(32)) u_align1_0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (east_valid[3][2]),
-    .in_data   (east_data[3][95:64]),
-    .in_ready  (east_ready[3][2]),
-    .out_valid (align1_valid),
-    .out_data  (align1_data),
-    .out_ready (align1_ready)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (east_valid[3][2]),
+    .in_data     (east_data[3][95:64]),
+    .in_ready    (east_ready[3][2]),
+    .out_valid   (align1_valid),
+    .out_data    (align1_data),
+    .out_ready   (align1_ready)
   );
 
   // Drive the egress ports
   vpp_skid #(.WIDTH(32)) u_port0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (east_valid[3][3]),
-    .in_data   (east_data[3][127:96]),
-    .in_ready  (east_ready[3][3]),
-    .out_valid (eg0_valid),
-    .out_data  (eg0_data),
-    .out_ready (eg0_ready)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (east_valid[3][3]),
+    .in_data     (east_data[3][127:96]),
+    .in_ready    (east_ready[3][3]),
+    .out_valid   (eg0_valid),
+    .out_data    (eg0_data),
+    .out_ready   (eg0_ready)
   );
 
   vpp_skid #(.WIDTH(32)) u_port1 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (align1_valid),
-    .in_data   (align1_data),
-    .in_ready  (align1_ready),
-    .out_valid (eg1_valid),
-    .out_data  (eg1_data),
-    .out_ready (eg1_ready)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (align1_valid),
+    .in_data     (align1_data),
+    .in_ready    (align1_ready),
+    .out_valid   (eg1_valid),
+    .out_data    (eg1_data),
+    .out_ready   (eg1_ready)
   );
 
   vpp_skid #(.WIDTH(32)) u_port2 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (align2_valid[1]),
-    .in_data   (align2_data[1]),
-    .in_ready  (align2_ready[1]),
-    .out_valid (eg2_valid),
-    .out_data  (eg2_data),
-    .out_ready (eg2_ready)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (align2_valid[1]),
+    .in_data     (align2_data[1]),
+    .in_ready    (align2_ready[1]),
+    .out_valid   (eg2_valid),
+    .out_data    (eg2_data),
+    .out_ready   (eg2_ready)
   );
 
   vpp_skid #(.WIDTH(32)) u_port3 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (align3_valid[2]),
-    .in_data   (align3_data[2]),
-    .in_ready  (align3_ready[2]),
-    .out_valid (eg3_valid),
-    .out_data  (eg3_data),
-    .out_ready (eg3_ready)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (align3_valid[2]),
+    .in_data     (align3_data[2]),
+    .in_ready    (align3_ready[2]),
+    .out_valid   (eg3_valid),
+    .out_data    (eg3_data),
+    .out_ready   (eg3_ready)
   );
 
   // Chain the scan through the slices
