@@ -57,6 +57,13 @@ $(TOP_BUILD)/synth/$(TOP).v: private SLOW_CELL_LIB += $(SLICE_SLOW_LIB)
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/key
 	$(call run_synth,$(TOP),$(TOP_RTL),$(TOP_MACROS),$(TOP_SDC),$(TOP_BUILD)/synth)
 
+# Equivalence of the synthesized netlist with the RTL of release 1.2, the slices compared at their pins
+.PHONY: arvensis_vpp-equiv-release
+arvensis_vpp-equiv-release: private SLOW_CELL_LIB += $(SLICE_SLOW_LIB)
+arvensis_vpp-equiv-release: export CLOCKS := clk pclk
+arvensis_vpp-equiv-release: $(TOP_BUILD)/synth/$(TOP).v
+	$(call run_equiv_commit,$(TOP),$(TOP_RTL),$(TOP_MACROS),$<,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equiv_release,$(RELEASE_RTL_COMMIT))
+
 # Floorplan, pins, scan flops and power grid
 $(TOP_BUILD)/floorplan/key: $(TOP_BUILD)/synth/$(TOP).v FORCE
 	$(call stage_key,$@,$< $(SLICE_LEF) $(SLICE_DIE_DEF) $(TOP_SETUP) flow/lib/scan_swap.tcl \

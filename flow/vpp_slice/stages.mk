@@ -11,7 +11,7 @@ SLICE_SETUP := flow/vpp_slice/setup.tcl flow/config/$(CONFIG).tcl $(SLICE_SDC) $
 SLICE_CLOSING := $(SLICE_SETUP) flow/vpp_slice/margins.tcl
 
 .PHONY: vpp_slice-synth vpp_slice-floorplan vpp_slice-place vpp_slice-equiv vpp_slice-picture \
-	vpp_slice-equiv-netlist vpp_slice-case vpp_slice-clock
+	vpp_slice-equiv-netlist vpp_slice-equiv-release vpp_slice-equiv-release-case vpp_slice-case vpp_slice-clock
 
 vpp_slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
 vpp_slice-floorplan: $(SLICE_BUILD)/floorplan/done
@@ -48,6 +48,24 @@ vpp_slice-equiv: $(SLICE_BUILD)/place/done
 # Equivalence of any netlist of the slice, EQ_NETLIST, worked in EQ_WORK
 vpp_slice-equiv-netlist:
 	$(call run_equiv,$(SLICE),$(SLICE_RTL),$(SLICE_MACROS),$(EQ_NETLIST),$(SLICE_BUILD)/synth/stages,$(EQ_WORK))
+
+# Equivalence of the synthesized netlist with the RTL of release 1.2, whose registers it keeps
+RELEASE_RTL_COMMIT ?= 245d948
+RELEASE_SYNTH ?= $(SLICE_BUILD)/synth
+vpp_slice-equiv-release: $(SLICE_BUILD)/synth/$(SLICE).v
+	$(call run_equiv_commit,$(SLICE),$(SLICE_RTL),$(SLICE_MACROS),$(RELEASE_SYNTH)/$(SLICE).v,$(RELEASE_SYNTH)/stages,$(RELEASE_SYNTH)/../equiv_release,$(RELEASE_RTL_COMMIT))
+
+# The same for a copy of the RTL with a gate enable a clock early; the proof must fail
+EQUIV_CASE ?= tests/cases/equiv_read_gate_early.sed
+EQUIV_CASE_BUILD := $(SLICE_BUILD)/equiv_case
+vpp_slice-equiv-release-case:
+	rm -rf $(EQUIV_CASE_BUILD) && mkdir -p $(EQUIV_CASE_BUILD)
+	cp -r rtl $(EQUIV_CASE_BUILD)/rtl
+	sed -i -f $(EQUIV_CASE) $(EQUIV_CASE_BUILD)/rtl/*/*.sv
+	@if diff -rq rtl $(EQUIV_CASE_BUILD)/rtl > /dev/null; then echo "$(EQUIV_CASE) changed nothing"; exit 1; fi
+	$(call run_synth,$(SLICE),$(addprefix $(EQUIV_CASE_BUILD)/,$(SLICE_RTL)),$(SLICE_MACROS),$(SLICE_SDC),$(EQUIV_CASE_BUILD)/synth)
+	tests/expect_fail.sh equiv_read_gate_early 'equiv: FAIL, not equivalent' \
+		$(MAKE) --no-print-directory vpp_slice-equiv-release RELEASE_SYNTH=$(EQUIV_CASE_BUILD)/synth
 
 # One bad layout of tests/cases/flow, FLOW_CASE, which the checks must refuse
 vpp_slice-case:
