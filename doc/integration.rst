@@ -36,6 +36,7 @@ file                contents
 ``func.sdc``        functional constraints, written from the final layout by a timing session,
                     with every budget resolved to numbers
 ``shift.sdc``       scan shift constraints, written the same way
+``capture.sdc``     scan capture constraints, written the same way
 ``BLOCK.gds``       final layout. The top's is merged with the slices, the FIFOs and the kit cells.
 ==================  ==========================================================================
 
@@ -135,8 +136,8 @@ Slice ports and budgets
 
 You need this table when you re-time the top with the slice's abstract. Every slice port has an
 input or output delay against the mean arrival of ``clk`` at the slice's registers, 5.5 ns in the
-functional mode and 20 ns in shift mode, with 0 ns for hold. The slack columns give the worst
-path through the group over the four instances in flat timing of both levels of release 1.2
+functional mode and 20 ns in shift and capture modes, with 0 ns for hold. The slack columns give
+the worst path through the group over the four instances in flat timing of both levels of release 1.2
 (``make flat-ports`` in the release run at commit ``245d948``), setup at the slow corner and hold at the fast one, in ns.
 
 .. list-table::
@@ -285,10 +286,12 @@ slow corner and 0.97 to 1.09 ns at the fast corner, over the four instances.
 
 Both hold columns come from the same fast corner and match, because hold does not depend on the
 period. In shift mode ``scan_en`` and ``test_mode`` are held at 1, and ``test_mode`` takes the
-slices' reset from the ``rst_n`` pin, which is static and is not checked for hold. The worst
-functional setup through the test inputs is the top's ``scan_en`` pin with its 2 ns budget. The
-lanes of ``u_slice0``'s west edge and lane 3 of ``u_slice0`` to ``u_slice2`` are tied or open at
-the top and carry no path.
+slices' reset from the ``rst_n`` pin, which is static and is not checked for hold. Capture mode
+keeps the budgets of shift mode, and ``make flat-ports`` on release 1.2's layouts (commit
+``12f8ccb``) gives every group the same worst slack in capture as in shift, in both configurations.
+The worst functional setup through the test inputs is the top's ``scan_en`` pin with its 2 ns
+budget. The lanes of ``u_slice0``'s west edge and lane 3 of ``u_slice0`` to ``u_slice2`` are tied
+or open at the top and carry no path.
 
 In the 4-tap derivative the groups keep their edges, layers and budgets. Flat timing of both levels
 of the derivative (``make flat-ports CONFIG=4tap``, commit ``b036ff7``) gives these worst slacks
@@ -433,17 +436,20 @@ The longest chain holds 4,900 flops (5,612 in the 4-tap derivative). A flush of 
 the final netlists compared 576 bits with none wrong in both configurations
 (``make arvensis_vpp-scan-flush``, in the release runs at commit ``245d948``).
 
-===================  ===============  ==============  =============================================
-pin                  functional       shift           effect
-===================  ===============  ==============  =============================================
-``test_mode``        0                1               opens every clock gate and takes every reset
-                                                      from its pin, bypassing the synchronizers
-``scan_en``          0                1               selects the scan input of every flop
-``rst_n``            as needed        1               reaches the registers directly in test mode,
-                                                      so it must stay high during shift
-``presetn``          as needed        1               the same for the ``pclk`` registers
-``clk``, ``pclk``    108 / 50 MHz     25 MHz          the tester's shift clock on both pins
-===================  ===============  ==============  =============================================
+===================  ============  ======  ===================  ==========================================
+pin                  functional    shift   capture              effect
+===================  ============  ======  ===================  ==========================================
+``test_mode``        0             1       1                    opens every clock gate and takes every
+                                                                reset from its pin, bypassing the
+                                                                synchronizers
+``scan_en``          0             1       0                    selects the scan input of every flop
+``rst_n``            as needed     1       1                    reaches the registers directly in test
+                                                                mode, so it must stay high during shift
+                                                                and capture
+``presetn``          as needed     1       1                    the same for the ``pclk`` registers
+``clk``, ``pclk``    108 / 50 MHz  25 MHz  25 MHz, one pin in   the tester's clock on both pins
+                                           each cycle
+===================  ============  ======  ===================  ==========================================
 
 ``test_mode`` is a static strap, held low in functional operation. In shift mode ``scan_in`` and
 ``scan_out`` keep 20 ns, half the 40 ns period, on the tester's side of each pin, counted from the
@@ -452,6 +458,26 @@ pins keep 2 ns against ``clk`` (10 ns against ``pclk`` for chain 5), because the
 chip's test controller beside the block. Flat timing of both levels in shift mode leaves +2.764 ns
 of setup and +49 ps of hold in release 1.2 (release run at commit ``245d948``), and in the derivative +2.343 ns and
 +28 ps (commit ``b036ff7``, and again in release 1.2's run at ``245d948``).
+
+In capture mode ``test_mode`` stays high and ``scan_en`` is low, so every flop takes its functional
+input. Pulse either ``clk`` or ``pclk`` in each capture cycle, never both. The ``clk`` tree is
+balanced against the slices and reaches the bridge registers up to 3.7 ns after the ``pclk`` tree
+at the slow corner, so with both clocks pulsed together the paths from ``pclk`` to ``clk`` would miss
+hold by about 3 ns. The capture constraints therefore leave out that hold check and no other. Setup
+between the two clocks stays timed at the 40 ns period in both directions, and the paths from
+``clk`` to ``pclk`` keep their hold check, which they meet by 1.50 ns at the fast corner (1.38 ns
+in the derivative). Every other port keeps 20 ns on the tester's side as in shift, and ``rst_n``
+and ``presetn`` stay high. ``capture.sdc`` in the views of both levels holds these constraints. On release 1.2's layouts
+(commit ``12f8ccb``) capture mode leaves these worst slacks, setup at the slow corner and hold at
+the fast one, in ns:
+
+==========================================  ==================  ==================
+timing                                      2-tap               4-tap
+==========================================  ==================  ==================
+slice sign-off, setup / hold                +16.660 / +0.068    +16.982 / +0.057
+top sign-off with the slice views           +2.683 / +0.069     +2.249 / +0.101
+flat, both levels                           +2.764 / +0.049     +2.343 / +0.029
+==========================================  ==================  ==================
 
 What is not signed off
 ----------------------
@@ -462,7 +488,6 @@ These points remain open or rest on estimates:
   in your chip timing.
 - The top's IR drop is an estimate, because the slices' currents come from their views. The power
   figures leave out glitch power.
-- Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode of its own.
 - The slice bench runs through the 16-bit wrap of the slice's sequence counts at both tap counts,
   from reset outside sign-off and from preloaded registers inside it (run record 07). The long
   runs of the top and of the slice's chroma count use an ideal source and sink.

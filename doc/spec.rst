@@ -402,8 +402,9 @@ Every flop is on a scan chain, and no chain mixes ``clk`` and ``pclk``. The slic
 ``u_slice0`` to ``u_slice3`` in turn, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
 flops. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven
 by ``scan_en`` or ``test_mode``. In the ``shift`` mode both clock pins carry the 25 MHz shift clock,
-and ``test_mode`` holds every gate open and every reset synchronizer bypassed. No chain ends on a
-synchronizer's first stage.
+and ``test_mode`` holds every gate open and every reset synchronizer bypassed. The ``capture`` mode
+keeps ``test_mode`` high with ``scan_en`` low, and the tester pulses ``clk`` or ``pclk`` at 25 MHz,
+never both in one cycle. No chain ends on a synchronizer's first stage.
 
 Size
 ----
@@ -456,7 +457,7 @@ port budget of each block              input or output delay of 5.5 ns
 each block, between pin and register   8.979 - 5.5 = 3.479 ns
 top's wires and repeaters, pin to pin  8.979 - 2 x 3.479 = 2.021 ns
 hold                                   input and output delay of 0 ns, 0.05 ns uncertainty
-shift mode, 25 MHz                     input or output delay of 40 / 2 = 20 ns, which leaves
+shift and capture modes, 25 MHz        input or output delay of 40 / 2 = 20 ns, which leaves
                                        40 - 0.28 - 20 = 19.72 ns inside each block
 =====================================  =============================================================
 

@@ -8,14 +8,14 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain 
 
 .PHONY: handoff handoff-all
 
-# Copy one level's final layout and views, and write its constraints of both modes
+# Copy one level's final layout and views, and write its constraints of every mode
 # $(call handoff_block,LEVEL,MODULE,LEVEL_BUILD)
 define handoff_block
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $(foreach suffix,gds v spef,$(3)/final/$(2).$(suffix)) $(HANDOFF)/$(1)/
 	cp $(foreach suffix,.lef _slow.lib _typ.lib _fast.lib,$(3)/abstract/$(2)$(suffix)) $(HANDOFF)/$(1)/
 	@mkdir -p $(3)/handoff
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 		log=$(3)/handoff/$$mode.log; \
 		LEVEL_SETUP=flow/$(2)/setup.tcl MODE_SDC=constraints/$(2)/$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$$mode.sdc \
 		BLOCK_BUILD=$(abspath $(3)) $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/handoff_sdc.tcl \
@@ -35,7 +35,7 @@ handoff: vpp_slice-final vpp_slice-abstract arvensis_vpp-final arvensis_vpp-abst
 			printf '%s %s %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)"; \
 		done; } > manifest.txt
 	@cat $(HANDOFF)/manifest.txt
-	@test $$(grep -c '^[av]' $(HANDOFF)/manifest.txt) -eq 18 || { echo "handoff: expected 18 views"; exit 1; }
+	@test $$(grep -c '^[av]' $(HANDOFF)/manifest.txt) -eq 20 || { echo "handoff: expected 20 views"; exit 1; }
 
 # Views of both configurations, one after the other
 handoff-all:

@@ -158,6 +158,7 @@ arvensis_vpp-flat-timing: $(TOP_BUILD)/final/done
 	FLAT_TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v FLAT_TOP_SPEF=$(TOP_BUILD)/final/$(TOP).spef \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/vpp_slice.v FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF_OVERRIDE),$(FLAT_SLICE)/vpp_slice.spef) \
 	FLAT_FUNC_SDC=constraints/arvensis_vpp/func.sdc FLAT_SHIFT_SDC=constraints/arvensis_vpp/shift.sdc \
+	FLAT_CAPTURE_SDC=constraints/arvensis_vpp/capture.sdc \
 	tests/flat_timing/run.sh
 
 # The same on a slice parasitics file that the case's script spoils; it must fail

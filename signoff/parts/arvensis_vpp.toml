@@ -1,6 +1,6 @@
-# Settings of the top that every build configuration shares: modes, FIFOs, port budgets, inserted
-# scan ports, unread inputs and crossings. Each configuration's file includes this one, and names
-# its own slice views.
+# Settings of the top that every build configuration shares: modes, FIFOs, the capture clock,
+# port budgets, inserted scan ports, unread inputs and crossings. Each configuration's file
+# includes this one, and names its own slice views.
 
 [[mode]]
 name = "func"
@@ -9,6 +9,10 @@ sdc = ["constraints/arvensis_vpp/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/arvensis_vpp/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/arvensis_vpp/capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -27,6 +31,20 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Scan capture runs both clock pins on the tester's clock, which the locked limits leave out
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0                   # 25 MHz, as in shift
+uncertainty_ns = [0.05, 0.28]
+
+# In capture every port keeps half the 40 ns period outside the block, as in shift
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -78,3 +96,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_apb_reset_sync.stage2_q", "u_core_reset.feed_q[4]"]
 reason = "each side of the bridge catches the other domain's reset in a pulse catcher followed by a two-flop synchronizer"
+
+# In capture test_mode takes both reset pins past their synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "presetn"]
+reason = "test_mode bypasses the reset synchronizers, so each reset pin reaches its registers and the slices directly, and the tester holds both pins high through capture"

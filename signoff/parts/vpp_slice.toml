@@ -1,5 +1,6 @@
-# Settings of the slice that every build configuration shares: modes, line stores, port budgets,
-# inserted scan ports and unread inputs. Each configuration's file includes this one.
+# Settings of the slice that every build configuration shares: modes, line stores, the capture
+# clock, port budgets, inserted scan ports and unread inputs. Each configuration's file includes
+# this one.
 
 [[mode]]
 name = "func"
@@ -8,6 +9,10 @@ sdc = ["constraints/vpp_slice/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vpp_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vpp_slice/capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -25,6 +30,22 @@ against = "mean"
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+# Scan capture runs on the tester's clock, which the locked limits leave out
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0                   # 25 MHz, as in shift
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"

@@ -8,7 +8,7 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
-set sdc [dict get [list func $::env(FLAT_FUNC_SDC) shift $::env(FLAT_SHIFT_SDC)] $mode]
+set sdc $::env(FLAT_[string toupper $mode]_SDC)
 file mkdir $out
 
 # Load one corner and both netlists, and each level's parasitics, the slice's once for each instance

@@ -10,7 +10,8 @@ PORTS_ENV = PNR="$(PNR)" THREADS=4 \
 	FLAT_SLICE_NETLIST=$(abspath $(SLICE_BUILD)/final/vpp_slice.v) \
 	FLAT_SLICE_SPEF=$(abspath $(SLICE_BUILD)/final/vpp_slice.spef) \
 	FLAT_FUNC_SDC=$(abspath constraints/arvensis_vpp/func.sdc) \
-	FLAT_SHIFT_SDC=$(abspath constraints/arvensis_vpp/shift.sdc)
+	FLAT_SHIFT_SDC=$(abspath constraints/arvensis_vpp/shift.sdc) \
+	FLAT_CAPTURE_SDC=$(abspath constraints/arvensis_vpp/capture.sdc)
 
 # The bad cases run first, one with a group's pattern misspelled and one with a port in no group
 flat-ports:

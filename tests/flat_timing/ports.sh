@@ -16,10 +16,10 @@ done
 export FLAT_OUT FLAT_PORT_GROUPS=$groups
 threads=${THREADS:-4}
 mkdir -p "$FLAT_OUT"
-rm -f "$FLAT_OUT"/{func,shift}_{slow,fast}.{txt,log} "$FLAT_OUT/ports.txt"
+rm -f "$FLAT_OUT"/{func,shift,capture}_{slow,fast}.{txt,log} "$FLAT_OUT/ports.txt"
 
 status=0
-for mode in func shift; do
+for mode in func shift capture; do
     for corner in slow fast; do
         echo "flat-ports: $mode at $corner"
         log=$FLAT_OUT/${mode}_$corner.log
@@ -42,12 +42,13 @@ if [[ $status -ne 0 ]]; then
 fi
 
 # Table of the worst figure of each group, also kept in the output folder
-# Each row needs its worst line from all four sessions, or the table is incomplete.
+# Each row needs its worst line from all six sessions, or the table is incomplete.
 exec > >(tee "$FLAT_OUT/ports.txt")
 echo
 echo "flat-ports: worst slack through the slice pins over u_slice0 to u_slice3 (ns)"
-printf '%-13s %-6s %-18s %-18s %-18s %-18s\n' group dir "func setup" "func hold" "shift setup" "shift hold"
-rows=$(awk '$1 == "worst" { print $2, $3 }' "$FLAT_OUT"/{func,shift}_{slow,fast}.txt | sort -u)
+printf '%-13s %-6s %-18s %-18s %-18s %-18s %-18s %-18s\n' group dir "func setup" "func hold" "shift setup" "shift hold" \
+    "capture setup" "capture hold"
+rows=$(awk '$1 == "worst" { print $2, $3 }' "$FLAT_OUT"/{func,shift,capture}_{slow,fast}.txt | sort -u)
 for group in $(awk '!/^#/ && NF && $1 != "clk" { print $1 }' "$groups"); do
     if ! grep -q "^$group " <<< "$rows"; then
         echo "flat-ports: no session has a figure for $group" >&2
@@ -56,7 +57,7 @@ for group in $(awk '!/^#/ && NF && $1 != "clk" { print $1 }' "$groups"); do
 done
 while read -r group direction; do
     cells=()
-    for session in func_slow func_fast shift_slow shift_fast; do
+    for session in func_slow func_fast shift_slow shift_fast capture_slow capture_fast; do
         cell=$(awk -v g="$group" -v d="$direction" '$1 == "worst" && $2 == g && $3 == d {
             if ($4 == "none") print "none (" $6 ")"; else printf "%+.3f %s\n", $4, $5 }' "$FLAT_OUT/$session.txt")
         if [[ -z $cell ]]; then
@@ -66,14 +67,14 @@ while read -r group direction; do
         fi
         cells+=("$cell")
     done
-    printf '%-13s %-6s %-18s %-18s %-18s %-18s\n' "$group" "$direction" "${cells[@]}"
+    printf '%-13s %-6s %-18s %-18s %-18s %-18s %-18s %-18s\n' "$group" "$direction" "${cells[@]}"
 done <<< "$rows"
 
 designs=()
-for session in func_slow func_fast shift_slow shift_fast; do
+for session in func_slow func_fast shift_slow shift_fast capture_slow capture_fast; do
     designs+=("$(awk '$1 == "design" { printf "%+.3f", $2 }' "$FLAT_OUT/$session.txt")")
 done
-printf '%-20s %-18s %-18s %-18s %-18s\n' "whole design" "${designs[@]}"
+printf '%-20s %-18s %-18s %-18s %-18s %-18s %-18s\n' "whole design" "${designs[@]}"
 echo
 echo "clk at the slice pin (its first buffer), rising edge early:late (ns)"
 for corner in slow fast; do
@@ -85,8 +86,8 @@ for corner in slow fast; do
 done
 echo
 echo "worst paths"
-for session in func_slow func_fast shift_slow shift_fast; do
-    awk -v s="$session" '$1 == "worst" && $4 != "none" { printf "  %-10s %-13s %-6s %s -> %s\n", s, $2, $3, $6, $7 }' \
+for session in func_slow func_fast shift_slow shift_fast capture_slow capture_fast; do
+    awk -v s="$session" '$1 == "worst" && $4 != "none" { printf "  %-12s %-13s %-6s %s -> %s\n", s, $2, $3, $6, $7 }' \
         "$FLAT_OUT/$session.txt"
 done
 if [[ $status -ne 0 ]]; then

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing of the top and its slices in both modes at both corners
+# Flat timing of the top and its slices in every mode at both corners
 # Run it through make (arvensis_vpp-flat-timing), which names the layout tool in PNR.
 set -uo pipefail
 
@@ -11,7 +11,7 @@ mkdir -p "$FLAT_OUT"
 rm -f "$FLAT_OUT"/*.txt "$FLAT_OUT"/*.rpt "$FLAT_OUT"/*.log
 
 status=0
-for mode in func shift; do
+for mode in func shift capture; do
     for corner in slow fast; do
         echo "flat-timing: $mode at $corner"
         log=$FLAT_OUT/${mode}_$corner.log
@@ -34,10 +34,10 @@ exec > >(tee "$FLAT_OUT/summary.txt")
 value() { awk -v key="$2" '$1 == key { print $2 }' "$FLAT_OUT/$1.txt" 2>/dev/null; }
 echo
 echo "flat-timing summary (ns)"
-printf '%-6s %-5s %9s %9s %9s %9s\n' mode corner setup_wns setup_tns hold_wns hold_tns
-for mode in func shift; do
+printf '%-7s %-5s %9s %9s %9s %9s\n' mode corner setup_wns setup_tns hold_wns hold_tns
+for mode in func shift capture; do
     for corner in slow fast; do
-        printf '%-6s %-5s %9s %9s %9s %9s\n' $mode $corner "$(value ${mode}_$corner setup_wns_ns)" \
+        printf '%-7s %-5s %9s %9s %9s %9s\n' $mode $corner "$(value ${mode}_$corner setup_wns_ns)" \
             "$(value ${mode}_$corner setup_tns_ns)" "$(value ${mode}_$corner hold_wns_ns)" \
             "$(value ${mode}_$corner hold_tns_ns)"
     done

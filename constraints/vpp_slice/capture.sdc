@@ -1,0 +1,42 @@
+# Slice scan capture constraints
+
+source /opt/signoff/sdc.tcl
+
+# Capture clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.28 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Hold gates open, bypass reset synchronizers and select the functional inputs
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+set outside [at_mean_arrival clk]
+
+# Functional ports
+# The tester and the neighbours take half of the 40 ns capture period, as in shift.
+set capture_inputs [get_ports {rst_n line_start frame_start src_valid src_data[*] cfg_valid cfg_write \
+    cfg_addr[*] cfg_wdata[*] ftw_valid[*] ftw_data[*] fte_ready[*]}]
+set_input_delay {*}$outside -max 20.0 $capture_inputs
+set_input_delay {*}$outside -min 0.0 $capture_inputs
+set capture_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error ftw_ready[*] \
+    fte_valid[*] fte_data[*]}]
+set_output_delay {*}$outside -max 20.0 $capture_outputs
+set_output_delay {*}$outside -min 0.0 $capture_outputs
+
+# Scan chains
+set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
