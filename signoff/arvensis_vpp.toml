@@ -15,3 +15,10 @@ name = "vpp_slice"
 lef = "build/vpp_slice/abstract/vpp_slice.lef"
 gds = "build/vpp_slice/final/vpp_slice.gds"
 lib = { slow = "build/vpp_slice/abstract/vpp_slice_slow.lib", typical = "build/vpp_slice/abstract/vpp_slice_typ.lib", fast = "build/vpp_slice/abstract/vpp_slice_fast.lib" }
+
+# Release 1.3: the top's own logic, without its slices and FIFO macros, draws no more than
+# release 1.2's 9.30 mW on the same workload and corner
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.30

@@ -17,3 +17,10 @@ lef = "build/vpp_slice_4tap/abstract/vpp_slice.lef"
 gds = "build/vpp_slice_4tap/final/vpp_slice.gds"
 lib = { slow = "build/vpp_slice_4tap/abstract/vpp_slice_slow.lib", typical = "build/vpp_slice_4tap/abstract/vpp_slice_typ.lib", fast = "build/vpp_slice_4tap/abstract/vpp_slice_fast.lib" }
 report = "build/signoff/vpp_slice_4tap/report.json"
+
+# Release 1.3: the top's own logic, without its slices and FIFO macros, draws no more than
+# release 1.2's 9.28 mW on the same workload and corner
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.28

@@ -6,3 +6,8 @@ design = "designs/vpp_slice.json"
 synth = "build/vpp_slice/synth/vpp_slice.v"
 def = "build/vpp_slice/final/vpp_slice.def"
 gds = "build/vpp_slice/final/vpp_slice.gds"
+
+# Release 1.3: at least 10% under release 1.2's 27.21 mW on the same workload and corner
+[[goal]]
+figure = "power_mw"
+max = 24.49
