@@ -53,8 +53,18 @@ module vpp_block_classifier (
   logic [2:0] start_slot_q;
   logic       rd_en_q;
   logic [9:0] rd_addr_q;
+  logic       issue_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the issue clock. It is also open during reset, so that a reset already low when the
+  // clock starts still clears the issue state in simulation.
+  vpp_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (start || issuing_q || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing_q    <= 1'b0;
       block_q      <= 7'd0;
@@ -89,7 +99,7 @@ module vpp_block_classifier (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     if (issuing_q) begin
       rd_addr_q <= slot_base(row_slot_q) + {2'd0, block_q, step_q[0]};
     end
@@ -132,6 +142,7 @@ module vpp_block_classifier (
   logic [7:0]  horizontal_minus;
   logic [7:0]  vertical_plus;
   logic [7:0]  vertical_minus;
+  logic        data_clk;
 
   assign data_valid = tag_valid_q[2];
   assign data_step  = tag_step_q[2];
@@ -163,7 +174,7 @@ module vpp_block_classifier (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (data_valid) begin
       even_last_q               <= even_px[3];
       odd_last_q                <= odd_px[3];
@@ -179,6 +190,14 @@ module vpp_block_classifier (
   logic [7:0] horizontal_minus_q;
   logic [7:0] vertical_plus_q;
   logic [7:0] vertical_minus_q;
+
+  // Gate the data clock for the held pixels and the sums
+  vpp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_valid || step_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +228,7 @@ module vpp_block_classifier (
   assign k_base = step_first_q ? 7'sd0 : k_sum_q;
   assign l_base = step_first_q ? 7'sd0 : l_sum_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (step_valid_q) begin
       k_sum_q <= k_base + $signed({3'd0, count_ones(horizontal_plus_q)})
                         - $signed({3'd0, count_ones(horizontal_minus_q)});

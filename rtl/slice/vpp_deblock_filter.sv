@@ -3,6 +3,7 @@
 module vpp_deblock_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        unp_frame_id,
   input  logic [9:0]  unp_frame_lines,
@@ -61,6 +62,9 @@ module vpp_deblock_filter (
   logic [7:0]  column_q;
   logic [1:0]  phase_q;
   logic        line_done;
+  logic        wait_over;
+  logic        sequence_enable;
+  logic        sequence_clk;
 
   // Register the line conditions
   logic [9:0]  raw_lines;
@@ -110,8 +114,29 @@ module vpp_deblock_filter (
     other_down1_base_q <= slot_base(line_q[0] ? slot_next(line_slot_q) : line_slot_q);
   end
 
+  // Gate the sequencer clock. The enable also covers the clock after a classify start, which
+  // clears the start pulse, and reset, so that a reset already low when the clock starts still
+  // reaches the sequencer in simulation.
+  assign wait_over       = ((line_q[2:0] == 3'd0) && !classified_q) ? class_ready_q
+                                                                    : (line_ready_q && slot_free_q);
+  assign sequence_enable = (state_q == IDLE && unp_frame_id != frame_id_q)
+                        || state_q == SETTLE
+                        || (state_q == WAIT && wait_over)
+                        || (state_q == CLASSIFY && classify_done)
+                        || state_q == RUN
+                        || line_done
+                        || classify_start_q
+                        || !rst_n;
+
+  vpp_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
   // Sequence lines and frames
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q          <= IDLE;
       active_q         <= 1'b0;
@@ -254,7 +279,8 @@ module vpp_deblock_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the addresses on the sequencer clock, which runs through RUN
+  always_ff @(posedge sequence_clk) begin
     if (issue_read) begin
       luma_a_rd_addr_q <= (line_q[0] ? other_base : same_base) + {2'd0, column_q};
       luma_b_rd_addr_q <= (line_q[0] ? same_base : other_base) + {2'd0, column_q};
@@ -300,6 +326,7 @@ module vpp_deblock_filter (
   logic [31:0] fetch_mid_q;
   logic [31:0] fetch_down1_q;
   logic [31:0] column_rows [5];
+  logic        fetch_clk;
 
   assign capture      = tag_valid_q[2];
   assign shift        = capture && (tag_phase_q[2] == 2'd2);
@@ -308,7 +335,15 @@ module vpp_deblock_filter (
   assign same_rd      = line_q[0] ? luma_b_rd_data : luma_a_rd_data;
   assign other_rd     = line_q[0] ? luma_a_rd_data : luma_b_rd_data;
 
-  always_ff @(posedge clk) begin
+  // Gate the fetch clock
+  vpp_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (capture && (tag_phase_q[2] != 2'd2)),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (capture && (tag_phase_q[2] == 2'd0)) begin
       fetch_up2_q <= same_rd;
       fetch_up1_q <= other_rd;
@@ -335,8 +370,17 @@ module vpp_deblock_filter (
   logic        word_valid_q;
   logic [7:0]  word_index_q;
   logic [2:0]  word_class_q;
+  logic        window_clk;
 
-  always_ff @(posedge clk) begin
+  // Gate the window clock
+  vpp_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (shift) begin
       for (int row = 0; row < 5; row++) begin
         window_left_q[row] <= window_mid_q[row];
@@ -362,7 +406,7 @@ module vpp_deblock_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (shift && !first_column) begin
       word_index_q <= tag_column_q[2] - 8'd1;
       word_class_q <= class_head;
@@ -402,6 +446,7 @@ module vpp_deblock_filter (
 
     vpp_deblock_pixel u_pixel (
       .clk           (clk),
+      .test_enable   (test_enable),
       .in_valid      (word_valid_q),
       .neighbourhood (neighbourhood),
       .block_class   (word_class_q),
@@ -414,6 +459,7 @@ module vpp_deblock_filter (
   // Write the deblocked store
   logic       deblocked_wr_en_q;
   logic [9:0] deblocked_wr_addr_q;
+  logic       result_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,7 +471,15 @@ module vpp_deblock_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the result clock
+  vpp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (word_valid_q || sum_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (word_valid_q) begin
       sum_index_q <= word_index_q;
     end

@@ -2,6 +2,7 @@
 
 module vpp_deblock_pixel (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         in_valid,
   input  logic [199:0] neighbourhood,
   input  logic [2:0]   block_class,
@@ -114,8 +115,18 @@ module vpp_deblock_pixel (
   logic             filter_q;
   logic [7:0]       scaled;
   logic [7:0]       pixel_q;
+  logic             sum_clk;
+  logic             pixel_clk;
 
-  always_ff @(posedge clk) begin
+  // Gate the sum clock
+  vpp_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (in_valid) begin
       sum_q    <= tree_sum;
       carry_q  <= tree_carry;
@@ -127,7 +138,15 @@ module vpp_deblock_pixel (
   // Add and scale
   assign scaled = 8'((sum_q + carry_q) >> 6);
 
-  always_ff @(posedge clk) begin
+  // Gate the pixel clock
+  vpp_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
     if (sum_valid) begin
       pixel_q <= filter_q ? scaled : centre_q;
     end

@@ -3,6 +3,7 @@
 module vpp_input_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   output logic        out_valid,
@@ -14,16 +15,35 @@ module vpp_input_queue (
   logic [2:0]  write_ptr_q;
   logic [2:0]  read_ptr_q;
   logic [3:0]  count_q;
+  logic        entry_clk;
+  logic        pointer_clk;
+
+  // Gate the entry clock
+  vpp_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
 
   // Store words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (in_valid) begin
       entry_q[write_ptr_q] <= in_data;
     end
   end
 
+  // Gate the pointer clock. It is also open during reset, so that a reset already low when the
+  // clock starts still clears the pointers in simulation.
+  vpp_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (in_valid || out_take || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
   // Move pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr_q <= 3'd0;
       read_ptr_q  <= 3'd0;

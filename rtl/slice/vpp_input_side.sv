@@ -48,6 +48,7 @@ module vpp_input_side (
   // Register the source
   logic        src_valid_q;
   logic [31:0] src_data_q;
+  logic        source_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +58,15 @@ module vpp_input_side (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the source word clock
+  vpp_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (src_valid),
+    .test_enable (test_enable),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     if (src_valid) begin
       src_data_q <= src_data;
     end
@@ -70,13 +79,14 @@ module vpp_input_side (
   logic        src_credit_q;
 
   vpp_input_queue u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (src_valid_q),
-    .in_data   (src_data_q),
-    .out_valid (queue_valid),
-    .out_data  (queue_data),
-    .out_take  (queue_take)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (src_valid_q),
+    .in_data     (src_data_q),
+    .out_valid   (queue_valid),
+    .out_data    (queue_data),
+    .out_take    (queue_take)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,6 +112,7 @@ module vpp_input_side (
   vpp_unpacker u_unpacker (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .word_valid         (queue_valid),
     .word_data          (queue_data),
     .word_take          (queue_take),
@@ -166,6 +177,7 @@ module vpp_input_side (
   vpp_deblock_filter u_filter (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .unp_frame_id      (unp_frame_id),
     .unp_frame_lines   (unp_frame_lines),
     .lines_in          (lines_in),

@@ -3,6 +3,7 @@
 module vpp_unpacker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        word_valid,
   input  logic [31:0] word_data,
@@ -103,6 +104,7 @@ module vpp_unpacker (
   logic        luma_window_ok;
   logic [15:0] chroma_lead;
   logic        chroma_room_ok;
+  logic        word_clk;
 
   assign frame_lines  = lines_of_format(header_format_q);
   assign chroma_lines = frame_lines[9:1];
@@ -139,8 +141,17 @@ module vpp_unpacker (
     end
   end
 
+  // Gate the word clock. It is also open during reset, so that a reset already low when the
+  // clock starts still reaches the header and record state in simulation.
+  vpp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_take || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
   // Track headers and records
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_header_q      <= 1'b1;
       frame_id_q           <= 1'b0;
@@ -232,7 +243,7 @@ module vpp_unpacker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (record_take) begin
       wr_addr_q <= slot_base(record_chroma ? chroma_slot_q : luma_slot_q) + {2'd0, word_q};
       wr_data_q <= word_data;
