@@ -91,6 +91,23 @@ hold-area:
 	tests/expect_fail.sh hold_area_delay_cells 'FAIL hold buffers over 10%' python3 tests/hold_area.py \
 		--slice-def $(SLICE_BUILD)/final/vpp_slice.def --case hold_area_delay_cells
 
+# Power by unit and clock-gating coverage, from both levels' whole sign-off runs
+# The bad case drops the last thousand instances of the slice's table, whose sum must then miss.
+POWER_RUNS ?= $(BUILD)/signoff
+POWER_CASE := $(CHECKS_BUILD)/power_case
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECKS_BUILD) $(POWER_CASE)/power $(POWER_CASE)/activity
+	python3 tests/power_breakdown.py --level slice --run $(POWER_RUNS)/$(SLICE_LEVEL) \
+		--netlist $(SLICE_BUILD)/final/vpp_slice.v --out $(CHECKS_BUILD)/power_$(SLICE_LEVEL).json
+	python3 tests/power_breakdown.py --level top --run $(POWER_RUNS)/$(TOP_LEVEL) \
+		--netlist $(TOP_BUILD)/final/arvensis_vpp.v --out $(CHECKS_BUILD)/power_$(TOP_LEVEL).json
+	cp $(POWER_RUNS)/$(SLICE_LEVEL)/report.json $(POWER_CASE)/
+	cp $(POWER_RUNS)/$(SLICE_LEVEL)/activity/activity.tcl $(POWER_CASE)/activity/
+	head -n -1000 $(POWER_RUNS)/$(SLICE_LEVEL)/power/instances.tsv > $(POWER_CASE)/power/instances.tsv
+	tests/expect_fail.sh power_breakdown_short_table 'instances add up to' python3 tests/power_breakdown.py \
+		--level slice --run $(POWER_CASE) --netlist $(SLICE_BUILD)/final/vpp_slice.v
+
 # Until the top is routed this runs on its placement, where the layers cannot be judged and it fails.
 # The bad case runs first, so that it is seen while the routed top still misses the plan.
 BUS_PLAN_INPUTS = --def $(TOP_BUILD)/$(BUS_PLAN_STAGE)/arvensis_vpp.def \
