@@ -5,6 +5,7 @@ module vpp_chroma_fetch #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               en,
   input  logic               begin_line,
   input  logic [TAPS*3-1:0]  store_slot,
@@ -35,6 +36,10 @@ module vpp_chroma_fetch #(
   logic        issue;
   logic        take;
   logic [1:0]  feed_index;
+  logic        group_clk;
+  logic        stage_clk;
+  logic        word_clk;
+  logic        sample_clk;
 
   // Count slot phases
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,7 +54,17 @@ module vpp_chroma_fetch #(
   assign allow = (next_group_q <= LAST_GROUP)
                && ({1'b0, next_group_q} <= {1'b0, load_group} + 9'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the group registers, which load only at a line start and in slot phases 1 and 3
+  // Open the gate during reset too. The registers then also take a reset that is already low
+  // when the clock starts, which an edge-triggered reset alone would miss in simulation.
+  vpp_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (en && (begin_line || sub_q[0]) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_group_q   <= LAST_GROUP + 8'd1;
       slot_valid_q   <= 1'b0;
@@ -76,7 +91,7 @@ module vpp_chroma_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (en && sub_q == 2'd3) begin
       slot_group_q <= next_group_q;
     end
@@ -107,18 +122,33 @@ module vpp_chroma_fetch #(
   assign take = en & token_valid_q[1];
 
   vpp_read_queue u_queue (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .read    (rd_en),
-    .rd_data (rd_data),
-    .take    (take),
-    .head    (head)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .read        (rd_en),
+    .rd_data     (rd_data),
+    .take        (take),
+    .head        (head)
   );
 
   // Collect the group's words and hand them over together
+  vpp_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  vpp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (en && sub_q == 2'd1),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
   for (genvar k = 0; k < TAPS; k++) begin : g_line
     if (k == 3) begin : g_direct
-      always_ff @(posedge clk) begin
+      always_ff @(posedge word_clk) begin
         if (en && sub_q == 2'd1) begin
           word_q[k] <= head;
         end
@@ -126,13 +156,13 @@ module vpp_chroma_fetch #(
     end else begin : g_staged
       logic [31:0] stage_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         if (take && token_line_q[1] == 2'(k)) begin
           stage_q <= head;
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge word_clk) begin
         if (en && sub_q == 2'd1) begin
           word_q[k] <= stage_q;
         end
@@ -143,8 +173,15 @@ module vpp_chroma_fetch #(
   // Emit Cb and Cr of both columns in turn, one byte of each word a clock
   assign feed_index = sub_q + 2'd2;
 
+  vpp_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (en && feed_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
   for (genvar k = 0; k < TAPS; k++) begin : g_column
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
       if (en && feed_valid_q) begin
         samples[k*8 +: 8] <= word_q[k][feed_index*8 +: 8];
       end

@@ -6,6 +6,7 @@ module vpp_column_buffer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     clear,
   input  logic                     write,
   input  logic [WIDTH-1:0]         write_data,
@@ -27,9 +28,24 @@ module vpp_column_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry_q[write_index_q] <= write_data;
+  // Gate each entry on its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write && write_index_q == i;
+
+    vpp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry_q[i] <= write_data;
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module vpp_horizontal_scaler #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        en,
   input  logic        begin_line,
   input  logic        start,
@@ -50,13 +51,26 @@ module vpp_horizontal_scaler #(
   logic [7:0]        luma_result;
   logic [7:0]        blue_result;
   logic [7:0]        red_result;
+  logic              run_clk;
+  logic              luma_window_clk;
+  logic              chroma_window_clk;
 
   // Sequence three fill steps, then one output pixel a clock
   assign filling  = running_q && (count_q < 11'(FILL));
   assign stepping = running_q && !filling;
   assign step     = count_q - 11'(FILL);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the sequencer and the load counters, which move only from line start to line end
+  // Open the gate during reset too. The registers then also take a reset that is already low
+  // when the clock starts, which an edge-triggered reset alone would miss in simulation.
+  vpp_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (en && (start || begin_line || running_q) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q  <= 1'b0;
       count_q    <= '0;
@@ -87,7 +101,7 @@ module vpp_horizontal_scaler #(
   assign luma_group   = luma_load[9:2];
   assign chroma_group = chroma_load[8:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_load   <= '0;
       chroma_load <= '0;
@@ -107,13 +121,30 @@ module vpp_horizontal_scaler #(
   end
 
   // Shift the windows, filling all taps from the first column
-  always_ff @(posedge clk) begin
+  vpp_clock_gate u_luma_window_gate (
+    .clk         (clk),
+    .enable      (en && luma_shift),
+    .test_enable (test_enable),
+    .gated_clk   (luma_window_clk)
+  );
+
+  vpp_clock_gate u_chroma_window_gate (
+    .clk         (clk),
+    .enable      (en && chroma_shift),
+    .test_enable (test_enable),
+    .gated_clk   (chroma_window_clk)
+  );
+
+  always_ff @(posedge luma_window_clk) begin
     if (en && luma_shift) begin
       for (int k = 0; k < 3; k++) begin
         luma_window_q[k] <= (count_q == 11'd0) ? luma_column : luma_window_q[k+1];
       end
       luma_window_q[3] <= luma_column;
     end
+  end
+
+  always_ff @(posedge chroma_window_clk) begin
     if (en && chroma_shift) begin
       for (int k = 0; k < 3; k++) begin
         blue_window_q[k] <= (count_q == 11'd0) ? chroma_column[7:0] : blue_window_q[k+1];

@@ -5,6 +5,7 @@ module vpp_line_plan #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              in_valid,
   input  logic              in_started,
   input  logic [9:0]        in_line,
@@ -93,6 +94,11 @@ module vpp_line_plan #(
   logic [15:0] s3_dbk_margin_q;
   logic [15:0] s3_chroma_margin_q;
 
+  logic        s1_clk;
+  logic        s2_clk;
+  logic        s3_clk;
+  logic        hold_clk;
+
   // Decode the frame size
   always_comb begin
     interlaced   = format[0];
@@ -110,7 +116,15 @@ module vpp_line_plan #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each stage on the valid that loads it
+  vpp_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     if (in_valid) begin
       s1_started_q      <= in_started;
       s1_active_q       <= (in_line < 10'd720);
@@ -195,7 +209,14 @@ module vpp_line_plan #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  vpp_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     if (s1_valid_q) begin
       s2_started_q       <= s1_started_q;
       s2_active_q        <= s1_active_q;
@@ -227,7 +248,14 @@ module vpp_line_plan #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  vpp_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     if (s2_valid_q) begin
       s3_started_q          <= s2_started_q;
       s3_active_q           <= s2_active_q;
@@ -275,7 +303,14 @@ module vpp_line_plan #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  vpp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (s3_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (s3_valid_q) begin
       dbk_target    <= s3_dbk_target_q;
       chroma_target <= s3_chroma_target_q;
@@ -283,7 +318,7 @@ module vpp_line_plan #(
   end
 
   // Hold the plan of a started line
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (s3_valid_q && s3_started_q) begin
       plan_first_line    <= s3_first_q;
       plan_last_line     <= s3_last_q;

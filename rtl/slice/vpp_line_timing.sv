@@ -5,6 +5,7 @@ module vpp_line_timing #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               en,
   input  logic               line_start,
   input  logic               frame_start,
@@ -75,9 +76,21 @@ module vpp_line_timing #(
   logic        plan_last_line;
   logic [15:0] plan_dbk_target;
   logic [15:0] plan_chroma_target;
+  logic        line_clk;
+  logic        release_clk;
+
+  // Gate the per-line registers
+  // Open the gate during reset too. The registers then also take a reset that is already low
+  // when the clock starts, which an edge-triggered reset alone would miss in simulation.
+  vpp_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
 
   // Latch the frame at its first strobe
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_seq_q        <= '0;
       frame_underflow_q <= 1'b0;
@@ -109,7 +122,7 @@ module vpp_line_timing #(
     next_line    = (frame_line == 10'd1023) ? frame_line : frame_line + 10'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       framed_q           <= 1'b0;
       frame_line         <= '0;
@@ -175,7 +188,7 @@ module vpp_line_timing #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     if (line_start) begin
       dbk_written_q    <= dbk_written;
       chroma_written_q <= chroma_written;
@@ -189,6 +202,7 @@ module vpp_line_timing #(
   vpp_line_plan #(.TAPS(TAPS)) u_plan (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .in_valid           (plan_request_q),
     .in_started         (plan_started_q),
     .in_line            (frame_line),
@@ -223,8 +237,19 @@ module vpp_line_timing #(
 
   assign underflow_set = plan_underflow;
 
+  // Gate the release registers
+  // A released count only changes while it differs from its target, so the compare opens the
+  // gate for the clock after each new target and for as long as a skipped line holds it back.
+  vpp_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (plan_valid || line_done || dbk_released != dbk_target_q
+                  || chroma_released != chroma_target_q || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (release_clk)
+  );
+
   // Release source lines, never past a line that is still being read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
       dbk_target_q    <= '0;
       chroma_target_q <= '0;

@@ -99,6 +99,7 @@ module vpp_output_side #(
   vpp_line_timing #(.TAPS(TAPS)) u_timing (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .en                 (en),
     .line_start         (line_start),
     .frame_start        (frame_start),
@@ -134,20 +135,21 @@ module vpp_output_side #(
 
   // Build luma columns
   vpp_luma_fetch #(.TAPS(TAPS)) u_luma_fetch (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .en         (en),
-    .begin_line (begin_line),
-    .read_mask  (plan_read_mask),
-    .store_slot (plan_luma_slot),
-    .load_group (luma_group),
-    .rd_en      (deblocked_rd_en),
-    .rd_addr    (deblocked_rd_addr),
-    .rd_data    (deblocked_rd_data),
-    .col_valid  (window_valid),
-    .left       (window_left),
-    .centre     (window_centre),
-    .right      (window_right)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .en          (en),
+    .begin_line  (begin_line),
+    .read_mask   (plan_read_mask),
+    .store_slot  (plan_luma_slot),
+    .load_group  (luma_group),
+    .rd_en       (deblocked_rd_en),
+    .rd_addr     (deblocked_rd_addr),
+    .rd_data     (deblocked_rd_data),
+    .col_valid   (window_valid),
+    .left        (window_left),
+    .centre      (window_centre),
+    .right       (window_right)
   );
 
   vpp_deinterlacer #(.TAPS(TAPS)) u_deinterlacer (
@@ -184,29 +186,31 @@ module vpp_output_side #(
   end
 
   vpp_column_buffer #(.WIDTH(8), .DEPTH(16)) u_luma_columns (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (begin_line),
-    .write      (en && luma_column_valid_q),
-    .write_data (luma_vertical),
-    .read_index (luma_index),
-    .read_data  (luma_column)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (begin_line),
+    .write       (en && luma_column_valid_q),
+    .write_data  (luma_vertical),
+    .read_index  (luma_index),
+    .read_data   (luma_column)
   );
 
   // Build chroma columns
   vpp_chroma_fetch #(.TAPS(TAPS)) u_chroma_fetch (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .en         (en),
-    .begin_line (begin_line),
-    .store_slot (plan_chroma_slot),
-    .load_group (chroma_group),
-    .rd_en      (chroma_rd_en),
-    .rd_addr    (chroma_rd_addr),
-    .rd_data    (chroma_rd_data),
-    .col_valid  (chroma_taps_valid),
-    .col_red    (chroma_taps_red),
-    .samples    (chroma_taps)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .en          (en),
+    .begin_line  (begin_line),
+    .store_slot  (plan_chroma_slot),
+    .load_group  (chroma_group),
+    .rd_en       (chroma_rd_en),
+    .rd_addr     (chroma_rd_addr),
+    .rd_data     (chroma_rd_data),
+    .col_valid   (chroma_taps_valid),
+    .col_red     (chroma_taps_red),
+    .samples     (chroma_taps)
   );
 
   vpp_poly_filter #(.TAPS(TAPS)) u_chroma_vertical (
@@ -224,29 +228,32 @@ module vpp_output_side #(
   end
 
   vpp_column_buffer #(.WIDTH(8), .DEPTH(8)) u_blue_columns (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (begin_line),
-    .write      (en && chroma_column_valid_q && !chroma_column_red_q),
-    .write_data (chroma_vertical),
-    .read_index (chroma_index),
-    .read_data  (chroma_column[7:0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (begin_line),
+    .write       (en && chroma_column_valid_q && !chroma_column_red_q),
+    .write_data  (chroma_vertical),
+    .read_index  (chroma_index),
+    .read_data   (chroma_column[7:0])
   );
 
   vpp_column_buffer #(.WIDTH(8), .DEPTH(8)) u_red_columns (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (begin_line),
-    .write      (en && chroma_column_valid_q && chroma_column_red_q),
-    .write_data (chroma_vertical),
-    .read_index (chroma_index),
-    .read_data  (chroma_column[15:8])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (begin_line),
+    .write       (en && chroma_column_valid_q && chroma_column_red_q),
+    .write_data  (chroma_vertical),
+    .read_index  (chroma_index),
+    .read_data   (chroma_column[15:8])
   );
 
   // Horizontal pass
   vpp_horizontal_scaler #(.TAPS(TAPS)) u_horizontal (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .en            (en),
     .begin_line    (begin_line),
     .start         (begin_output),

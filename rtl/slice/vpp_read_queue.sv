@@ -3,6 +3,7 @@
 module vpp_read_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        read,
   input  logic [31:0] rd_data,
   input  logic        take,
@@ -15,6 +16,7 @@ module vpp_read_queue (
   logic [31:0] entry_q [2];
   logic        push;
   logic        pop;
+  logic        entry_clk;
 
   // Track reads in flight to the data flop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,7 +43,14 @@ module vpp_read_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  vpp_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push || pop),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (pop) begin
       entry_q[0] <= entry_q[1];
     end
