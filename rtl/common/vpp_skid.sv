@@ -23,13 +23,19 @@ module vpp_skid #(
   logic             out_free;
   logic             skid_load;
   logic             out_load;
+  logic             skid_hold;
   logic             out_clk;
   logic             skid_clk;
 
   assign accept    = in_valid & in_ready_q;
   assign out_free  = ~out_valid_q | out_ready;
   assign skid_load = accept & ~out_free;
-  assign out_load  = out_free & (skid_valid_q | accept);
+
+  // Open the data gates on loads that out_ready does not decide. A gate enable that follows
+  // out_ready, an input that changes on the clock edge, loses its edge to a race in a
+  // zero-delay simulation of the cells.
+  assign out_load  = skid_valid_q | accept;
+  assign skid_hold = accept & out_valid_q;
 
   // Track occupancy
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,7 +65,7 @@ module vpp_skid #(
 
   vpp_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_hold),
     .test_enable (test_enable),
     .gated_clk   (skid_clk)
   );
