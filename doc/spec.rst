@@ -394,6 +394,54 @@ a reset and rises on the first clock edge after it, so a word offered in the fir
 reset waits one clock and is then taken. An APB access that starts in the first ``pclk`` cycle
 after ``presetn`` ends is served with a few more wait states.
 
+Clock gating
+------------
+
+Most slice registers load on a small share of the clocks. The input side works only while source
+words arrive, about 6% of the clocks of a 576i source, and the deblocking filter about 7%. The line
+timing and plan load once a line, and the fetches, column buffers and the horizontal scaler's
+counters and windows only while a line is built. Each such group of registers takes its clock
+through a gate, the kit's ``sg13g2_slgcp_1`` behind the wrapper ``vpp_clock_gate``. The 2-tap slice
+has 87 gates in front of 3,999 of its 4,900 flip-flops.
+
+A gate's enable is the condition under which its group loads, or a simpler condition that covers
+it. The group keeps its own load condition in its logic, so a gate removes only clocks on which
+its registers hold, and every register has the next state that it would have on the free clock.
+Equivalence of each level's netlist with the RTL of release 1.2 shows this
+(``make vpp_slice-equiv-release``, ``make arvensis_vpp-equiv-release``).
+
+=====================================  ========================================================
+group                                  gate opens on
+=====================================  ========================================================
+source register, input queue           a source word, a queue take
+unpacker                               a word taken from the queue
+block classifier                       a block start, a read issued, a sample or step
+deblocking filter                      a sequencer move, a fetch or shift of the window,
+                                       a filtered word
+line timing and plan                   ``line_start``, a plan stage, a release target not yet
+                                       reached
+luma and chroma fetch, read queues     a group load, a word read or taken, a column fed
+column buffers                         a write to that entry
+horizontal scaler                      a running line, a window shift
+line stores, FIFOs                     the clock after a read, for the read data register
+head registers, bridge                 a configuration access, a read
+skid queues (lanes, stations)          a word held or arriving
+=====================================  ========================================================
+
+A gate in front of registers with an asynchronous reset is also open while ``rst_n`` is low. A
+reset that is already low when the clock starts then acts in a zero-delay simulation too, where it
+has no falling edge. The test enable (``scan_en`` or ``test_mode``) holds every gate open, so that
+every flop shifts and captures on every test clock. No gate enable reads a ready input of a skid
+queue, which the sender may change on the clock edge.
+
+Gamma, the colour converter, the deinterlacer and interpolators, the vertical filters and the
+horizontal filter's products load whenever the output side advances, so they stay on the free
+clock. So do the control registers that move on most clocks.
+
+The tree builder places each gate as a branch of the clock tree and balances the gated registers
+with the free ones, within the same insertion delay and skew limits. A gate enable has less time
+than a flop's data input, because the gate takes its clock earlier than the flops that it feeds.
+
 Test
 ----
 
@@ -602,6 +650,11 @@ figure stays an estimate. Both levels stay far inside their shares.
 
 Power
 -----
+
+Release 1.3 draws at least 10% less in each slice than release 1.2 on the same workload at the
+typical corner: at most 24.49 mW at 2 taps and 29.14 mW at 4 taps, against 27.21 mW and 32.38 mW.
+The top's own logic, without the slices and FIFO macros, must not draw more than in release 1.2.
+The clock gates of section Clock gating carry the saving.
 
 The slice has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 straps, with its supply pins
 on TopMetal1. The top adds Metal5 straps over each FIFO, TopMetal1 straps over the strip and
