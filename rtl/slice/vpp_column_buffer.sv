@@ -16,6 +16,7 @@ module vpp_column_buffer #(
 
   logic [$clog2(DEPTH)-1:0] write_index_q;
   logic [WIDTH-1:0]         entry_q [DEPTH];
+  logic                     write_clk;
 
   // Write columns in order
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,24 +29,18 @@ module vpp_column_buffer #(
     end
   end
 
-  // Gate each entry on its own write
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_write;
-    logic entry_clk;
+  // Gate the entries on a write
+  // One gate serves all entries, so that the entries stay one memory with one write clock.
+  vpp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
 
-    assign entry_write = write && write_index_q == i;
-
-    vpp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_write),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        entry_q[i] <= write_data;
-      end
+  always_ff @(posedge write_clk) begin
+    if (write) begin
+      entry_q[write_index_q] <= write_data;
     end
   end
 
