@@ -278,3 +278,78 @@ proc failing_hold_pins {corner limit} {
     return [lrange $pins 0 [expr {$limit - 1}]]
 }
 
+# Registers that the named data ports reach through logic, or that reach them
+proc port_registers {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $ports {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "port_registers: no port or net $name" }
+        set nets [list [$bterm getNet]]
+        set seen {}
+        while {[llength $nets] && [dict size $seen] < 20000} {
+            set nets [lassign $nets net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set input [expr {[$bterm getIoType] eq "INPUT"}]
+                if {$input == [$iterm isOutputSignal]} continue
+                if {[string match *dfrbp* [[$inst getMaster] getName]]} {
+                    if {!$input || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} continue
+                foreach next [$inst getITerms] {
+                    if {[$next getNet] ne "NULL" && [$next isOutputSignal] == $input
+                        && [$next getSigType] eq "SIGNAL"} {
+                        lappend nets [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# Data ports of the design, without its clock, reset, test and scan ports
+proc data_ports {} {
+    set names {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {![regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode|scan_in\[.*|scan_out\[.*)$} $name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Delay the clock of port registers that come early, toward the registers' mean at the slow corner
+# Each round puts one delay buffer ahead of the early registers of each leaf net.
+proc balance_port_registers {clock lead cell rounds parasitics} {
+    set registers [port_registers [data_ports]]
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics $parasitics
+        set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] slow]]
+        set early {}
+        foreach name $registers {
+            set pin [get_pins $name/CLK]
+            set at [clock_pin_arrival $pin slow]
+            if {$at ne {} && $at < $mean - $lead} {
+                dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        puts "balance: round $round, [llength $registers] port registers, mean [format %.3f $mean],\
+            [llength [concat {*}[dict values $early]]] of them more than $lead ns early on [dict size $early] nets"
+        if {![dict size $early]} break
+        set k 0
+        dict for {net pins} $early {
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -buffer_name port_clock_delay_${round}_$k -net_name port_clock_delay_${round}_${k}_out
+            incr k
+            incr added
+        }
+    }
+    return [list port_clock_delays $added]
+}

@@ -6,6 +6,8 @@ set tree_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_early 0.4
 set sram_clock_lead 0.05
+set port_register_lead 0.04
+set port_delay_cell sg13g2_buf_2
 
 # Repair margins
 # Setup reads some tenths of a nanosecond worse on global routes than on the placement.

@@ -23,6 +23,12 @@ global_route -congestion_report_file $stage_out/reports/congestion.rpt -verbose
 
 # Repair timing on the global routes
 global_route -start_incremental
+
+# Bring early port registers to the mean
+# Gated branches come later than the free ones, so a free port register can come early by most of
+# a hop's budget. The global routes show this, and the placement still leaves room for a buffer.
+set port_delays [balance_port_registers clk $port_register_lead $port_delay_cell 3 -global_routing]
+
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -hold -hold_margin $hold_margin
@@ -39,4 +45,4 @@ stage_end
 # Report on extracted wires
 # Extraction comes after the database is written, because it drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_routed_stage {} [list input_diodes [llength $diodes] {*}$checked]
+report_routed_stage {} [list input_diodes [llength $diodes] {*}$port_delays {*}$checked]
