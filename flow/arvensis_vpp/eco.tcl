@@ -45,8 +45,13 @@ for {set k 0} {$k < 4} {incr k} {
     estimate_parasitics -placement
     set next_estimate [trunk_offsets]
     set predicted {}
+    set sign [expr {$branch eq "top" ? -1.0 : 1.0}]
     dict for {key value} $offsets {
-        set shift [expr {[string match slice_offset_* $key] ? [dict get $next_estimate $key] - [dict get $estimate $key] : 0}]
+        set shift 0.0
+        if {[regexp {^slice_offset_(\w+)_ns$} $key -> corner]} {
+            set shift [expr {[dict get $next_estimate $key] - [dict get $estimate $key]
+                             + $sign * [dict get $eco_buffer_wire_delay $corner]}]
+        }
         dict set predicted $key [format %.3f [expr {$value + $shift}]]
     }
     if {abs([worst_offset $predicted]) >= abs([worst_offset $offsets])} {

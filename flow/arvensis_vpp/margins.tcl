@@ -7,6 +7,11 @@ set trunk_step 400.0
 set trunk_cell sg13g2_buf_8
 set trunk_delay_cell sg13g2_buf_2
 set balance_limit 0.1
+
+# A trunk buffer that the ECO adds has no wires when its effect is estimated. Routed, the 2-tap
+# tops of releases 1.2 and 1.3 came out 0.027 ns (slow) and 0.010 ns (fast) later than estimated
+# for each buffer, so the ECO counts that much more for each buffer it adds.
+set eco_buffer_wire_delay {slow 0.027 fast 0.010}
 set clock_gate_cell sg13g2_slgcp_1
 
 # Clock tree below the top tap
