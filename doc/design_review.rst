@@ -5,7 +5,9 @@ The architecture plan was reviewed against the requirements before design work b
 reviewers worked concrete cases through the plan and reported only faults that they could show.
 A second round later added cases R2-1 to R2-3. The floorplan of the 4-tap build (specification,
 section Floorplan, 4-tap build) had the same review against the requirements, which added cases
-R3-1 to R3-4. Every fix below is part of the Arvensis-VPP specification. The last column names the
+R3-1 to R3-4. The clock gating of release 1.3 (specification, section Clock gating) had the same
+review against the specification and the RTL of release 1.2, which added cases R4-1 to R4-7.
+Every fix below is part of the Arvensis-VPP specification. The last column names the
 bench run, own test or flow run that covers the case. Every run named here has been made.
 
 .. list-table::
@@ -107,6 +109,65 @@ bench run, own test or flow run that covers the case. Every run named here has b
      - minor
      - a table of every run that grows, and the ingress length of the bus plan raised to 4.4 mm
      - flat timing of both levels in the 4-tap build (``make arvensis_vpp-flat-timing CONFIG=4tap``) and ``make bus-plan CONFIG=4tap``
+   * - R4-1
+     - ``test_mode`` holds every clock gate open in capture as well as in shift, so no scan pattern
+       sees a gate's enable. A die whose ``u_regs.u_access_gate`` enable is stuck at 0 passes every
+       pattern, and in operation no head register access reaches its register
+     - moderate
+     - none in this release: the plan holds every gate open in ``test_mode``. A stuck gate enable
+       is left to functional test, and the integration notes list it
+     - scan flush (``make arvensis_vpp-scan-flush``) and sign-off ``slack`` in the capture mode of
+       both levels. No run measures the fault coverage
+   * - R4-2
+     - the specification's Clock gating section counted a gate for each column buffer entry, while
+       the column buffers take one gate each, opened by any write
+     - minor
+     - the section gives the gate count of the power breakdown, and "a write" for the column
+       buffers
+     - power breakdown (``make power-breakdown``), which counts the gates and the flip-flops behind
+       them in the final netlists
+   * - R4-3
+     - each gate's enable against every condition under which a register behind it changes: a
+       header with a new format or parity, a line skipped after an overrun, an underflowed line,
+       egress ready low, the first and last line of a frame, idle and busy lanes
+     - none
+     - none needed: every gated register keeps its own load condition and every enable covers it
+     - equivalence with the RTL of release 1.2 (``make vpp_slice-equiv-release`` in both
+       configurations, ``make arvensis_vpp-equiv-release``), slice bench ``frame_change``,
+       ``overrun_skip``, ``underflow``, ``backpressure`` and ``lanes``, top bench ``backpressure``
+       and ``overrun_underflow``
+   * - R4-4
+     - ``rst_n`` low before the first clock edge, asserted in mid-traffic, and released with a word
+       or access in the first clock after it. The only enable that is unknown after power-up,
+       ``rd_pending_q`` of the line stores and FIFOs, is known after the first clock of the reset
+     - none
+     - none needed: the gates in front of registers with an asynchronous reset are open while
+       ``rst_n`` is low, and the ready and valid registers that decide a first transfer stay on the
+       free clock
+     - four-state reset simulation (``make xreset``), slice bench ``reset``, top bench
+       ``core_reset`` and ``apb_reset`` with an access in the first cycle after each reset
+   * - R4-5
+     - ``scan_en`` or ``test_mode`` must reach the test enable of every gate, and every gated flop
+       must stay on a chain
+     - none
+     - none needed: every gate's test enable is ``scan_en`` or ``test_mode``, and every flip-flop of
+       both levels is a scan flop on a chain
+     - scan flush (``make arvensis_vpp-scan-flush``, six chains, 576 bits, none wrong)
+   * - R4-6
+     - an enable that reads a slice input which the sender changes on the clock edge. In a
+       zero-delay simulation of the cells, a gate's latch takes such a change on the same edge, as
+       the egress ready did before the skid queue's enables left it out
+     - none
+     - none needed: no enable reads a ready input, and the benches change ``src_valid`` and
+       ``ftw_valid`` in clocked blocks and ``cfg_valid`` on the falling edge
+     - sign-off ``mutants`` of both levels, whose runs all pass with no mutant on
+   * - R4-7
+     - long enable paths: ``!rst_n`` puts the slice's reset tree in front of the enables of the
+       gates with a reset, and a gate takes its clock earlier than its flops
+     - none
+     - none needed: the worst enable path, ``rst_n`` to the classifier's issue gate, keeps 0.76 ns
+       at the slow corner
+     - sign-off ``slack`` of both levels, flat timing (``make arvensis_vpp-flat-timing``)
 
 Cases that were worked and held: the 10-line luma window and the chroma lag, the five-line chroma
 and deblocked stores, the ingress load of 35%, the 4-cycle source and egress latencies, the SRAM

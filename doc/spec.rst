@@ -401,8 +401,8 @@ Most slice registers load on a small share of the clocks. The input side works o
 words arrive, about 6% of the clocks of a 576i source, and the deblocking filter about 7%. The line
 timing and plan load once a line, and the fetches, column buffers and the horizontal scaler's
 counters and windows only while a line is built. Each such group of registers takes its clock
-through a gate, the kit's ``sg13g2_slgcp_1`` behind the wrapper ``vpp_clock_gate``. The 2-tap slice
-has 87 gates in front of 3,999 of its 4,900 flip-flops.
+through a gate, the kit's ``sg13g2_slgcp_1`` behind the wrapper ``vpp_clock_gate``. In the 2-tap
+slice 58 gates clock 3,999 of the 4,900 flip-flops.
 
 A gate's enable is the condition under which its group loads, or a simpler condition that covers
 it. The group keeps its own load condition in its logic, so a gate removes only clocks on which
@@ -421,7 +421,7 @@ deblocking filter                      a sequencer move, a fetch or shift of the
 line timing and plan                   ``line_start``, a plan stage, a release target not yet
                                        reached
 luma and chroma fetch, read queues     a group load, a word read or taken, a column fed
-column buffers                         a write to that entry
+column buffers                         a write
 horizontal scaler                      a running line, a window shift
 line stores, FIFOs                     the clock after a read, for the read data register
 head registers, bridge                 a configuration access, a read

@@ -137,7 +137,8 @@ signoff-top: arvensis_vpp-final
 signoff:
 	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
 		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check flat-ports \
-		long-top long-slice wrap-slice
+		long-top long-slice wrap-slice vpp_slice-equiv-release vpp_slice-equiv-release-case \
+		arvensis_vpp-equiv-release power-breakdown
 
 # Layout pictures for runs/pictures, made smaller to commit
 .PHONY: pictures
