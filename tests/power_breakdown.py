@@ -91,6 +91,9 @@ def main():
     parser.add_argument("--level", choices=["slice", "top"], required=True)
     parser.add_argument("--run", required=True, help="a sign-off run's folder with report.json and power/")
     parser.add_argument("--netlist", required=True, help="the final netlist that the run read")
+    parser.add_argument("--block", action="append", default=[], metavar="CELL=RUN",
+                        help="a hardened block's cell and its own sign-off run, whose power the "
+                             "run counts for each instance")
     parser.add_argument("--out", help="write the table as JSON too")
     args = parser.parse_args()
     units = SLICE_UNITS if args.level == "slice" else TOP_UNITS
@@ -107,6 +110,17 @@ def main():
     if missing:
         sys.exit(f"power breakdown: {len(missing)} instances with power are not in the netlist, "
                  f"such as {missing[0]}")
+
+    # Count each hardened block at its own run's power, as the run does
+    blocks = {}
+    for entry in args.block:
+        cell, _, run = entry.partition("=")
+        blocks[cell] = json.load(open(f"{run}/report.json"))["figures"]["power_mw"]
+    for name, (cell, _) in instances.items():
+        if cell in blocks:
+            if power.get(name, 0.0) > 0.0:
+                sys.exit(f"power breakdown: {name} has power of its own in the table")
+            power[name] = blocks[cell]
     total = sum(power.values())
     if abs(total - figures["power_mw"]) > 0.001 * figures["power_mw"]:
         sys.exit(f"power breakdown: instances add up to {total:.3f} mW, "

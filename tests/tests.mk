@@ -101,6 +101,7 @@ power-breakdown:
 	python3 tests/power_breakdown.py --level slice --run $(POWER_RUNS)/$(SLICE_LEVEL) \
 		--netlist $(SLICE_BUILD)/final/vpp_slice.v --out $(CHECKS_BUILD)/power_$(SLICE_LEVEL).json
 	python3 tests/power_breakdown.py --level top --run $(POWER_RUNS)/$(TOP_LEVEL) \
+		--block vpp_slice=$(POWER_RUNS)/$(SLICE_LEVEL) \
 		--netlist $(TOP_BUILD)/final/arvensis_vpp.v --out $(CHECKS_BUILD)/power_$(TOP_LEVEL).json
 	cp $(POWER_RUNS)/$(SLICE_LEVEL)/report.json $(POWER_CASE)/
 	cp $(POWER_RUNS)/$(SLICE_LEVEL)/activity/activity.tcl $(POWER_CASE)/activity/
