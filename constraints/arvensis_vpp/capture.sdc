@@ -59,8 +59,8 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[5]}]
 # Crossings between clk and pclk
 # The tester pulses clk or pclk in a capture cycle, never both, so no path from pclk to clk is
 # launched and captured in one cycle. Only that hold check is cut: the clk tree reaches the bridge
-# registers about 3.7 ns after the pclk tree, and the check would miss by up to 3.1 ns. Setup stays
-# timed at the 40 ns period, and clk to pclk keeps its hold check, which it meets.
+# registers more than 3 ns after the pclk tree, and the check would miss by nearly as much. Setup
+# stays timed at the 40 ns period, and clk to pclk keeps its hold check, which it meets.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
