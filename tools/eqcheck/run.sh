@@ -52,7 +52,10 @@ PY
 lib_list=$(for lib in $CELL_LIB $SRAM_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 clocks=${CLOCKS:-clk}
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
-sed -e "s|@TOP@|$TOP|g" -e "s|@CLOCKS@|${clock_list%, }|g" -e "s|@LIBS@|${lib_list%, }|g" -e "s|@THREADS@|$THREADS|g" -e "s|@GOLDEN_X@|$golden_x|g" \
+# Inputs held constant in the proof: scan shift off, and more for a probe (EQUIV_CONSTANTS)
+constants=${EQUIV_CONSTANTS:-scan_en: 0}
+echo "equiv: constants $constants"
+sed -e "s|@TOP@|$TOP|g" -e "s|@CONSTANTS@|$constants|g" -e "s|@CLOCKS@|${clock_list%, }|g" -e "s|@LIBS@|${lib_list%, }|g" -e "s|@THREADS@|$THREADS|g" -e "s|@GOLDEN_X@|$golden_x|g" \
     "$here/job.yaml.in" > "$work/job.yaml"
 # Several clocks need the control rule off; their crossings are signed off apart
 if [[ $(wc -w <<< "$clocks") -gt 1 ]]; then
