@@ -57,6 +57,7 @@ vpp_slice-equiv-release: $(SLICE_BUILD)/synth/$(SLICE).v
 
 # The same for a copy of the RTL with a gate enable a clock early; the proof must fail
 EQUIV_CASE ?= tests/cases/equiv_read_gate_early.sed
+EQUIV_CASE_NAME ?= $(basename $(notdir $(EQUIV_CASE)))
 EQUIV_CASE_BUILD := $(SLICE_BUILD)/equiv_case
 vpp_slice-equiv-release-case:
 	rm -rf $(EQUIV_CASE_BUILD) && mkdir -p $(EQUIV_CASE_BUILD)
@@ -64,8 +65,24 @@ vpp_slice-equiv-release-case:
 	sed -i -f $(EQUIV_CASE) $(EQUIV_CASE_BUILD)/rtl/*/*.sv
 	@if diff -rq rtl $(EQUIV_CASE_BUILD)/rtl > /dev/null; then echo "$(EQUIV_CASE) changed nothing"; exit 1; fi
 	$(call run_synth,$(SLICE),$(addprefix $(EQUIV_CASE_BUILD)/,$(SLICE_RTL)),$(SLICE_MACROS),$(SLICE_SDC),$(EQUIV_CASE_BUILD)/synth)
-	tests/expect_fail.sh equiv_read_gate_early 'equiv: FAIL, not equivalent' \
+	tests/expect_fail.sh $(EQUIV_CASE_NAME) 'equiv: FAIL, not equivalent' \
 		$(MAKE) --no-print-directory vpp_slice-equiv-release RELEASE_SYNTH=$(EQUIV_CASE_BUILD)/synth
+
+# Mutants that survive the mutation check behind a clock gate (record 08): each edit must differ
+# from the RTL of release 1.2 with scan shift off, and equal it once test_mode is held at 0 too, so
+# that only test mode, where the gate stays open, can tell it from the design
+SURVIVOR_CASES ?= $(sort $(wildcard tests/cases/equiv_survivor_*.sed))
+.PHONY: vpp_slice-equiv-survivors
+vpp_slice-equiv-survivors:
+	@test -n "$(SURVIVOR_CASES)" || { echo "equiv-survivors: no case in tests/cases"; exit 1; }
+	@for case in $(SURVIVOR_CASES); do \
+		echo "equiv-survivors: $$case with scan_en held at 0"; \
+		$(MAKE) --no-print-directory vpp_slice-equiv-release-case EQUIV_CASE=$$case || exit 1; \
+		echo "equiv-survivors: $$case with scan_en and test_mode held at 0"; \
+		EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' $(MAKE) --no-print-directory vpp_slice-equiv-release \
+			RELEASE_SYNTH=$(EQUIV_CASE_BUILD)/synth || exit 1; \
+	done
+	@echo "equiv-survivors: PASS, each edit differs from the design only in test mode"
 
 # One bad layout of tests/cases/flow, FLOW_CASE, which the checks must refuse
 vpp_slice-case:
