@@ -293,7 +293,7 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 3.374 / 16.39
    * - release 1.2, ``make handoff-all`` in the 2-tap release run's build folder (record 07)
      - 245d948
-     - 36 views: the 2-tap views of runs/handoff-manifest.txt, and the derivative's, built there from nothing, byte for byte runs/handoff-4tap-manifest.txt
+     - 36 views: the 2-tap views of runs/handoff-manifest-1.2.txt, and the derivative's, built there from nothing, byte for byte runs/handoff-4tap-manifest-1.2.txt
      - n/a
      - n/a
      - n/a
@@ -309,3 +309,111 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - n/a
      - n/a
      - n/a
+   * - power of release 1.2's layouts, rebuilt unchanged, ``signoff run --only power`` of all four levels (record 08)
+     - 12f8ccb
+     - slices 27.21 and 32.38 mW, the tops' own part 10.12 and 10.08 mW; the breakdown by unit of record 08
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 2-tap slice and top with the gates of the memory wrappers, head registers and skid queues, ``--only power,slack`` (record 08)
+     - 5f17a59
+     - slice 23.90 mW, the top's own part 7.31 mW; flat hold +0.006 on a core reset removal path before the top's trunk was balanced again
+     - +0.725 / +1.272
+     - 0
+     - +0.047 / +0.070
+     - 0
+     - n/a
+     - 3.165 / 15.46
+   * - 2-tap slice with the input side's gates alone, and with the output side's gates alone (record 08)
+     - ed0a37e, 3b626c6
+     - slice 19.78 mW and 20.31 mW
+     - +0.553, +0.652
+     - 0
+     - +0.074, +0.081
+     - 0
+     - n/a
+     - 3.165
+   * - ``signoff run --only mutants`` on the gated RTL (record 08)
+     - 3b626c6
+     - slice: the backpressure run failed with no mutant on, because a gate enable read ``out_ready``; after da8a8f6 the top reached 25 of 30, because the prover could not model the column buffers' memories; after d2064b4 both levels passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - flat timing of both 2-tap levels (record 08)
+     - d2064b4
+     - FLAT-FAIL: hops of 0.224 and 0.228 ns at ``u_slice2``, because free port registers of the slice came 0.13 ns early; passed after 72f9b59 with 0.173 ns
+     - +0.627
+     - 0
+     - +0.067
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff run --record`` of the figures that moved, and whole runs of both slices (record 08)
+     - bdefd63
+     - SIGNOFF PASS on ``vpp_slice`` and ``vpp_slice_4tap``; runs/signoff.csv renewed in e6a7116
+     - +0.634 / +0.590
+     - 0
+     - +0.096 / +0.082
+     - 0
+     - 0
+     - 3.165 / 3.374
+   * - ``make wrap-slice-full`` at both tap counts on release 1.3's RTL (runs/wrap-slice-full-1.3.txt, record 08)
+     - bdefd63
+     - 273 frames from reset, 196,560 lines compared, none wrong; PASS in 2,479 s and 2,497 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.3, first ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (record 08)
+     - e6a7116
+     - 18 of 19 steps; SIGNOFF PASS with ``--release`` on both levels, ``lock`` not applicable there; ``power-breakdown`` failed, its script not counting the slices (fixed in e80d67d, passed there); the 4-tap run was cut off by a machine stop
+     - +0.634 / +1.538
+     - 0
+     - +0.096 / +0.100
+     - 0
+     - 0
+     - 3.165 / 15.46
+   * - ``make vpp_slice-equiv-survivors`` at both tap counts (tools/excerpts/equiv-release-1.3.txt, record 08)
+     - fd6aae0
+     - both gate-masked survivors unequal to release 1.2's RTL with ``scan_en`` at 0, equal with ``test_mode`` at 0 too; the bad case ``equiv_read_gate_early`` still caught with ``test_mode`` at 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.3, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (runs/make-signoff-1.3.txt, record 08)
+     - 5ae942a
+     - 19 of 19 steps; SIGNOFF PASS with ``--release`` on both levels, ``lock`` included (590 main rules for the slice, 862 for the top), every own check passed
+     - +0.634 / +1.538
+     - 0
+     - +0.096 / +0.100
+     - 0
+     - 0
+     - 3.165 / 15.46
+   * - release 1.3, ``make signoff-4tap SIGNOFF_FLAGS=--release`` from an empty build folder, its layouts built first by ``make handoff CONFIG=4tap`` (runs/make-signoff-4tap-1.3.txt, record 08)
+     - 5ae942a
+     - 19 of 19 steps; SIGNOFF PASS with ``--release`` on both levels, ``lock`` included (590 main rules for the slice, 862 for the top), every own check passed
+     - +0.590 / +1.289
+     - 0
+     - +0.082 / +0.098
+     - 0
+     - 0
+     - 3.374 / 16.39
+   * - release 1.3, ``make handoff-all`` in the 2-tap release run's build folder (record 08)
+     - 5ae942a
+     - 40 views: the 2-tap views of runs/handoff-manifest.txt, and the derivative's, built there from nothing, byte for byte those of the 4-tap release run (runs/handoff-4tap-manifest.txt)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3.165 / 15.46, 3.374 / 16.39

@@ -22,7 +22,7 @@ the first die 40 um from the west edge, 40 um between the dies, and 40 um betwee
 the dies. The top's die is still sized from the abstracts, so it keeps its 5350.08 x 2910.60 um.
 The derivative's dies start at the origin, so its slices stay where they were, and its top was
 rebuilt byte for byte (DEF ``dc1b3cdc7feb1458``, GDS ``5e46b5096a8f7d8c``, netlist and SPEF as in
-``runs/handoff-4tap-manifest.txt``).
+``runs/handoff-4tap-manifest-1.2.txt``).
 
 ===============================  ========================  ========================
 slice origin (um)                release 1.0               release 1.2
@@ -98,7 +98,7 @@ first built both levels and their views while the 2-tap run worked, and
 the 2-tap run's sign-off of the top, so that one sign-off run ran at a time
 (``runs/make-signoff-4tap-1.2.txt``). ``make handoff-all`` then ran in the 2-tap run's build
 folder: it kept the 2-tap views and built the derivative's from nothing in 313 s, byte for byte
-those of ``runs/handoff-4tap-manifest.txt``. Both manifests name the release commit in their first
+those of ``runs/handoff-4tap-manifest-1.2.txt``. Both manifests name the release commit in their first
 line.
 
 .. list-table::
@@ -112,8 +112,8 @@ line.
      - top DEF ``40fdaa89313ec504``, GDS ``ce223e6861a28da2``; slice and netlists as in record 05
      - byte for byte release 1.1's (record 06)
    * - hand-off views
-     - 18, ``runs/handoff-manifest.txt``
-     - 18, ``runs/handoff-4tap-manifest.txt``
+     - 18, ``runs/handoff-manifest-1.2.txt``
+     - 18, ``runs/handoff-4tap-manifest-1.2.txt``
    * - slice ``--release``
      - SIGNOFF PASS, 30 checks, the 590 main rules, record matched
      - SIGNOFF PASS, 30 checks, the 590 main rules, record matched
@@ -166,7 +166,7 @@ empty build folder, ``make handoff`` gave synthesized netlists, final DEF and GD
 with record 05's checksums (``beec74a5c221cfab``, ``b407ee750f089fc9``, ``b83cf7911ae11942``,
 ``7c532bf92502318a``, ``14ae85ec93d15c34``, ``7fafc93794344e47``), and the 18 views of its
 manifest byte for byte. That manifest is now ``runs/handoff-manifest-1.0.txt``;
-``runs/handoff-manifest.txt`` holds release 1.2's. At that commit ``make arvensis_vpp-final``
+``runs/handoff-manifest-1.2.txt`` holds release 1.2's. At that commit ``make arvensis_vpp-final``
 alone fails in an empty build folder, because the slice's synthesis then also reads the top's
 list of libraries, which names the slice's own timing view before it exists. ``make handoff`` and
 ``make signoff`` build the slice first and pass; release 1.1 made that list private to the top.
