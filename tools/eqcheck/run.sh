@@ -7,6 +7,15 @@ for name in TOP SOURCES NETLIST STAGES WORK THREADS CELL_LIB SRAM_LIBS GATESYN E
 done
 here=$(cd "$(dirname "$0")" && pwd)
 
+# Inputs held constant in the proof: scan shift off, and more for a probe (EQUIV_CONSTANTS)
+# A probe may hold more inputs, but never frees scan_en.
+constants=${EQUIV_CONSTANTS:-scan_en: 0}
+if ! [[ $constants =~ (^|,)\ *scan_en:\ 0\ *(,|$) ]]; then
+    echo "equiv: EQUIV_CONSTANTS '$constants' does not hold scan_en at 0"
+    exit 2
+fi
+echo "equiv: constants $constants"
+
 # Work in the real folder, with the inputs one folder below
 mkdir -p "$WORK"
 work=$(realpath "$WORK")
@@ -52,9 +61,6 @@ PY
 lib_list=$(for lib in $CELL_LIB $SRAM_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 clocks=${CLOCKS:-clk}
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
-# Inputs held constant in the proof: scan shift off, and more for a probe (EQUIV_CONSTANTS)
-constants=${EQUIV_CONSTANTS:-scan_en: 0}
-echo "equiv: constants $constants"
 sed -e "s|@TOP@|$TOP|g" -e "s|@CONSTANTS@|$constants|g" -e "s|@CLOCKS@|${clock_list%, }|g" -e "s|@LIBS@|${lib_list%, }|g" -e "s|@THREADS@|$THREADS|g" -e "s|@GOLDEN_X@|$golden_x|g" \
     "$here/job.yaml.in" > "$work/job.yaml"
 # Several clocks need the control rule off; their crossings are signed off apart
