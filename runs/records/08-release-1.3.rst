@@ -153,7 +153,8 @@ so that one sign-off run went at a time. Both gave SIGNOFF PASS with ``--release
 of the first run at ``e6a7116`` line for line. ``make handoff-all`` in the 2-tap run's folder then
 wrote both configurations' 20 views, building the derivative there from nothing, and its views equal
 the 4-tap run's byte for byte (``runs/handoff-manifest.txt``, ``runs/handoff-4tap-manifest.txt``).
-Release 1.3 is the annotated tag ``v1.3`` on ``5ae942a``.
+``make pictures`` in the 2-tap release folder, for both configurations, gives the pictures in
+``runs/pictures`` byte for byte. Release 1.3 is the annotated tag ``v1.3`` on ``5ae942a``.
 
 =========================================  ===============  ===============  ===============  ===============
 figure                                     2 taps, 1.2      2 taps, 1.3      4 taps, 1.2      4 taps, 1.3
@@ -193,7 +194,8 @@ top's control #104 (#105 at 4 taps), the output side's advance stuck at 1 in the
 group block, which
 the top bench caught in release 1.2. With the gate in front, each condition adds nothing unless
 ``test_mode`` holds the gate open. ``make vpp_slice-equiv-survivors`` (commit ``fd6aae0``, edits
-``tests/cases/equiv_survivor_*.sed``) applies each edit to every instance of its module, proves the
+``tests/cases/equiv_survivor_*.sed``) applies each edit to every instance of its module, and for
+#104 to all four registers of the group block rather than ``feed_valid_q`` alone. It proves the
 slice unequal to release 1.2's RTL with ``scan_en`` held at 0, and equal with ``test_mode`` held at
 0 as well, at both tap counts (``tools/excerpts/equiv-release-1.3.txt``). With ``test_mode`` held
 at 0 the proof still fails on the bad case ``equiv_read_gate_early``, so it tells a real change
