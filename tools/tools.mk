@@ -35,10 +35,10 @@ define run_synth
 		$(5)/cells_flat.rpt | tee $(5)/counts.txt
 endef
 
-# Layout stage: $(call run_stage,BLOCK_BUILD,SCRIPT,LOG)
+# Layout stage: $(call run_stage,BLOCK_BUILD,SCRIPT,LOG[,ENVIRONMENT])
 define run_stage
 	@echo "stage: $(2)"
-	BLOCK_BUILD=$(abspath $(1)) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+	$(4) BLOCK_BUILD=$(abspath $(1)) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
 		|| { grep -E 'FLOW-FAIL|Error|ERROR' $(3) | head -40; tail -5 $(3); exit 1; }
 	@grep -E '^(stage|check|floorplan|pins): ' $(3) | tail -25
 endef
