@@ -25,6 +25,14 @@ LEVEL_SUFFIX := $(if $(filter 2tap,$(CONFIG)),,_$(CONFIG))
 CONFIG_RTL := rtl/config/$(CONFIG)/vpp_config_pkg.sv
 export VPP_CONFIG := $(CONFIG)
 
+# Levels the release signs off and hands off: since release 1.4, the metal-only ECO of release
+# 1.3's layouts, in build folders and sign-off runs of their own
+SIGNED_SLICE_BUILD := $(BUILD)/vpp_slice$(LEVEL_SUFFIX)_eco
+SIGNED_TOP_BUILD := $(BUILD)/arvensis_vpp$(LEVEL_SUFFIX)_eco
+SIGNED_SLICE_NAME := vpp_slice$(LEVEL_SUFFIX)-eco
+SIGNED_TOP_NAME := arvensis_vpp$(LEVEL_SUFFIX)-eco
+SIGNED_RTL := $(BUILD)/eco_rtl/rtl
+
 # Stage keys
 # A stage re-runs only when the hash of its scripts, settings and inputs changes. The key file keeps
 # its date while the hash stays, so make compares contents rather than dates.
@@ -35,6 +43,29 @@ define stage_key
 	else mv $(1).new $(1); echo "key: $(1) changed"; fi
 endef
 
+# Merge a final DEF with its cells' layouts: $(call merge_gds,DEF,MODULE,LEFS,GDS,OUT)
+define merge_gds
+	@echo "gds: $(5)"
+	$(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(1) --top $(2) \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(3) \
+		--gds $(4) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $(5).part \
+		> $(dir $(5))merge_gds.log 2>&1 || { tail -20 $(dir $(5))merge_gds.log; exit 1; }
+	@grep '^merge_gds: ' $(dir $(5))merge_gds.log | tail -3
+	@mv $(5).part $(5)
+endef
+
+# Timing views of a level, one corner a session: $(call write_views,LEVEL_BUILD,SCRIPT,ENVIRONMENT)
+define write_views
+	@for corner in slow fast typ; do \
+		echo "stage: $(2) at $$corner"; \
+		log=$(1)/abstract/abstract_$$corner.log; \
+		$(3) VIEW_CORNER=$$corner BLOCK_BUILD=$(abspath $(1)) $(PNR) -threads $(THREADS) -no_splash \
+			-exit $(2) > $$log 2>&1 \
+			|| { grep -E 'FLOW-FAIL|Error|ERROR' $$log | head -20; tail -5 $$log; exit 1; }; \
+		grep -E '^(stage|check): ' $$log; \
+	done
+endef
+
 FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # Slice stages
@@ -42,6 +73,9 @@ include flow/vpp_slice/stages.mk
 
 # Top stages
 include flow/arvensis_vpp/stages.mk
+
+# Metal-only ECO of release 1.3
+include flow/eco/stages.mk
 
 # Hand-off views
 include flow/handoff.mk

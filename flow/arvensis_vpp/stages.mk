@@ -140,22 +140,16 @@ $(TOP_BUILD)/final/gds.key: $(TOP_BUILD)/final/done $(SLICE_FINAL_GDS) FORCE
 	$(call stage_key,$@,$(TOP_BUILD)/final/$(TOP).def $(SLICE_FINAL_GDS) $(SLICE_LEF) flow/lib/merge_gds.py,)
 
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/gds.key
-	@echo "gds: $@"
-	$(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(TOP_BUILD)/final/$(TOP).def --top $(TOP) \
-		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(TOP_LEFS) \
-		--gds $(TOP_GDS) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@.part \
-		> $(TOP_BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/final/merge_gds.log; exit 1; }
-	@grep '^merge_gds: ' $(TOP_BUILD)/final/merge_gds.log | tail -3
-	@mv $@.part $@
+	$(call merge_gds,$(TOP_BUILD)/final/$(TOP).def,$(TOP),$(TOP_LEFS),$(TOP_GDS),$@)
 
 # Flat timing of both levels' final netlists and parasitics
 .PHONY: arvensis_vpp-flat-timing arvensis_vpp-flat-timing-case
-FLAT_SLICE := $(SLICE_BUILD)/final
-FLAT_OUT ?= $(TOP_BUILD)/flat_timing
+FLAT_SLICE := $(SIGNED_SLICE_BUILD)/final
+FLAT_OUT ?= $(SIGNED_TOP_BUILD)/flat_timing
 
-arvensis_vpp-flat-timing: $(TOP_BUILD)/final/done
+arvensis_vpp-flat-timing: $(SIGNED_TOP_BUILD)/final/done
 	PNR="$(PNR)" THREADS=$(THREADS) FLAT_OUT=$(abspath $(FLAT_OUT)) \
-	FLAT_TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v FLAT_TOP_SPEF=$(TOP_BUILD)/final/$(TOP).spef \
+	FLAT_TOP_NETLIST=$(SIGNED_TOP_BUILD)/final/$(TOP).v FLAT_TOP_SPEF=$(SIGNED_TOP_BUILD)/final/$(TOP).spef \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/vpp_slice.v FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF_OVERRIDE),$(FLAT_SLICE)/vpp_slice.spef) \
 	FLAT_FUNC_SDC=constraints/arvensis_vpp/func.sdc FLAT_SHIFT_SDC=constraints/arvensis_vpp/shift.sdc \
 	FLAT_CAPTURE_SDC=constraints/arvensis_vpp/capture.sdc \
@@ -163,11 +157,11 @@ arvensis_vpp-flat-timing: $(TOP_BUILD)/final/done
 
 # The same on a slice parasitics file that the case's script spoils; it must fail
 FLAT_CASE ?= tests/cases/flat_timing/slice_spef_without_nets.sed
-arvensis_vpp-flat-timing-case: $(TOP_BUILD)/final/done
-	@mkdir -p $(TOP_BUILD)/flat_timing_case
-	sed -f $(FLAT_CASE) $(FLAT_SLICE)/vpp_slice.spef > $(TOP_BUILD)/flat_timing_case/vpp_slice.spef
-	@if $(MAKE) --no-print-directory arvensis_vpp-flat-timing FLAT_OUT=$(TOP_BUILD)/flat_timing_case \
-		FLAT_SLICE_SPEF_OVERRIDE=$(TOP_BUILD)/flat_timing_case/vpp_slice.spef; then \
+arvensis_vpp-flat-timing-case: $(SIGNED_TOP_BUILD)/final/done
+	@mkdir -p $(SIGNED_TOP_BUILD)/flat_timing_case
+	sed -f $(FLAT_CASE) $(FLAT_SLICE)/vpp_slice.spef > $(SIGNED_TOP_BUILD)/flat_timing_case/vpp_slice.spef
+	@if $(MAKE) --no-print-directory arvensis_vpp-flat-timing FLAT_OUT=$(SIGNED_TOP_BUILD)/flat_timing_case \
+		FLAT_SLICE_SPEF_OVERRIDE=$(SIGNED_TOP_BUILD)/flat_timing_case/vpp_slice.spef; then \
 		echo "flat-timing case $(FLAT_CASE): accepted, the check is broken"; exit 1; \
 	else \
 		echo "flat-timing case $(FLAT_CASE): refused, as it must be"; \
@@ -215,12 +209,5 @@ $(TOP_BUILD)/abstract/key: $(TOP_BUILD)/final/done FORCE
 		$(TOP_SETUP) flow/arvensis_vpp/abstract.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/abstract/done: $(TOP_BUILD)/abstract/key
-	@for corner in slow fast typ; do \
-		echo "stage: flow/arvensis_vpp/abstract.tcl at $$corner"; \
-		log=$(TOP_BUILD)/abstract/abstract_$$corner.log; \
-		VIEW_CORNER=$$corner BLOCK_BUILD=$(abspath $(TOP_BUILD)) $(PNR) -threads $(THREADS) -no_splash \
-			-exit flow/arvensis_vpp/abstract.tcl > $$log 2>&1 \
-			|| { grep -E 'FLOW-FAIL|Error|ERROR' $$log | head -20; tail -5 $$log; exit 1; }; \
-		grep -E '^(stage|check): ' $$log; \
-	done
+	$(call write_views,$(TOP_BUILD),flow/arvensis_vpp/abstract.tcl,)
 	@touch $@

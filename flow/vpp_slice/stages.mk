@@ -148,13 +148,7 @@ SLICE_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final/done flow/lib/merge_gds.py
-	@echo "gds: $@"
-	$(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(SLICE_BUILD)/final/$(SLICE).def --top $(SLICE) \
-		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(SLICE_LEFS) \
-		--gds $(SLICE_GDS) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@.part \
-		> $(SLICE_BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/final/merge_gds.log; exit 1; }
-	@grep '^merge_gds: ' $(SLICE_BUILD)/final/merge_gds.log | tail -3
-	@mv $@.part $@
+	$(call merge_gds,$(SLICE_BUILD)/final/$(SLICE).def,$(SLICE),$(SLICE_LEFS),$(SLICE_GDS),$@)
 
 # The line stores' layouts hold empty placeholder cells of their bit kit
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -165,14 +159,7 @@ $(SLICE_BUILD)/abstract/key: $(SLICE_BUILD)/final/done FORCE
 		$(SLICE_SETUP) flow/vpp_slice/abstract.tcl,$(SLICE_SETTINGS))
 
 $(SLICE_BUILD)/abstract/done: $(SLICE_BUILD)/abstract/key
-	@for corner in slow fast typ; do \
-		echo "stage: flow/vpp_slice/abstract.tcl at $$corner"; \
-		log=$(SLICE_BUILD)/abstract/abstract_$$corner.log; \
-		VIEW_CORNER=$$corner BLOCK_BUILD=$(abspath $(SLICE_BUILD)) $(PNR) -threads $(THREADS) -no_splash \
-			-exit flow/vpp_slice/abstract.tcl > $$log 2>&1 \
-			|| { grep -E 'FLOW-FAIL|Error|ERROR' $$log | head -20; tail -5 $$log; exit 1; }; \
-		grep -E '^(stage|check): ' $$log; \
-	done
+	$(call write_views,$(SLICE_BUILD),flow/vpp_slice/abstract.tcl,)
 	@touch $@
 
 $(addprefix $(SLICE_BUILD)/abstract/$(SLICE),.lef _slow.lib _fast.lib _typ.lib): $(SLICE_BUILD)/abstract/done ;
