@@ -9,7 +9,7 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain 
 .PHONY: handoff handoff-all
 
 # Copy one level's final layout and views, and write its constraints of every mode
-# $(call handoff_block,LEVEL,MODULE,LEVEL_BUILD)
+# $(call handoff_block,LEVEL,MODULE,LEVEL_BUILD[,ENVIRONMENT])
 define handoff_block
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $(foreach suffix,gds v spef,$(3)/final/$(2).$(suffix)) $(HANDOFF)/$(1)/
@@ -17,17 +17,18 @@ define handoff_block
 	@mkdir -p $(3)/handoff
 	@for mode in func shift capture; do \
 		log=$(3)/handoff/$$mode.log; \
-		LEVEL_SETUP=flow/$(2)/setup.tcl MODE_SDC=constraints/$(2)/$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$$mode.sdc \
+		$(4) LEVEL_SETUP=flow/$(2)/setup.tcl MODE_SDC=constraints/$(2)/$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$$mode.sdc \
 		BLOCK_BUILD=$(abspath $(3)) $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/handoff_sdc.tcl \
 			> $$log 2>&1 || { grep -E 'FLOW-FAIL|Error|ERROR' $$log | head -20; tail -5 $$log; exit 1; }; \
 		grep -E '^(handoff|check): ' $$log; \
 	done
 endef
 
-handoff: vpp_slice-final vpp_slice-abstract arvensis_vpp-final arvensis_vpp-abstract
+# Release 1.4 hands off the ECO levels under the level names that release 1.3 used.
+handoff: vpp_slice-eco-final arvensis_vpp-eco-final
 	rm -rf $(HANDOFF)
-	$(call handoff_block,$(TOP_LEVEL),$(TOP),$(TOP_BUILD))
-	$(call handoff_block,$(SLICE_LEVEL),$(SLICE),$(SLICE_BUILD))
+	$(call handoff_block,$(TOP_LEVEL),$(TOP),$(SIGNED_TOP_BUILD),$(TOP_ECO_VIEWS))
+	$(call handoff_block,$(SLICE_LEVEL),$(SLICE),$(SIGNED_SLICE_BUILD))
 	@cd $(HANDOFF) && { \
 		echo "# Arvensis-VPP hand-off views, built from commit $(HANDOFF_COMMIT)$(if $(LEVEL_SUFFIX), (build configuration $(CONFIG)))"; \
 		echo "# file, size in bytes, SHA-256"; \

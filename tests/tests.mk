@@ -24,9 +24,10 @@ model-check:
 	tests/expect_fail.sh model_bad_tie 'FAIL three-way tie' tests/model/run.sh --case tests/cases/model_bad_tie.patch
 
 latency: export LATENCY_BUILD := $(abspath $(BUILD))/latency$(LEVEL_SUFFIX)
-latency:
-	tests/latency/run.sh
-	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh --case tests/cases/latency_extra_stage.patch
+latency: eco-rtl
+	tests/latency/run.sh --rtl $(SIGNED_RTL)
+	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh --rtl $(SIGNED_RTL) \
+		--case tests/cases/latency_extra_stage.patch
 
 own-cases:
 	tests/expect_fail.sh top_bench_bt709_red 'BENCH FAIL' env RTL_EDIT=tests/cases/top_bench_bt709_red.sed \
@@ -74,22 +75,23 @@ test:
 
 # Reset, hold-buffer and bus-plan checks, each with its bad case
 CHECKS_BUILD ?= $(BUILD)/checks$(LEVEL_SUFFIX)
-TOP_FINAL_DEF := $(TOP_BUILD)/final/arvensis_vpp.def
-BUS_PLAN_STAGE := $(if $(wildcard $(TOP_FINAL_DEF)),final,place)
+TOP_FINAL_DEF := $(SIGNED_TOP_BUILD)/final/arvensis_vpp.def
+BUS_PLAN_STAGE := $(if $(wildcard $(TOP_FINAL_DEF)),$(SIGNED_TOP_BUILD)/final,$(TOP_BUILD)/place)
 
 .PHONY: xreset hold-area bus-plan
 
 xreset: export FOUR_STATE_SIM := $(SIM) sim
-xreset:
-	BUILD_DIR=$(CHECKS_BUILD)/xreset tests/xreset/run.sh
+xreset: eco-rtl
+	BUILD_DIR=$(CHECKS_BUILD)/xreset tests/xreset/run.sh --rtl $(SIGNED_RTL)
 	tests/expect_fail.sh xreset_skid_valid_unreset 'eg0_valid is x after reset' \
-		env BUILD_DIR=$(CHECKS_BUILD)/xreset_case tests/xreset/run.sh --case tests/cases/xreset_skid_valid_unreset.patch
+		env BUILD_DIR=$(CHECKS_BUILD)/xreset_case tests/xreset/run.sh --rtl $(SIGNED_RTL) \
+		--case tests/cases/xreset_skid_valid_unreset.patch
 
 # The layouts are read as they stand, so that no flow stage runs from here
 hold-area:
-	python3 tests/hold_area.py --slice-def $(SLICE_BUILD)/final/vpp_slice.def --top-def $(TOP_FINAL_DEF)
+	python3 tests/hold_area.py --slice-def $(SIGNED_SLICE_BUILD)/final/vpp_slice.def --top-def $(TOP_FINAL_DEF)
 	tests/expect_fail.sh hold_area_delay_cells 'FAIL hold buffers over 10%' python3 tests/hold_area.py \
-		--slice-def $(SLICE_BUILD)/final/vpp_slice.def --case hold_area_delay_cells
+		--slice-def $(SIGNED_SLICE_BUILD)/final/vpp_slice.def --case hold_area_delay_cells
 
 # Power by unit and clock-gating coverage, from both levels' whole sign-off runs
 # The bad case drops the last thousand instances of the slice's table, whose sum must then miss.
@@ -98,22 +100,22 @@ POWER_CASE := $(CHECKS_BUILD)/power_case
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(CHECKS_BUILD) $(POWER_CASE)/power $(POWER_CASE)/activity
-	python3 tests/power_breakdown.py --level slice --run $(POWER_RUNS)/$(SLICE_LEVEL) \
-		--netlist $(SLICE_BUILD)/final/vpp_slice.v --out $(CHECKS_BUILD)/power_$(SLICE_LEVEL).json
-	python3 tests/power_breakdown.py --level top --run $(POWER_RUNS)/$(TOP_LEVEL) \
-		--block vpp_slice=$(POWER_RUNS)/$(SLICE_LEVEL) \
-		--netlist $(TOP_BUILD)/final/arvensis_vpp.v --out $(CHECKS_BUILD)/power_$(TOP_LEVEL).json
-	cp $(POWER_RUNS)/$(SLICE_LEVEL)/report.json $(POWER_CASE)/
-	cp $(POWER_RUNS)/$(SLICE_LEVEL)/activity/activity.tcl $(POWER_CASE)/activity/
-	head -n -1000 $(POWER_RUNS)/$(SLICE_LEVEL)/power/instances.tsv > $(POWER_CASE)/power/instances.tsv
+	python3 tests/power_breakdown.py --level slice --run $(POWER_RUNS)/$(SIGNED_SLICE_NAME) \
+		--netlist $(SIGNED_SLICE_BUILD)/final/vpp_slice.v --out $(CHECKS_BUILD)/power_$(SIGNED_SLICE_NAME).json
+	python3 tests/power_breakdown.py --level top --run $(POWER_RUNS)/$(SIGNED_TOP_NAME) \
+		--block vpp_slice=$(POWER_RUNS)/$(SIGNED_SLICE_NAME) \
+		--netlist $(SIGNED_TOP_BUILD)/final/arvensis_vpp.v --out $(CHECKS_BUILD)/power_$(SIGNED_TOP_NAME).json
+	cp $(POWER_RUNS)/$(SIGNED_SLICE_NAME)/report.json $(POWER_CASE)/
+	cp $(POWER_RUNS)/$(SIGNED_SLICE_NAME)/activity/activity.tcl $(POWER_CASE)/activity/
+	head -n -1000 $(POWER_RUNS)/$(SIGNED_SLICE_NAME)/power/instances.tsv > $(POWER_CASE)/power/instances.tsv
 	tests/expect_fail.sh power_breakdown_short_table 'instances add up to' python3 tests/power_breakdown.py \
-		--level slice --run $(POWER_CASE) --netlist $(SLICE_BUILD)/final/vpp_slice.v
+		--level slice --run $(POWER_CASE) --netlist $(SIGNED_SLICE_BUILD)/final/vpp_slice.v
 
 # Until the top is routed this runs on its placement, where the layers cannot be judged and it fails.
 # The bad case runs first, so that it is seen while the routed top still misses the plan.
-BUS_PLAN_INPUTS = --def $(TOP_BUILD)/$(BUS_PLAN_STAGE)/arvensis_vpp.def \
-	--netlist $(TOP_BUILD)/$(BUS_PLAN_STAGE)/arvensis_vpp.v \
-	--slice-netlist $(SLICE_BUILD)/final/vpp_slice.v --slice-lef $(SLICE_BUILD)/abstract/vpp_slice.lef
+BUS_PLAN_INPUTS = --def $(BUS_PLAN_STAGE)/arvensis_vpp.def \
+	--netlist $(BUS_PLAN_STAGE)/arvensis_vpp.v \
+	--slice-netlist $(SIGNED_SLICE_BUILD)/final/vpp_slice.v --slice-lef $(SIGNED_SLICE_BUILD)/abstract/vpp_slice.lef
 
 bus-plan:
 	@mkdir -p $(CHECKS_BUILD)
@@ -129,24 +131,25 @@ bus-plan:
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff-slice: vpp_slice-final vpp_slice-abstract
-	signoff run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-slice: vpp_slice-eco-final
+	signoff run signoff/$(SLICE_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: arvensis_vpp-final
-	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-top: arvensis_vpp-eco-final
+	signoff run signoff/$(TOP_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
-	tests/run_all.sh handoff signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
+	tests/run_all.sh handoff eco-cases signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
 		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check flat-ports \
 		long-top long-slice wrap-slice vpp_slice-equiv-release vpp_slice-equiv-release-case \
-		arvensis_vpp-equiv-release power-breakdown
+		arvensis_vpp-equiv-release vpp_slice-eco-equiv vpp_slice-eco-equiv-case arvensis_vpp-eco-equiv \
+		arvensis_vpp-eco-equiv-case power-breakdown
 
 # Layout pictures for runs/pictures, made smaller to commit
 .PHONY: pictures
-pictures: vpp_slice-route-picture arvensis_vpp-route-picture
+pictures: vpp_slice-eco-picture arvensis_vpp-eco-picture
 	@mkdir -p runs/pictures
-	convert $(SLICE_BUILD)/route/vpp_slice.png -resize 480x -strip runs/pictures/$(SLICE_LEVEL).png
-	convert $(TOP_BUILD)/final/arvensis_vpp.png -resize 960x -strip runs/pictures/$(TOP_LEVEL).png
+	convert $(SIGNED_SLICE_BUILD)/final/vpp_slice.png -resize 480x -strip runs/pictures/$(SLICE_LEVEL).png
+	convert $(SIGNED_TOP_BUILD)/final/arvensis_vpp.png -resize 960x -strip runs/pictures/$(TOP_LEVEL).png
 
 # The derivative of release 1.1 (4 scaler taps)
 .PHONY: signoff-4tap function-4tap

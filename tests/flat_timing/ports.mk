@@ -2,13 +2,13 @@
 # The layouts are read as they stand, so that no flow stage runs from here.
 .PHONY: flat-ports
 
-PORTS_OUT ?= $(TOP_BUILD)/flat_ports
+PORTS_OUT ?= $(SIGNED_TOP_BUILD)/flat_ports
 PORTS_CASES = $(PORTS_OUT)/cases
 PORTS_ENV = PNR="$(PNR)" THREADS=4 \
-	FLAT_TOP_NETLIST=$(abspath $(TOP_BUILD)/final/arvensis_vpp.v) \
-	FLAT_TOP_SPEF=$(abspath $(TOP_BUILD)/final/arvensis_vpp.spef) \
-	FLAT_SLICE_NETLIST=$(abspath $(SLICE_BUILD)/final/vpp_slice.v) \
-	FLAT_SLICE_SPEF=$(abspath $(SLICE_BUILD)/final/vpp_slice.spef) \
+	FLAT_TOP_NETLIST=$(abspath $(SIGNED_TOP_BUILD)/final/arvensis_vpp.v) \
+	FLAT_TOP_SPEF=$(abspath $(SIGNED_TOP_BUILD)/final/arvensis_vpp.spef) \
+	FLAT_SLICE_NETLIST=$(abspath $(SIGNED_SLICE_BUILD)/final/vpp_slice.v) \
+	FLAT_SLICE_SPEF=$(abspath $(SIGNED_SLICE_BUILD)/final/vpp_slice.spef) \
 	FLAT_FUNC_SDC=$(abspath constraints/arvensis_vpp/func.sdc) \
 	FLAT_SHIFT_SDC=$(abspath constraints/arvensis_vpp/shift.sdc) \
 	FLAT_CAPTURE_SDC=$(abspath constraints/arvensis_vpp/capture.sdc)

@@ -5,6 +5,10 @@ WRAP_FULL_LIMIT_S ?= 7200
 
 .PHONY: long-top long-slice wrap-slice wrap-slice-full
 
+# The long runs build from the RTL that the release signs off
+long-top long-slice wrap-slice wrap-slice-full: export RTL_DIR := $(abspath $(SIGNED_RTL))
+long-top long-slice wrap-slice wrap-slice-full: eco-rtl
+
 # Two whole frames of the top, then its bad case
 long-top:
 	BUILD_DIR=$(BUILD)/long_top$(LEVEL_SUFFIX) tests/top_bench.sh --limit $(LONG_LIMIT_S) long_frames
