@@ -10,9 +10,8 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Hold gates open, bypass reset synchronizers and select the functional inputs
+# Bypass the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -43,6 +42,14 @@ set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 20.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
+# Scan enable
+# It stays free, because every clock gate now follows it: its paths to the scan flops and the
+# gates' test enables are timed against both clocks, in the tester's window after either edge.
+set_input_delay {*}$core -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
+
 # Scan chains
 # Chain 5 holds the pclk flops.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
@@ -59,8 +66,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[5]}]
 # Crossings between clk and pclk
 # The tester pulses clk or pclk in a capture cycle, never both, so no path from pclk to clk is
 # launched and captured in one cycle. Only that hold check is cut: the clk tree reaches the bridge
-# registers more than 3 ns after the pclk tree, and the check would miss by nearly as much. Setup
-# stays timed at the 40 ns period, and clk to pclk keeps its hold check, which it meets.
+# registers more than 3 ns after the pclk tree, and the check would miss by nearly as much. It also
+# covers scan_en timed against pclk at the clk gates, which a clk edge never meets in that cycle.
+# Setup stays timed at the 40 ns period, and clk to pclk keeps its hold check, which it meets.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets

@@ -7,9 +7,8 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.28 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Hold gates open, bypass reset synchronizers and select the functional inputs
+# Bypass the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -34,6 +33,12 @@ set capture_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error 
     fte_valid[*] fte_data[*]}]
 set_output_delay {*}$outside -max 20.0 $capture_outputs
 set_output_delay {*}$outside -min 0.0 $capture_outputs
+
+# Scan enable
+# It stays free, because every clock gate now follows it: its paths to the scan flops and the
+# gates' test enables are timed in the tester's window after each edge.
+set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]

@@ -87,6 +87,23 @@ set fh [open $out/${mode}_${corner}_hold.rpt w]; puts $fh $text; close $fh
 if {$setup_wns < 0} { flat_fail "setup misses by [format %.3f [sta::time_sta_ui $setup_wns]] ns" }
 if {$hold_wns < 0} { flat_fail "hold misses by [format %.3f [sta::time_sta_ui $hold_wns]] ns" }
 
+# Scan enable
+# It reaches every scan flop's enable and every clock gate's test enable. Shift holds it at 1,
+# the other modes time it against their clocks.
+if {$mode ne "shift"} {
+    foreach {delay check} {max setup min hold} {
+        set slacks [lmap end [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+            -group_path_count 1 -endpoint_path_count 1] { get_property $end slack }]
+        if {![llength $slacks]} {
+            flat_fail "no $check path from scan_en"
+            continue
+        }
+        set worst [tcl::mathfunc::min {*}$slacks]
+        figure scan_en_${check}_ns [format %.3f $worst]
+        if {$worst < 0} { flat_fail "scan_en misses $check by [format %.3f $worst] ns" }
+    }
+}
+
 # Register and SRAM clock pins of both levels
 # Registers are those that sign-off counts (rising clk, no clock gates), SRAMs by their clock pins.
 if {$mode ne "func"} finish

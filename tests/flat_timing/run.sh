@@ -42,6 +42,9 @@ for mode in func shift capture; do
             "$(value ${mode}_$corner hold_tns_ns)"
     done
 done
+for mode in func capture; do
+    echo "scan_en in $mode: setup $(value ${mode}_slow scan_en_setup_ns) at slow, hold $(value ${mode}_fast scan_en_hold_ns) at fast"
+done
 for corner in slow fast; do
     echo "clk at $corner: insertion $(value func_$corner clock_insertion_ns), skew $(value func_$corner clock_skew_ns)," \
         "mean $(value func_$corner clock_mean_ns) over $(value func_$corner clock_registers) registers" \
