@@ -20,6 +20,11 @@ checks=(
   signoff-function-slice
   signoff-function-top
   own-cases
+  function-eco
+  arvensis_vpp-eco-final
+  eco-cases
+  vpp_slice-eco-equiv
+  scan-capture
 )
 [ $# -gt 0 ] && checks=("$@")
 

@@ -2,6 +2,7 @@
 
 include tests/flat_timing/ports.mk
 include tests/long/long.mk
+include tests/scan/capture.mk
 
 export VERILATE
 export TEST_LOGS := $(BUILD)/test-logs$(LEVEL_SUFFIX)
@@ -142,7 +143,7 @@ signoff:
 		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check flat-ports \
 		long-top long-slice wrap-slice vpp_slice-equiv-release vpp_slice-equiv-release-case \
 		arvensis_vpp-equiv-release vpp_slice-eco-equiv vpp_slice-eco-equiv-case arvensis_vpp-eco-equiv \
-		arvensis_vpp-eco-equiv-case power-breakdown
+		arvensis_vpp-eco-equiv-case scan-capture power-breakdown
 
 # Layout pictures for runs/pictures, made smaller to commit
 .PHONY: pictures
@@ -150,6 +151,14 @@ pictures: vpp_slice-eco-picture arvensis_vpp-eco-picture
 	@mkdir -p runs/pictures
 	convert $(SIGNED_SLICE_BUILD)/final/vpp_slice.png -resize 480x -strip runs/pictures/$(SLICE_LEVEL).png
 	convert $(SIGNED_TOP_BUILD)/final/arvensis_vpp.png -resize 960x -strip runs/pictures/$(TOP_LEVEL).png
+
+# The ECO levels' lock, design and bench checks, for the continuous integration
+.PHONY: function-eco
+function-eco: eco-rtl
+	signoff run signoff/$(SLICE_ECO_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-$(SIGNED_SLICE_NAME)-function
+	signoff run signoff/$(TOP_ECO_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-$(SIGNED_TOP_NAME)-function
 
 # The derivative of release 1.1 (4 scaler taps)
 .PHONY: signoff-4tap function-4tap

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan flush bench generator"""
+"""Scan bench generator"""
 
 import argparse
 import re
@@ -50,6 +50,10 @@ def main():
     parser.add_argument("--clocks", default="clk,pclk")
     parser.add_argument("--resets", default="rst_n,presetn")
     parser.add_argument("--only", help="comma-separated chains to shift; the others are left out")
+    parser.add_argument("--own-clocks", action="store_true",
+                        help="give each clock port a pin of its own, <port>_pin, which the bench enables")
+    parser.add_argument("--random-inputs", action="store_true",
+                        help="drive the other inputs from primary_in, which the bench draws, rather than 0")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -85,22 +89,35 @@ def main():
         else:
             print(f"make_bench: chain {index} expects {lengths[index]} flops")
 
-    # Tie every other input low
+    # Clocks and resets from the bench, every other input low or at random
     clocks = args.clocks.split(",")
     resets = args.resets.split(",")
-    lines = [f"  {args.top} u_dut ("]
+    lines = []
+    if args.own_clocks:
+        for index, name in enumerate(clocks):
+            if name in widths:
+                lines.append(f"  wire {name}_pin = clk & clock_on[{index}];")
+    random_bits = 0
     connections = []
     for direction, name, width in ports:
         if name in clocks:
-            connections.append(f".{name}(clk)")
+            connections.append(f".{name}({name}_pin)" if args.own_clocks else f".{name}(clk)")
         elif name in resets:
             connections.append(f".{name}(rst_n)")
         elif name in ("scan_en", "test_mode", "scan_in", "scan_out"):
             connections.append(f".{name}({name})")
+        elif direction == "input" and args.random_inputs:
+            connections.append(f".{name}(primary_in[{random_bits + width - 1}:{random_bits}])")
+            random_bits += width
         elif direction == "input":
             connections.append(f".{name}({width}'d0)")
         else:
             connections.append(f".{name}()")
+    if args.random_inputs:
+        lines.append(f"  localparam int PRIMARY_BITS = {random_bits};")
+        lines.append(f"  logic [{max(random_bits, 1) - 1}:0] primary_in = '0;")
+        print(f"make_bench: {random_bits} input bits driven at random")
+    lines.append(f"  {args.top} u_dut (")
     lines.append("    " + ",\n    ".join(connections))
     lines.append("  );")
     with open(f"{args.out}/dut_instance.svh", "w") as handle:
