@@ -7,6 +7,9 @@ A second round later added cases R2-1 to R2-3. The floorplan of the 4-tap build 
 section Floorplan, 4-tap build) had the same review against the requirements, which added cases
 R3-1 to R3-4. The clock gating of release 1.3 (specification, section Clock gating) had the same
 review against the specification and the RTL of release 1.2, which added cases R4-1 to R4-7.
+Release 1.4's change of the gates' test enable (specification, sections Test and Release 1.4 ECO)
+had the same review against the patched RTL, the constraints and the ECO's layouts, which added
+cases R5-1 to R5-3.
 Every fix below is part of the Arvensis-VPP specification. The last column names the
 bench run, own test or flow run that covers the case. Every run named here has been made.
 
@@ -114,10 +117,12 @@ bench run, own test or flow run that covers the case. Every run named here has b
        sees a gate's enable. A die whose ``u_regs.u_access_gate`` enable is stuck at 0 passes every
        pattern, and in operation no head register access reaches its register
      - moderate
-     - none in this release: the plan holds every gate open in ``test_mode``. A stuck gate enable
-       is left to functional test, and the integration notes list it
-     - scan flush (``make arvensis_vpp-scan-flush``) and sign-off ``slack`` in the capture mode of
-       both levels. No run measures the fault coverage
+     - release 1.4: the test enable comes from ``scan_en`` alone, a metal-only ECO of release
+       1.3's layouts, so every gate follows its enable in capture. The read gates of the line
+       stores and FIFOs stay untestable by scan (R5-2)
+     - scan capture simulation with each gate's enable stuck at 0 and at 1 (``make scan-capture``):
+       before the ECO no stuck-at-0 is detected, after it every one with a flop that the tester
+       sees
    * - R4-2
      - the specification's Clock gating section counted a gate for each column buffer entry, while
        the column buffers take one gate each, opened by any write
@@ -150,8 +155,8 @@ bench run, own test or flow run that covers the case. Every run named here has b
      - ``scan_en`` or ``test_mode`` must reach the test enable of every gate, and every gated flop
        must stay on a chain
      - none
-     - none needed: every gate's test enable is ``scan_en`` or ``test_mode``, and every flip-flop of
-       both levels is a scan flop on a chain
+     - none needed: every gate's test enable is ``scan_en`` (``scan_en`` or ``test_mode`` up to
+       release 1.3), and every flip-flop of both levels is a scan flop on a chain
      - scan flush (``make arvensis_vpp-scan-flush``, six chains, 576 bits, none wrong)
    * - R4-6
      - an enable that reads a slice input which the sender changes on the clock edge. In a
@@ -168,6 +173,45 @@ bench run, own test or flow run that covers the case. Every run named here has b
      - none needed: the worst enable path, ``rst_n`` to the classifier's issue gate, keeps 0.76 ns
        at the slow corner
      - sign-off ``slack`` of both levels, flat timing (``make arvensis_vpp-flat-timing``)
+
+   * - R5-1
+     - a gate takes its clock up to 3.6 ns after the top's ``clk`` pin at the slow corner, while
+       ``scan_en`` reaches it in under 1 ns. A tester that raises ``scan_en`` 1 ns after the capture
+       edge at the pin changes it while the latch of ``u_cfg_master.u_cfg_gate`` is still open, so
+       the capture passes whatever the enable is, and the scan flops of the top take ``scan_in``.
+       The capture constraints held ``scan_en`` at 0, so no check saw it
+     - moderate
+     - ``scan_en`` is timed in capture at both levels, in the tester's window of 0 to 20 ns after
+       the registers' mean clock arrival, against ``clk`` and ``pclk``. The integration notes give
+       the rule at the pins: change ``scan_en`` from 4 ns to 20 ns after the rising edge that
+       pulsed
+     - sign-off ``slack`` and ``constrained`` of the ECO levels in capture mode, and flat timing
+       (``make arvensis_vpp-flat-timing``), which reports the worst setup and hold from ``scan_en``
+   * - R5-2
+     - the read data registers of the line stores and FIFOs load the macro's output, which a tester
+       sees as unknown. A stuck-at-0 read gate shows only in those bits, so no pattern detects it,
+       while the capture simulation, whose macros are empty shells with a fixed output, counted it as
+       detected
+     - moderate
+     - the capture simulation leaves every flop of memory read data out of its comparison, and
+       counts the 20 read gates (four in each slice, four FIFOs) as untestable by scan. The
+       integration notes list them for the memories' own test
+     - scan capture simulation (``make scan-capture``), which names each untestable gate
+   * - R5-3
+     - stale text: the capture constraints said that they hold the gates open, case R4-5 named
+       ``test_mode`` as a test enable, and the integration notes' open points still said that
+       ``test_mode`` holds every gate open
+     - minor
+     - the three texts describe the design after the ECO
+     - none; the texts were reread against the patch
+
+Cases of release 1.4 that were worked and held: shift to capture and back with ``scan_en`` changing
+while the clock is low and while it is high, since each gate's latch takes a change only while its
+clock is low and ``GCLK`` is the clock and the latch; capture with ``rst_n`` and ``presetn`` held high,
+where the ``!rst_n`` terms of ten enables are 0; the hold-only false path from ``pclk`` to ``clk``
+in capture, because no ``clk`` gate's enable comes from a ``pclk`` register; the four-state reset
+check, which holds ``test_mode`` and ``scan_en`` at 0, where both test enables are equal; and the
+first capture after power-up, whose latches the first shift clock sets to 1.
 
 Cases that were worked and held: the 10-line luma window and the chroma lag, the five-line chroma
 and deblocked stores, the ingress load of 35%, the 4-cycle source and egress latencies, the SRAM

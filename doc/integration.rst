@@ -443,10 +443,10 @@ the final netlists compared 576 bits with none wrong in both configurations
 ===================  ============  ======  ===================  ==========================================
 pin                  functional    shift   capture              effect
 ===================  ============  ======  ===================  ==========================================
-``test_mode``        0             1       1                    opens every clock gate and takes every
-                                                                reset from its pin, bypassing the
-                                                                synchronizers
+``test_mode``        0             1       1                    takes every reset from its pin,
+                                                                bypassing the synchronizers
 ``scan_en``          0             1       0                    selects the scan input of every flop
+                                                                and opens every clock gate
 ``rst_n``            as needed     1       1                    reaches the registers directly in test
                                                                 mode, so it must stay high during shift
                                                                 and capture
@@ -464,8 +464,19 @@ of setup and +52 ps of hold, and in the derivative +4.130 ns and +62 ps (the rel
 ``5ae942a``).
 
 In capture mode ``test_mode`` stays high and ``scan_en`` is low, so every flop takes its functional
-input and every clock gate stays open. Pulse either ``clk`` or ``pclk`` in each capture cycle, never
-both. The ``clk`` tree is balanced against the slices and reaches the bridge registers more than
+input and every clock gate follows its enable. A capture therefore tests the gates' enables too:
+a gated flop captures only where its gate's enable is high, as in operation. Pulse either ``clk``
+or ``pclk`` in each capture cycle, never both.
+
+Change ``scan_en`` only from 4.2 ns to 20 ns after the rising edge of the clock pin that pulsed
+last. Each gate's latch is transparent while the clock at the gate is low, and the value that it
+holds when that clock rises decides whether the pulse reaches its flops. The ``clk`` gates take
+their clock up to 3.6 ns after the pin at the slow corner, while ``scan_en`` reaches them in under
+1 ns, so a change right after the edge at the pin can still fall in an open latch. The flops'
+scan enables need the same hold after their own clock. The capture constraints time ``scan_en``
+against both clocks in this window: from the registers' mean clock arrival, which is 4.10 ns after
+the ``clk`` pin and 0.81 ns after the ``pclk`` pin at the slow corner, to 20 ns after it. In the
+functional mode ``scan_en`` keeps its 2 ns budget against ``clk``. The ``clk`` tree is balanced against the slices and reaches the bridge registers more than
 3 ns after the ``pclk`` tree at the slow corner, so with both clocks pulsed together the paths from
 ``pclk`` to ``clk`` would miss hold by up to 2.85 ns (2.68 ns in the derivative) in flat timing.
 The capture constraints therefore leave out that hold check and no other. Setup between the two
@@ -493,10 +504,11 @@ These points remain open or rest on estimates:
   the derivative), must be checked again in your chip timing.
 - The top's IR drop is an estimate, because the slices' currents come from their views. The power
   figures leave out glitch power.
-- Scan test does not observe the clock gates' enables, because ``test_mode`` holds every gate open
-  in capture as well as in shift. A die with a gate enable stuck at 0 passes every scan pattern,
-  while in operation the registers behind that gate never load (Arvensis-VPP design review record,
-  case R4-1). Such faults are left to your functional test of the block.
+- Scan test cannot observe the enables of the 20 read gates of the line stores and FIFOs (four in
+  each slice, one in front of each FIFO), because their flops hold only memory read data, which
+  the tester sees as unknown (Arvensis-VPP design review record, case R5-2). Such faults are left
+  to the memories' own test and to your functional test of the block. Every other gate's enable
+  stuck at 0 is detected by a capture since release 1.4.
 - The slice bench runs through the 16-bit wrap of the slice's sequence counts at both tap counts,
   from reset outside sign-off and from preloaded registers inside it (run records 07 and 08). The long
   runs of the top and of the slice's chroma count use an ideal source and sink.

@@ -430,9 +430,10 @@ skid queues (lanes, stations)          a word held or arriving
 
 A gate in front of registers with an asynchronous reset is also open while ``rst_n`` is low. A
 reset that is already low when the clock starts then acts in a zero-delay simulation too, where it
-has no falling edge. The test enable (``scan_en`` or ``test_mode``) holds every gate open, so that
-every flop shifts and captures on every test clock. No gate enable reads a ready input of a skid
-queue, which the sender may change on the clock edge.
+has no falling edge. The test enable is ``scan_en`` alone. It holds every gate open in shift, so
+that every flop shifts on every test clock, and lets every gate follow its enable in capture, so
+that a capture tests the enables too. No gate enable reads a ready input of a skid queue, which
+the sender may change on the clock edge.
 
 Gamma, the colour converter, the deinterlacer and interpolators, the vertical filters and the
 horizontal filter's products load whenever the output side advances, so they stay on the free
@@ -449,10 +450,24 @@ Every flop is on a scan chain, and no chain mixes ``clk`` and ``pclk``. The slic
 (``scan_in[3:0]``, ``scan_out[3:0]``). The top has six: chains 0 to 3 run through chain ``k`` of
 ``u_slice0`` to ``u_slice3`` in turn, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
 flops. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven
-by ``scan_en`` or ``test_mode``. In the ``shift`` mode both clock pins carry the 25 MHz shift clock,
-and ``test_mode`` holds every gate open and every reset synchronizer bypassed. The ``capture`` mode
-keeps ``test_mode`` high with ``scan_en`` low, and the tester pulses ``clk`` or ``pclk`` at 25 MHz,
-never both in one cycle. No chain ends on a synchronizer's first stage.
+by ``scan_en``. In the ``shift`` mode both clock pins carry the 25 MHz shift clock, ``scan_en``
+holds every gate open and ``test_mode`` bypasses every reset synchronizer. The ``capture`` mode
+keeps ``test_mode`` high with ``scan_en`` low, so every gate follows its enable, and the tester
+pulses ``clk`` or ``pclk`` at 25 MHz, never both in one cycle. No chain ends on a synchronizer's
+first stage.
+
+The gate's latch is transparent while the clock at the gate is low and holds from its rising
+edge. The value of ``scan_en`` that a gate sees when its clock rises therefore decides whether
+that pulse reaches its flops, and ``scan_en`` must be steady at every gate's test enable from a
+setup time before that edge to a hold time after it. A change while the gate's clock is high is
+taken only when the clock falls, so it cannot cut a pulse short. The gates take their clock later
+than the clock pin by the tree's insertion delay, so the capture mode times ``scan_en`` against
+both clocks in the tester's window after each edge, like the other ports, and the integration
+notes (section Test) give the window at the pins.
+
+Release 1.3 drove the test enable from ``scan_en`` or ``test_mode``, so every gate stayed open in
+capture as well. Release 1.4 changes only this, as a metal-only ECO of release 1.3's layouts
+(section Release 1.4 ECO).
 
 Size
 ----
@@ -661,3 +676,37 @@ on TopMetal1. The top adds Metal5 straps over each FIFO, TopMetal1 straps over t
 channels, and TopMetal2 straps over the whole die, with its supply pins on TopMetal2. The static
 IR-drop limit of 3% a rail is shared as 1.5% for each level, because the drops of the two levels
 add.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 takes every clock gate's test enable from ``scan_en`` alone (section Test). Release
+1.3's base layers are taken as taped out, so the change is made on release 1.3's final layouts of
+both levels and both configurations, by wiring alone. The RTL change is the patch in ``eco/``, and
+the released RTL and flow stay as they are, so that ``make`` still rebuilds release 1.3's
+databases as the ECO's start.
+
+At each level one two-input OR forms the test enable, ``scan_en | test_mode``, and a buffer tree
+carries it to the gates. Its other input already comes from ``scan_en`` through the port buffer.
+The ECO moves the OR's ``test_mode`` input onto that ``scan_en`` net, so the OR passes ``scan_en``
+alone, and no cell is added, removed or moved:
+
+=====  =====  ==========================================  ======================
+level  gates  net that loses the pin                      net that gains it
+=====  =====  ==========================================  ======================
+slice  58     ``test_mode`` through its port buffer       ``scan_en`` through its
+                                                          port buffer
+top    28     ``test_mode`` through two inverters, which  ``scan_en`` through its
+              also feeds the reset bypass and some of     port buffer
+              the slices' ``test_mode`` pins
+=====  =====  ==========================================  ======================
+
+Only the two nets at the OR are routed again. The old net loses only its vias from Metal1 and
+Metal2 at the pin, and a Metal2 wire that hangs from the pin alone. The rest of its branch stays
+as an open end, because removing it would change Metal4 and Metal5 for no gain. The router adds the
+new branch from the ``scan_en`` wires beside the pin. The change is thus held to Metal1, Via1,
+Metal2, Via2 and Metal3. Via3 and every mask above, and every base layer, stay as release 1.3
+drew them.
+
+The base layers carry no spare cells. A later metal-only ECO that needs new logic therefore can't
+be made on this base.
