@@ -7,6 +7,11 @@ SLICE_ECO_BUILD := $(SIGNED_SLICE_BUILD)
 TOP_ECO_LEVEL := $(TOP_LEVEL)_eco
 TOP_ECO_BUILD := $(SIGNED_TOP_BUILD)
 ECO_FLOW := flow/eco/rewire.tcl flow/eco/compare_def.py
+
+# The ECO writes its own folders and reads the released ones, which must stay as built
+ifneq ($(filter $(abspath $(SLICE_BUILD) $(TOP_BUILD)),$(abspath $(SLICE_ECO_BUILD) $(TOP_ECO_BUILD))),)
+$(error the ECO levels' build folders must differ from the released levels')
+endif
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RELEASE_13_MANIFEST := runs/handoff$(subst _,-,$(LEVEL_SUFFIX))-manifest-1.3.txt
 TECH_PLATFORM_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef

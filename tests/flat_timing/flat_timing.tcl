@@ -104,6 +104,22 @@ if {$mode ne "shift"} {
     }
 }
 
+# Hold at the data ports
+# These are the thinnest hold margins of the block, which the integration notes give.
+if {$mode eq "func" && $corner eq "fast"} {
+    foreach {key from to} [list ingress_hold_ns [get_ports {in_valid in_head* in_data*}] {} \
+            egress_hold_ns {} [get_ports {eg*_valid eg*_data*}]] {
+        set selection [expr {$from ne {} ? [list -from $from] : [list -to $to]}]
+        set slacks [lmap end [find_timing_paths {*}$selection -path_delay min -group_path_count 1 \
+            -endpoint_path_count 1] { get_property $end slack }]
+        if {![llength $slacks]} {
+            flat_fail "no timed path for $key"
+            continue
+        }
+        figure $key [format %.3f [tcl::mathfunc::min {*}$slacks]]
+    }
+}
+
 # Register and SRAM clock pins of both levels
 # Registers are those that sign-off counts (rising clk, no clock gates), SRAMs by their clock pins.
 if {$mode ne "func"} finish

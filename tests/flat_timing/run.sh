@@ -42,6 +42,7 @@ for mode in func shift capture; do
             "$(value ${mode}_$corner hold_tns_ns)"
     done
 done
+echo "data ports in func at fast: ingress hold $(value func_fast ingress_hold_ns), egress hold $(value func_fast egress_hold_ns)"
 for mode in func capture; do
     echo "scan_en in $mode: setup $(value ${mode}_slow scan_en_setup_ns) at slow, hold $(value ${mode}_fast scan_en_hold_ns) at fast"
 done
