@@ -77,7 +77,15 @@ tail -15 run.log
 case $status in
     0) echo "equiv: PASS, $NETLIST equals the RTL${GOLDEN_NAME:+ of $GOLDEN_NAME}" ;;
     1) echo "equiv: FAIL, not equivalent" ;;
-    2) echo "equiv: FAIL, no answer" ;;
+    2)
+        # Name the points that the diagnosis found to differ, which no proof has confirmed
+        differ=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("diagnosis") or {}; f = d.get("failing") or [{}]; print(d.get("failing_found", 0), " ".join("%s = %s" % item for item in (f[0].get("leaves") or {}).items()))' report.json 2>/dev/null || echo 0)
+        if [[ ${differ%% *} -gt 0 ]]; then
+            echo "equiv: FAIL, no answer, and ${differ%% *} compare points differ in runs (the first with ${differ#* })"
+        else
+            echo "equiv: FAIL, no answer"
+        fi
+        ;;
     *) echo "equiv: FAIL, exit $status" ;;
 esac
 exit $status
