@@ -145,7 +145,7 @@ TOP_ECO_EQUIV_NETLIST ?= $(TOP_ECO_BUILD)/final/$(TOP).v
 .PHONY: vpp_slice-eco-equiv vpp_slice-eco-equiv-case arvensis_vpp-eco-equiv arvensis_vpp-eco-equiv-case
 
 vpp_slice-eco-equiv: $(SLICE_ECO_BUILD)/final/done $(ECO_RTL)/done
-	GOLDEN_SOURCES="$(SLICE_ECO_RTL)" GOLDEN_NAME="the patched RTL" \
+	GOLDEN_SOURCES="$(SLICE_ECO_RTL)" GOLDEN_NAME="the ECO" \
 	$(call run_equiv,$(SLICE),$(SLICE_RTL),$(SLICE_MACROS),$(ECO_EQUIV_NETLIST),$(SLICE_BUILD)/synth/stages,$(SLICE_ECO_BUILD)/equiv)
 	EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' $(MAKE) --no-print-directory vpp_slice-eco-equiv-1.3
 
@@ -153,16 +153,18 @@ vpp_slice-eco-equiv: $(SLICE_ECO_BUILD)/final/done $(ECO_RTL)/done
 vpp_slice-eco-equiv-1.3:
 	$(call run_equiv_commit,$(SLICE),$(SLICE_RTL),$(SLICE_MACROS),$(ECO_EQUIV_NETLIST),$(SLICE_BUILD)/synth/stages,$(SLICE_ECO_BUILD)/equiv_1.3,$(RELEASE_13_COMMIT))
 
+# The slice's proof ends with no answer there, but its runs find the gates' inputs apart with
+# test_mode at 1, which the message must name.
 vpp_slice-eco-equiv-case: $(SLICE_BUILD)/final/done $(ECO_RTL)/done
-	tests/expect_fail.sh equiv_release_1.3_netlist 'equiv: FAIL, not equivalent' \
-		env GOLDEN_SOURCES="$(SLICE_ECO_RTL)" GOLDEN_NAME="the patched RTL" \
+	tests/expect_fail.sh equiv_release_1.3_netlist 'differ in runs (the first with test_mode = 1)' \
+		env GOLDEN_SOURCES="$(SLICE_ECO_RTL)" GOLDEN_NAME="the ECO" \
 		$(MAKE) --no-print-directory vpp_slice-equiv-netlist EQ_NETLIST=$(SLICE_BUILD)/final/$(SLICE).v \
 		EQ_WORK=$(SLICE_ECO_BUILD)/equiv_case
 
 arvensis_vpp-eco-equiv: private SLOW_CELL_LIB += $(SLICE_ECO_BUILD)/abstract/vpp_slice_slow.lib
 arvensis_vpp-eco-equiv: export CLOCKS := clk pclk
 arvensis_vpp-eco-equiv: $(TOP_ECO_BUILD)/final/done $(ECO_RTL)/done
-	GOLDEN_SOURCES="$(TOP_ECO_RTL)" GOLDEN_NAME="the patched RTL" \
+	GOLDEN_SOURCES="$(TOP_ECO_RTL)" GOLDEN_NAME="the ECO" \
 	$(call run_equiv,$(TOP),$(TOP_RTL),$(TOP_MACROS),$(TOP_ECO_EQUIV_NETLIST),$(TOP_BUILD)/synth/stages,$(TOP_ECO_BUILD)/equiv)
 	EQUIV_CONSTANTS='scan_en: 0, test_mode: 0' $(MAKE) --no-print-directory arvensis_vpp-eco-equiv-1.3
 
