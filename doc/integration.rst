@@ -5,8 +5,10 @@ Arvensis-VPP is delivered as one hardened block, ``arvensis_vpp``, that contains
 ``vpp_slice`` partitions and four input FIFOs. You place it next to the frame-buffer reader on its
 west side and the four display transmitters on its east side. This page gives what chip
 integration needs beyond the ports and registers of the Arvensis-VPP interface description. It
-describes release 1.3, and each figure names the run it comes from. Earlier releases are described
-in the Arvensis-VPP release notes.
+describes release 1.4, and each figure names the run it comes from. Release 1.4 is a metal-only
+ECO of release 1.3's layouts that moves one OR input at each level (Release 1.4 change note), so
+the figures of release 1.3's runs at commit ``5ae942a`` still hold, and the release runs at commit
+``e391109`` give the same ones. Earlier releases are described in the Arvensis-VPP release notes.
 
 The block comes in two configurations with the same ports, registers, clocks and modes. The default
 builds the slice with 2 scaler taps. The 4-tap derivative has the 4-tap vertical and horizontal
@@ -142,7 +144,7 @@ You need this table when you re-time the top with the slice's abstract. Every sl
 input or output delay against the mean arrival of ``clk`` at the slice's registers, 5.5 ns in the
 functional mode and 20 ns in shift and capture modes, with 0 ns for hold. The slack columns give
 the worst path through the group over the four instances in flat timing of both levels
-(``make flat-ports`` in the release runs at commit ``5ae942a``), setup at the slow corner
+(``make flat-ports`` in the release runs at commit ``e391109``), setup at the slow corner
 and hold at the fast one, in ns.
 
 .. list-table::
@@ -271,7 +273,7 @@ and hold at the fast one, in ns.
      - south, Metal4
      - 5.5 / 20
      - slice mean
-     - +2.881 ``u_slice3``
+     - +2.877 ``u_slice3``
      - +0.345 ``u_slice0``
      - +16.452 ``u_slice0``
      - +0.345 ``u_slice0``
@@ -293,14 +295,16 @@ Both hold columns come from the same fast corner and match to within 1 ps, becau
 depend on the period. In shift mode ``scan_en`` and ``test_mode`` are held at 1, and ``test_mode``
 takes the slices' reset from the ``rst_n`` pin, which is static and is not checked for hold.
 Capture mode keeps the budgets of shift mode, and ``make flat-ports`` gives every group the same
-worst slack in capture as in shift, to within 1 ps, in both configurations.
+worst slack in capture as in shift, to within 1 ps, in both configurations, but for the test inputs.
+There ``scan_en`` is timed in capture since release 1.4, and the worst capture setup is +15.618 ns
+(+15.164 ns in the derivative).
 The worst functional setup through the test inputs is the top's ``scan_en`` pin with its 2 ns
 budget. The lanes of ``u_slice0``'s west edge and lane 3 of ``u_slice0`` to ``u_slice2`` are tied
 or open at the top and carry no path.
 
 In the 4-tap derivative the groups keep their edges, layers and budgets. Flat timing of both levels
 of the derivative (``make flat-ports CONFIG=4tap`` in the release runs at commit
-``5ae942a``) gives these worst slacks through each group, in ns:
+``e391109``) gives these worst slacks through each group, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +390,7 @@ of the derivative (``make flat-ports CONFIG=4tap`` in the release runs at commit
      - +0.332 ``u_slice3``
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - in
-     - +2.452 ``u_slice0``
+     - +2.423 ``u_slice0``
      - +0.296 ``u_slice0``
      - +16.645 ``u_slice0``
      - +0.296 ``u_slice0``
@@ -474,9 +478,20 @@ holds when that clock rises decides whether the pulse reaches its flops. The ``c
 their clock up to 3.6 ns after the pin at the slow corner, while ``scan_en`` reaches them in under
 1 ns, so a change right after the edge at the pin can still fall in an open latch. The flops'
 scan enables need the same hold after their own clock. The capture constraints time ``scan_en``
-against both clocks in this window: from the registers' mean clock arrival, which is 4.10 ns after
-the ``clk`` pin and 0.81 ns after the ``pclk`` pin at the slow corner, to 20 ns after it. In the
-functional mode ``scan_en`` keeps its 2 ns budget against ``clk``. The ``clk`` tree is balanced against the slices and reaches the bridge registers more than
+against both clocks in this window: from the registers' mean clock arrival, which at the slow
+corner is 4.10 ns after the ``clk`` pin and 0.81 ns after the ``pclk`` pin (4.04 ns and 0.94 ns in
+the derivative), to 20 ns after it. In the functional mode ``scan_en`` keeps its 2 ns budget
+against ``clk``. Flat timing of both levels leaves ``scan_en`` these worst slacks, setup at the slow
+corner and hold at the fast one (``make arvensis_vpp-flat-timing`` in the release runs at commit
+``e391109``):
+
+==========================================  ==================  ==================
+``scan_en`` to the scan and test enables    2 taps              4 taps
+==========================================  ==================  ==================
+functional, setup / hold                    +1.773 / +0.065     +1.470 / +0.142
+capture, setup / hold                       +14.647 / +0.065    +14.389 / +0.142
+==========================================  ==================  ==================
+ The ``clk`` tree is balanced against the slices and reaches the bridge registers more than
 3 ns after the ``pclk`` tree at the slow corner, so with both clocks pulsed together the paths from
 ``pclk`` to ``clk`` would miss hold by up to 2.85 ns (2.68 ns in the derivative) in flat timing.
 The capture constraints therefore leave out that hold check and no other. Setup between the two
@@ -484,8 +499,8 @@ clocks stays timed at the 40 ns period in both directions, and the paths from ``
 keep their hold check, which they meet by 1.41 ns at the fast corner (1.35 ns in the derivative).
 Every other port keeps 20 ns on the tester's side as in shift, and ``rst_n`` and ``presetn`` stay
 high. ``capture.sdc`` in the views of both levels holds these constraints. In the release runs at
-commit ``5ae942a`` capture mode leaves these worst slacks, setup at the slow corner and hold
-at the fast one, in ns:
+commit ``e391109`` capture mode leaves these worst slacks, setup at the slow corner and hold at the
+fast one, in ns, the same as release 1.3's:
 
 ==========================================  ==================  ==================
 timing                                      2 taps              4 taps

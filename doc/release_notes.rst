@@ -7,6 +7,8 @@ and the runs that back it. Run records are in ``runs/records`` and are cited by 
 =======  ========  ===========  ====================================================================
 release  tag       commit       contents
 =======  ========  ===========  ====================================================================
+1.4      ``v1.4``  ``e391109``    A metal-only ECO of release 1.3 takes every clock gate's test
+                                enable from ``scan_en``, so that scan capture tests the enables.
 1.3      ``v1.3``  ``5ae942a``  Register enables move onto clock gates, which cuts each slice's
                                 power by more than half, and scan capture becomes a timed mode.
 1.2      ``v1.2``  ``245d948``  The 2-tap top is re-issued with 40 um channels between the slice
@@ -15,6 +17,35 @@ release  tag       commit       contents
 1.1      ``v1.1``  ``b036ff7``  The 4-tap derivative is added beside release 1.0.
 1.0      ``v1.0``  ``ab58950``  The 2-tap block.
 =======  ========  ===========  ====================================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is the annotated tag ``v1.4`` on commit ``e391109``. It is a metal-only ECO of release
+1.3's final layouts at both levels and in both configurations: release 1.3's base layers are taken
+as taped out (run record 09, Release 1.4 change note).
+
+In release 1.3 ``test_mode`` held every clock gate open in capture, so no scan pattern saw a gate's
+enable (design review R4-1). The patch in ``eco/`` sets ``test_enable = scan_en`` at both levels,
+and the ECO moves the ``test_mode`` input of the OR that forms the test enable onto its ``scan_en``
+net. Metal1, Via1, Metal2, Via2 and Metal3 change, two nets a level are routed again, and no cell is
+added, removed or moved. Each ECO level has its own sign-off configuration (``vpp_slice-eco``,
+``arvensis_vpp-eco`` and their 4-tap forms) with the same limits, a ``[frozen]`` table on release
+1.3's final DEF and the ECO's own goals. The capture constraints time ``scan_en`` in the tester's
+window (design review R5-1).
+
+A new scan capture simulation with each gate's enable stuck at 0 and at 1 detects none of the
+stuck-at-0 faults on release 1.3's netlists and every one on the ECO's, but for the read gates of
+the memories, whose flops hold memory read data (R5-2): 54 of 58 in the slice and 24 of 28 at the
+top, at both tap counts.
+
+Both configurations were rebuilt from empty build folders at commit ``e391109``.
+``make signoff SIGNOFF_FLAGS=--release`` and ``make signoff-4tap SIGNOFF_FLAGS=--release`` rebuilt
+release 1.3's layouts, found them equal to release 1.3's manifests, applied the ECO, gave SIGNOFF
+PASS at both ECO levels and passed every own check, and ``make handoff-all`` wrote both
+configurations' views (run record 09, `runs/handoff-manifest.txt <../runs/handoff-manifest.txt>`__,
+`runs/handoff-4tap-manifest.txt <../runs/handoff-4tap-manifest.txt>`__, Release 1.4 change note).
+The LEF of both levels and the functional and shift constraints are release 1.3's.
 
 Release 1.3
 -----------

@@ -10,22 +10,26 @@ registers, line lock and the egress ports.
 
 The block comes in two configurations of the same RTL, ports, clocks and modes. The default builds
 the slice with 2 scaler taps, the setting nearest the planned size. The 4-tap derivative has the
-levels `vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap` selects it. The releases
-and what each changed are in the [release notes](doc/release_notes.rst).
+levels `vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap` selects it. Release 1.4 is
+a metal-only ECO of release 1.3's layouts that takes every clock gate's test enable from `scan_en`,
+so that scan capture tests the gates' enables. Its levels have the suffix `_eco` in the build
+folder and `-eco` in sign-off. The releases and what each changed are in the
+[release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-The table gives the figures of release 1.3, the annotated tag `v1.3` on commit `5ae942a`. Each
-column comes from the release run named in its first row, made from an empty build folder at that
-commit, with its two sign-off runs and its own checks (excerpts in [runs/](runs/), run record 08).
-Flat figures cover both levels.
+The table gives the figures of release 1.4, the annotated tag `v1.4` on commit `e391109`. Each column
+comes from the release run named in its first row, made from an empty build folder at that commit,
+which rebuilds release 1.3's databases, applies the ECO and signs off the ECO levels, with their own
+checks (excerpts in [runs/](runs/), run record 09). Flat figures cover both levels.
 
 | target (requirements) | limit | 2-tap slice | 2-tap top, and flat | 4-tap slice | 4-tap top, and flat |
 |---|---|---|---|---|---|
-| release run, commit | | `make signoff`, `5ae942a` | `make signoff`, `5ae942a` | `make signoff-4tap`, `5ae942a` | `make signoff-4tap`, `5ae942a` |
-| core clock `clk`, setup at slow 1.08 V 125 C | 108 MHz, 280 ps uncertainty, 5% OCV | +0.634 ns | +1.538 ns, flat +0.638 ns | +0.590 ns | +1.289 ns, flat +0.576 ns |
+| release run, commit | | `make signoff`, `e391109` | `make signoff`, `e391109` | `make signoff-4tap`, `e391109` | `make signoff-4tap`, `e391109` |
+| core clock `clk`, setup at slow 1.08 V 125 C | 108 MHz, 280 ps uncertainty, 5% OCV | +0.634 ns | +1.537 ns, flat +0.638 ns | +0.590 ns | +1.289 ns, flat +0.576 ns |
 | hold at fast and slow | 50 ps uncertainty | +0.096 ns | +0.100 ns, flat +0.052 ns | +0.082 ns | +0.098 ns, flat +0.062 ns |
 | scan shift and capture, 25 MHz, setup / hold | met | +17.04 / +0.096 ns | +2.41 / +0.100 ns, flat +2.556 / +0.052 ns | +16.93 / +0.082 ns | +4.74 / +0.098 ns, flat +4.130 / +0.062 ns |
+| `scan_en` to every scan and gate test enable, functional / capture, setup / hold | timed | n/a | flat +1.773 / +0.065, +14.647 / +0.065 ns | n/a | flat +1.470 / +0.142, +14.389 / +0.142 ns |
 | APB `pclk` | 50 MHz, asynchronous | n/a | met, crossings bounded at 9.259 ns | n/a | met, crossings bounded at 9.259 ns |
 | clock insertion delay, skew over both levels | at most 5.1 ns, 0.8 ns | 1.82 ns, 0.23 ns | 4.01 ns, 0.35 ns flat | 1.72 ns, 0.19 ns | 3.92 ns, 0.31 ns flat |
 | registers on either side of a hop | within 0.2 ns | n/a | 0.173 ns worst, flat | n/a | 0.117 ns worst, flat |
@@ -33,6 +37,8 @@ Flat figures cover both levels.
 | outline | slice core 1:2 at 52%, 5 um die margin | core 1257.12 x 2517.48 um, die 1267.12 x 2527.48 um (3.203 mm2) | die 5350.08 x 2910.60 um (15.572 mm2) | core 1299.36 x 2596.86 um, die 1309.64 x 2609.42 um (3.417 mm2) | die 5519.04 x 2989.98 um (16.502 mm2) |
 | channels between slices | at most 40 um | n/a | 40.00 um between the dies, west margin 40.00 um, east margin 121.60 um | n/a | 40.00 um between the dies, west margin 40.00 um, east margin 120.48 um |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
+| ECO against release 1.3 (`frozen`) | goals: no cell added, removed, moved or resized, 2 nets rerouted | 0, 0, 0, 0, 2; Metal1 to Metal3, Via1 and Via2 changed | 0, 0, 0, 0, 2; the same masks | 0, 0, 0, 0, 2; the same masks | 0, 0, 0, 0, 2; the same masks |
+| scan capture with each gate enable stuck at 0 | R4-1: every one detected | 54 of 58 (1.3: 0), 4 read gates untestable | 24 of 28 (1.3: 0), 4 read gates untestable | 54 of 58 (1.3: 0) | 24 of 28 (1.3: 0) |
 | static IR drop | 1.5% a level, 3% in all | 0.043% | 0.112% (estimate) | 0.058% | 0.074% (estimate) |
 | power, workload bench, typical corner | goals of release 1.3: slice 10% under release 1.2, top's own logic not above it | 10.88 mW (goal 24.49, release 1.2 27.21) | 52.10 mW, own logic 7.77 mW (goal 9.30) | 14.19 mW (goal 29.14, release 1.2 32.38) | 65.27 mW, own logic 7.71 mW (goal 9.28) |
 | clock gating | none set | 3,999 of 4,900 flip-flops behind 58 gates | 916 of 1,322 of its own behind 28 gates | 4,445 of 5,609 behind 58 gates | 916 of 1,322 behind 28 gates |
@@ -40,38 +46,33 @@ Flat figures cover both levels.
 | line time (`FIGURE line_clocks`), head alignment (`FIGURE head_skew`) | at most 1,600 clocks, 0 | 1,408 | 1,415, 0 | 1,408 | 1,415, 0 |
 | cells, without buffers and ties | 19,000 planned a slice, about 28,300 corrected (record 01), ceiling 38,000. 9,000 planned at the top, ceiling 18,000 | 28,764 (30,713 with buffers) | 4,694 of its own, with buffers | 35,567 (37,701 with buffers) | 4,686 of its own, with buffers |
 | DRC and LVS | clean | DRC clean on the 590 main rules, as for any release over 10,000 cells, and LVS clean | DRC clean on 862 rules of the main and extra decks, the slices checked in their own run, and LVS clean | DRC clean on the 590 main rules, and LVS clean | DRC clean on 862 rules, the slices checked in their own run, and LVS clean |
-| bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 94.6%, 27 of 30 and 18 of 20 | 99.5% / 92.9%, 27 of 30 and 19 of 20 | 100.0% / 94.7%, 27 of 30 and 18 of 20 | 99.8% / 93.0%, 27 of 30 and 19 of 20 |
+| bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 94.6%, 28 of 30 and 18 of 20 | 99.5% / 92.9%, 27 of 30 and 19 of 20 | 100.0% / 94.7%, 28 of 30 and 18 of 20 | 99.8% / 93.0%, 27 of 30 and 20 of 20 |
 
 ## Status
 
-Release 1.3 is closed in both configurations. Both release runs at `5ae942a` gave SIGNOFF PASS
-with `--release` at both levels and passed every own check, the power goals and the capture mode
-included, and `tb/pending` lists no open item.
+Release 1.4 is closed in both configurations. Both release runs at `e391109` gave SIGNOFF PASS with
+`--release` at both ECO levels and passed every own check, the scan capture test, the ECO's start
+check against release 1.3's manifest and the proofs against release 1.3's RTL included, and
+`tb/pending` lists no open item. Release 1.3 stays buildable at `v1.3`, and `make` rebuilds its
+databases as the ECO's start.
 
 These points remain open:
 
-- Scan does not test the clock gates' enables: `test_mode` holds every gate open in capture too
-  (design review R4-1). A gate enable stuck at 0 passes every scan pattern and is left to
-  functional test.
-- The thinnest hold margins are in flat timing at the fast corner: +52 ps at the ingress ports of
-  the 2-tap block and +62 ps at the egress ports of the 4-tap block (integration notes, Hold at the
-  ingress and egress ports). The registers on either side of a hop differ by up to 0.173 ns
-  (0.2 ns allowed).
-- The top's IR drop is an estimate in both configurations, because the slices' power comes from
-  their timing views. Each slice's own drop is measured on its layout.
-- Mutants that no bench can reach survive, each with its reason in records 02 and 08. Two of
-  release 1.3's draws, slice #6 and the top's control #104 (#105 at 4 taps), sit in load
-  conditions that a gate now covers, and differ from the design only in test mode, as
-  `make vpp_slice-equiv-survivors` proves (record 08).
-- Sign-off's `rtl` check leaves some compare points of each slice to random cycles rather than a
-  proof. The project's own equivalence runs prove both levels' netlists equal to the RTL.
-- The slice bench of sign-off compares only the first lines of a 480i field. Whole frames are
-  compared by the long and wrap runs, which `make signoff` runs outside `signoff run`. The long runs
-  use an ideal source and sink, each wrap run uses one seed, and `make signoff` runs the wrap case
-  from preloaded counters, not the 50-minute run from reset.
-- Comparing the chroma count without its modulus in the chroma room check is caught by the wrap run
-  at 4 taps but not at 2 taps, where no run of whole frames can show it (record 07).
-- The design rule decks ran without the density rules, since the block carries no metal fill.
+- Scan cannot test the enables of the 20 read gates of the line stores and FIFOs, whose flops hold
+  only memory read data (design review R5-2). A stuck-at-1 enable in front of flops that keep their
+  own load condition is a power fault that no pattern sees: 52 of the slice's gates, 20 of the top's.
+- The base layers carry no spare cells, so a later metal-only ECO that needs new logic can't be
+  made on this base. The ECO leaves the cut `test_mode` wiring as an open end on its net.
+- The thinnest hold margins are in flat timing at the fast corner: +52 ps at the 2-tap ingress ports
+  and +62 ps at the 4-tap egress ports. A hop's registers differ by up to 0.173 ns (0.2 ns allowed).
+  The top's IR drop is an estimate, because the slices' power comes from their timing views.
+- Mutants that no bench can reach survive, each with its reason in records 02, 08 and 09, and
+  sign-off's `rtl` check leaves some compare points of each slice to random cycles, where the
+  project's own equivalence runs give proofs.
+- Whole frames are compared only by the long and wrap runs outside `signoff run`, with an ideal
+  source and sink and one seed each. The 2-tap wrap run can't show the chroma room check compared
+  without its modulus (record 07). The design rule decks ran without the density rules, since the
+  block carries no metal fill.
 
 ## Documents
 
@@ -83,7 +84,8 @@ These points remain open:
 | [doc/design_review.rst](doc/design_review.rst) | the review's failing cases, fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, pins, power, clock, test |
 | [doc/release_notes.rst](doc/release_notes.rst) | the releases, their commits and tags, what each changed and the runs behind it |
-| [runs/README.rst](runs/README.rst), [runs/records](runs/records) | the table of runs, and the records of the runs that decided something (record 01 to 08) |
+| [doc/change_note_1.4.rst](doc/change_note_1.4.rst) | release 1.4's ECO for chip integration: masks, nets, views and what to redo |
+| [runs/README.rst](runs/README.rst), [runs/records](runs/records) | the table of runs, and the records of the runs that decided something (record 01 to 09) |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
 ## Building and testing
@@ -94,11 +96,12 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (14 checks, 15 minutes on a clean clone of commit `fd6aae0` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off and function sign-off of both levels, bad cases |
-| `make signoff`, `make signoff-4tap` | rebuild both levels of the 2-tap or 4-tap configuration to GDS and the hand-off views, run `signoff run` on the slice and then the top, and the own checks (flat timing, scan flush, four-state reset, hold-buffer area, bus plan, latency, floorplan, port groups, long runs, wrap run, equivalence with release 1.2's RTL, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars |
+| `make test` | the test command of the continuous integration (19 checks, 26 minutes on a clean clone of commit `a871142` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels and both 2-tap ECO levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off and function sign-off of both levels, the 2-tap ECO from release 1.3's rebuilt layouts with its bad cases and the slice's proofs, the scan capture test, bad cases |
+| `make signoff`, `make signoff-4tap` | rebuild release 1.3's layouts of the 2-tap or 4-tap configuration, check them against release 1.3's manifest, apply the ECO at both levels, write the hand-off views, run `signoff run` on the ECO slice and then the ECO top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan, port groups, long runs, wrap run, equivalence with release 1.2's and release 1.3's RTL and with the patched RTL, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
 | `make power-breakdown`, `make vpp_slice-equiv-release`, `make vpp_slice-equiv-survivors` | the power of each level by unit with the clock-gating coverage; the proof that the synthesized slice equals release 1.2's RTL (`arvensis_vpp-equiv-release` for the top); and the proof that each gate-masked mutation survivor differs from the design only in test mode |
+| `make vpp_slice-eco-final`, `make arvensis_vpp-eco-final`, `make scan-capture` | the ECO of each level from release 1.3's final layout, with its start check and DEF comparison; the scan capture test of both levels before and after the ECO, with its bad case |
 | `make long-top`, `make long-slice`, `make wrap-slice`, `make wrap-slice-full` | the long runs (two whole frames of the top, 34 frames of a slice), and the slice across the 16-bit wraps of its sequence counts from preloaded counters (about 1.5 minutes) or from reset (273 frames, about 50 minutes), each with its bad cases |
 
 Every target takes `CONFIG=2tap` (the default) or `CONFIG=4tap`, which selects the configuration
