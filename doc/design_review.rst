@@ -183,7 +183,7 @@ bench run, own test or flow run that covers the case. Every run named here has b
      - moderate
      - ``scan_en`` is timed in capture at both levels, in the tester's window of 0 to 20 ns after
        the registers' mean clock arrival, against ``clk`` and ``pclk``. The integration notes give
-       the rule at the pins: change ``scan_en`` from 4 ns to 20 ns after the rising edge that
+       the rule at the pins: change ``scan_en`` from 4.2 ns to 20 ns after the rising edge that
        pulsed
      - sign-off ``slack`` and ``constrained`` of the ECO levels in capture mode, and flat timing
        (``make arvensis_vpp-flat-timing``), which reports the worst setup and hold from ``scan_en``

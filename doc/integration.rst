@@ -470,7 +470,25 @@ of setup and +52 ps of hold, and in the derivative +4.130 ns and +62 ps (the rel
 In capture mode ``test_mode`` stays high and ``scan_en`` is low, so every flop takes its functional
 input and every clock gate follows its enable. A capture therefore tests the gates' enables too:
 a gated flop captures only where its gate's enable is high, as in operation. Pulse either ``clk``
-or ``pclk`` in each capture cycle, never both.
+or ``pclk`` in each capture cycle, never both. The ``clk`` tree is balanced against the slices
+and reaches the bridge registers more than 3 ns after the ``pclk`` tree at the slow corner, so
+with both clocks pulsed together the paths from ``pclk`` to ``clk`` would miss hold by up to
+2.85 ns (2.68 ns in the derivative) in flat timing.
+The capture constraints therefore leave out that hold check and no other. Setup between the two
+clocks stays timed at the 40 ns period in both directions, and the paths from ``clk`` to ``pclk``
+keep their hold check, which they meet by 1.41 ns at the fast corner (1.35 ns in the derivative).
+Every other port keeps 20 ns on the tester's side as in shift, and ``rst_n`` and ``presetn`` stay
+high. ``capture.sdc`` in the views of both levels holds these constraints. In the release runs at
+commit ``e391109`` capture mode leaves these worst slacks, setup at the slow corner and hold at the
+fast one, in ns, the same as release 1.3's but for 1 ps of flat hold in the derivative:
+
+==========================================  ==================  ==================
+timing                                      2 taps              4 taps
+==========================================  ==================  ==================
+slice sign-off, setup / hold                +17.041 / +0.096    +16.931 / +0.082
+top sign-off with the slice views           +2.415 / +0.100     +4.739 / +0.098
+flat, both levels                           +2.556 / +0.052     +4.130 / +0.062
+==========================================  ==================  ==================
 
 Change ``scan_en`` only from 4.2 ns to 20 ns after the rising edge of the clock pin that pulsed
 last. Each gate's latch is transparent while the clock at the gate is low, and the value that it
@@ -490,24 +508,6 @@ corner and hold at the fast one (``make arvensis_vpp-flat-timing`` in the releas
 ==========================================  ==================  ==================
 functional, setup / hold                    +1.773 / +0.065     +1.470 / +0.142
 capture, setup / hold                       +14.647 / +0.065    +14.389 / +0.142
-==========================================  ==================  ==================
- The ``clk`` tree is balanced against the slices and reaches the bridge registers more than
-3 ns after the ``pclk`` tree at the slow corner, so with both clocks pulsed together the paths from
-``pclk`` to ``clk`` would miss hold by up to 2.85 ns (2.68 ns in the derivative) in flat timing.
-The capture constraints therefore leave out that hold check and no other. Setup between the two
-clocks stays timed at the 40 ns period in both directions, and the paths from ``clk`` to ``pclk``
-keep their hold check, which they meet by 1.41 ns at the fast corner (1.35 ns in the derivative).
-Every other port keeps 20 ns on the tester's side as in shift, and ``rst_n`` and ``presetn`` stay
-high. ``capture.sdc`` in the views of both levels holds these constraints. In the release runs at
-commit ``e391109`` capture mode leaves these worst slacks, setup at the slow corner and hold at the
-fast one, in ns, the same as release 1.3's:
-
-==========================================  ==================  ==================
-timing                                      2 taps              4 taps
-==========================================  ==================  ==================
-slice sign-off, setup / hold                +17.041 / +0.096    +16.931 / +0.082
-top sign-off with the slice views           +2.415 / +0.100     +4.739 / +0.098
-flat, both levels                           +2.556 / +0.052     +4.130 / +0.063
 ==========================================  ==================  ==================
 
 What is not signed off

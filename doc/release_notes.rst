@@ -7,7 +7,7 @@ and the runs that back it. Run records are in ``runs/records`` and are cited by 
 =======  ========  ===========  ====================================================================
 release  tag       commit       contents
 =======  ========  ===========  ====================================================================
-1.4      ``v1.4``  ``e391109``    A metal-only ECO of release 1.3 takes every clock gate's test
+1.4      ``v1.4``  ``e391109``  A metal-only ECO of release 1.3 takes every clock gate's test
                                 enable from ``scan_en``, so that scan capture tests the enables.
 1.3      ``v1.3``  ``5ae942a``  Register enables move onto clock gates, which cuts each slice's
                                 power by more than half, and scan capture becomes a timed mode.

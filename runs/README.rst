@@ -417,3 +417,93 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - n/a
      - 3.165 / 15.46, 3.374 / 16.39
+   * - ECO trials on the 2-tap slice's released database (record 09)
+     - 331b3ea scripts before their commit
+     - rewired and routed in 2 s; with the pin moved inside an incremental session the router rerouted the whole ``scan_en`` net (Metal2 to Metal5 changed); with the move before it, ``DRT-0073`` until the old net's vias were cut off the pin; then two nets and Metal1 to Metal3 only; slack from the flow's own timing
+     - +0.638
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 3.165
+   * - ECO of the 2-tap top and of both 4-tap levels (record 09)
+     - 331b3ea scripts before their commit
+     - the router took the 2-tap top's cut branch off as a dead end (Via3 to Metal5 changed), so the stage writes it back; the 4-tap slice's cut left a Metal2 wire on the pin (``DRT-0073``) and then a lone via (Metal2 minimum area); the 4-tap top's trace stopped at a delay cell; after these, two nets a level and Metal1 to Metal3, Via1, Via2; slack from the flow's own timing
+     - +1.709 / +0.590 / +1.289
+     - 0
+     - +0.081 / +0.082 / +0.098
+     - 0
+     - 0
+     - 15.46 / 3.374 / 16.39
+   * - first whole sign-off of ``vpp_slice-eco``
+     - 735cba8
+     - SIGNOFF FAIL on ``record`` alone, which has no row for a new name; ``frozen``: 0 cells added, removed, moved, resized, 2 nets rerouted
+     - +0.634
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 3.165
+   * - ``signoff run --only slack,sdc,constrained,exceptions,clocks,crossings`` on both 2-tap ECO levels with ``scan_en`` timed in capture (design review R5-1)
+     - 65a24d1
+     - passed; capture setup / hold unchanged, +17.04 / +0.096 (slice) and +2.41 / +0.100 (top)
+     - +0.634 / +1.537
+     - 0
+     - +0.096 / +0.100
+     - n/a
+     - n/a
+     - 3.165 / 15.46
+   * - ``make scan-capture`` at both tap counts on release 1.3's and the ECO's netlists (record 09)
+     - c06a56f
+     - before: 0 of 58 and 0 of 28 stuck-at-0 faults detected; after: 54 of 58 and 24 of 28, the 4 read gates a level untestable; bad case caught; 198 s and 308 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff-4tap SIGNOFF_FLAGS=--record`` in one build folder (record 09)
+     - 65a24d1 (2 taps), a871142 (4 taps)
+     - SIGNOFF PASS on all four ECO levels, figures recorded in e391109; of the own checks only the slice's equivalence bad case failed, its proof ending with no answer (mended in 2ed8c64 and 63cd03c)
+     - +0.634 / +1.537, +0.590 / +1.289
+     - 0
+     - +0.096 / +0.100, +0.082 / +0.098
+     - 0
+     - 0
+     - 3.165 / 15.46, 3.374 / 16.39
+   * - ``.ci/run`` on a clean clone with an empty home folder
+     - a871142
+     - 19 of 19 checks in 25.5 minutes, the 2-tap ECO's start check against release 1.3's manifest included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (runs/make-signoff-1.4.txt, record 09)
+     - e391109
+     - 25 of 25 steps in 5,187 s; release 1.3's layouts rebuilt equal to its manifest, the ECO applied, SIGNOFF PASS with ``--release`` on ``vpp_slice-eco`` and ``arvensis_vpp-eco``, ``lock``, ``frozen`` and ``record`` included, every own check passed
+     - +0.634 / +1.537
+     - 0
+     - +0.096 / +0.100
+     - 0
+     - 0
+     - 3.165 / 15.46
+   * - release 1.4, ``make signoff-4tap SIGNOFF_FLAGS=--release`` from an empty build folder, its layouts built first by ``make handoff CONFIG=4tap`` (runs/make-signoff-4tap-1.4.txt, record 09)
+     - e391109
+     - 25 of 25 steps in 5,495 s; release 1.3's layouts rebuilt equal to its manifest, the ECO applied, SIGNOFF PASS with ``--release`` on ``vpp_slice_4tap-eco`` and ``arvensis_vpp_4tap-eco``, ``lock``, ``frozen`` and ``record`` included, every own check passed
+     - +0.590 / +1.289
+     - 0
+     - +0.082 / +0.098
+     - 0
+     - 0
+     - 3.374 / 16.39
+   * - release 1.4, ``make handoff-all`` and ``make pictures`` in the 2-tap release run's build folder (record 09)
+     - e391109
+     - 40 views, the derivative's built there from nothing and byte for byte those of the 4-tap release run (runs/handoff-manifest.txt, runs/handoff-4tap-manifest.txt); against release 1.3, LEF, functional and shift constraints unchanged; the pictures in runs/pictures byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3.165 / 15.46, 3.374 / 16.39

@@ -18,10 +18,10 @@ folder and `-eco` in sign-off. The releases and what each changed are in the
 
 ## Targets and results
 
-The table gives the figures of release 1.4, the annotated tag `v1.4` on commit `e391109`. Each column
-comes from the release run named in its first row, made from an empty build folder at that commit,
-which rebuilds release 1.3's databases, applies the ECO and signs off the ECO levels, with their own
-checks (excerpts in [runs/](runs/), run record 09). Flat figures cover both levels.
+The table gives the figures of release 1.4, the annotated tag `v1.4` on commit `e391109`. Each
+column comes from the release run named in its first row, made from an empty build folder at that
+commit, which rebuilds release 1.3's databases, applies the ECO and signs off the ECO levels, with
+their own checks (excerpts in [runs/](runs/), run record 09). Flat figures cover both levels.
 
 | target (requirements) | limit | 2-tap slice | 2-tap top, and flat | 4-tap slice | 4-tap top, and flat |
 |---|---|---|---|---|---|
@@ -44,7 +44,7 @@ checks (excerpts in [runs/](runs/), run record 09). Flat figures cover both leve
 | clock gating | none set | 3,999 of 4,900 flip-flops behind 58 gates | 916 of 1,322 of its own behind 28 gates | 4,445 of 5,609 behind 58 gates | 916 of 1,322 behind 28 gates |
 | FIFO read to slice input, slice output to port | at most 5 cycles, equal for all heads | n/a | 4 and 4 cycles on every head | n/a | 4 and 4 cycles on every head |
 | line time (`FIGURE line_clocks`), head alignment (`FIGURE head_skew`) | at most 1,600 clocks, 0 | 1,408 | 1,415, 0 | 1,408 | 1,415, 0 |
-| cells, without buffers and ties | 19,000 planned a slice, about 28,300 corrected (record 01), ceiling 38,000. 9,000 planned at the top, ceiling 18,000 | 28,764 (30,713 with buffers) | 4,694 of its own, with buffers | 35,567 (37,701 with buffers) | 4,686 of its own, with buffers |
+| cells, without buffers and ties, in release 1.3's netlists, which the ECO keeps | 19,000 planned a slice, about 28,300 corrected (record 01), ceiling 38,000. 9,000 planned at the top, ceiling 18,000 | 28,764 (30,713 with buffers) | 4,694 of its own, with buffers | 35,567 (37,701 with buffers) | 4,686 of its own, with buffers |
 | DRC and LVS | clean | DRC clean on the 590 main rules, as for any release over 10,000 cells, and LVS clean | DRC clean on 862 rules of the main and extra decks, the slices checked in their own run, and LVS clean | DRC clean on the 590 main rules, and LVS clean | DRC clean on 862 rules, the slices checked in their own run, and LVS clean |
 | bench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.7% / 94.6%, 28 of 30 and 18 of 20 | 99.5% / 92.9%, 27 of 30 and 19 of 20 | 100.0% / 94.7%, 28 of 30 and 18 of 20 | 99.8% / 93.0%, 27 of 30 and 20 of 20 |
 
@@ -96,7 +96,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (19 checks, 26 minutes on a clean clone of commit `a871142` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels and both 2-tap ECO levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off and function sign-off of both levels, the 2-tap ECO from release 1.3's rebuilt layouts with its bad cases and the slice's proofs, the scan capture test, bad cases |
+| `make test` | the test command of the continuous integration (19 checks, 25 minutes on a clean clone of commit `e391109` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels and both 2-tap ECO levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off and function sign-off of both levels, the 2-tap ECO from release 1.3's rebuilt layouts with its bad cases and the slice's proofs, the scan capture test, bad cases |
 | `make signoff`, `make signoff-4tap` | rebuild release 1.3's layouts of the 2-tap or 4-tap configuration, check them against release 1.3's manifest, apply the ECO at both levels, write the hand-off views, run `signoff run` on the ECO slice and then the ECO top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan, port groups, long runs, wrap run, equivalence with release 1.2's and release 1.3's RTL and with the patched RTL, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
