@@ -6,9 +6,10 @@ Arvensis-VPP is delivered as one hardened block, ``arvensis_vpp``, that contains
 west side and the four display transmitters on its east side. This page gives what chip
 integration needs beyond the ports and registers of the Arvensis-VPP interface description. It
 describes release 1.4, and each figure names the run it comes from. Release 1.4 is a metal-only
-ECO of release 1.3's layouts that moves one OR input at each level (Release 1.4 change note), so
-the figures of release 1.3's runs at commit ``5ae942a`` still hold, and the release runs at commit
-``e391109`` give the same ones. Earlier releases are described in the Arvensis-VPP release notes.
+ECO of release 1.3's layouts that moves one OR input at each level (Release 1.4 change note). The
+figures that name release 1.3's runs at commit ``5ae942a`` are also those of the release runs at
+commit ``e391109``. Where the ECO moved a figure, the page gives the new one and names
+``e391109``. Earlier releases are described in the Arvensis-VPP release notes.
 
 The block comes in two configurations with the same ports, registers, clocks and modes. The default
 builds the slice with 2 scaler taps. The 4-tap derivative has the 4-tap vertical and horizontal

@@ -27,7 +27,8 @@ The stage starts from release 1.3's final database, which make rebuilds with the
 ``flow/eco/check_start.py`` first compares the rebuilt GDS, netlist, parasitics, LEF and the three
 Liberty views of the level with release 1.3's hand-off manifest (``runs/handoff-manifest-1.3.txt``,
 ``runs/handoff-4tap-manifest-1.3.txt``), sizes and SHA-256 included. Every file of every level
-matched, on this machine and in the continuous integration's clean clone.
+matched in both release runs, and the 2-tap levels' files also in the continuous integration's
+clean clone, which builds only that configuration.
 
 The router keeps every sound wire and routes only what a changed pin needs, so the net that gains
 the pin keeps its wiring and gets a short branch from the ``scan_en`` wires beside the OR. The net
