@@ -68,10 +68,10 @@ APB
 ~~~
 
 Transfers follow AMBA APB3. ``pready`` is low while ``presetn`` is low. Global registers answer in
-the access phase's first clock. A head register access waits for the bridge (about 12 ``pclk``
-cycles). An address that no register decodes reads zero, ignores a write and ends with
-``pslverr``. An access to a head register while the core domain is in reset ends at once with
-``pslverr`` and changes nothing.
+the access phase's first clock. A head or memory test register access waits for the bridge (about
+12 ``pclk`` cycles). An address that no register decodes reads zero, ignores a write and ends with
+``pslverr``. An access to a head or memory test register while the core domain is in reset ends at
+once with ``pslverr`` and changes nothing.
 
 Registers
 ---------
@@ -116,37 +116,75 @@ A write to CONTROL or a gamma knot takes effect at once, on the next pixel that 
 To change a curve without a visible seam, write it during the blanking lines. A STATUS flag that is
 set in the same clock as a write that clears it stays set.
 
+Memory test registers (``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These registers lie on the ``clk`` side of the bridge, like the head registers, so an access waits
+for the bridge, and one made while the core domain is in reset ends at once with ``pslverr``.
+Offsets from ``0x120`` to ``0x13C`` read zero and ignore writes, without an error. Index k is 0 to 3
+for the slices and 4 for the FIFOs.
+
+=========  ====================  ======  =====  =====================================================
+address    name                  access  reset  function
+=========  ====================  ======  =====  =====================================================
+``0x100``  MBIST_START           WO      0      writing 1 to bit k starts test k; reads zero
+``0x104``  MBIST_STATUS          RO      0      bits [4:0] ``busy``, [12:8] ``done``, [20:16]
+                                                ``refused``, bit k + 0, 8 or 16 for test k
+``0x108``  MBIST_FAIL            RO      0      bit 4h + m is line store m of slice h, bit 16 + h
+                                                is FIFO h, sticky
+``0x10C``  MBIST_FAIL_ADDR_0     RO      0      slice 0: bit 31 a fail was found, bits [9:0] the
+                                                first failing address
+``0x110``  MBIST_FAIL_ADDR_1     RO      0      slice 1, as above
+``0x114``  MBIST_FAIL_ADDR_2     RO      0      slice 2, as above
+``0x118``  MBIST_FAIL_ADDR_3     RO      0      slice 3, as above
+``0x11C``  MBIST_FAIL_ADDR_FIFO  RO      0      FIFOs: bit 31 a fail was found, bits [7:0] the first
+                                                failing address of any FIFO
+=========  ====================  ======  =====  =====================================================
+
+``busy`` is high from the clock after an accepted start until the test's end is seen at the top.
+``done``, the fail flags and the failing address are set by a test and cleared by the next accepted
+start of the same test and by ``rst_n``. ``refused`` is set by a refused start and cleared the same
+way. The sequence, the test times and the rules for a start are in the Arvensis-VPP specification,
+section Memory test.
+
 Slice ports
 -----------
 
-==================  ======  =====  ==================================================================
-port                dir     width  function
-==================  ======  =====  ==================================================================
-``clk``             in      1      core clock
-``rst_n``           in      1      reset, active low; the top's synchronized core reset
-``line_start``      in      1      strobe, one clock, registered at the slice's input
-``frame_start``     in      1      high with ``line_start`` on a frame's first line
-``src_valid``       in      1      a stream word from the head's FIFO
-``src_data``        in      32     the word
-``src_credit``      out     1      one pulse for each word that leaves the input queue
-``cfg_valid``       in      1      one-clock register access
-``cfg_write``       in      1      1 write, 0 read
-``cfg_addr``        in      7      word offset
-``cfg_wdata``       in      32     write data
-``cfg_rvalid``      out     1      read data valid, one clock, exactly 2 clocks after ``cfg_valid``
-``cfg_rdata``       out     32     read data
-``status_error``    out     1      any STATUS flag set
-``ftw_valid``       in      3      west lanes 0 to 2
-``ftw_data``        in      96     lane ``j`` in bits ``[32j+31:32j]``
-``ftw_ready``       out     3      west lane ready
-``fte_valid``       out     4      east lanes 0 to 3; lane 0 is this slice's own output
-``fte_data``        out     128    lane ``j`` in bits ``[32j+31:32j]``
-``fte_ready``       in      4      east lane ready
-``scan_en``         in      1      scan shift enable
-``test_mode``       in      1      test mode
-``scan_in``         in      4      scan chain inputs
-``scan_out``        out     4      scan chain outputs, tied low before insertion
-==================  ======  =====  ==================================================================
+====================  ======  =====  ==================================================================
+port                  dir     width  function
+====================  ======  =====  ==================================================================
+``clk``               in      1      core clock
+``rst_n``             in      1      reset, active low; the top's synchronized core reset
+``line_start``        in      1      strobe, one clock, registered at the slice's input
+``frame_start``       in      1      high with ``line_start`` on a frame's first line
+``src_valid``         in      1      a stream word from the head's FIFO
+``src_data``          in      32     the word
+``src_credit``        out     1      one pulse for each word that leaves the input queue
+``cfg_valid``         in      1      one-clock register access
+``cfg_write``         in      1      1 write, 0 read
+``cfg_addr``          in      7      word offset
+``cfg_wdata``         in      32     write data
+``cfg_rvalid``        out     1      read data valid, one clock, exactly 2 clocks after ``cfg_valid``
+``cfg_rdata``         out     32     read data
+``status_error``      out     1      any STATUS flag set
+``mbist_start``       in      1      one-clock pulse that starts the memory test, registered at the
+                                     slice's input
+``mbist_busy``        out     1      memory test running
+``mbist_done``        out     1      memory test ended, held until the next start
+``mbist_fail``        out     4      sticky fail of line store m (0 luma A, 1 luma B, 2 chroma,
+                                     3 deblocked)
+``mbist_fail_addr``   out     10     address of the test's first failing read
+``ftw_valid``         in      3      west lanes 0 to 2
+``ftw_data``          in      96     lane ``j`` in bits ``[32j+31:32j]``
+``ftw_ready``         out     3      west lane ready
+``fte_valid``         out     4      east lanes 0 to 3; lane 0 is this slice's own output
+``fte_data``          out     128    lane ``j`` in bits ``[32j+31:32j]``
+``fte_ready``         in      4      east lane ready
+``scan_en``           in      1      scan shift enable
+``test_mode``         in      1      test mode
+``scan_in``           in      4      scan chain inputs
+``scan_out``          out     4      scan chain outputs, tied low before insertion
+====================  ======  =====  ==================================================================
 
 Lane ``j`` at the west edge leaves at the east edge as lane ``j + 1``, after one station. A station,
 an aligner and a port register are each a two-entry queue with a registered ready, so a word moves
@@ -176,4 +214,9 @@ one head's FIFO full                              its ready bit falls; other hea
 needed lines not yet written at ``line_start``    ``underflow``; line produced on time, pixels undefined
 format change between frames                      taken from the next frame's header at its frame start
 STATUS write in the clock a flag is set           the flag stays set
+memory test start after head h has streamed       refused, ``refused[h]`` set; nothing else changes
+memory test start while the same test runs        ignored
+``rst_n`` during a memory test                    the test stops, every memory test register reads 0
+``presetn`` during a memory test                  the test goes on; registers keep their values
+ingress word for a head or FIFO under test        not taken, ``in_ready`` is low until the test ends
 ================================================  =====================================================

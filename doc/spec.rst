@@ -466,8 +466,145 @@ both clocks in the tester's window after each edge, like the other ports, and th
 notes (section Test) give the window at the pins.
 
 Release 1.3 drove the test enable from ``scan_en`` or ``test_mode``, so every gate stayed open in
-capture as well. Release 1.4 changes only this, as a metal-only ECO of release 1.3's layouts
-(section Release 1.4 ECO).
+capture as well. Release 1.4 changed only this, as a metal-only ECO of release 1.3's layouts
+(section Release 1.4 ECO), and release 1.5 has it in the RTL.
+
+Memory test
+-----------
+
+Each of the 20 SRAMs is tested at speed on ``clk`` in the functional mode by a built-in self-test
+(BIST). One controller in each slice tests its four line stores in parallel, and one at the top
+tests the four FIFOs. You start the tests and read their results through the top's memory test
+registers (Arvensis-VPP interface, Memory test registers).
+
+Sequence
+~~~~~~~~
+
+A test runs March C- twice, first on the solid background and then on the checkerboard. Port A
+writes and port B reads, as in operation.
+
+==============  ===========================================================================
+background      data ``D`` written and expected
+==============  ===========================================================================
+solid           ``0x0000_0000`` at every address
+checkerboard    ``0x5555_5555`` at even addresses, ``0xAAAA_AAAA`` at odd addresses
+==============  ===========================================================================
+
+=========  =========  =======================================
+element    order      operations at each address
+=========  =========  =======================================
+M0         up         write ``D``
+M1         up         read ``D``, write ``~D``
+M2         up         read ``~D``, write ``D``
+M3         down       read ``D``, write ``~D``
+M4         down       read ``~D``, write ``D``
+M5         down       read ``D``
+=========  =========  =======================================
+
+Up runs from address 0 to N-1 and down from N-1 to 0 (N = 1,024 in a slice, 256 in a FIFO). The
+controller issues one operation a clock. A read of an address is followed in the next clock by the
+write of the same address, so no clock reads and writes one address on both ports. A background
+takes 10N operations and a test 20N. A test leaves every memory holding the checkerboard
+background.
+
+Test time
+~~~~~~~~~
+
+The controller takes a start one clock after it is registered. Operation k (0 to 20N-1) stands at
+the macro's pins in the clock after edge 1 + k and is performed at edge 2 + k. The wrapper's read
+data register takes a read at edge 3 + k, the compare register at edge 4 + k, and the controller's
+fail flags and failing address at edge 5 + k. Done rises and busy falls at edge 20N + 4.
+
+Edge 0 is the edge at which the slice's input register samples ``mbist_start``, or at which the
+top's register block takes the start of the FIFO test.
+
+=============================================================  =============  =============
+event                                                          slice          FIFOs
+=============================================================  =============  =============
+done, after edge 0                                             20,484 clocks  5,124 clocks
+done seen in ``MBIST_STATUS``, after the start write's edge    20,486 clocks  5,124 clocks
+=============================================================  =============  =============
+
+At 108 MHz a slice test takes 190 us and the FIFO test 47 us. The slices and the FIFOs can be
+tested together.
+
+Compare and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The wrapper of each SRAM holds a test collar. While a test runs, the collar takes the macro's
+functional pins (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_DIN``, ``B_MEN``, ``B_REN``, ``B_ADDR``)
+from the controller's command instead of the function. The command carries the operation, the
+address and whether the data is ``D`` or its complement, and the collar forms the 32-bit word
+itself, so only 15 command wires (13 at a FIFO) reach each macro. The compare is made on the
+wrapper's registered read data, the register that the function reads, so a test also covers the
+read gate, its enable and the read data register. The collar registers one error bit a clock,
+and the controller keeps a sticky fail flag for each macro and the address of the first failing
+read.
+
+The macros' own BIST pins stay tied inactive. Using them would put a second clock pin
+(``*_BIST_CLK``) on every macro, and the macro's timing view times ``B_DOUT`` from ``B_CLK``
+alone. The collar's multiplexers instead sit on the macro's input paths, which have several
+nanoseconds to spare and need hold delay in any case. The read data path, the tightest of the
+design, is unchanged.
+
+==============================================================  ========  ========  ============================
+left untested                                                   1024x32   256x32    reason
+==============================================================  ========  ========  ============================
+functional inputs of the collar's multiplexers, and the logic   56        52        no scan flop sees a macro
+in front of them                                                                    input, and a test drives the
+                                                                                    other input
+tied pins ``*_BIST_*``, ``A_BM``, ``B_BM``, ``A_DLY``,          258       254       tied by design
+``B_DLY``, ``A_REN``, ``B_WEN``, ``B_DIN``
+``A_DOUT``                                                      32        32        open, port A only writes
+==============================================================  ========  ========  ============================
+
+The multiplexer inputs that neither scan nor the memory test reaches number 16 x 56 + 4 x 52 =
+1,104 in the whole block. Scan tests the collars' and the controllers' own logic with the rest of
+the design.
+
+While ``scan_en`` is high the collar holds ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN`` low, so
+the macros stay idle in shift. In capture they follow their inputs.
+
+The controllers and the collars' compare registers take their clock through gates that open only
+on a start and while a test runs, so they add almost nothing to the power of the workload.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+A test destroys the memories' contents, so it runs only on heads that have not streamed since the
+last core reset. A head has streamed once a word for it has transferred at the ingress port, or a
+``line_lock`` strobe has been registered at its pin, since ``rst_n`` ended. A start of slice h's
+test is refused if head h has streamed, a transfer for head h in the same clock as the start
+included. A start of the FIFO test is refused if any head has streamed. A refused start sets the
+controller's ``refused`` flag and changes nothing else.
+
+An accepted start of slice h's test holds ``in_ready[h]`` low from the next clock until the test
+ends, and an accepted FIFO test holds every bit of ``in_ready`` low, so no word reaches a memory
+under test. A start of a test that is already running is ignored. The running test and its result
+are unaffected, and ``refused`` stays as it was.
+
+=====================================  ==========================================================
+case                                   outcome
+=====================================  ==========================================================
+start while head h streams             refused, ``refused[h]`` set, the head runs on unaffected
+FIFO start after any ingress word      refused, ``refused[4]`` set
+start while the same test runs         ignored
+several starts in one write            each is taken or refused on its own, the tests run together
+``line_lock`` strobe during a test     lines run as usual with undefined pixels and ``underflow``;
+                                       the test's result is unaffected
+``rst_n`` alone in mid-test            every controller, collar and memory test register returns
+                                       to reset and the test stops, the memories' contents are
+                                       undefined, accesses during the reset end with ``pslverr``
+                                       and the first access after the core leaves reset reads
+                                       ``MBIST_STATUS`` as 0
+``presetn`` alone in mid-test          the test goes on and the registers keep their values;
+                                       ``pready`` is low during the reset, and the first access
+                                       after it is served through the bridge
+after a test                           the memories hold the checkerboard background and the heads
+                                       are as after reset, so you start a head by streaming to it
+=====================================  ==========================================================
+
+To test a head again after it has streamed, assert ``rst_n`` first.
 
 Size
 ----
@@ -543,7 +680,8 @@ SRAMs
 ~~~~~
 
 Every SRAM has ``A_DLY`` and ``B_DLY`` tied high, its BIST inputs tied inactive and its bit masks
-tied to all ones, behind a wrapper. The 1024x32 read is the tightest path of the design.
+tied to all ones, behind a wrapper whose test collar multiplexes its functional inputs (section
+Memory test). The 1024x32 read is the tightest path of the design.
 
 ==============================  =====================================================
 item                            figure
