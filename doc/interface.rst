@@ -206,7 +206,9 @@ APB access to a head while ``rst_n`` is low       ends at once with ``pslverr``;
 ``presetn`` while a head access is in the bridge  the ``cfg_`` access is issued in full or not at all;
                                                   the APB transfer is abandoned with the reset
 ``rst_n`` while a head access is in the bridge    ``pslverr`` if the core side had not taken it;
-                                                  otherwise it ends normally and the reset clears it
+                                                  otherwise it ends normally and the reset clears
+                                                  it, or ends with ``pslverr`` where the reset
+                                                  comes before the acknowledge has crossed
 two heads ready, one offer                        the reader chooses; the order between heads is free
 one head's FIFO full                              its ready bit falls; other heads go on
 ``egN_ready`` low during a line                   head N holds; other heads go on; no pixel is lost
@@ -214,7 +216,9 @@ one head's FIFO full                              its ready bit falls; other hea
 needed lines not yet written at ``line_start``    ``underflow``; line produced on time, pixels undefined
 format change between frames                      taken from the next frame's header at its frame start
 STATUS write in the clock a flag is set           the flag stays set
-memory test start after head h has streamed       refused, ``refused[h]`` set; nothing else changes
+memory test start after head h has streamed       refused, ``refused[h]`` set; the write ends
+                                                  without ``pslverr``; nothing else changes
+write to a read-only memory test register         ignored, without ``pslverr``
 memory test start while the same test runs        ignored
 ``rst_n`` during a memory test                    the test stops, every memory test register reads 0
 ``presetn`` during a memory test                  the test goes on; registers keep their values

@@ -389,9 +389,13 @@ reset                       what it does
 both                        Everything returns to its reset state.
 ==========================  ============================================================================
 
-No port accepts a transfer while the logic behind it is in reset. Every ready output is low during
-a reset and rises on the first clock edge after it, so a word offered in the first clock after a
-reset waits one clock and is then taken. An APB access that starts in the first ``pclk`` cycle
+No port accepts a transfer while the logic behind it is in reset. The core domain leaves reset on
+the fourth rising edge of ``clk`` after the ``rst_n`` pin rises, after two synchronizer stages and
+two distribution registers. Every ready output is low during a reset and rises on the first clock
+edge after it, so a word offered in the first clock after a reset waits one clock and is then
+taken. The ``pclk`` side sees the core out of reset when ``CORE_STATUS`` bit 0 reads 0, a few
+``pclk`` cycles later, and until then an access to a head or memory test register ends with
+``pslverr``. An APB access that starts in the first ``pclk`` cycle
 after ``presetn`` ends is served with a few more wait states.
 
 Clock gating
@@ -487,8 +491,15 @@ writes and port B reads, as in operation.
 background      data ``D`` written and expected
 ==============  ===========================================================================
 solid           ``0x0000_0000`` at every address
-checkerboard    ``0x5555_5555`` at even addresses, ``0xAAAA_AAAA`` at odd addresses
+checkerboard    ``0x0000_0000`` where address bits 0 and 2 are equal, ``0xFFFF_FFFF`` where
+                they differ
 ==============  ===========================================================================
+
+The macros' rows are decoded from address bits [9:2] (1024x32) or [7:2] (256x32) and their four
+columns from bits [1:0], with the bits of a word interleaved between the columns, as the macro
+datasheet gives its organization. Cells that are neighbours in a row thus differ in address bit 0
+and neighbours in a column in address bit 2, so the checkerboard gives every cell the opposite
+value of its four neighbours.
 
 =========  =========  =======================================
 element    order      operations at each address
@@ -565,8 +576,14 @@ the design.
 While ``scan_en`` is high the collar holds ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN`` low, so
 the macros stay idle in shift. In capture they follow their inputs.
 
-The controllers and the collars' compare registers take their clock through gates that open only
-on a start and while a test runs, so they add almost nothing to the power of the workload.
+The controllers and the collars' compare registers take their clock through gates that open on a
+start, while a test runs and while ``rst_n`` is low, so they add almost nothing to the power of the
+workload.
+
+The collar leaves the function's view of the memory alone. A read that the function did not issue
+is never shown to it as valid, because the function takes its read valid from its own pipeline. A
+FIFO test therefore sends no word to a slice, and a slice test sets no head STATUS flag unless a
+``line_lock`` strobe arrives during it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -574,14 +591,17 @@ Requests that meet
 A test destroys the memories' contents, so it runs only on heads that have not streamed since the
 last core reset. A head has streamed once a word for it has transferred at the ingress port, or a
 ``line_lock`` strobe has been registered at its pin, since ``rst_n`` ended. A start of slice h's
-test is refused if head h has streamed, a transfer for head h in the same clock as the start
-included. A start of the FIFO test is refused if any head has streamed. A refused start sets the
-controller's ``refused`` flag and changes nothing else.
+test is refused if head h has streamed, a transfer for head h or a strobe registered in the same
+clock as the start included. A start of the FIFO test is refused if any head has streamed. A
+refused start sets the test's ``refused`` flag and changes nothing else. Its APB write ends
+normally, without ``pslverr``.
 
-An accepted start of slice h's test holds ``in_ready[h]`` low from the next clock until the test
-ends, and an accepted FIFO test holds every bit of ``in_ready`` low, so no word reaches a memory
-under test. A start of a test that is already running is ignored. The running test and its result
-are unaffected, and ``refused`` stays as it was.
+An accepted start of slice h's test holds ``in_ready[h]`` low from the next clock until the top
+sees the slice's done rise, and an accepted FIFO test holds every bit of ``in_ready`` low until
+the FIFO test's done rises, so no word reaches a memory under test. The top clears its copies of
+a test's done, fail flags and failing address at the test's accepted start, so a done left from
+an earlier test never ends a new one. A start of a test that is already running is ignored, even
+if its head has streamed since, and ``refused`` stays as it was.
 
 =====================================  ==========================================================
 case                                   outcome
@@ -594,14 +614,15 @@ several starts in one write            each is taken or refused on its own, the 
                                        the test's result is unaffected
 ``rst_n`` alone in mid-test            every controller, collar and memory test register returns
                                        to reset and the test stops, the memories' contents are
-                                       undefined, accesses during the reset end with ``pslverr``
-                                       and the first access after the core leaves reset reads
-                                       ``MBIST_STATUS`` as 0
+                                       undefined, accesses end with ``pslverr`` until
+                                       ``CORE_STATUS`` bit 0 reads 0, and the first access after
+                                       that reads ``MBIST_STATUS`` as 0
 ``presetn`` alone in mid-test          the test goes on and the registers keep their values;
                                        ``pready`` is low during the reset, and the first access
                                        after it is served through the bridge
-after a test                           the memories hold the checkerboard background and the heads
-                                       are as after reset, so you start a head by streaming to it
+after a test                           the memories hold the checkerboard background; if no strobe
+                                       came during the test the heads are as after reset, so you
+                                       start a head by streaming to it
 =====================================  ==========================================================
 
 To test a head again after it has streamed, assert ``rst_n`` first.
