@@ -83,7 +83,8 @@ module arvensis_vpp (
   logic [31:0]  align3_data [3];
   logic         align3_ready [3];
 
-  assign test_enable = scan_en | test_mode;
+  // Open the clock gates in shift alone, so that capture tests their enables
+  assign test_enable = scan_en;
 
   // Synchronize the resets
   vpp_core_reset u_core_reset (
