@@ -54,6 +54,7 @@ module arvensis_vpp (
   logic [127:0] src_data;
   logic [3:0]   src_credit;
   logic         req;
+  logic         held_core;
   logic [1:0]   held_head;
   logic [6:0]   held_addr;
   logic         held_write;
@@ -239,6 +240,7 @@ module arvensis_vpp (
     .status_error (status_flags),
     .core_rst_n   (core_rst_n),
     .req          (req),
+    .held_core    (held_core),
     .held_head    (held_head),
     .held_addr    (held_addr),
     .held_write   (held_write),
@@ -253,6 +255,7 @@ module arvensis_vpp (
     .test_enable  (test_enable),
     .apb_rst_n    (apb_rst_n),
     .req          (req),
+    .held_core    (held_core),
     .held_head    (held_head),
     .held_addr    (held_addr),
     .held_write   (held_write),
@@ -265,6 +268,8 @@ module arvensis_vpp (
     .cfg_wdata    (cfg_wdata),
     .cfg_rvalid   (cfg_rvalid),
     .cfg_rdata    (cfg_rdata),
+    .core_write   (),
+    .core_rdata   (32'd0),
     .status_error (status_error),
     .status_flags (status_flags)
   );

@@ -16,6 +16,7 @@ module vpp_apb_slave (
   input  logic [3:0]  status_error,
   input  logic        core_rst_n,
   output logic        req,
+  output logic        held_core,
   output logic [1:0]  held_head,
   output logic [6:0]  held_addr,
   output logic        held_write,
@@ -39,9 +40,11 @@ module vpp_apb_slave (
   logic [3:0]  status_sync;
   logic        access_start;
   logic        global_sel;
+  logic        core_sel;
   logic        head_sel;
-  logic        head_start;
-  logic        head_done;
+  logic        bridge_sel;
+  logic        bridge_start;
+  logic        bridge_done;
   logic        immediate;
   logic        respond;
   logic        error;
@@ -87,14 +90,16 @@ module vpp_apb_slave (
   // Decode the access
   assign access_start = psel & ~pready_q & ~req_q;
   assign global_sel   = ~paddr[11] & (paddr[10:4] == 7'd0);
+  assign core_sel     = ~paddr[11] & (paddr[10:6] == 5'b00100);
   assign head_sel     = paddr[11];
+  assign bridge_sel   = head_sel | core_sel;
 
-  // Start a head access only after the previous handshake has drained
-  assign head_start = access_start & head_sel & ~core_in_reset & ~ack_sync;
-  assign head_done  = req_q & (ack_sync | core_in_reset);
-  assign immediate  = access_start & (~head_sel | core_in_reset);
-  assign respond    = immediate | head_done;
-  assign error      = immediate ? (head_sel | ~global_sel) : core_in_reset;
+  // Start a bridge access only after the previous handshake has drained
+  assign bridge_start = access_start & bridge_sel & ~core_in_reset & ~ack_sync;
+  assign bridge_done  = req_q & (ack_sync | core_in_reset);
+  assign immediate    = access_start & (~bridge_sel | core_in_reset);
+  assign respond      = immediate | bridge_done;
+  assign error        = immediate ? (bridge_sel | ~global_sel) : core_in_reset;
 
   always_comb begin
     case (paddr[3:2])
@@ -109,7 +114,7 @@ module vpp_apb_slave (
     response_data = 32'd0;
     if (immediate && global_sel && !pwrite) begin
       response_data = global_rdata;
-    end else if (head_done && !core_in_reset && !held_write) begin
+    end else if (bridge_done && !core_in_reset && !held_write) begin
       response_data = rdata;
     end
   end
@@ -123,9 +128,9 @@ module vpp_apb_slave (
     end else begin
       pready_q  <= respond;
       pslverr_q <= respond & error;
-      if (head_start) begin
+      if (bridge_start) begin
         req_q <= 1'b1;
-      end else if (head_done) begin
+      end else if (bridge_done) begin
         req_q <= 1'b0;
       end
     end
@@ -145,12 +150,13 @@ module vpp_apb_slave (
   // Hold the request without reset so the clk side never sees it change
   vpp_clock_gate u_request_gate (
     .clk         (pclk),
-    .enable      (head_start),
+    .enable      (bridge_start),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
+    held_core  <= ~paddr[11];
     held_head  <= paddr[10:9];
     held_addr  <= paddr[8:2];
     held_write <= pwrite;

@@ -6,6 +6,7 @@ module vpp_cfg_master (
   input  logic         test_enable,
   input  logic         apb_rst_n,
   input  logic         req,
+  input  logic         held_core,
   input  logic [1:0]   held_head,
   input  logic [6:0]   held_addr,
   input  logic         held_write,
@@ -18,6 +19,8 @@ module vpp_cfg_master (
   output logic [31:0]  cfg_wdata,
   input  logic [3:0]   cfg_rvalid,
   input  logic [127:0] cfg_rdata,
+  output logic         core_write,
+  input  logic [31:0]  core_rdata,
   input  logic [3:0]   status_error,
   output logic [3:0]   status_flags
 );
@@ -32,6 +35,8 @@ module vpp_cfg_master (
   logic        armed_q;
   logic        ack_q;
   logic [3:0]  cfg_valid_q;
+  logic        core_write_q;
+  logic        core_q;
   logic [1:0]  head_q;
   logic        cfg_write_q;
   logic [6:0]  cfg_addr_q;
@@ -73,21 +78,24 @@ module vpp_cfg_master (
 
   // Take a request only after req was seen low
   assign issue     = (state_q == Idle) & armed_q & req_sync & apb_alive;
-  assign read_done = (state_q == Read) & cfg_rvalid[head_q];
+  assign read_done = (state_q == Read) & (core_q | cfg_rvalid[head_q]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q     <= Idle;
-      armed_q     <= 1'b0;
-      ack_q       <= 1'b0;
-      cfg_valid_q <= 4'd0;
+      state_q      <= Idle;
+      armed_q      <= 1'b0;
+      ack_q        <= 1'b0;
+      cfg_valid_q  <= 4'd0;
+      core_write_q <= 1'b0;
     end else if (!apb_alive) begin
-      state_q     <= Idle;
-      armed_q     <= ~req_sync;
-      ack_q       <= 1'b0;
-      cfg_valid_q <= 4'd0;
+      state_q      <= Idle;
+      armed_q      <= ~req_sync;
+      ack_q        <= 1'b0;
+      cfg_valid_q  <= 4'd0;
+      core_write_q <= 1'b0;
     end else begin
-      cfg_valid_q <= issue ? 4'(1) << held_head : 4'd0;
+      cfg_valid_q  <= (issue && !held_core) ? 4'(1) << held_head : 4'd0;
+      core_write_q <= issue & held_core & held_write;
       case (state_q)
         Idle: begin
           armed_q <= ~req_sync;
@@ -114,6 +122,7 @@ module vpp_cfg_master (
   end
 
   // Register the cfg bus once per access
+  // A core register access takes the same bus without a cfg_valid, and is served here.
   vpp_clock_gate u_cfg_gate (
     .clk         (clk),
     .enable      (issue),
@@ -122,6 +131,7 @@ module vpp_cfg_master (
   );
 
   always_ff @(posedge cfg_clk) begin
+    core_q      <= held_core;
     head_q      <= held_head;
     cfg_write_q <= held_write;
     cfg_addr_q  <= held_addr;
@@ -137,7 +147,7 @@ module vpp_cfg_master (
   );
 
   always_ff @(posedge rdata_clk) begin
-    rdata_q <= cfg_rdata[32*head_q+:32];
+    rdata_q <= core_q ? core_rdata : cfg_rdata[32*head_q+:32];
   end
 
   // Register the status flags, which the slices form with gates, so that only
@@ -153,6 +163,7 @@ module vpp_cfg_master (
   assign ack          = ack_q;
   assign rdata        = rdata_q;
   assign cfg_valid    = cfg_valid_q;
+  assign core_write   = core_write_q;
   assign cfg_write    = cfg_write_q;
   assign cfg_addr     = cfg_addr_q;
   assign cfg_wdata    = cfg_wdata_q;
