@@ -3,6 +3,8 @@
   "files": [
     "rtl/config/4tap/vpp_config_pkg.sv",
     "rtl/common/vpp_clock_gate.sv",
+    "rtl/common/vpp_mbist.sv",
+    "rtl/common/vpp_mbist_collar.sv",
     "rtl/common/vpp_reset_sync.sv",
     "rtl/common/vpp_skid.sv",
     "rtl/common/vpp_slot_pkg.sv",
@@ -38,6 +40,7 @@
     "rtl/top/vpp_fifo_reader.sv",
     "rtl/top/vpp_ingress.sv",
     "rtl/top/vpp_line_lock.sv",
+    "rtl/top/vpp_mbist_regs.sv",
     "rtl/top/vpp_sram_256x32.sv"
   ],
   "inc": [],

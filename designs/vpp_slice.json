@@ -3,6 +3,8 @@
   "files": [
     "rtl/config/2tap/vpp_config_pkg.sv",
     "rtl/common/vpp_clock_gate.sv",
+    "rtl/common/vpp_mbist.sv",
+    "rtl/common/vpp_mbist_collar.sv",
     "rtl/common/vpp_reset_sync.sv",
     "rtl/common/vpp_skid.sv",
     "rtl/common/vpp_slot_pkg.sv",
