@@ -24,6 +24,11 @@ module vpp_slice #(
   output logic [3:0]   fte_valid,
   output logic [127:0] fte_data,
   input  logic [3:0]   fte_ready,
+  input  logic         mbist_start,
+  output logic         mbist_busy,
+  output logic         mbist_done,
+  output logic [3:0]   mbist_fail,
+  output logic [9:0]   mbist_fail_addr,
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [3:0]   scan_in,
@@ -78,6 +83,15 @@ module vpp_slice #(
   logic [9:0]   deblocked_rd_addr;
   logic [31:0]  deblocked_rd_data;
 
+  logic         mbist_start_q;
+  logic         bist_active;
+  logic         bist_write;
+  logic         bist_read;
+  logic [9:0]   bist_addr;
+  logic         bist_invert;
+  logic         bist_checker;
+  logic [3:0]   bist_error;
+
   // Register the line strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +103,8 @@ module vpp_slice #(
     end
   end
 
-  assign test_enable = scan_en | test_mode;
+  // Open the clock gates in shift alone, and leave test_mode an unread pin of the outline
+  assign test_enable = scan_en;
   assign scan_out    = 4'b0000;
 
   // Input side
@@ -190,49 +205,109 @@ module vpp_slice #(
     .status_error     (status_error)
   );
 
-  // Line stores
+  // Register the memory test start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start_q <= 1'b0;
+    end else begin
+      mbist_start_q <= mbist_start;
+    end
+  end
+
+  // Memory test of the line stores
+  vpp_mbist #(.ADDR_WIDTH(10)) u_mbist (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .start        (mbist_start_q),
+    .error        (bist_error),
+    .busy         (mbist_busy),
+    .done         (mbist_done),
+    .fail         (mbist_fail),
+    .fail_addr    (mbist_fail_addr),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_addr    (bist_addr),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker)
+  );
+
+  // Line stores, in the order of the fail bits
   vpp_sram_1024x32 u_luma_a (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .wr_en       (luma_a_wr_en),
-    .wr_addr     (luma_a_wr_addr),
-    .wr_data     (luma_a_wr_data),
-    .rd_en       (luma_a_rd_en),
-    .rd_addr     (luma_a_rd_addr),
-    .rd_data     (luma_a_rd_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .wr_en        (luma_a_wr_en),
+    .wr_addr      (luma_a_wr_addr),
+    .wr_data      (luma_a_wr_data),
+    .rd_en        (luma_a_rd_en),
+    .rd_addr      (luma_a_rd_addr),
+    .rd_data      (luma_a_rd_data),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_addr    (bist_addr),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker),
+    .bist_error   (bist_error[0])
   );
 
   vpp_sram_1024x32 u_luma_b (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .wr_en       (luma_b_wr_en),
-    .wr_addr     (luma_b_wr_addr),
-    .wr_data     (luma_b_wr_data),
-    .rd_en       (luma_b_rd_en),
-    .rd_addr     (luma_b_rd_addr),
-    .rd_data     (luma_b_rd_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .wr_en        (luma_b_wr_en),
+    .wr_addr      (luma_b_wr_addr),
+    .wr_data      (luma_b_wr_data),
+    .rd_en        (luma_b_rd_en),
+    .rd_addr      (luma_b_rd_addr),
+    .rd_data      (luma_b_rd_data),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_addr    (bist_addr),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker),
+    .bist_error   (bist_error[1])
   );
 
   vpp_sram_1024x32 u_chroma (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .wr_en       (chroma_wr_en),
-    .wr_addr     (chroma_wr_addr),
-    .wr_data     (chroma_wr_data),
-    .rd_en       (chroma_rd_en),
-    .rd_addr     (chroma_rd_addr),
-    .rd_data     (chroma_rd_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .wr_en        (chroma_wr_en),
+    .wr_addr      (chroma_wr_addr),
+    .wr_data      (chroma_wr_data),
+    .rd_en        (chroma_rd_en),
+    .rd_addr      (chroma_rd_addr),
+    .rd_data      (chroma_rd_data),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_addr    (bist_addr),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker),
+    .bist_error   (bist_error[2])
   );
 
   vpp_sram_1024x32 u_deblocked (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .wr_en       (deblocked_wr_en),
-    .wr_addr     (deblocked_wr_addr),
-    .wr_data     (deblocked_wr_data),
-    .rd_en       (deblocked_rd_en),
-    .rd_addr     (deblocked_rd_addr),
-    .rd_data     (deblocked_rd_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .wr_en        (deblocked_wr_en),
+    .wr_addr      (deblocked_wr_addr),
+    .wr_data      (deblocked_wr_data),
+    .rd_en        (deblocked_rd_en),
+    .rd_addr      (deblocked_rd_addr),
+    .rd_data      (deblocked_rd_data),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_addr    (bist_addr),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker),
+    .bist_error   (bist_error[3])
   );
 
   // Lane stations, west lane j to east lane j + 1
