@@ -67,7 +67,8 @@
       "+test=frame_change",
       "+test=header_error",
       "+test=registers",
-      "+test=reset"
+      "+test=reset",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

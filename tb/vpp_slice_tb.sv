@@ -48,6 +48,11 @@ module vpp_slice_tb;
   logic         test_mode = 1'b0;
   logic [3:0]   scan_in = '0;
   logic [3:0]   scan_out;
+  logic         mbist_start = 1'b0;
+  logic         mbist_busy;
+  logic         mbist_done;
+  logic [3:0]   mbist_fail;
+  logic [9:0]   mbist_fail_addr;
 
   // Each ready has one driving process, so that no two processes write one vector
   logic         own_ready = 1'b1;
@@ -79,7 +84,12 @@ module vpp_slice_tb;
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .scan_out     (scan_out),
+    .mbist_start     (mbist_start),
+    .mbist_busy      (mbist_busy),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail),
+    .mbist_fail_addr (mbist_fail_addr)
   );
 
   // Run state
@@ -603,6 +613,18 @@ module vpp_slice_tb;
       lane_ready <= 3'b111;
   end
 
+  // Memory test outputs stay low in every run that starts no test
+  bit mbist_expect_idle = 1'b1;
+  bit mbist_idle_reported = 1'b0;
+
+  always @(negedge clk)
+    if (mbist_expect_idle && cycle > 2 && !mbist_idle_reported &&
+        {mbist_busy, mbist_done, mbist_fail, mbist_fail_addr} != '0) begin
+      fail($sformatf("memory test outputs with no start: busy %b, done %b, fail %b, fail_addr %0d",
+                     mbist_busy, mbist_done, mbist_fail, mbist_fail_addr));
+      mbist_idle_reported = 1'b1;
+    end
+
   // Configuration access
   bit [1:0]  cfg_read_history = '0;
   bit [1:0]  cfg_write_history = '0;
@@ -1094,6 +1116,153 @@ module vpp_slice_tb;
         fail($sformatf("lane %0d: %0d words left, %0d received", j, lane_count[j], lane_received[j]));
   endtask
 
+  // Memory test
+  // Edge 0 samples mbist_start at the slice's input register. The controller takes the start at
+  // edge 1, and done rises with busy falling at edge 20N + 4, N = 1,024 (Arvensis-VPP
+  // specification, Memory test).
+  localparam int MBIST_CLOCKS = 20 * 1024 + 4;
+  localparam int MBIST_SECOND_START = 1000;
+  localparam int MBIST_DONE_HOLD = 300;
+  localparam int MBIST_RESET_AT = 5000;
+
+  int mbist_reports = 0;
+
+  function automatic void mbist_mismatch(int k, string what);
+    mbist_reports++;
+    if (mbist_reports <= 5)
+      fail($sformatf("memory test, clock %0d after the start: %s (busy %b, done %b, fail %b, fail_addr %0d)",
+                     k, what, mbist_busy, mbist_done, mbist_fail, mbist_fail_addr));
+    else
+      errors++;
+  endfunction
+
+  // Pulse mbist_start for one clock on falling edges, and return the edge that samples it
+  task automatic pulse_mbist_start(output int sampled);
+    @(negedge clk);
+    mbist_start = 1'b1;
+    @(negedge clk);
+    mbist_start = 1'b0;
+    sampled = cycle;
+  endtask
+
+  // Follow a test clock by clock from the edge that sampled its start
+  // Outputs are read on falling edges, so clock k shows what edge k of the test loaded. A second
+  // start while busy and a reset are placed by clock; a reset ends the follow.
+  task automatic follow_mbist(int started, bit done_before, int second_start, int reset_at,
+                              output int clocks);
+    bit seen_done = 1'b0;
+    int k;
+    clocks = -1;
+    while (!seen_done) begin
+      k = cycle - started;
+
+      // Check the outputs of clock k
+      if (mbist_fail != 4'd0 || mbist_fail_addr != 10'd0) mbist_mismatch(k, "a fail in a passing test");
+      if (k == 0) begin
+        if (mbist_busy) mbist_mismatch(k, "busy before the controller takes the start");
+        if (mbist_done != done_before) mbist_mismatch(k, "done changed before the controller takes the start");
+      end else if (mbist_done) begin
+        seen_done = 1'b1;
+        clocks = k;
+        if (mbist_busy) mbist_mismatch(k, "busy still high with done");
+      end else if (!mbist_busy) begin
+        mbist_mismatch(k, "busy low before done");
+      end
+      if (k >= MBIST_CLOCKS + 2 * MBIST_SECOND_START && !seen_done) begin
+        fail($sformatf("memory test: no done %0d clocks after the start", k));
+        break;
+      end
+
+      // Start again while busy
+      if (k == second_start - 1) mbist_start = 1'b1;
+      if (k == second_start) mbist_start = 1'b0;
+
+      if (k == reset_at) break;
+      if (!seen_done) @(negedge clk);
+    end
+  endtask
+
+  // Expect done to stay, with busy low and no fail
+  task automatic expect_mbist_done(int clocks);
+    repeat (clocks) begin
+      @(negedge clk);
+      if (!mbist_done || mbist_busy || mbist_fail != 4'd0 || mbist_fail_addr != 10'd0) begin
+        fail($sformatf("memory test result did not hold: busy %b, done %b, fail %b, fail_addr %0d",
+                       mbist_busy, mbist_done, mbist_fail, mbist_fail_addr));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_mbist_clocks(string test, int clocks);
+    if (clocks < 0) return;
+    $display("%s: done %0d clocks after the edge that sampled mbist_start", test, clocks);
+    if (clocks != MBIST_CLOCKS)
+      fail($sformatf("%s: done rose %0d clocks after the edge that sampled mbist_start, expected %0d",
+                     test, clocks, MBIST_CLOCKS));
+  endtask
+
+  task automatic run_mbist();
+    vpp_picture picture = new(FMT_576P, 0, seed + 13);
+    int started;
+    int clocks;
+    int unused;
+    int errors_before;
+    mbist_expect_idle = 1'b0;
+    $display("mbist: two tests, a start while busy, a reset in mid-test, then a stream");
+    initial_reset();
+    @(negedge clk);
+    if ({mbist_busy, mbist_done, mbist_fail, mbist_fail_addr} != '0)
+      fail($sformatf("memory test outputs after reset: busy %b, done %b, fail %b, fail_addr %0d",
+                     mbist_busy, mbist_done, mbist_fail, mbist_fail_addr));
+
+    // First test, started again while busy
+    pulse_mbist_start(started);
+    follow_mbist(started, 1'b0, MBIST_SECOND_START, -1, clocks);
+    check_mbist_clocks("first test", clocks);
+    $display("FIGURE mbist_clocks %0d", clocks);
+    expect_mbist_done(MBIST_DONE_HOLD);
+
+    // Second test from done
+    pulse_mbist_start(started);
+    follow_mbist(started, 1'b1, -1, -1, clocks);
+    check_mbist_clocks("second test", clocks);
+    expect_mbist_done(MBIST_DONE_HOLD);
+
+    // Reset in mid-test
+    pulse_mbist_start(started);
+    follow_mbist(started, 1'b1, -1, MBIST_RESET_AT, unused);
+    assert_reset();
+    #1;
+    if ({mbist_busy, mbist_done, mbist_fail, mbist_fail_addr} != '0)
+      fail($sformatf("memory test outputs in reset: busy %b, done %b, fail %b, fail_addr %0d",
+                     mbist_busy, mbist_done, mbist_fail, mbist_fail_addr));
+    repeat (4) @(posedge clk);
+
+    // Start in the first clock after the reset
+    // reset_cycle counts the clocks before the edge that releases rst_n, so the first edge after
+    // the reset is reset_cycle + 2.
+    release_reset();
+    pulse_mbist_start(started);
+    if (started != reset_cycle + 2)
+      fail($sformatf("start sampled at edge %0d, the first edge after the reset is %0d", started, reset_cycle + 2));
+    follow_mbist(started, 1'b0, -1, -1, clocks);
+    check_mbist_clocks("test after the reset", clocks);
+    expect_mbist_done(MBIST_DONE_HOLD);
+
+    // Stream after the test, with no reset
+    errors_before = errors;
+    run_picture(picture, 4);
+    if (lines_checked != 4) fail($sformatf("%0d lines checked after the test, expected 4", lines_checked));
+    // Report the stream's errors past the report limit too
+    if (errors != errors_before) begin
+      $display("ERROR cycle %0d: stream after the test: %0d errors", cycle, errors - errors_before);
+      errors++;
+    end
+    expect_status(3'b000);
+    expect_mbist_done(1);
+  endtask
+
   // Run whole frames until the chroma line count has passed 8,192, so that the count's bit 13
   // is set in the output side's release target. Every active line is compared with the model.
   // The frames are mostly 576p, which has the most chroma lines, with a frame of each other
@@ -1457,6 +1626,7 @@ module vpp_slice_tb;
       "header_error": watchdog_cycles = 100000;
       "registers":    watchdog_cycles = 100000;
       "reset":        watchdog_cycles = 100000;
+      "mbist":        watchdog_cycles = 200000;
       "long_chroma":  watchdog_cycles = 100000;
       "wrap":         watchdog_cycles = 100000;
       "wrap_full":    watchdog_cycles = 100000;
@@ -1480,6 +1650,7 @@ module vpp_slice_tb;
       "frame_change": run_frame_change();
       "header_error": run_header_error();
       "registers":    run_registers();
+      "mbist":        run_mbist();
       "long_chroma":  run_long_chroma();
       "wrap":         run_wrap();
       "wrap_full":    run_wrap_full();

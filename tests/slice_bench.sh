@@ -10,7 +10,7 @@ build=${BUILD_DIR:-build/slice_bench}
 period_ns=9.259
 run_limit_s=60
 
-all_runs="workload formats backpressure lanes mixed overrun_skip underflow frame_change header_error registers reset"
+all_runs="workload formats backpressure lanes mixed overrun_skip underflow frame_change header_error registers reset mbist"
 model_patch=""
 runs=""
 while [ $# -gt 0 ]; do
