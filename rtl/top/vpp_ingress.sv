@@ -7,6 +7,7 @@ module vpp_ingress (
   input  logic [1:0]  in_head,
   input  logic [31:0] in_data,
   output logic [3:0]  in_ready,
+  input  logic [3:0]  hold,
   input  logic [3:0]  pop,
   output logic [3:0]  wr_en,
   output logic [31:0] wr_addr,
@@ -76,7 +77,7 @@ module vpp_ingress (
         end
         count_q[h]    <= count_next;
         filled_q[h]   <= count_next != 9'd0;
-        in_ready_q[h] <= count_next < ReadyLimit;
+        in_ready_q[h] <= (count_next < ReadyLimit) & ~hold[h];
       end
     end
 
