@@ -174,3 +174,6 @@ function-4tap:
 		--out $(BUILD)/signoff/ci-vpp_slice_4tap-function
 	signoff run signoff/arvensis_vpp_4tap.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/ci-arvensis_vpp_4tap-function
+
+# Memory test runs
+include tests/mbist/mbist.mk
