@@ -7,9 +7,6 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.28 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Bypass the reset synchronizers
-set_case_analysis 1 [get_ports test_mode]
-
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -26,11 +23,11 @@ set outside [at_mean_arrival clk]
 # Functional ports
 # The tester and the neighbours take half of the 40 ns capture period, as in shift.
 set capture_inputs [get_ports {rst_n line_start frame_start src_valid src_data[*] cfg_valid cfg_write \
-    cfg_addr[*] cfg_wdata[*] ftw_valid[*] ftw_data[*] fte_ready[*]}]
+    cfg_addr[*] cfg_wdata[*] mbist_start ftw_valid[*] ftw_data[*] fte_ready[*] test_mode}]
 set_input_delay {*}$outside -max 20.0 $capture_inputs
 set_input_delay {*}$outside -min 0.0 $capture_inputs
-set capture_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error ftw_ready[*] \
-    fte_valid[*] fte_data[*]}]
+set capture_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error mbist_busy mbist_done \
+    mbist_fail[*] mbist_fail_addr[*] ftw_ready[*] fte_valid[*] fte_data[*]}]
 set_output_delay {*}$outside -max 20.0 $capture_outputs
 set_output_delay {*}$outside -min 0.0 $capture_outputs
 

@@ -26,12 +26,13 @@ set outside [at_mean_arrival clk]
 set port_max 5.5
 set port_min 0.0
 
-# Top feed and register bridge
+# Top feed, register bridge and memory test
 set top_inputs [get_ports {rst_n line_start frame_start src_valid src_data[*] \
-    cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+    cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] mbist_start}]
 set_input_delay {*}$outside -max $port_max $top_inputs
 set_input_delay {*}$outside -min $port_min $top_inputs
-set top_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error}]
+set top_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error \
+    mbist_busy mbist_done mbist_fail[*] mbist_fail_addr[*]}]
 set_output_delay {*}$outside -max $port_max $top_outputs
 set_output_delay {*}$outside -min $port_min $top_outputs
 

@@ -7,8 +7,8 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.28 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Hold gates open, bypass reset synchronizers and select the scan inputs
-set_case_analysis 1 [get_ports test_mode]
+# Hold gates open and select the scan inputs
+# The slice reads test_mode nowhere, so only scan_en is held.
 set_case_analysis 1 [get_ports scan_en]
 
 # Derates
@@ -34,10 +34,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # Other ports
 # The tester holds them during shift, at the same budget.
 set held_inputs [get_ports {rst_n line_start frame_start src_valid src_data[*] cfg_valid cfg_write \
-    cfg_addr[*] cfg_wdata[*] ftw_valid[*] ftw_data[*] fte_ready[*]}]
+    cfg_addr[*] cfg_wdata[*] mbist_start ftw_valid[*] ftw_data[*] fte_ready[*] test_mode}]
 set_input_delay {*}$outside -max 20.0 $held_inputs
 set_input_delay {*}$outside -min 0.0 $held_inputs
-set held_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error ftw_ready[*] \
-    fte_valid[*] fte_data[*]}]
+set held_outputs [get_ports {src_credit cfg_rvalid cfg_rdata[*] status_error mbist_busy mbist_done \
+    mbist_fail[*] mbist_fail_addr[*] ftw_ready[*] fte_valid[*] fte_data[*]}]
 set_output_delay {*}$outside -max 20.0 $held_outputs
 set_output_delay {*}$outside -min 0.0 $held_outputs

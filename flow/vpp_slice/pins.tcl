@@ -31,22 +31,27 @@ for {set lane 0} {$lane < 4} {incr lane} {
 puts [format "pins: lanes from %.2f to %.2f um" [expr {$core_y0 + 40.0}] $lane_y]
 if {$lane_y > $core_y0 + $south_band} { flow_fail "lane pins run out of the south band" }
 
-# Source, configuration, status and test on the south edge, clk in the middle
+# Source, configuration, status, memory test and scan on the south edge, clk in the middle
 set west_of_clk [concat [port_bits src_*] [port_bits line_start] [port_bits frame_start] \
     [port_bits rst_n] [port_bits test_mode] [port_bits scan_en] [port_bits scan_in*] [port_bits scan_out*]]
-set east_of_clk [concat [port_bits cfg_*] [port_bits status_error]]
+set east_of_clk [concat [port_bits cfg_*] [port_bits status_error] [port_bits mbist_*]]
 set middle [on_track [expr {$die_x1 / 2}] 0.48]
 place_pin -pin_name clk -layer $south_layer -location [list $middle $die_y0] -force_to_die_boundary
 set x [expr {$middle - 4 * $south_pitch}]
 foreach name [lreverse $west_of_clk] {
     place_pin -pin_name $name -layer $south_layer -location [list $x $die_y0] -force_to_die_boundary
+    set west_x $x
     set x [expr {$x - $south_pitch}]
 }
 set x [expr {$middle + 4 * $south_pitch}]
 foreach name $east_of_clk {
     place_pin -pin_name $name -layer $south_layer -location [list $x $die_y0] -force_to_die_boundary
+    set east_x $x
     set x [expr {$x + $south_pitch}]
 }
+puts [format "pins: south edge from %.2f to %.2f um, %d west and %d east of clk" \
+    $west_x $east_x [llength $west_of_clk] [llength $east_of_clk]]
+if {$west_x < $core_x0 || $east_x > $core_x1} { flow_fail "south pins run past the core's width" }
 
 # Every port placed
 set loose 0

@@ -68,8 +68,8 @@ reason = "four-phase request and acknowledge, and the registered error flags of 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_slave.held_addr", "u_apb_slave.held_head", "u_apb_slave.held_write", "u_apb_slave.held_wdata"]
-reason = "held on pclk from the request until the acknowledge; the clk side reads them only after the synchronized request"
+from = ["u_apb_slave.held_addr", "u_apb_slave.held_head", "u_apb_slave.held_core", "u_apb_slave.held_write", "u_apb_slave.held_wdata"]
+reason = "held on pclk from the request until the acknowledge; the clk side reads them only after the synchronized request, held_core choosing the memory test registers over a head"
 
 [[crossing]]
 scheme = "qualified"

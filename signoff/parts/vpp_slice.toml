@@ -63,3 +63,9 @@ reason = "scan chains are stitched after the first global placement"
 what = "unread_input"
 names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no head register is wider than 10 bits; the upper bits of a write are ignored as the interface description states"
+
+# The slice reads test_mode nowhere since the clock gates' test enable became scan_en alone
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock gates' test enable is scan_en, and the slice has no reset synchronizer for test_mode to bypass; the pin stays so that the slice's outline and pin order stay as they were"
