@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/closing.tcl
+source $flow_root/flow/lib/spares.tcl
 source [file join [file dirname [info script]] margins.tcl]
 top_stage_begin clock place
 kit_routing_layers
@@ -68,9 +69,10 @@ detailed_placement
 # Build the trees behind the clock gates, then those below the top tap and on pclk
 # Leaf clusters stay at 8 sinks for the kit's fanout limit of 8. The gates' trees go first, so
 # that the upper trees count their delay as the gates' insertion and balance against it.
+# Spare gates drive nothing and stay off the trees.
 set gated_nets {}
 foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && ![spare_instance $inst]} {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

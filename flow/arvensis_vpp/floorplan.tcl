@@ -92,6 +92,27 @@ for {set index 0} {$index < 4} {incr index} {
 cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo -row_min_width 20
 
 source [file join [file dirname [info script]] pins.tcl]
+
+# Find the strip below the slices, and the east port-register area beside the last slice's lane pins
+set core [$db_block getCoreArea]
+set strip_top [tcl::mathfunc::min {*}[lmap name $slices { [[macro_instance $name] getBBox] yMin }]]
+set last_slice [[macro_instance [lindex $slices end]] getBBox]
+set lane_top 0
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$mterm getBBox]
+    if {[$box xMax] == [$slice_master getWidth]} { set lane_top [expr {max($lane_top, [$box yMax])}] }
+}
+set spare_regions [list \
+    [lmap value [list [$core xMin] [$core yMin] [$core xMax] $strip_top] { expr {double($value) / $dbu} }] \
+    [lmap value [list [$last_slice xMax] $strip_top [$core xMax] [expr {[$last_slice yMin] + $lane_top}]] \
+        { expr {double($value) / $dbu} }]]
+
+# Fix spare groups over both before any logic is placed
+set spare_reach 300.0
+source $flow_root/flow/lib/spares.tcl
+place_spares $spare_regions $fifo_halo $spare_reach $stage_out/reports/spares.rpt
+
 check_top_constrained $stage_out/reports/check_setup.rpt
 
 # Swap flops for scan flops before the grid is built

@@ -70,6 +70,7 @@ proc check_slice_ties {} {
 # The top ties slice lanes on purpose, so that warning passes once the ties match the bus plan.
 proc check_top_constrained {report} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+    set text [set_aside_spare_clocks $text]
     set fh [open $report w]; puts -nonewline $fh $text; close $fh
     set lines {}
     set ties_warned 0

@@ -18,9 +18,46 @@ proc read_constraints {sdc} {
     puts "check: [file tail $sdc] read with [llength $warnings] warnings"
 }
 
+# Clock pins of spare cells that a tie cell holds, which the timer counts as unclocked
+proc tied_spare_clock_pin {name} {
+    if {![string match spare_* $name]} { return 0 }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Take the tied clock pins of spare cells out of a check_setup report, and count them
+# Spare flops and gates keep their clock pins tied low until an ECO takes them, and the timer
+# counts each such pin as an unclocked register.
+proc set_aside_spare_clocks {text} {
+    set kept {}
+    set spares 0
+    set unclocked {}
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (is|are) \d+ unclocked register} $line]} {
+            set unclocked $line
+            continue
+        }
+        if {$unclocked ne {} && [regexp {^\s+(\S+)$} $line -> pin]} {
+            if {[tied_spare_clock_pin $pin]} { incr spares; continue }
+            if {$unclocked ne "listed"} { lappend kept $unclocked; set unclocked listed }
+            lappend kept $line
+            continue
+        }
+        set unclocked {}
+        lappend kept $line
+    }
+    if {$spares} { puts "check: $spares tied clock pins of spare cells set aside" }
+    return [join $kept \n]
+}
+
 # Every endpoint timed and every register clocked
 proc check_constrained {report} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+    set text [set_aside_spare_clocks $text]
     set fh [open $report w]; puts -nonewline $fh $text; close $fh
     set lines [lsearch -all -inline -regexp [split $text \n] {\S}]
     foreach line [lrange $lines 0 19] { puts "  $line" }

@@ -289,13 +289,20 @@ proc scan_stitch::buffer_tree {source_net pins max_fanout} {
 
 set scan_stitch::block [ord::get_db_block]
 set scan_stitch::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source [file join [file dirname [info script]] spares.tcl]
 
 # Collect scan flops by clock domain
+# Spare flops stay off the chains, with their scan pins tied low, until an ECO takes them.
 set scan_flops [dict create]
 set unknown {}
+set spare_flops 0
 foreach inst [$scan_stitch::block getInsts] {
     set scan_pin [$inst findITerm SCD]
     if {$scan_pin eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    if {[spare_instance $inst]} {
+        incr spare_flops
         continue
     }
     set source [scan_stitch::clock_source [$inst findITerm CLK]]
@@ -308,6 +315,7 @@ foreach inst [$scan_stitch::block getInsts] {
 if {[llength $unknown] > 0} {
     error "scan_stitch: [llength $unknown] scan flops have no known clock port, such as [lrange $unknown 0 4]"
 }
+puts "scan_stitch: $spare_flops spare flops left off the chains"
 
 # Find synchronizer first stages
 # A flop counts as one by its name, or when its D pin comes from a tie cell, an

@@ -11,6 +11,7 @@ set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbp
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+source [file join [file dirname [info script]] spares.tcl]
 
 # Find the twins in the loaded library
 foreach {plain twin} $scan_twins {
@@ -24,8 +25,13 @@ foreach {plain twin} $scan_twins {
 # temporary name, takes over the old connections and placement, and then the old name.
 set swapped [dict create]
 set kept 0
+set spares 0
 foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
+    if {[spare_instance $inst]} {
+        if {[$inst findITerm SCD] ne "NULL"} { incr spares }
+        continue
+    }
     if {[lsearch -exact $scan_masters $plain] >= 0} {
         incr kept
         continue
@@ -67,12 +73,13 @@ dict for {plain count} $swapped {
     puts [format "scan_swap: %-18s -> %-18s %6d" $plain [dict get $scan_twins $plain] $count]
     incr total $count
 }
-puts "scan_swap: $total flops swapped, $kept already scan flops"
+puts "scan_swap: $total flops swapped, $kept already scan flops, $spares spare flops left as they are"
 
 # Flag flops and latches that have no twin
 set left [dict create]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[spare_instance $inst]} continue
     if {[string match {sg13g2_*df*} $name] || [string match {sg13g2_dl[hl]*} $name]} {
         if {[lsearch -exact $scan_masters $name] < 0} {
             dict incr left $name

@@ -121,6 +121,13 @@ set blockage [odb::dbBlockage_create $db_block [to_dbu $core_x0] [lindex $gap_bo
 puts "floorplan: blocked the gap between the two pairs"
 
 source [file join [file dirname [info script]] pins.tcl]
+
+# Fix spare groups over the logic area and the south band before any logic is placed
+set spare_reach 300.0
+source $flow_root/flow/lib/spares.tcl
+place_spares [list [list $core_x0 $core_y0 $core_x1 $core_y1]] $sram_halo $spare_reach \
+    $stage_out/reports/spares.rpt
+
 check_constrained $stage_out/reports/check_setup.rpt
 
 # Swap flops for scan flops before the grid is built
