@@ -7,6 +7,7 @@
 # distances within 1 um (half a site and rounding to the manufacturing grid).
 
 import argparse
+import collections
 import importlib.util
 import os
 import re
@@ -20,6 +21,21 @@ PLAIN_SEQUENTIAL = re.compile(r"^sg13g2_(df|dl[hl])")
 TOLERANCE_UM = 1.0
 EXACT_UM = 0.005
 ROW_HEIGHT_UM = 3.78
+
+# Utilization of the placed slice in release 1.4, by build configuration
+RELEASE_UTILIZATION = {"2tap": 51.7, "4tap": 51.8}
+
+# One spare group: its gates, flops and clock gate, and at least one tie cell
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+SPARE_GROUP = collections.Counter([
+    "sg13g2_inv_1", "sg13g2_inv_4", "sg13g2_buf_1", "sg13g2_buf_4", "sg13g2_nand2_1", "sg13g2_nor2_1",
+    "sg13g2_xor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1", "sg13g2_mux2_1", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_1",
+    "sg13g2_slgcp_1"])
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+TIED_LOW = ("RESET_B", "CLK", "SCE", "GATE")
+SPARE_SHARE_PCT = (1.0, 2.0)
+TIE_FANOUT = 8
+SAMPLE_UM = 10.0
 
 failures = []
 
@@ -48,13 +64,17 @@ def read_lef_macros(paths):
             body = match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             pins = {}
+            directions = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 use = re.search(r"USE (\w+)", pin.group(2))
-                rect = re.search(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))
+                rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
                 if rect:
                     pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", tuple(map(float, rect.groups())))
+                if direction and not (use and use.group(1) in ("POWER", "GROUND")):
+                    directions[pin.group(1)] = direction.group(1)
             macros[match.group(1)] = {"size": tuple(map(float, size.groups())), "pins": pins,
-                                      "block": "CLASS BLOCK" in body}
+                                      "block": "CLASS BLOCK" in body, "directions": directions}
     return macros
 
 
@@ -63,9 +83,12 @@ def read_def(text):
     die = [int(value) / units for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = []
-    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[1:])
+    sites = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y = int(match.group(2)), int(match.group(3))
+        count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[4:])
         rows.append((x / units, y / units, (x + count_x * step_x) / units, y / units + ROW_HEIGHT_UM))
+        sites.append({"x": x, "y": y, "end": x + count_x * step_x, "step": step_x, "orient": match.group(4)})
     components = {}
     section = text[text.find("\nCOMPONENTS"):text.find("END COMPONENTS")]
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
@@ -73,7 +96,18 @@ def read_def(text):
         components[match.group(1)] = {
             "master": match.group(2),
             "at": (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
+            "dbu": (int(place.group(2)), int(place.group(3))) if place else None,
+            "status": place.group(1) if place else None,
             "orient": place.group(4) if place else None}
+    nets = {}
+    section = text[text.find("\nNETS"):text.find("END NETS")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        body = match.group(2).split(" + ")[0]
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", body)
+    blockages = []
+    section = text[text.find("\nBLOCKAGES"):text.find("END BLOCKAGES")] if "\nBLOCKAGES" in text else ""
+    for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+        blockages.append(tuple(int(value) / units for value in match.groups()))
     pins = {}
     section = text[text.find("\nPINS"):text.find("END PINS")]
     for block in section.split("\n    - ")[1:] if "\n    - " in section else section.split("\n - ")[1:]:
@@ -84,7 +118,8 @@ def read_def(text):
         pins[name] = {"use": use.group(1) if use else "SIGNAL", "layers": layers,
                       "at": (int(place.group(2)) / units, int(place.group(3)) / units) if place else None}
     wires = set(re.findall(r"(?:ROUTED|NEW) (\w+)", text[text.find("\nNETS"):text.find("END NETS")]))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "wire_layers": wires}
+    return {"die": die, "rows": rows, "sites": sites, "components": components, "pins": pins, "nets": nets,
+            "blockages": blockages, "units": units, "wire_layers": wires}
 
 
 def side_of(point, die):
@@ -127,7 +162,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_common(design, macros, halo, chains_expected, chain_report):
+def check_common(design, macros, halo, chains_expected, chain_text):
     print("floorplan_check: routing layers")
     high = [name for name, pin in design["pins"].items()
             if pin["use"] not in ("POWER", "GROUND") and any(layer not in SIGNAL_LAYERS for layer in pin["layers"])]
@@ -154,14 +189,14 @@ def check_common(design, macros, halo, chains_expected, chain_report):
     check(cells_in == 0, f"no cell inside a macro's halo ({cells_in} found)")
 
     print("floorplan_check: scan")
-    masters = [component["master"] for component in design["components"].values()]
+    masters = [component["master"] for name, component in design["components"].items() if not SPARE.match(name)]
     scan = sum(1 for master in masters if SCAN_FLOPS.match(master))
     plain = [master for master in masters if PLAIN_SEQUENTIAL.match(master) and not SCAN_FLOPS.match(master)]
-    check(scan > 0 and not plain, f"every flop is a scan flop ({scan} scan flops, {len(plain)} others)")
+    check(scan > 0 and not plain, f"every flop but the spares is a scan flop ({scan} scan flops, {len(plain)} others)")
     chains = {}
     current = None
-    if chain_report and os.path.exists(chain_report):
-        for line in open(chain_report):
+    if chain_text is not None:
+        for line in chain_text.splitlines():
             fields = line.split()
             if len(fields) == 4 and fields[0] == "chain":
                 current = int(fields[1])
@@ -181,6 +216,172 @@ def check_common(design, macros, halo, chains_expected, chain_report):
             per_clock.setdefault(chain["clock"], []).append(chain["length"])
         for clock, lengths in per_clock.items():
             check(max(lengths) - min(lengths) <= 1, f"chains on {clock} are balanced ({lengths})")
+
+
+def read_chain_members(chain_text):
+    members = set()
+    for line in (chain_text or "").splitlines():
+        fields = line.split()
+        if len(fields) == 1:
+            members.add(fields[0])
+    return members
+
+
+def free_spans(design, macros, halo, regions):
+    """Row spans inside the regions, clear of macros with their halo and of placement blockages"""
+    obstacles = [box_of(component, macros) for component in design["components"].values()
+                 if component["at"] and macros[component["master"]]["block"]]
+    obstacles = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in obstacles]
+    obstacles += design["blockages"]
+    spans = []
+    for x0, y0, x1, y1 in design["rows"]:
+        for r0, q0, r1, q1 in regions:
+            if y0 < q0 - EXACT_UM or y1 > q1 + EXACT_UM:
+                continue
+            pieces = [(max(x0, r0), min(x1, r1))]
+            for o0, p0, o1, p1 in obstacles:
+                if p1 <= y0 or p0 >= y1:
+                    continue
+                pieces = [piece for a, b in pieces
+                          for piece in ((a, min(b, o0)), (max(a, o1), b)) if piece[1] > piece[0]]
+            spans += [(a, b, (y0 + y1) / 2) for a, b in pieces if b > a]
+    return spans
+
+
+def spare_regions(design, macros, level):
+    """Where the spares must reach: the slice's rows, or the top's strip and east port-register area"""
+    die = design["die"]
+    if level == "slice":
+        return [tuple(die)]
+    slices = [box_of(component, macros) for component in design["components"].values()
+              if component["master"] == "vpp_slice" and component["at"]]
+    if not slices:
+        return []
+    strip = (die[0], die[1], die[2], min(box[1] for box in slices))
+    last = max(slices, key=lambda box: box[2])
+    width = macros["vpp_slice"]["size"][0]
+    east_pins = [rect[3] for use, rect in macros["vpp_slice"]["pins"].values()
+                 if use not in ("POWER", "GROUND") and abs(rect[2] - width) <= TOLERANCE_UM]
+    if not east_pins:
+        return [strip]
+    return [strip, (last[2], strip[3], die[2], last[1] + max(east_pins))]
+
+
+def check_spares(design, macros, settings, level, halo, chain_text):
+    print("floorplan_check: spare cells")
+    components = design["components"]
+    groups = collections.defaultdict(dict)
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match:
+            groups[int(match.group(1))][name] = component
+    spares = sum(len(group) for group in groups.values())
+    cells = sum(1 for component in components.values()
+                if not macros[component["master"]]["block"] and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    share = 100.0 * spares / cells if cells else 0.0
+    check(len(groups) > 0, f"{len(groups)} spare groups, {spares} cells, {share:.2f}% of the {cells} placed cells")
+    if level == "slice":
+        check(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+              f"spares are {SPARE_SHARE_PCT[0]:g} to {SPARE_SHARE_PCT[1]:g}% of the slice's cells ({share:.2f}%)")
+    if not groups:
+        return
+
+    # Every group complete
+    incomplete = []
+    for index, group in sorted(groups.items()):
+        masters = collections.Counter(component["master"] for component in group.values())
+        ties = sum(count for master, count in masters.items() if master in TIES)
+        logic = collections.Counter({master: count for master, count in masters.items() if master not in TIES})
+        if logic != SPARE_GROUP or ties < 1:
+            missing = SPARE_GROUP - logic
+            extra = logic - SPARE_GROUP
+            incomplete.append(f"group {index} lacks {', '.join(sorted(missing.elements())) or 'nothing'}"
+                              f"{', has ' + ', '.join(sorted(extra.elements())) if extra else ''}"
+                              f"{', has no tie cell' if ties < 1 else ''}")
+    check(not incomplete, f"every group complete ({'; '.join(incomplete[:3]) or 'all'})")
+
+    # Fixed and legal on the rows
+    loose = sorted(name for group in groups.values() for name, component in group.items()
+                   if component["status"] != "FIXED")
+    loose = [f"{name} is {components[name]['status']}" for name in loose]
+    check(not loose, f"every spare FIXED ({', '.join(loose[:3]) or 'all'})")
+    illegal = []
+    for group in groups.values():
+        for name, component in group.items():
+            if not component["dbu"]:
+                illegal.append(f"{name} unplaced")
+                continue
+            x, y = component["dbu"]
+            width = round(macros[component["master"]]["size"][0] * design["units"])
+            row = next((row for row in design["sites"] if row["y"] == y and row["x"] <= x and x + width <= row["end"]
+                        and (x - row["x"]) % row["step"] == 0), None)
+            if row is None:
+                illegal.append(f"{name} off the rows' sites")
+            elif component["orient"] != row["orient"]:
+                illegal.append(f"{name} {component['orient']} in a {row['orient']} row")
+            box = box_of(component, macros)
+            if any(overlaps(box, blockage) for blockage in design["blockages"]):
+                illegal.append(f"{name} in a placement blockage")
+    check(not illegal, f"every spare on a row's site, in its orientation, clear of blockages ({'; '.join(illegal[:3]) or 'all'})")
+
+    # Inputs on tie cells of their group, outputs open
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    untied, open_faults, crowded = [], [], []
+    for index, group in sorted(groups.items()):
+        for name, component in sorted(group.items()):
+            master = component["master"]
+            directions = macros[master]["directions"]
+            if master in TIES:
+                loads = [pin for pin in design["nets"].get(pin_net.get((name, TIES[master])), []) if pin != (name, TIES[master])]
+                if len(loads) > TIE_FANOUT:
+                    crowded.append(f"{name} drives {len(loads)}")
+                if any(SPARE.match(inst) is None or int(SPARE.match(inst).group(1)) != index for inst, _ in loads):
+                    crowded.append(f"{name} drives outside its group")
+                continue
+            for pin, direction in sorted(directions.items()):
+                net = pin_net.get((name, pin))
+                others = [item for item in design["nets"].get(net, []) if item != (name, pin)]
+                if direction == "OUTPUT":
+                    if others:
+                        open_faults.append(f"{name}/{pin} drives {others[0][0]} {others[0][1]}")
+                    continue
+                drivers = [(inst, driver_pin) for inst, driver_pin in others
+                           if inst in components and TIES.get(components[inst]["master"]) == driver_pin]
+                wanted = ("sg13g2_tielo",) if pin in TIED_LOW else tuple(TIES)
+                if len(drivers) != 1 or len(others) != len([item for item in others if item[0] in group]) \
+                        or components[drivers[0][0]]["master"] not in wanted:
+                    source = f"net {net}" if net else "no net"
+                    untied.append(f"{name}/{pin} on {source}, not a {' or '.join(wanted)} of its group")
+    check(not untied, f"every spare input on a tie cell of its group, clocks, resets and enables low ({'; '.join(untied[:3]) or 'all'})")
+    check(not open_faults, f"every spare output open ({'; '.join(open_faults[:3]) or 'all'})")
+    check(not crowded, f"each spare tie cell drives at most {TIE_FANOUT} pins of its group ({'; '.join(crowded[:3]) or 'all'})")
+
+    # Flops off the chains
+    members = read_chain_members(chain_text)
+    chained = sorted(name for group in groups.values() for name in group if name in members)
+    check(not chained, f"no spare on a scan chain ({', '.join(chained[:3]) or 'none'})")
+
+    # Reach from every row of the regions to the nearest group
+    centres = []
+    for group in groups.values():
+        boxes = [box_of(component, macros) for component in group.values() if component["at"]]
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    reach = settings["spare_reach"]
+    worst, worst_at = 0.0, None
+    for a, b, y in free_spans(design, macros, halo, spare_regions(design, macros, level)):
+        steps = max(1, int((b - a) / SAMPLE_UM))
+        for step in range(steps + 1):
+            x = a + (b - a) * step / steps
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if distance > worst:
+                worst, worst_at = distance, (x, y)
+    where = f" at {worst_at[0]:.1f} {worst_at[1]:.1f}" if worst_at else ""
+    check(worst_at is not None and worst <= reach + TOLERANCE_UM,
+          f"every row of the spare regions within {reach:g} um of a spare group (farthest {worst:.1f} um{where})")
 
 
 def check_top(design, macros, settings, slice_die):
@@ -261,6 +462,22 @@ def check_top(design, macros, settings, slice_die):
     check(clock is not None and clock[0] - die[0] <= settings["west_margin"],
           f"clk at the south-west corner ({clock})")
 
+    extent = design["rows"] + [box_of(component, macros) for component in components.values()
+                               if component["at"] and macros[component["master"]]["block"]]
+    core = (min(box[0] for box in extent), min(box[1] for box in extent),
+            max(box[2] for box in extent), max(box[3] for box in extent))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    areas = {"all": 0.0, "spares": 0.0}
+    for name, component in components.items():
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        width, height = macros[component["master"]]["size"]
+        areas["all"] += width * height
+        if SPARE.match(name):
+            areas["spares"] += width * height
+    print(f"floorplan_check: utilization {100.0 * areas['all'] / core_area:.1f}% with the slices, "
+          f"of which the spares {100.0 * areas['spares'] / core_area:.2f} points")
+
 
 def check_slice(design, macros, settings):
     die = design["die"]
@@ -288,6 +505,11 @@ def check_slice(design, macros, settings):
     utilization = 100.0 * area / (width * height)
     target = 100.0 * settings["target_utilization"]
     check(abs(utilization - target) <= 1.0, f"utilization {utilization:.1f}% is {target:g}% within 1 point")
+    spare_area = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
+                     for name, component in design["components"].items() if SPARE.match(name))
+    release = RELEASE_UTILIZATION[settings["config"]]
+    print(f"floorplan_check: utilization {utilization:.1f}%, release 1.4 {release:.1f}%, "
+          f"{utilization - release:+.1f} points, of which the spares {100.0 * spare_area / (width * height):.2f}")
 
     print("floorplan_check: macro orientation")
     srams = sorted(((component["at"][1], name, component) for name, component in design["components"].items()
@@ -324,14 +546,24 @@ def main():
     for path in [args.def_file] + args.lef:
         if not os.path.exists(path):
             sys.exit(f"floorplan_check: FAIL: {path} is missing")
-    setup = os.path.join(ROOT, "flow", "arvensis_vpp" if args.level == "top" else "vpp_slice", "setup.tcl")
-    settings = read_settings(setup)
+    level_flow = os.path.join(ROOT, "flow", "arvensis_vpp" if args.level == "top" else "vpp_slice")
+    settings = read_settings(os.path.join(level_flow, "setup.tcl"))
+    settings.update({key: value for key, value in read_settings(os.path.join(level_flow, "floorplan.tcl")).items()
+                     if key.startswith("spare_")})
+    if "spare_reach" not in settings:
+        sys.exit("floorplan_check: FAIL: the floorplan sets no spare_reach")
+    settings["config"] = os.environ.get("VPP_CONFIG")
+    if settings["config"] not in RELEASE_UTILIZATION:
+        sys.exit(f"floorplan_check: FAIL: VPP_CONFIG is {settings['config']}, not one of {', '.join(RELEASE_UTILIZATION)}: run it through make")
     text = open(args.def_file).read()
+    chain_text = open(args.chains).read() if args.chains and os.path.exists(args.chains) else None
     if args.case:
         spec = importlib.util.spec_from_file_location("case", os.path.join(ROOT, "tests", "cases", args.case + ".py"))
         case = importlib.util.module_from_spec(spec)
         spec.loader.exec_module(case)
         text, settings = case.apply(text, settings)
+        if hasattr(case, "apply_chains"):
+            chain_text = case.apply_chains(chain_text)
         print(f"floorplan_check: applied case {args.case}")
 
     lefs = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -351,10 +583,12 @@ def main():
         print(f"floorplan_check: slice die from {slice_die[0]:.2f} {slice_die[1]:.2f} to "
               f"{slice_die[2]:.2f} {slice_die[3]:.2f} um in its abstract")
         check_top(design, macros, settings, slice_die)
-        check_common(design, macros, settings["fifo_halo"], {4: "clk", 5: "pclk"}, args.chains)
+        check_common(design, macros, settings["fifo_halo"], {4: "clk", 5: "pclk"}, chain_text)
+        check_spares(design, macros, settings, "top", settings["fifo_halo"], chain_text)
     else:
         check_slice(design, macros, settings)
-        check_common(design, macros, settings["sram_halo"], {k: "clk" for k in range(4)}, args.chains)
+        check_common(design, macros, settings["sram_halo"], {k: "clk" for k in range(4)}, chain_text)
+        check_spares(design, macros, settings, "slice", settings["sram_halo"], chain_text)
 
     if failures:
         print(f"floorplan_check: FAIL, {len(failures)} checks")

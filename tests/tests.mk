@@ -61,13 +61,30 @@ signoff-early-top:
 	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/synth/arvensis_vpp.v -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/ci-$(TOP_LEVEL)-early
 
-# Floorplan and scan targets of the placed slice
+# Floorplan, scan and spare targets of the placed slice
+SLICE_FLOORPLAN_CHECK = python3 tests/floorplan_check.py --level slice --def $(SLICE_BUILD)/place/vpp_slice.def \
+	--chains $(SLICE_BUILD)/place/reports/scan_chains.rpt
+
 vpp_slice-floorplan-check: vpp_slice-place
 	python3 tests/floorplan_check.py --level slice --def $(SLICE_BUILD)/place/vpp_slice.def \
 		--chains $(SLICE_BUILD)/place/reports/scan_chains.rpt
 	tests/expect_fail.sh floorplan_slice_lane_west 'fte_valid[0] on west' python3 tests/floorplan_check.py --level slice \
 		--def $(SLICE_BUILD)/place/vpp_slice.def --chains $(SLICE_BUILD)/place/reports/scan_chains.rpt \
 		--case floorplan_slice_lane_west
+	tests/expect_fail.sh floorplan_spare_loose 'every spare FIXED (spare_0_nand2 is PLACED)' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_loose
+	tests/expect_fail.sh floorplan_spare_group_short 'group 5 lacks sg13g2_mux2_1' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_group_short
+	tests/expect_fail.sh floorplan_spare_off_site 'spare_3_buf_4 off the rows' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_off_site
+	tests/expect_fail.sh floorplan_spare_flop_clocked 'spare_2_flop_1/CLK on net' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_flop_clocked
+	tests/expect_fail.sh floorplan_spare_output_used 'spare_1_nand2/Y drives' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_output_used
+	tests/expect_fail.sh floorplan_spare_on_chain 'no spare on a scan chain (spare_4_flop_0)' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_on_chain
+	tests/expect_fail.sh floorplan_spare_sparse 'FAIL  every row of the spare regions' \
+		$(SLICE_FLOORPLAN_CHECK) --case floorplan_spare_sparse
 
 # Every check of the continuous integration
 .PHONY: test

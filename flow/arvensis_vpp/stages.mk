@@ -181,7 +181,7 @@ arvensis_vpp-picture: $(TOP_BUILD)/place/done
 		> $(TOP_BUILD)/place/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/place/picture.log; exit 1; }
 	@echo "picture: $(TOP_BUILD)/place/$(TOP).png"
 
-# Floorplan and scan targets of the placed top
+# Floorplan, scan and spare targets of the placed top
 TOP_FLOORPLAN_CHECK = python3 tests/floorplan_check.py --level top --def $(TOP_BUILD)/place/$(TOP).def \
 	--lef $(SLICE_LEF) --slice-def $(SLICE_BUILD)/final/vpp_slice.def --chains $(TOP_BUILD)/place/reports/scan_chains.rpt
 
@@ -190,6 +190,8 @@ arvensis_vpp-floorplan-check: $(TOP_BUILD)/place/done
 	tests/expect_fail.sh floorplan_pin_wrong_side 'eg0_valid on west' $(TOP_FLOORPLAN_CHECK) --case floorplan_pin_wrong_side
 	tests/expect_fail.sh floorplan_slice_dies_apart 'between the slice dies 40.28 um' \
 		$(TOP_FLOORPLAN_CHECK) --case floorplan_slice_dies_apart
+	tests/expect_fail.sh floorplan_spare_top_east_bare 'FAIL  every row of the spare regions' \
+		$(TOP_FLOORPLAN_CHECK) --case floorplan_spare_top_east_bare
 
 # Flush of every chain, through the placed slice netlist
 # Without a placed slice, only the top's own chains 4 and 5 are shifted, and the run says so.
