@@ -13,6 +13,8 @@ from make_bench import ports_of, read_modules  # noqa: E402
 
 GATE_CELL = "sg13g2_slgcp_1"
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+TIE = re.compile(r"sg13g2_tie(lo|hi)")
+MEMORY_TEST = re.compile(r"vpp_mbist\w*")
 
 
 class Netlist:
@@ -34,7 +36,17 @@ class Netlist:
                     self.driver[net] = name
                 else:
                     self.loads[net].append((name, pin))
-        self.gates = [name for name, (cell, _) in self.instances.items() if cell == GATE_CELL]
+        gates = [name for name, (cell, _) in self.instances.items() if cell == GATE_CELL]
+        self.spares = [name for name in gates if self.tied_clock(name)]
+        self.gates = [name for name in gates if name not in self.spares]
+
+    def tied_clock(self, name):
+        """Whether a gate's clock is tied off, as on a spare cell"""
+        net = self.instances[name][1]["CLK"]
+        if re.fullmatch(r"1'b[01]", net):
+            return True
+        kind, driver, _ = self.source(net)
+        return kind == "cell" and TIE.match(self.instances[driver][0]) is not None
 
     def repeater(self, name):
         return REPEATER.match(self.instances[name][0]) is not None
@@ -195,38 +207,39 @@ def set_pin(text, instance, pin, net):
     return text[:match.start(1)] + pins + text[match.end(1):]
 
 
-def text_eco(path):
-    """Move the test_mode input of every gate's test enable onto its scan_en net"""
-    netlist = Netlist(path)
-    sources = collections.OrderedDict()
-    for gate in netlist.gates:
-        source, ports = netlist.test_enable(gate)
-        sources.setdefault(source, ports)
-    with open(path) as handle:
-        text = handle.read()
-    edited = 0
-    for source, ports in sources.items():
-        if source not in netlist.instances or "test_mode" not in ports:
-            continue
-        if "scan_en" not in ports:
-            sys.exit(f"capture_gates: {source} takes test_mode but not scan_en")
-        pins = netlist.instances[source][1]
-        scan_en_net = pins[ports["scan_en"]]
-        text = set_pin(text, source, ports["test_mode"], scan_en_net)
-        print(f"capture_gates: {source} pin {ports['test_mode']} moved from {pins[ports['test_mode']]} "
-              f"to {scan_en_net} (scan_en)")
-        edited += 1
-    if edited == 0:
-        sys.exit(f"capture_gates: no gate of {path} takes its test enable from test_mode")
-    with open(path, "w") as handle:
-        handle.write(text)
+def memory_test_instances(rtl_dir):
+    """Instance names of the memory test's modules in the RTL, with their module"""
+    instances = {}
+    for folder, _, files in os.walk(rtl_dir):
+        for file in sorted(files):
+            if not file.endswith(".sv"):
+                continue
+            text = re.sub(r"//.*", "", open(os.path.join(folder, file)).read())
+            for match in re.finditer(r"^\s*(\w+)\s*(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", text, re.M | re.S):
+                if MEMORY_TEST.fullmatch(match.group(1)):
+                    instances[match.group(2)] = match.group(1)
+    if not instances:
+        sys.exit(f"capture_gates: no instance of a memory test module in {rtl_dir}")
+    return instances
 
 
-def write_bench(path, clocks, out):
+def group_of(gate, memory_test):
+    """Memory test module that holds a gate, innermost first, or the function"""
+    for part in reversed(gate.split(".")):
+        if part in memory_test:
+            return memory_test[part]
+    return "function"
+
+
+def write_bench(path, clocks, out, rtl_dir):
     """Gate table and the bench's fault, sample and scan position tables"""
     netlist = Netlist(path)
     if not netlist.gates:
         sys.exit(f"capture_gates: {path} has no {GATE_CELL}")
+    memory_test = memory_test_instances(rtl_dir)
+    if netlist.spares:
+        print(f"capture_gates: {len(netlist.spares)} spare gates with their clock tied off are left out, "
+              f"such as {netlist.spares[0]}")
     lengths = dict((int(key), int(value)) for key, value in
                    re.findall(r"\+length(\d+)=(\d+)", open(f"{out}/plusargs").read()))
     positions = netlist.scan_positions()
@@ -259,13 +272,14 @@ def write_bench(path, clocks, out):
             sys.exit(f"capture_gates: {len(lost)} flops behind {gate} are on no chain of their own "
                      f"level, such as {lost[0]}")
         seen = [flop for flop in flops if flop not in unknown]
+        group = "memory read" if not seen else group_of(gate, memory_test)
         rows.append((gate, clock, source, sorted(ports), [positions[flop] for flop in seen], others,
-                     len(flops) - len(seen)))
+                     len(flops) - len(seen), group))
 
     with open(f"{out}/gates.tsv", "w") as handle:
-        for index, (gate, clock, source, ports, places, others, hidden) in enumerate(rows):
+        for index, (gate, clock, source, ports, places, others, hidden, group) in enumerate(rows):
             handle.write(f"{index}\t{gate}\t{clocks.index(clock)}\t{clock}\t{','.join(ports) or 'none'}\t"
-                         f"{source}\t{len(places)}\t{','.join(others) or '-'}\t{hidden}\n")
+                         f"{source}\t{len(places)}\t{','.join(others) or '-'}\t{hidden}\t{group}\n")
 
     # Write the tables and tasks
     places = [place for row in rows for place in row[4]]
@@ -311,7 +325,10 @@ def write_bench(path, clocks, out):
         if gated:
             print(f"capture_gates: {len(gated)} gates on {clock}, "
                   f"{sum(len(row[4]) for row in gated)} flops behind them")
-    for gate, _, _, _, _, others, hidden in rows:
+    groups = collections.Counter(row[7] for row in rows if row[7] not in ("function", "memory read"))
+    for group, count in sorted(groups.items()):
+        print(f"capture_gates: {count} gates of the memory test's {group}")
+    for gate, _, _, _, _, others, hidden, _ in rows:
         if others:
             print(f"capture_gates: {gate} also clocks {', '.join(others)}")
         if hidden:
@@ -379,11 +396,10 @@ def select(work, clock, count, least):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    eco = commands.add_parser("eco", help="edit a netlist so that every gate takes SCE from scan_en alone")
-    eco.add_argument("netlist")
     bench = commands.add_parser("bench", help="write gates.tsv and capture_gates.svh")
     bench.add_argument("--netlist", required=True, help="the netlist whose gates are tested")
     bench.add_argument("--clocks", default="clk,pclk")
+    bench.add_argument("--rtl", required=True, help="the RTL folder, where the memory test's instances are found")
     bench.add_argument("--out", required=True)
     chooser = commands.add_parser("select", help="write patterns_<clock>.hex from the pool runs of a clock")
     chooser.add_argument("--work", required=True)
@@ -392,10 +408,8 @@ def main():
     chooser.add_argument("--least", type=int, default=4, help="patterns that open, and that close, each gate")
     args = parser.parse_args()
 
-    if args.command == "eco":
-        text_eco(args.netlist)
-    elif args.command == "bench":
-        write_bench(args.netlist, args.clocks.split(","), args.out)
+    if args.command == "bench":
+        write_bench(args.netlist, args.clocks.split(","), args.out, args.rtl)
     else:
         select(args.work, args.clock, args.patterns, args.least)
 

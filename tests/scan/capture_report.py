@@ -25,16 +25,18 @@ def read_result(work, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--when", choices=["before", "after"], required=True)
     args = parser.parse_args()
 
     gates = []
     for line in open(f"{args.work}/gates.tsv"):
-        index, name, clock, clock_name, ports, source, flops, others, hidden = line.rstrip("\n").split("\t")
+        index, name, clock, clock_name, ports, source, flops, others, hidden, group = line.rstrip("\n").split("\t")
         gates.append({"index": int(index), "name": name, "clock": int(clock), "clock_name": clock_name,
-                      "ports": ports, "flops": int(flops), "hidden": int(hidden)})
+                      "ports": ports, "flops": int(flops), "hidden": int(hidden), "group": group})
     if not gates:
         sys.exit("scan_capture: FAIL: no gates to test")
+    memory_test = [gate for gate in gates if gate["group"] not in ("function", "memory read")]
+    if not memory_test:
+        sys.exit("scan_capture: FAIL: no gate of the memory test in the netlist")
 
     # Every run must have ended with its result
     errors = []
@@ -116,7 +118,8 @@ def main():
         return "not detected", (f"enable 1 in {result['enable']} of {patterns} captures, "
                                 f"flops changed in {result['changed']} of {result['opened']} forced open")
 
-    print(f"scan_capture: {'gate':58s} {'clock':5s} {'SCE from':18s} {'enable 1':9s} stuck-at-0 / stuck-at-1")
+    print(f"scan_capture: {'gate':58s} {'clock':5s} {'SCE from':18s} {'part':16s} {'enable 1':9s} "
+          f"stuck-at-0 / stuck-at-1")
     verdicts = {}
     for gate in gates:
         row = []
@@ -124,8 +127,8 @@ def main():
             verdicts[gate["name"], stuck] = cause(gate, stuck, results[gate["name"], stuck])
             row.append(verdicts[gate["name"], stuck][0])
         enable = f"{results[gate['name'], 0]['enable']}/{results[gate['name'], 0]['patterns']}"
-        print(f"scan_capture: {gate['name']:58s} {gate['clock_name']:5s} {gate['ports']:18s} {enable:9s} "
-              f"{row[0]} / {row[1]}")
+        print(f"scan_capture: {gate['name']:58s} {gate['clock_name']:5s} {gate['ports']:18s} {gate['group']:16s} "
+              f"{enable:9s} {row[0]} / {row[1]}")
 
     # Count, and name what was missed
     untestable = [gate["name"] for gate in gates if verdicts[gate["name"], 0][0] == "untestable"]
@@ -145,21 +148,29 @@ def main():
             if verdict != "detected":
                 print(f"scan_capture:   stuck-at-{stuck} {verdict}: {gate['name']}: {reason}")
 
+    # Report the memory test's own gates by module
+    for group in sorted({gate["group"] for gate in memory_test}):
+        members = [gate["name"] for gate in memory_test if gate["group"] == group]
+        counts = []
+        for stuck in (0, 1):
+            found = sum(verdicts[name, stuck][0] == "detected" for name in members)
+            counts.append(f"stuck-at-{stuck} {found} of {len(members)} detected")
+        power = sum(verdicts[name, 1][0] == "power only" for name in members)
+        print(f"scan_capture: memory test, {group}: {len(members)} gates, {', '.join(counts)}, {power} power only")
+
+    # Name the gates that scan cannot reach, and the run that covers them
     missed = [gate["name"] for gate in gates if verdicts[gate["name"], 0][0] not in ("detected", "untestable")]
     if untestable:
         print(f"scan_capture: {len(untestable)} gates clock only memory read data, so no scan pattern can "
-              f"test their enables")
-    if args.when == "before":
-        print(f"scan_capture: before the ECO the run only reports; {total - len(missed)} of {total} "
-              f"stuck-at-0 faults were detected")
-        print("scan_capture: PASS (report only)")
-        return
+              f"test their enables: {', '.join(untestable)}")
+        print("scan_capture: the memory test's read gate run (make mbist-gates) covers them: it holds each "
+              "one's enable at 0 in the synthesized netlist and sees the memory test fail that macro alone")
     for name in missed:
         print(f"scan_capture: FAIL: stuck-at-0 of {name} is not detected ({verdicts[name, 0][1]})")
     if missed:
         sys.exit(1)
     print(f"scan_capture: PASS, every stuck-at-0 enable fault of the {total - len(untestable)} gates "
-          f"with flops a tester sees is detected")
+          f"with flops a tester sees is detected, the memory test's {len(memory_test)} among them")
 
 
 if __name__ == "__main__":

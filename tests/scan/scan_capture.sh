@@ -9,17 +9,16 @@ threads=${THREADS:-4}
 source "$here/bench_steps.sh"
 
 usage() {
-    echo "usage: $0 --top MODULE --netlist FILE... --chains REPORT --when before|after" >&2
-    echo "       [--through MODULE=REPORT]... [--text-eco] [--case NAME] [--patterns N] [--pool N] [--work DIR]" >&2
+    echo "usage: $0 --top MODULE --netlist FILE... --chains REPORT" >&2
+    echo "       [--through MODULE=REPORT]... [--rtl DIR] [--case NAME] [--patterns N] [--pool N] [--work DIR]" >&2
     exit 2
 }
 
 top=""
 chains=""
-when=""
+rtl=$root/rtl
 case_name=""
 work=""
-text_eco=0
 patterns=32
 pool=256
 checked_patterns=2
@@ -32,8 +31,7 @@ while [ $# -gt 0 ]; do
         --netlist) netlists+=("$2"); shift 2 ;;
         --chains) chains=$2; shift 2 ;;
         --through) through+=("$2"); shift 2 ;;
-        --when) when=$2; shift 2 ;;
-        --text-eco) text_eco=1; shift ;;
+        --rtl) rtl=$2; shift 2 ;;
         --case) case_name=$2; shift 2 ;;
         --patterns) patterns=$2; shift 2 ;;
         --pool) pool=$2; shift 2 ;;
@@ -42,16 +40,17 @@ while [ $# -gt 0 ]; do
     esac
 done
 [ -n "$top" ] && [ -n "$chains" ] && [ ${#netlists[@]} -gt 0 ] || usage
-[ "$when" = before ] || [ "$when" = after ] || usage
 for file in "$chains" "${netlists[@]}" "${through[@]#*=}"; do
     [ -f "$file" ] || { echo "scan_capture: FAIL: $file is missing" >&2; exit 1; }
 done
+[ -d "$rtl" ] || { echo "scan_capture: FAIL: no RTL folder $rtl" >&2; exit 1; }
 scan_tools scan_capture
+export PYTHONDONTWRITEBYTECODE=1
 
 work=${work:-$(mktemp -d /tmp/scan_capture.XXXXXX)}
 rm -rf "$work"
 mkdir -p "$work/runs"
-echo "scan_capture: working in $work, $when the ECO, $patterns patterns a fault from a pool of $pool"
+echo "scan_capture: working in $work, $patterns patterns a fault from a pool of $pool"
 started=$SECONDS
 
 # Copy the netlists
@@ -61,13 +60,6 @@ for netlist in "${netlists[@]}"; do
     cp "$netlist" "$copy"
     copies+=("$copy")
 done
-
-# Make the ECO by text, for netlists of release 1.3
-if [ "$text_eco" = 1 ]; then
-    for copy in "${copies[@]}"; do
-        python3 "$here/capture_gates.py" eco "$copy"
-    done
-fi
 
 # Apply a bad case to the netlist under test
 if [ -n "$case_name" ]; then
@@ -89,7 +81,7 @@ for item in "${through[@]}"; do
 done
 python3 "$here/make_bench.py" --top "$top" --chains "$chains" --out "$work" --own-clocks --random-inputs \
     $(printf -- '--netlist %s ' "${copies[@]}") "${through_args[@]}"
-python3 "$here/capture_gates.py" bench --netlist "${copies[0]}" --out "$work"
+python3 "$here/capture_gates.py" bench --netlist "${copies[0]}" --rtl "$rtl" --out "$work"
 
 # Build with zero-delay cells for the fault runs, and with the flush's delayed cells to check them
 # Zero delay runs the chains some twenty times faster. The delayed build repeats the first
@@ -178,4 +170,4 @@ echo "scan_capture: $((2 * count)) fault runs on $threads threads"
 
 # Judge
 echo "scan_capture: all runs done in $((SECONDS - started)) s"
-python3 "$here/capture_report.py" --work "$work" --when "$when"
+python3 "$here/capture_report.py" --work "$work"
