@@ -5,8 +5,9 @@ MBIST_RUN = env VERILATE="$(VERILATE)" THREADS=$(THREADS)
 MBIST_SLICE_NETLIST := $(SLICE_BUILD)/synth/$(SLICE).v
 MBIST_TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 
-# The top is synthesized against the placeholder views, as for the early sign-off, unless told
-MBIST_SLICE_VIEWS ?= placeholder
+# The top is synthesized against the slice's views where the slice flow has written them, and
+# against the placeholder views otherwise, as for the early sign-off
+MBIST_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_BUILD)/abstract/done),abstract,placeholder)
 
 .PHONY: mbist mbist-faults mbist-faults-cases mbist-gates mbist-gates-cases
 
