@@ -50,6 +50,12 @@ Buses
      - Metal3, Metal5
      - registered at the top and in the slice
      - 2
+   * - memory test
+     - 1 in, 16 back
+     - strip centre to each slice's south edge
+     - Metal3, Metal5
+     - registered at the top and in the slice
+     - 2
    * - line lock
      - 2 a slice
      - south pin to each slice
@@ -64,6 +70,10 @@ there and both vertical layers for the short drops.
 
 The configuration bus carries ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``
 into a slice and ``cfg_rvalid``, ``cfg_rdata[31:0]`` and ``status_error`` back.
+
+The memory test bus carries ``mbist_start`` into a slice and ``mbist_busy``, ``mbist_done``,
+``mbist_fail[3:0]`` and ``mbist_fail_addr[9:0]`` back. Its pins stand beside the configuration
+pins on the slice's south edge, and its nets take the configuration bus's layers and stations.
 
 Egress lanes
 ------------

@@ -70,7 +70,8 @@ def read_plan(path):
             continue
         name, width, route, layers, stations, cycles = cells
         buses[name] = {"width": width, "layers": layers, "stations": stations, "cycles": cycles}
-    wanted = ["ingress", "FIFO to slice", "egress lanes", "egress ports", "configuration", "line lock"]
+    wanted = ["ingress", "FIFO to slice", "egress lanes", "egress ports", "configuration", "memory test",
+              "line lock"]
     missing = [name for name in wanted if name not in buses]
     if missing:
         stop(f"the plan has no row for {', '.join(missing)}")
@@ -505,6 +506,8 @@ def bus_nets(netlist, masters):
                     kind = "FIFO to slice"
                 elif base.startswith("cfg_") or base == "status_error":
                     kind = "configuration"
+                elif base.startswith("mbist_"):
+                    kind = "memory test"
                 elif base in ("line_start", "frame_start"):
                     kind = "line lock"
                 elif base.startswith("fte_") and index == 3:
@@ -531,6 +534,25 @@ def bus_nets(netlist, masters):
             if not any(constant(netlist, member) for member in tree):
                 trees[kind] |= tree
     return trees
+
+
+def fanin_cone(netlist, net):
+    """A net with the nets of its logic cone, back to flops, macros and ports"""
+    cone = set()
+    todo = [net]
+    while todo:
+        current = todo.pop()
+        if current is None or current in cone:
+            continue
+        cone.add(current)
+        cell, _ = netlist.driver.get(current, ("", ""))
+        if not cell:
+            continue
+        master, pins = netlist.cells[cell]
+        if not master.startswith("sg13g2_") or FLOP.match(master) or CLOCK_GATE.match(master):
+            continue
+        todo.extend(other for pin, other in pins.items() if other != current and netlist.driver.get(other, ("", ""))[0] != cell)
+    return cone
 
 
 def constant(netlist, net):
@@ -664,12 +686,13 @@ def check_stations(plan, netlist, tracer, slice_netlist, slice_tracer):
         for bit in range(32):
             nets, pins = tracer.reach([netlist.net_of(fifo, f"B_DOUT[{bit}]")])
             counts.add(1 + pins.get((name, f"src_data[{bit}]"), -99) + 1)
-        nets, pins = tracer.reach([netlist.net_of(fifo, "B_REN")])
-        counts.add(pins.get((name, "src_valid"), -99) + 1)
+        strobes = [pins.get((name, "src_valid")) for pins in
+                   (tracer.reach([net])[1] for net in fanin_cone(netlist, netlist.net_of(fifo, "B_REN")))]
+        counts.add(min((count for count in strobes if count is not None), default=-99) + 1)
     inputs = all(registered_input(port) for port in ["src_valid"] + [f"src_data[{k}]" for k in range(32)])
     check(inputs, "FIFO to slice: src_valid and src_data registered at the slice's input")
     check(counts == {want}, f"FIFO to slice: read clock, top flops and slice input register = "
-          f"{sorted(counts)} cycles (plan {want}; src_valid counted from the read strobe)")
+          f"{sorted(counts)} cycles (plan {want}; src_valid counted from the read strobe ahead of the memory test collar)")
     check(registered_output("src_credit"), "FIFO to slice: src_credit leaves the slice from a flop")
 
     # Egress lanes through each slice
@@ -711,29 +734,48 @@ def check_stations(plan, netlist, tracer, slice_netlist, slice_tracer):
               f"{total} cycles for valid and {sorted(data)} for data (plan {row['crossed']}, "
               f"{row['aligners']} + {row['port']}, {row['total']})")
 
+    # Buses registered at the top and in the slice
+    # A bit counts one cycle for its register at the top and one for its register in the slice.
+    def registered_both_ends(kind, forward, back, unused_allowed):
+        want = plan_cycles(buses[kind])
+        missing = [port for port in forward + back if port not in slice_netlist.inputs | slice_netlist.outputs]
+        if missing:
+            check(False, f"{kind}: the slice has no port {bit_list(missing)}")
+            return
+        unused = [port for port in forward if input_stage(port) == "unused"]
+        late = [port for port in forward if input_stage(port) == "logic"]
+        loose = sorted({port for name in SLICES for port in forward
+                        if not tracer.driven_by_flop(netlist.net_of(name, port))})
+        cycles = (0 if loose else 1) + (0 if late else 1)
+        check(cycles == want and (unused_allowed or not unused),
+              f"{kind} in: {len(forward) - len(unused)} bits registered at the top and in the slice, "
+              f"{cycles} cycles (plan {want})" + (f"; not registered at the top: {bit_list(loose)}" if loose else "")
+              + (f"; not registered in the slice: {bit_list(late)}" if late else "")
+              + (f"; no load in the slice: {bit_list(unused)}" if unused and not unused_allowed else ""))
+        if unused and unused_allowed:
+            print(f"        {bit_list(unused)} have no load in the slice")
+        unregistered = [port for port in back if not registered_output(port)]
+        open_ends = sorted({port for name in SLICES for port in back
+                            if tracer.first_stage([netlist.net_of(name, port)])[1]})
+        cycles = (0 if unregistered else 1) + (0 if open_ends else 1)
+        check(cycles == want,
+              f"{kind} back: {len(back) - len(unregistered)} of {len(back)} bits leave the slice from a flop "
+              f"and meet a register at the top, {cycles} cycles (plan {want})"
+              + (f"; from logic in the slice: {bit_list(unregistered)}" if unregistered else "")
+              + (f"; not registered at the top: {bit_list(open_ends)}" if open_ends else ""))
+
     # Configuration
-    want = plan_cycles(buses["configuration"])
+    # Head registers hold at most 10 bits, so the upper write data bits may have no load.
     forward = ["cfg_valid", "cfg_write"] + [f"cfg_addr[{k}]" for k in range(7)] + \
         [f"cfg_wdata[{k}]" for k in range(32)]
     back = ["cfg_rvalid"] + [f"cfg_rdata[{k}]" for k in range(32)] + ["status_error"]
-    unused = [port for port in forward if input_stage(port) == "unused"]
-    late = [port for port in forward if input_stage(port) == "logic"]
-    loose = sorted({port for name in SLICES for port in forward
-                    if not tracer.driven_by_flop(netlist.net_of(name, port))})
-    check(not late and not loose,
-          f"configuration in: {len(forward) - len(unused)} bits registered at the top and in the slice, "
-          f"{want} cycles (plan {want})" + (f"; not registered at the top: {bit_list(loose)}" if loose else "")
-          + (f"; not registered in the slice: {bit_list(late)}" if late else ""))
-    if unused:
-        print(f"        {bit_list(unused)} have no load in the slice")
-    unregistered = [port for port in back if not registered_output(port)]
-    open_ends = sorted({port for name in SLICES for port in back
-                        if tracer.first_stage([netlist.net_of(name, port)])[1]})
-    check(not unregistered and not open_ends,
-          f"configuration back: {len(back) - len(unregistered)} of {len(back)} bits leave the slice from a flop "
-          f"and meet a register at the top" + (f"; from logic in the slice: {bit_list(unregistered)}"
-                                                if unregistered else "")
-          + (f"; not registered at the top: {bit_list(open_ends)}" if open_ends else ""))
+    registered_both_ends("configuration", forward, back, unused_allowed=True)
+
+    # Memory test
+    forward = ["mbist_start"]
+    back = ["mbist_busy", "mbist_done"] + [f"mbist_fail[{k}]" for k in range(4)] + \
+        [f"mbist_fail_addr[{k}]" for k in range(10)]
+    registered_both_ends("memory test", forward, back, unused_allowed=False)
 
     # Line lock
     want = plan_cycles(buses["line lock"])
@@ -856,6 +898,7 @@ def check_widths(plan, netlist):
         "FIFO to slice": ["src_valid", "src_data", "src_credit"],
         "configuration": ["cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_rvalid", "cfg_rdata",
                           "status_error"],
+        "memory test": ["mbist_start", "mbist_busy", "mbist_done", "mbist_fail", "mbist_fail_addr"],
         "line lock": ["line_start", "frame_start"],
     }
     for kind, bases in per_slice.items():

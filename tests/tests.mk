@@ -130,7 +130,7 @@ power-breakdown:
 		--level slice --run $(POWER_CASE) --netlist $(SIGNED_SLICE_BUILD)/final/vpp_slice.v
 
 # Until the top is routed this runs on its placement, where the layers cannot be judged and it fails.
-# The bad case runs first, so that it is seen while the routed top still misses the plan.
+# The bad cases run first, so that they are seen while the routed top still misses the plan.
 BUS_PLAN_INPUTS = --def $(BUS_PLAN_STAGE)/arvensis_vpp.def \
 	--netlist $(BUS_PLAN_STAGE)/arvensis_vpp.v \
 	--slice-netlist $(SIGNED_SLICE_BUILD)/final/vpp_slice.v --slice-lef $(SIGNED_SLICE_BUILD)/abstract/vpp_slice.lef
@@ -140,6 +140,9 @@ bus-plan:
 	sed -f tests/cases/bus_plan_lanes_metal2.sed doc/bus_plan.rst > $(CHECKS_BUILD)/bus_plan_lanes_metal2.rst
 	tests/expect_fail.sh bus_plan_lanes_metal2 'paths between the pins on Metal2' python3 tests/bus_plan_check.py \
 		$(BUS_PLAN_INPUTS) --plan $(CHECKS_BUILD)/bus_plan_lanes_metal2.rst
+	sed -f tests/cases/bus_plan_memory_test_3_cycles.sed doc/bus_plan.rst > $(CHECKS_BUILD)/bus_plan_memory_test_3_cycles.rst
+	tests/expect_fail.sh bus_plan_memory_test_3_cycles 'memory test back: 16 of 16 bits leave the slice from a flop and meet a register at the top, 2 cycles (plan 3)' \
+		python3 tests/bus_plan_check.py $(BUS_PLAN_INPUTS) --plan $(CHECKS_BUILD)/bus_plan_memory_test_3_cycles.rst
 	python3 tests/bus_plan_check.py $(BUS_PLAN_INPUTS)
 
 # Hand-off views of both levels are made by flow/handoff.mk
