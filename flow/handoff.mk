@@ -8,7 +8,7 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain 
 
 .PHONY: handoff handoff-all
 
-# Copy one level's final layout and views, and write its constraints of every mode
+# Copy one level's final layout and views, write its constraints of every mode and list its spare cells
 # $(call handoff_block,LEVEL,MODULE,LEVEL_BUILD[,ENVIRONMENT])
 define handoff_block
 	@mkdir -p $(HANDOFF)/$(1)
@@ -22,6 +22,10 @@ define handoff_block
 			> $$log 2>&1 || { grep -E 'FLOW-FAIL|Error|ERROR' $$log | head -20; tail -5 $$log; exit 1; }; \
 		grep -E '^(handoff|check): ' $$log; \
 	done
+	$(4) LEVEL_SETUP=flow/$(2)/setup.tcl SPARE_LIST=$(HANDOFF)/$(1)/$(2)_spares.txt BLOCK_BUILD=$(abspath $(3)) \
+		$(PNR) -threads $(THREADS) -no_splash -exit flow/lib/spare_list.tcl > $(3)/handoff/spares.log 2>&1 \
+		|| { grep -E 'FLOW-FAIL|Error|ERROR' $(3)/handoff/spares.log | head -20; tail -5 $(3)/handoff/spares.log; exit 1; }
+	@grep -E '^handoff: ' $(3)/handoff/spares.log
 endef
 
 # Release 1.4 hands off the ECO levels under the level names that release 1.3 used.
@@ -36,7 +40,7 @@ handoff: vpp_slice-eco-final arvensis_vpp-eco-final
 			printf '%s %s %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)"; \
 		done; } > manifest.txt
 	@cat $(HANDOFF)/manifest.txt
-	@test $$(grep -c '^[av]' $(HANDOFF)/manifest.txt) -eq 20 || { echo "handoff: expected 20 views"; exit 1; }
+	@test $$(grep -c '^[av]' $(HANDOFF)/manifest.txt) -eq 22 || { echo "handoff: expected 22 views"; exit 1; }
 
 # Views of both configurations, one after the other
 handoff-all:
