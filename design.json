@@ -86,7 +86,10 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=overrun_underflow",
-      "+test=sparse_ingress"
+      "+test=sparse_ingress",
+      "+test=mbist",
+      "+test=mbist_refused",
+      "+test=mbist_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,6 +37,18 @@ module arvensis_vpp_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5650_0001;
 
+  // Memory test registers, test times and units (bit h slice h, bit 4 the FIFOs)
+  localparam logic [11:0] ADDR_MBIST_START          = 12'h100;
+  localparam logic [11:0] ADDR_MBIST_STATUS         = 12'h104;
+  localparam logic [11:0] ADDR_MBIST_FAIL           = 12'h108;
+  localparam logic [11:0] ADDR_MBIST_FAIL_ADDR      = 12'h10C;
+  localparam logic [11:0] ADDR_MBIST_FIFO_FAIL_ADDR = 12'h11C;
+  localparam logic [11:0] ADDR_MBIST_LAST           = 12'h13C;
+  localparam int MBIST_UNITS        = 5;
+  localparam int FIFO_UNIT          = 4;
+  localparam int MBIST_SLICE_CLOCKS = 20486;
+  localparam int MBIST_FIFO_CLOCKS  = 5124;
+
   // Clocks and ports
   logic clk  = 1'b0;
   logic pclk = 1'b0;
@@ -377,6 +389,15 @@ module arvensis_vpp_tb;
   endfunction
 
   // Ingress and reset monitors
+  longint ready_fell_at [HEADS];
+  longint ready_rose_at [HEADS];
+  logic [3:0] ready_before = '0;
+  int     single_head = 0;
+  longint single_edge = -1;
+  longint ingress_words [HEADS];
+  longint ingress_last_edge [HEADS];
+  realtime clk_rise_time = 0.0;
+  realtime clk_period_seen = 0.0;
   int  ready_low_run [HEADS];
   int  ready_low_max [HEADS];
   int  ready_high_count [HEADS];
@@ -388,12 +409,33 @@ module arvensis_vpp_tb;
     rst_n_edge_before <= rst_n_at_edge;
   end
 
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  // Count the words that transfer at each edge
+  always @(posedge clk)
+    if (in_valid && in_ready[in_head]) begin
+      ingress_words[in_head]++;
+      ingress_last_edge[in_head] = cycle + 1;
+    end
+
   // Drive every clk input half a cycle before the edge that samples it
   always @(negedge clk) begin
     int candidates [$];
     int h;
 
     candidates.delete();
+
+    // Note the edge at which each in_ready bit last fell and rose
+    for (int k = 0; k < HEADS; k++) begin
+      if (in_ready[k] !== ready_before[k]) begin
+        if (in_ready[k]) ready_rose_at[k] = cycle;
+        else ready_fell_at[k] = cycle;
+      end
+      ready_before[k] = in_ready[k];
+    end
 
     // Check the outputs held in core reset
     if (cycle > 4 && (!rst_n || !rst_n_at_edge || !rst_n_edge_before) && in_ready != 4'd0)
@@ -443,6 +485,13 @@ module arvensis_vpp_tb;
       end
     end
 
+    // Offer one word at a chosen edge, to a ready head
+    if (!in_valid && cycle + 1 == single_edge && in_ready[single_head]) begin
+      in_valid = 1'b1;
+      in_head = 2'(single_head);
+      in_data = next_stream_word(single_head);
+    end
+
     // Strobe line_lock
     line_lock = 1'b0;
     if (lock_on && rst_n && cycle + 1 >= next_strobe && strobe_total < strobe_limit) begin
@@ -459,6 +508,8 @@ module arvensis_vpp_tb;
   realtime apb_free_at = -1.0;
   int      apb_waits;
   bit      apb_aborted;
+  longint  apb_start_cycle;
+  longint  apb_end_cycle;
 
   int pclk_cycles = 0;
 
@@ -472,6 +523,7 @@ module arvensis_vpp_tb;
     int waits;
 
     if ($realtime != apb_free_at) @(negedge pclk);
+    apb_start_cycle = cycle;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -492,6 +544,7 @@ module arvensis_vpp_tb;
       if (pready) begin
         rdata = prdata;
         error = pslverr;
+        apb_end_cycle = cycle;
         break;
       end
       @(negedge pclk);
@@ -517,8 +570,9 @@ module arvensis_vpp_tb;
     return 12'(12'h800 + h * 12'h200 + offset * 4);
   endfunction
 
+  // The memory test window 0x100 to 0x13C answers through the bridge, like a head
   function automatic bit is_global(logic [11:0] addr);
-    return addr < 12'h800;
+    return addr < 12'h800 && addr[11:6] != 6'b000100;
   endfunction
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
@@ -1442,6 +1496,472 @@ module arvensis_vpp_tb;
     end
   endtask
 
+  // Memory test
+  // MBIST_STATUS holds busy in [4:0], done in [12:8] and refused in [20:16], a bit for each unit.
+  logic [4:0]  mbist_units = '0;
+  logic [31:0] mbist_others = '0;
+  logic [31:0] mbist_status = '0;
+  longint      mbist_write_start = 0;
+  longint      mbist_write_end = 0;
+  longint      mbist_quiet_start [MBIST_UNITS];
+  longint      mbist_done_end    [MBIST_UNITS];
+
+  function automatic logic [31:0] mbist_fields(logic [4:0] busy, logic [4:0] done, logic [4:0] refused);
+    return {11'd0, refused, 3'd0, done, 3'd0, busy};
+  endfunction
+
+  function automatic int mbist_clocks_of(int k);
+    return k == FIFO_UNIT ? MBIST_FIFO_CLOCKS : MBIST_SLICE_CLOCKS;
+  endfunction
+
+  function automatic string mbist_unit_name(int k);
+    return k == FIFO_UNIT ? "FIFOs" : $sformatf("slice %0d", k);
+  endfunction
+
+  task automatic mbist_expect_status(logic [31:0] value, string when);
+    reg_expect(ADDR_MBIST_STATUS, 32'hFFFF_FFFF, value, $sformatf("MBIST_STATUS %s", when));
+  endtask
+
+  // Clear the in_ready edges before a start
+  function automatic void clear_ready_edges();
+    for (int h = 0; h < HEADS; h++) begin
+      ready_fell_at[h] = -1;
+      ready_rose_at[h] = -1;
+    end
+  endfunction
+
+  // Write MBIST_START and expect the units in accepted to start
+  // others gives the status expected of every other unit until the tests end. With at_once the
+  // write starts on the present falling pclk edge.
+  task automatic mbist_start(logic [4:0] bits, logic [4:0] accepted, logic [31:0] others, bit at_once = 1'b0);
+    clear_ready_edges();
+    if (at_once) apb_free_at = $realtime;
+    reg_write(ADDR_MBIST_START, {27'd0, bits});
+    mbist_write_start = apb_start_cycle;
+    mbist_write_end = apb_end_cycle;
+    mbist_units = accepted;
+    mbist_others = others;
+    for (int k = 0; k < MBIST_UNITS; k++) begin
+      mbist_quiet_start[k] = mbist_write_start;
+      mbist_done_end[k] = -1;
+    end
+    note($sformatf("MBIST_START %b written in clocks %0d to %0d", bits, mbist_write_start, mbist_write_end));
+  endtask
+
+  // Read MBIST_STATUS once
+  // For each running unit this keeps the start of the last read that showed it running and the
+  // end of the first read that showed it done.
+  task automatic mbist_poll();
+    logic [31:0] status;
+    logic [31:0] others_mask;
+
+    reg_read(ADDR_MBIST_STATUS, status);
+    mbist_status = status;
+    others_mask = mbist_fields(~mbist_units, ~mbist_units, ~mbist_units);
+    if ((status & others_mask) != (mbist_others & others_mask))
+      fail($sformatf("MBIST_STATUS %h at clock %0d: units outside %b should read %h", status, apb_end_cycle,
+                     mbist_units, mbist_others & others_mask));
+    for (int k = 0; k < MBIST_UNITS; k++) begin
+      bit busy;
+      bit done;
+      if (!mbist_units[k]) continue;
+      busy = status[k];
+      done = status[8 + k];
+      if (status[16 + k]) fail($sformatf("%s: refused set by an accepted start (MBIST_STATUS %h)", mbist_unit_name(k), status));
+      if (busy == done)
+        fail($sformatf("%s: busy %b and done %b at clock %0d (MBIST_STATUS %h)", mbist_unit_name(k), busy, done,
+                       apb_end_cycle, status));
+      if (mbist_done_end[k] < 0) begin
+        if (done) mbist_done_end[k] = apb_end_cycle;
+        else mbist_quiet_start[k] = apb_start_cycle;
+      end else if (!done) begin
+        fail($sformatf("%s: done fell at clock %0d", mbist_unit_name(k), apb_end_cycle));
+      end
+    end
+  endtask
+
+  task automatic mbist_poll_until(longint limit);
+    while (cycle < limit) mbist_poll();
+  endtask
+
+  // Poll until every running unit shows done
+  task automatic mbist_wait_done();
+    longint limit;
+    bit all_done;
+    limit = mbist_write_end + MBIST_SLICE_CLOCKS + 2000;
+    do begin
+      mbist_poll();
+      all_done = 1'b1;
+      for (int k = 0; k < MBIST_UNITS; k++) if (mbist_units[k] && mbist_done_end[k] < 0) all_done = 1'b0;
+    end while (!all_done && cycle < limit);
+    if (!all_done) fail($sformatf("no done from units %b by clock %0d (MBIST_STATUS %h)", mbist_units, cycle, mbist_status));
+  endtask
+
+  // Check the test times against the write and the reads around each done
+  // The register block takes the start at an edge inside the write's transfer, since the clk side
+  // acts between the setup clock and the acknowledge that completes it. A read samples the status
+  // inside its own transfer in the same way. So done, N clocks after the start, lies after the
+  // start of the last read that showed the unit running and before the end of the first read
+  // that showed it done, and N lies between those reads' bounds less the write's. in_ready
+  // shows the test edge by edge. It falls at the edge that takes the start, which mbist_refused
+  // shows with a word at that edge, and rises when the top sees done, 20,486 or 5,124 clocks
+  // later, or a clock after that through its own register.
+  task automatic mbist_check_times(string test, bit figures);
+    longint first_fall;
+    bit fifo_figure;
+    first_fall = -1;
+    fifo_figure = figures;
+    for (int k = 0; k < MBIST_UNITS; k++) begin
+      longint low;
+      longint high;
+      longint measured;
+      if (!mbist_units[k] || mbist_done_end[k] < 0) continue;
+      low = mbist_quiet_start[k] - mbist_write_end - 1;
+      high = mbist_done_end[k] - mbist_write_start + 1;
+      measured = mbist_done_end[k] - mbist_write_end;
+      note($sformatf("%s, %s: done read %0d clocks after the write ended, the test time lies in %0d to %0d clocks",
+                     test, mbist_unit_name(k), measured, low, high));
+      if (mbist_clocks_of(k) < low || mbist_clocks_of(k) > high)
+        fail($sformatf("%s, %s: done outside %0d to %0d clocks after the start, expected at %0d", test,
+                       mbist_unit_name(k), low, high, mbist_clocks_of(k)));
+      if (figures && mbist_units == 5'h1F && k == 0) $display("FIGURE mbist_slice_clocks %0d", measured);
+      if (figures && mbist_units == 5'h1F && k == FIFO_UNIT) $display("FIGURE mbist_fifo_clocks %0d", measured);
+    end
+
+    for (int h = 0; h < HEADS; h++) begin
+      int expected;
+      longint low_clocks;
+      expected = 0;
+      if (mbist_units[h]) expected = MBIST_SLICE_CLOCKS;
+      if (mbist_units[FIFO_UNIT] && expected < MBIST_FIFO_CLOCKS) expected = MBIST_FIFO_CLOCKS;
+      if (expected == 0) begin
+        if (ready_fell_at[h] >= 0) fail($sformatf("%s: in_ready[%0d] fell at clock %0d with no test of head %0d", test, h,
+                                                  ready_fell_at[h], h));
+        continue;
+      end
+      if (ready_fell_at[h] < 0 || ready_rose_at[h] < ready_fell_at[h]) begin
+        fail($sformatf("%s: in_ready[%0d] fell at clock %0d and rose at %0d", test, h, ready_fell_at[h], ready_rose_at[h]));
+        continue;
+      end
+      if (ready_fell_at[h] <= mbist_write_start || ready_fell_at[h] > mbist_write_end)
+        fail($sformatf("%s: in_ready[%0d] fell at clock %0d, outside the write in clocks %0d to %0d", test, h,
+                       ready_fell_at[h], mbist_write_start, mbist_write_end));
+      if (first_fall < 0) first_fall = ready_fell_at[h];
+      else if (ready_fell_at[h] != first_fall)
+        fail($sformatf("%s: in_ready[%0d] fell at clock %0d, another head at %0d", test, h, ready_fell_at[h], first_fall));
+      low_clocks = ready_rose_at[h] - ready_fell_at[h];
+      note($sformatf("%s: in_ready[%0d] low for %0d clocks from clock %0d", test, h, low_clocks, ready_fell_at[h]));
+      if (low_clocks < expected || low_clocks > expected + 1)
+        fail($sformatf("%s: in_ready[%0d] low for %0d clocks, expected %0d", test, h, low_clocks, expected));
+      if (figures && mbist_units == 5'h1F && h == 0) $display("FIGURE mbist_slice_ready_clocks %0d", low_clocks);
+      if (fifo_figure && !mbist_units[h]) begin
+        $display("FIGURE mbist_fifo_ready_clocks %0d", low_clocks);
+        fifo_figure = 1'b0;
+      end
+    end
+  endtask
+
+  // Expect no fail and no failing address
+  task automatic mbist_expect_pass(string when);
+    reg_expect(ADDR_MBIST_FAIL, 32'hFFFF_FFFF, 32'h0, $sformatf("MBIST_FAIL %s", when));
+    for (int h = 0; h < HEADS; h++)
+      reg_expect(12'(ADDR_MBIST_FAIL_ADDR + 4 * h), 32'hFFFF_FFFF, 32'h0, $sformatf("MBIST_FAIL_ADDR_%0d %s", h, when));
+    reg_expect(ADDR_MBIST_FIFO_FAIL_ADDR, 32'hFFFF_FFFF, 32'h0, $sformatf("MBIST_FAIL_ADDR_FIFO %s", when));
+  endtask
+
+  // Check the window's reset values, that writes outside MBIST_START's bits change nothing, and
+  // the addresses on either side
+  task automatic mbist_check_window();
+    logic [31:0] data;
+    bit error;
+    logic [11:0] outside [2] = '{12'h0FC, 12'h140};
+
+    for (logic [11:0] a = ADDR_MBIST_START; a <= ADDR_MBIST_LAST; a += 4)
+      reg_expect(a, 32'hFFFF_FFFF, 32'h0, "memory test register at reset");
+    for (logic [11:0] a = ADDR_MBIST_STATUS; a <= ADDR_MBIST_LAST; a += 4) reg_write(a, 32'hFFFF_FFFF);
+    reg_write(ADDR_MBIST_START, 32'hFFFF_FFE0);
+    for (logic [11:0] a = ADDR_MBIST_START; a <= ADDR_MBIST_LAST; a += 4)
+      reg_expect(a, 32'hFFFF_FFFF, 32'h0, "memory test register after writes");
+    if (in_ready != 4'hF) fail($sformatf("in_ready %b after writes that start no test", in_ready));
+    foreach (outside[k]) begin
+      apb_xfer(1'b1, outside[k], 32'h1F, data, error);
+      if (!error) fail($sformatf("write to %h outside the memory test window without pslverr", outside[k]));
+      apb_xfer(1'b0, outside[k], 32'd0, data, error);
+      if (!error || data != 0) fail($sformatf("read of %h outside the window: pslverr %b data %h", outside[k], error, data));
+    end
+    note("memory test window checked");
+  endtask
+
+  // Reset the core alone and wait until CORE_STATUS shows it out of reset
+  task automatic core_reset_pulse();
+    @(posedge clk);
+    #2.0 rst_n = 1'b0;
+    wait_core_status(1'b1);
+    #2.1 rst_n = 1'b1;
+    wait_core_status(1'b0);
+  endtask
+
+  // Wait for a falling pclk edge whose phase to the last rising clk edge is the given one, within
+  // 25 ps. Without a phase, take one that keeps every rising pclk edge of the next 8 cycles 0.3 ns
+  // or more from a rising clk edge, so that a phase 25 ps away gives the same sampling edges.
+  task automatic wait_phase(inout realtime phase, input bit chosen);
+    int tries;
+    tries = 0;
+    forever begin
+      realtime now_phase;
+      bit good;
+      @(negedge pclk);
+      #0;
+      now_phase = $realtime - clk_rise_time;
+      good = 1'b1;
+      if (chosen) begin
+        realtime apart;
+        apart = now_phase - phase;
+        if (apart < 0) apart = -apart;
+        if (clk_period_seen - apart < apart) apart = clk_period_seen - apart;
+        good = apart <= 0.025;
+      end else begin
+        for (int j = 0; j < 8; j++) begin
+          realtime offset;
+          offset = now_phase + 10.0 + 20.0 * j;
+          while (offset >= clk_period_seen) offset -= clk_period_seen;
+          if (offset < 0.3 || clk_period_seen - offset < 0.3) good = 1'b0;
+        end
+      end
+      if (good) break;
+      tries++;
+      if (tries > 500) begin
+        fail("no falling pclk edge at the wanted phase in 500 cycles");
+        break;
+      end
+    end
+    if (!chosen) phase = $realtime - clk_rise_time;
+  endtask
+
+  task automatic run_mbist();
+    longint words_before [HEADS];
+
+    workload_heads(140);
+    bring_up();
+    mbist_check_window();
+    for (int h = 0; h < HEADS; h++) words_before[h] = words_out[h];
+
+    // Test every memory with one write
+    mbist_start(5'h1F, 5'h1F, 32'h0);
+    mbist_poll();
+    if (mbist_status != mbist_fields(5'h1F, 5'h00, 5'h00))
+      fail($sformatf("MBIST_STATUS %h in the first read after the start", mbist_status));
+    mbist_expect_pass("in mid-test");
+    mbist_wait_done();
+    mbist_check_times("all five tests", 1'b1);
+    mbist_expect_status(mbist_fields(5'h00, 5'h1F, 5'h00), "after the tests");
+    mbist_expect_pass("after the tests");
+    reg_expect(ADDR_MBIST_START, 32'hFFFF_FFFF, 32'h0, "MBIST_START");
+
+    // Test slice 0 and the FIFOs again: their done clears, the other slices' stays
+    mbist_start(5'h11, 5'h11, mbist_fields(5'h00, 5'h0E, 5'h00));
+    mbist_poll();
+    if (mbist_status != mbist_fields(5'h11, 5'h0E, 5'h00))
+      fail($sformatf("MBIST_STATUS %h in the first read after the second start", mbist_status));
+    mbist_wait_done();
+    mbist_check_times("slice 0 and FIFO tests", 1'b1);
+    mbist_expect_status(mbist_fields(5'h00, 5'h1F, 5'h00), "after the second tests");
+    mbist_expect_pass("after the second tests");
+
+    // Expect nothing at the heads from the tests
+    for (int h = 0; h < HEADS; h++) begin
+      if (words_out[h] != words_before[h])
+        fail($sformatf("head %0d: %0d egress words during the tests", h, words_out[h] - words_before[h]));
+      expect_status(h, 3'b000);
+    end
+
+    // Stream after the tests, with no reset
+    start_lines(4'hF);
+    end_lines(5);
+    check_timing(0, 5, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+    mbist_expect_status(mbist_fields(5'h00, 5'h1F, 5'h00), "after streaming");
+  endtask
+
+  task automatic run_mbist_refused();
+    realtime phase;
+    longint words_head [HEADS];
+    longint delay;
+    longint predicted;
+    longint words_before;
+
+    workload_heads(150);
+    bring_up();
+
+    // Test the FIFOs at a chosen phase, and start them again while they run
+    wait_phase(phase, 1'b0);
+    mbist_start(5'h10, 5'h10, 32'h0, 1'b1);
+    delay = ready_fell_at[0] - mbist_write_start;
+    note($sformatf("FIFO test written at phase %0.3f ns, in_ready fell %0d clocks after the write began", phase, delay));
+    mbist_poll_until(mbist_write_end + 1000);
+    reg_write(ADDR_MBIST_START, 32'h10);
+    mbist_wait_done();
+    mbist_check_times("FIFO test started twice", 1'b0);
+    mbist_expect_status(mbist_fields(5'h00, 5'h10, 5'h00), "after the FIFO test started twice");
+
+    // Start slice 0 and the FIFOs at the same phase, with a word for head 0 at the predicted edge
+    wait_phase(phase, 1'b1);
+    clear_ready_edges();
+    single_head = 0;
+    single_edge = cycle + delay;
+    words_before = ingress_words[0];
+    apb_free_at = $realtime;
+    reg_write(ADDR_MBIST_START, 32'h11);
+    single_edge = -1;
+    note($sformatf("MBIST_START written with a word for head 0 at clock %0d", cycle + delay));
+    if (ingress_words[0] != words_before + 1 || ingress_last_edge[0] != apb_start_cycle + delay)
+      fail($sformatf("the word for head 0 did not transfer at clock %0d (%0d words, last at %0d)", apb_start_cycle + delay,
+                     ingress_words[0] - words_before, ingress_last_edge[0]));
+    mbist_expect_status(mbist_fields(5'h00, 5'h10, 5'h11), "after a start in the clock of a transfer");
+    for (int h = 0; h < HEADS; h++)
+      if (ready_fell_at[h] >= 0) fail($sformatf("in_ready[%0d] fell at clock %0d after a refused start", h, ready_fell_at[h]));
+
+    // Repeat the start at the same phase with no word, to show the predicted edge is the start's
+    core_reset_pulse();
+    mbist_expect_status(32'h0, "after rst_n");
+    wait_phase(phase, 1'b1);
+    predicted = cycle + delay;
+    mbist_start(5'h11, 5'h11, 32'h0, 1'b1);
+    for (int h = 0; h < HEADS; h++)
+      if (ready_fell_at[h] != predicted)
+        fail($sformatf("in_ready[%0d] fell at clock %0d, the start at the same phase was predicted at %0d", h,
+                       ready_fell_at[h], predicted));
+    mbist_poll_until(mbist_write_end + 500);
+    if (mbist_status != mbist_fields(5'h11, 5'h00, 5'h00)) fail($sformatf("MBIST_STATUS %h in mid-test", mbist_status));
+
+    // A line_lock strobe at the edge that takes the start refuses every start, and so does one before
+    core_reset_pulse();
+    mbist_expect_status(32'h0, "after rst_n in mid-test");
+    clk_wait(4);
+    if (in_ready != 4'hF) fail($sformatf("in_ready %b after rst_n in mid-test", in_ready));
+    tracking_on = 1'b0;
+    wait_phase(phase, 1'b1);
+    clear_ready_edges();
+    lone_strobe = cycle + delay;
+    apb_free_at = $realtime;
+    reg_write(ADDR_MBIST_START, 32'h1F);
+    note($sformatf("MBIST_START written with a line_lock strobe at clock %0d", lone_strobe));
+    lone_strobe = -1;
+    mbist_expect_status(mbist_fields(5'h00, 5'h00, 5'h1F), "after a start in the clock of a strobe");
+    clk_wait(300);
+    mbist_start(5'h1F, 5'h00, mbist_fields(5'h00, 5'h00, 5'h1F));
+    mbist_poll_until(mbist_write_end + 300);
+    for (int h = 0; h < HEADS; h++)
+      if (ready_fell_at[h] >= 0) fail($sformatf("in_ready[%0d] fell at clock %0d after starts refused for a strobe", h,
+                                                ready_fell_at[h]));
+
+    // A word for head 2 refuses slice 2 and the FIFOs, and the other slices start
+    core_reset_pulse();
+    tracking_on = 1'b1;
+    words_before = ingress_words[2];
+    single_head = 2;
+    single_edge = cycle + 10;
+    clk_wait(20);
+    single_edge = -1;
+    if (ingress_words[2] != words_before + 1) fail("the word for head 2 did not transfer");
+    mbist_start(5'h1F, 5'h0B, mbist_fields(5'h00, 5'h00, 5'h14));
+    mbist_poll_until(mbist_write_end + 500);
+    for (int h = 0; h < HEADS; h++) begin
+      if (h == 2 && ready_fell_at[h] >= 0) fail($sformatf("in_ready[2] fell at clock %0d with slice 2 refused", ready_fell_at[h]));
+      if (h != 2 && (ready_fell_at[h] <= mbist_write_start || ready_fell_at[h] > mbist_write_end || ready_rose_at[h] >= 0))
+        fail($sformatf("in_ready[%0d] fell at clock %0d and rose at %0d, the write was in clocks %0d to %0d", h,
+                       ready_fell_at[h], ready_rose_at[h], mbist_write_start, mbist_write_end));
+    end
+
+    // Heads that stream refuse every start. The start comes while the FIFOs fill, so in_ready
+    // stays high and words go on transferring to every head.
+    workload_heads(155);
+    bring_up();
+    for (int h = 0; h < HEADS; h++) words_head[h] = ingress_words[h];
+    reader_on = 1'b1;
+    while (ingress_words[0] < words_head[0] + 64 || ingress_words[1] < words_head[1] + 64 ||
+           ingress_words[2] < words_head[2] + 64 || ingress_words[3] < words_head[3] + 64)
+      @(posedge clk);
+    clear_ready_edges();
+    reg_write(ADDR_MBIST_START, 32'h1F);
+    mbist_write_start = apb_start_cycle;
+    mbist_write_end = apb_end_cycle;
+    for (int h = 0; h < HEADS; h++) words_head[h] = ingress_words[h];
+    clk_wait(100);
+    for (int h = 0; h < HEADS; h++) begin
+      note($sformatf("head %0d took %0d words in the 100 clocks after a refused start", h, ingress_words[h] - words_head[h]));
+      if (ready_fell_at[h] >= 0 || ingress_words[h] == words_head[h])
+        fail($sformatf("head %0d after a refused start: in_ready fell at clock %0d, %0d words in 100 clocks", h,
+                       ready_fell_at[h], ingress_words[h] - words_head[h]));
+    end
+    mbist_expect_status(mbist_fields(5'h00, 5'h00, 5'h1F), "after starts while streaming");
+    start_lines(4'hF);
+    wait_strobe(3);
+    wait_cycle(strobe_cycle[3] + 300);
+    reg_write(ADDR_MBIST_START, 32'h1F);
+    mbist_expect_status(mbist_fields(5'h00, 5'h00, 5'h1F), "after a refused start during a line");
+    end_lines(5);
+    check_timing(0, 5, 1'b0);
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b000);
+    mbist_expect_status(mbist_fields(5'h00, 5'h00, 5'h1F), "after streaming");
+  endtask
+
+  task automatic run_mbist_reset();
+    logic [31:0] data;
+    bit error;
+
+    workload_heads(160);
+    bring_up();
+
+    // Reset the core alone in mid-test
+    mbist_start(5'h1F, 5'h1F, 32'h0);
+    mbist_poll_until(mbist_write_end + 3000);
+    if (mbist_status != mbist_fields(5'h1F, 5'h00, 5'h00)) fail($sformatf("MBIST_STATUS %h in mid-test", mbist_status));
+    @(posedge clk);
+    #2.0 rst_n = 1'b0;
+    note("rst_n asserted in mid-test");
+    wait_core_status(1'b1);
+    apb_xfer(1'b0, ADDR_MBIST_STATUS, 32'd0, data, error);
+    if (!error || apb_waits != 0) fail($sformatf("MBIST_STATUS read in core reset: pslverr %b after %0d waits", error, apb_waits));
+    apb_xfer(1'b1, ADDR_MBIST_START, 32'h1F, data, error);
+    if (!error || apb_waits != 0) fail($sformatf("MBIST_START write in core reset: pslverr %b after %0d waits", error, apb_waits));
+    pclk_wait(20);
+    #3.3 rst_n = 1'b1;
+    note("rst_n released");
+
+    // Read the status in the first access after CORE_STATUS shows the core out of reset
+    wait_core_status(1'b0);
+    apb_xfer(1'b0, ADDR_MBIST_STATUS, 32'd0, data, error);
+    if (error || apb_aborted || data != 0)
+      fail($sformatf("first MBIST_STATUS read after core reset: pslverr %b, %h", error, data));
+    mbist_expect_pass("after core reset");
+    if (in_ready != 4'hF) fail($sformatf("in_ready %b after core reset in mid-test", in_ready));
+
+    // Test again, with three line_lock strobes, an APB reset and a second start during the test
+    mbist_start(5'h1F, 5'h1F, 32'h0);
+    tracking_on = 1'b0;
+    strobe_limit = 3;
+    next_strobe = cycle + 1000;
+    lock_on = 1'b1;
+    // Reset the APB side once the FIFO test has ended and the slices' still run
+    mbist_poll_until(mbist_write_end + 8000);
+    #2.9 presetn = 1'b0;
+    note("presetn asserted in mid-test");
+    pclk_wait(10);
+    release_presetn_and_read(ADDR_MBIST_STATUS, data);
+    if (data != mbist_fields(5'h0F, 5'h10, 5'h00)) fail($sformatf("MBIST_STATUS %h first after presetn in mid-test", data));
+
+    // Start the running slice tests again after the strobes: ignored, not refused
+    if (strobe_total != 3) fail($sformatf("%0d strobes before the second start, expected 3", strobe_total));
+    reg_write(ADDR_MBIST_START, 32'h0F);
+    mbist_wait_done();
+    lock_on = 1'b0;
+    mbist_check_times("test with strobes and an APB reset", 1'b0);
+    mbist_expect_status(mbist_fields(5'h00, 5'h1F, 5'h00), "after the test");
+    mbist_expect_pass("after the test");
+    for (int h = 0; h < HEADS; h++) expect_status(h, 3'b010);
+  endtask
+
   // Main sequence
   initial begin
     string test_name;
@@ -1464,6 +1984,10 @@ module arvensis_vpp_tb;
       offer_held[h] = 1'b0;
       port_seen[h] = 1'b0;
       words_out[h] = 0;
+      ingress_words[h] = 0;
+      ingress_last_edge[h] = -1;
+      ready_fell_at[h] = -1;
+      ready_rose_at[h] = -1;
       ready_low_run[h] = 0;
       ready_low_max[h] = 0;
     end
@@ -1491,6 +2015,9 @@ module arvensis_vpp_tb;
       "registers":         run_registers();
       "overrun_underflow": run_overrun_underflow();
       "sparse_ingress":    run_sparse_ingress();
+      "mbist":             run_mbist();
+      "mbist_refused":     run_mbist_refused();
+      "mbist_reset":       run_mbist_reset();
       "long_frames":       run_long_frames();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase

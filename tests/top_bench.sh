@@ -9,7 +9,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/top_bench}
 period=9.259
 run_limit_s=120
-runs=(workload interlaced backpressure ingress_stall core_reset apb_reset registers overrun_underflow sparse_ingress)
+runs=(workload interlaced backpressure ingress_stall core_reset apb_reset registers overrun_underflow sparse_ingress
+  mbist mbist_refused mbist_reset)
 
 # Stop a run only when the simulator hangs. The run's clock budget below is the test limit.
 # A long run outside the list (long_frames) needs --limit, the time limit of each run in seconds.
@@ -62,6 +63,8 @@ files+=(tb/arvensis_vpp_tb.sv)
 line_time=2400
 core_start=20000
 head_access=33
+mbist_slice=20486
+mbist_fifo=5124
 budget_of() {
   case $1 in
     workload)          echo $(( 20 * line_time + core_start )) ;;
@@ -79,6 +82,15 @@ budget_of() {
     registers)         echo $(( 5 * line_time + core_start + 723 * head_access )) ;;
     overrun_underflow) echo $(( 12 * line_time + core_start )) ;;
     sparse_ingress)    echo $(( 16 * line_time + core_start )) ;;
+    # Check the memory test window in about 60 accesses, test every memory, then slice 0 and the
+    # FIFOs again, and run 6 lines after them
+    mbist)             echo $(( 6 * line_time + core_start + 2 * mbist_slice + 60 * head_access )) ;;
+    # Test the FIFOs, find the same clock phase three times (up to 500 pclk cycles, 1,080 clocks,
+    # each), let two tests run 500 clocks before a core reset, and run 6 lines after refused starts
+    mbist_refused)     echo $(( 6 * line_time + core_start + mbist_fifo + 3 * 1080 + 2 * 500 + 40 * head_access )) ;;
+    # Reset the core 3,000 clocks into a test, then run a whole test. The core reset and its
+    # status reads are taken as 1,000 clocks.
+    mbist_reset)       echo $(( 3000 + 1000 + mbist_slice + 30 * head_access )) ;;
     # Run two frames of 750 lines and 12 lines more
     long_frames)       echo $(( 1512 * line_time + core_start )) ;;
     *)                 return 1 ;;
