@@ -30,6 +30,14 @@ latency: eco-rtl
 	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh --rtl $(SIGNED_RTL) \
 		--case tests/cases/latency_extra_stage.patch
 
+# Memory test bad cases: $(call slice_bench_case,CASE,MESSAGE) runs the slice's mbist run, and
+# $(call top_bench_case,CASE,MESSAGE,RUN) a top run, on the RTL edited by tests/cases/CASE.sed
+comma := ,
+slice_bench_case = tests/expect_fail.sh $(1) '$(2)' env RTL_EDIT=tests/cases/$(1).sed \
+	BUILD_DIR=$(BUILD)/slice_bench_case$(LEVEL_SUFFIX) tests/slice_bench.sh mbist
+top_bench_case = tests/expect_fail.sh $(1) '$(2)' env RTL_EDIT=tests/cases/$(1).sed \
+	BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh $(3)
+
 own-cases:
 	tests/expect_fail.sh top_bench_bt709_red 'BENCH FAIL' env RTL_EDIT=tests/cases/top_bench_bt709_red.sed \
 		BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh registers
@@ -41,6 +49,18 @@ own-cases:
 		env RTL_EDIT=tests/cases/top_bench_line_lock_unreset.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh core_reset
 	tests/expect_fail.sh top_bench_reader_one_credit 'over its clock budget' \
 		env RTL_EDIT=tests/cases/top_bench_reader_one_credit.sed BUILD_DIR=$(BUILD)/top_bench_case$(LEVEL_SUFFIX) tests/top_bench.sh workload
+	$(call slice_bench_case,slice_bench_mbist_done_early,first test: done rose 20483 clocks after the edge that sampled mbist_start)
+	$(call slice_bench_case,slice_bench_mbist_restart_while_busy,first test: done rose 21484 clocks)
+	$(call slice_bench_case,slice_bench_mbist_controller_unreset,memory test outputs in reset: busy 1)
+	$(call slice_bench_case,slice_bench_mbist_writes_blocked_after_test,line 0 pixel 0: seen)
+	$(call slice_bench_case,bench_mbist_checkerboard_bit0,a fail in a passing test)
+	$(call top_bench_case,bench_mbist_checkerboard_bit0,MBIST_FAIL after the tests,mbist)
+	$(call top_bench_case,top_bench_mbist_fifo_width,FIFOs: done outside,mbist)
+	$(call top_bench_case,top_bench_mbist_ready_early,in_ready[0] low for 5125 clocks$(comma) expected 20486,mbist)
+	$(call top_bench_case,top_bench_mbist_same_clock,MBIST_STATUS after a start in the clock of a transfer,mbist_refused)
+	$(call top_bench_case,top_bench_mbist_same_clock_strobe,MBIST_STATUS after a start in the clock of a strobe,mbist_refused)
+	$(call top_bench_case,top_bench_mbist_regs_unreset,MBIST_STATUS after rst_n,mbist_refused)
+	$(call top_bench_case,top_bench_mbist_no_core_reset_error,MBIST_STATUS read in core reset: pslverr 0,mbist_reset)
 
 # Sign-off function checks, each in its own folder
 signoff-function-slice:

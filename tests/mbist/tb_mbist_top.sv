@@ -14,6 +14,7 @@ module tb_mbist_top;
   localparam int FIFO_WORDS = 256;
   localparam int SLICE_CLOCKS = 20486;
   localparam int FIFO_CLOCKS = 5124;
+  // Allow for the bridge's crossings and a poll in flight between a test's end and its sight
   localparam int SEEN_WITHIN = 200;
   localparam int APB_WAIT_LIMIT = 300;
 
