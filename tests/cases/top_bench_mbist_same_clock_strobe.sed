@@ -1,0 +1,2 @@
+# Leave a line_lock strobe in the clock of a start out of the streaming check
+s/^  assign streaming = streamed_q | transfer | {4{strobed_q | line_lock}};$/  assign streaming = streamed_q | transfer | {4{strobed_q}};/
