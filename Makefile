@@ -25,13 +25,13 @@ LEVEL_SUFFIX := $(if $(filter 2tap,$(CONFIG)),,_$(CONFIG))
 CONFIG_RTL := rtl/config/$(CONFIG)/vpp_config_pkg.sv
 export VPP_CONFIG := $(CONFIG)
 
-# Levels the release signs off and hands off: since release 1.4, the metal-only ECO of release
-# 1.3's layouts, in build folders and sign-off runs of their own
-SIGNED_SLICE_BUILD := $(BUILD)/vpp_slice$(LEVEL_SUFFIX)_eco
-SIGNED_TOP_BUILD := $(BUILD)/arvensis_vpp$(LEVEL_SUFFIX)_eco
-SIGNED_SLICE_NAME := vpp_slice$(LEVEL_SUFFIX)-eco
-SIGNED_TOP_NAME := arvensis_vpp$(LEVEL_SUFFIX)-eco
-SIGNED_RTL := $(BUILD)/eco_rtl/rtl
+# Levels the release signs off and hands off: both levels laid out from the RTL in rtl/
+# Release 1.4's metal-only ECO levels are built from its tag v1.4.
+SIGNED_SLICE_BUILD := $(BUILD)/vpp_slice$(LEVEL_SUFFIX)
+SIGNED_TOP_BUILD := $(BUILD)/arvensis_vpp$(LEVEL_SUFFIX)
+SIGNED_SLICE_NAME := vpp_slice$(LEVEL_SUFFIX)
+SIGNED_TOP_NAME := arvensis_vpp$(LEVEL_SUFFIX)
+SIGNED_RTL := rtl
 
 # Stage keys
 # A stage re-runs only when the hash of its scripts, settings and inputs changes. The key file keeps
@@ -73,9 +73,6 @@ include flow/vpp_slice/stages.mk
 
 # Top stages
 include flow/arvensis_vpp/stages.mk
-
-# Metal-only ECO of release 1.3
-include flow/eco/stages.mk
 
 # Hand-off views
 include flow/handoff.mk

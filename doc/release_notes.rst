@@ -46,6 +46,8 @@ PASS at both ECO levels and passed every own check, and ``make handoff-all`` wro
 configurations' views (run record 09, `runs/handoff-manifest.txt <../runs/handoff-manifest.txt>`__,
 `runs/handoff-4tap-manifest.txt <../runs/handoff-4tap-manifest.txt>`__, Release 1.4 change note).
 The LEF of both levels and the functional and shift constraints are release 1.3's.
+Later releases build and sign off the base levels again, so you rebuild release 1.4's ECO levels
+from the tag ``v1.4``.
 
 Release 1.3
 -----------

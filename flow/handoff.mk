@@ -28,10 +28,9 @@ define handoff_block
 	@grep -E '^handoff: ' $(3)/handoff/spares.log
 endef
 
-# Release 1.4 hands off the ECO levels under the level names that release 1.3 used.
-handoff: vpp_slice-eco-final arvensis_vpp-eco-final
+handoff: vpp_slice-final vpp_slice-abstract arvensis_vpp-final arvensis_vpp-abstract
 	rm -rf $(HANDOFF)
-	$(call handoff_block,$(TOP_LEVEL),$(TOP),$(SIGNED_TOP_BUILD),$(TOP_ECO_VIEWS))
+	$(call handoff_block,$(TOP_LEVEL),$(TOP),$(SIGNED_TOP_BUILD))
 	$(call handoff_block,$(SLICE_LEVEL),$(SLICE),$(SIGNED_SLICE_BUILD))
 	@cd $(HANDOFF) && { \
 		echo "# Arvensis-VPP hand-off views, built from commit $(HANDOFF_COMMIT)$(if $(LEVEL_SUFFIX), (build configuration $(CONFIG)))"; \

@@ -25,9 +25,9 @@ model-check:
 	tests/expect_fail.sh model_bad_tie 'FAIL three-way tie' tests/model/run.sh --case tests/cases/model_bad_tie.patch
 
 latency: export LATENCY_BUILD := $(abspath $(BUILD))/latency$(LEVEL_SUFFIX)
-latency: eco-rtl
-	tests/latency/run.sh --rtl $(SIGNED_RTL)
-	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh --rtl $(SIGNED_RTL) \
+latency:
+	tests/latency/run.sh
+	tests/expect_fail.sh latency_extra_stage 'head 1 differs from head 0' tests/latency/run.sh \
 		--case tests/cases/latency_extra_stage.patch
 
 # Memory test bad cases: $(call slice_bench_case,CASE,MESSAGE) runs the slice's mbist run, and
@@ -119,10 +119,10 @@ BUS_PLAN_STAGE := $(if $(wildcard $(TOP_FINAL_DEF)),$(SIGNED_TOP_BUILD)/final,$(
 .PHONY: xreset hold-area bus-plan
 
 xreset: export FOUR_STATE_SIM := $(SIM) sim
-xreset: eco-rtl
-	BUILD_DIR=$(CHECKS_BUILD)/xreset tests/xreset/run.sh --rtl $(SIGNED_RTL)
+xreset:
+	BUILD_DIR=$(CHECKS_BUILD)/xreset tests/xreset/run.sh
 	tests/expect_fail.sh xreset_skid_valid_unreset 'eg0_valid is x after reset' \
-		env BUILD_DIR=$(CHECKS_BUILD)/xreset_case tests/xreset/run.sh --rtl $(SIGNED_RTL) \
+		env BUILD_DIR=$(CHECKS_BUILD)/xreset_case tests/xreset/run.sh \
 		--case tests/cases/xreset_skid_valid_unreset.patch
 
 # The layouts are read as they stand, so that no flow stage runs from here
@@ -172,33 +172,67 @@ bus-plan:
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff-slice: vpp_slice-eco-final
-	signoff run signoff/$(SLICE_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-slice: vpp_slice-final vpp_slice-abstract
+	signoff run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: arvensis_vpp-eco-final
-	signoff run signoff/$(TOP_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-top: arvensis_vpp-final
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	tests/run_all.sh handoff eco-cases signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
 		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check flat-ports \
-		long-top long-slice wrap-slice vpp_slice-equiv-release vpp_slice-equiv-release-case \
-		arvensis_vpp-equiv-release vpp_slice-eco-equiv vpp_slice-eco-equiv-case arvensis_vpp-eco-equiv \
-		arvensis_vpp-eco-equiv-case scan-capture power-breakdown
+		long-top long-slice wrap-slice vpp_slice-final-equiv vpp_slice-final-equiv-case arvensis_vpp-final-equiv \
+		scan-capture power-breakdown
+
+# Equivalence of both levels' final netlists with the RTL, then the slice's against an edited copy
+# The copy opens a read gate a clock early, which the proof must find.
+FINAL_EQUIV_CASE := tests/cases/equiv_read_gate_early.sed
+FINAL_EQUIV_CASE_RTL := $(SLICE_BUILD)/final_equiv_case/rtl
+.PHONY: vpp_slice-final-equiv vpp_slice-final-equiv-case arvensis_vpp-final-equiv
+
+vpp_slice-final-equiv: $(SLICE_BUILD)/final/done
+	$(call run_equiv,$(SLICE),$(SLICE_RTL),$(SLICE_MACROS),$(SLICE_BUILD)/final/$(SLICE).v,$(SLICE_BUILD)/synth/stages,$(SLICE_BUILD)/equiv_final)
+
+vpp_slice-final-equiv-case: $(SLICE_BUILD)/final/done
+	rm -rf $(FINAL_EQUIV_CASE_RTL) && mkdir -p $(dir $(FINAL_EQUIV_CASE_RTL))
+	cp -r rtl $(FINAL_EQUIV_CASE_RTL)
+	sed -i -f $(FINAL_EQUIV_CASE) $(FINAL_EQUIV_CASE_RTL)/*/*.sv
+	@if diff -rq rtl $(FINAL_EQUIV_CASE_RTL) > /dev/null; then echo "$(FINAL_EQUIV_CASE) changed nothing"; exit 1; fi
+	tests/expect_fail.sh final_equiv_read_gate_early 'equiv: FAIL, not equivalent' \
+		env GOLDEN_SOURCES="$(addprefix $(dir $(FINAL_EQUIV_CASE_RTL)),$(SLICE_RTL))" GOLDEN_NAME="$(FINAL_EQUIV_CASE)" \
+		$(MAKE) --no-print-directory vpp_slice-equiv-netlist EQ_NETLIST=$(SLICE_BUILD)/final/$(SLICE).v \
+		EQ_WORK=$(SLICE_BUILD)/equiv_final_case
+
+arvensis_vpp-final-equiv: private SLOW_CELL_LIB += $(SLICE_SLOW_LIB)
+arvensis_vpp-final-equiv: export CLOCKS := clk pclk
+arvensis_vpp-final-equiv: $(TOP_BUILD)/final/done
+	$(call run_equiv,$(TOP),$(TOP_RTL),$(TOP_MACROS),$(TOP_BUILD)/final/$(TOP).v,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equiv_final)
 
 # Layout pictures for runs/pictures, made smaller to commit
 .PHONY: pictures
-pictures: vpp_slice-eco-picture arvensis_vpp-eco-picture
+pictures: vpp_slice-route-picture arvensis_vpp-route-picture
 	@mkdir -p runs/pictures
-	convert $(SIGNED_SLICE_BUILD)/final/vpp_slice.png -resize 480x -strip runs/pictures/$(SLICE_LEVEL).png
-	convert $(SIGNED_TOP_BUILD)/final/arvensis_vpp.png -resize 960x -strip runs/pictures/$(TOP_LEVEL).png
+	convert $(SLICE_BUILD)/route/vpp_slice.png -resize 480x -strip runs/pictures/$(SLICE_LEVEL).png
+	convert $(TOP_BUILD)/final/arvensis_vpp.png -resize 960x -strip runs/pictures/$(TOP_LEVEL).png
 
-# The ECO levels' lock, design and bench checks, for the continuous integration
-.PHONY: function-eco
-function-eco: eco-rtl
-	signoff run signoff/$(SLICE_ECO_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/ci-$(SIGNED_SLICE_NAME)-function
-	signoff run signoff/$(TOP_ECO_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/ci-$(SIGNED_TOP_NAME)-function
+# Start and layout comparisons that a metal-only ECO reuses, each on the small layout in tests/cases/eco
+# The edited copy reroutes two nets: the comparison passes when both are planned and fails when one is not,
+# and the start check passes on the copy in the manifest and fails on the edited one.
+ECO_CASE := $(CHECKS_BUILD)/eco_case
+.PHONY: eco-cases
+eco-cases:
+	@mkdir -p $(ECO_CASE)
+	sed -f tests/cases/eco_compare_unplanned_net.sed tests/cases/eco/start.def > $(ECO_CASE)/eco_case.def
+	python3 flow/eco/check_start.py --manifest tests/cases/eco/manifest.txt \
+		--entry eco_case/eco_case.def=tests/cases/eco/start.def
+	tests/expect_fail.sh eco_start_changed_layout 'differs from eco_case/eco_case.def' \
+		python3 flow/eco/check_start.py --manifest tests/cases/eco/manifest.txt \
+		--entry eco_case/eco_case.def=$(ECO_CASE)/eco_case.def
+	python3 flow/eco/compare_def.py --start tests/cases/eco/start.def --eco $(ECO_CASE)/eco_case.def \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(ECO_CASE)/masks.txt --nets mid out
+	tests/expect_fail.sh eco_compare_unplanned_net 'net out was rerouted, which the ECO does not plan' \
+		python3 flow/eco/compare_def.py --start tests/cases/eco/start.def --eco $(ECO_CASE)/eco_case.def \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $(ECO_CASE)/masks_case.txt --nets mid
 
 # The derivative of release 1.1 (4 scaler taps)
 .PHONY: signoff-4tap function-4tap
