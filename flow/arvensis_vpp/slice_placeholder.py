@@ -105,7 +105,7 @@ def main():
             west_names += bits(name, widths[name])
     east_names = []
     for name, _, width_ in ports:
-        if name.startswith("cfg_") or name == "status_error":
+        if name.startswith(("cfg_", "mbist_")) or name == "status_error":
             east_names += bits(name, width_)
     x = middle - 4 * SOUTH_PITCH
     for name in reversed(west_names):
