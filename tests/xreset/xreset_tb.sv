@@ -148,6 +148,10 @@ module xreset_tb;
     expect_known(`"slice.ftw_ready`", 8'(dut.slice.ftw_ready), 3); \
     expect_known(`"slice.fte_valid`", 8'(dut.slice.fte_valid), 4); \
     expect_known(`"slice.fte_ready`", 8'(dut.slice.fte_ready), 4); \
+    expect_known(`"slice.mbist_start`", 8'(dut.slice.mbist_start), 1); \
+    expect_known(`"slice.mbist_busy`", 8'(dut.slice.mbist_busy), 1); \
+    expect_known(`"slice.mbist_done`", 8'(dut.slice.mbist_done), 1); \
+    expect_known(`"slice.mbist_fail`", 8'(dut.slice.mbist_fail), 4); \
     expect_known(`"slice.scan_out`", 8'(dut.slice.scan_out), 4);
 
   function automatic void check_slices();
