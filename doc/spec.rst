@@ -822,6 +822,60 @@ Scaled the same way, the top's drop would go from 0.12% to about 0.14%. Its sign
 against 0.117%, because the slices' currents there come from their timing views, so the top's
 figure stays an estimate. Both levels stay far inside their shares.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, which a later change can wire into the design by metal
+alone. A group holds one each of the kit's ``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``,
+``nand2_1``, ``nor2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1`` and ``mux2_1``, two scan flops
+``sdfrbp_1``, one clock gate ``slgcp_1`` and four ``tielo`` cells. That is 17 cells and 301 um2.
+Each tie cell holds eight inputs of its group low, the kit's fanout limit, so a spare flop stays in
+reset with its clock, data and scan enable low, and the spare clock gate stays shut. Every output
+is open. The spare flops are on no scan chain and no clock tree. The cells of group ``k`` are named
+``spare_k_`` and their role, such as ``spare_4_nand2`` or ``spare_4_flop_1``, and the hand-off
+lists each one with its cell, orientation and place.
+
+A group takes two abutting rows. The flops, the clock gate and two tie cells fill 53.28 um of the
+lower row, and the gates with the other two tie cells fill 26.40 um of the row above, centred on
+it. A spare gate therefore stands within about 50 um of a spare flop, and you join them, or either
+of them to a net nearby, on Metal2 to Metal4. A flop that an ECO takes gets its clock from the
+nearest leaf of the tree and its reset from the reset net, or a high level from a spare inverter.
+
+The floorplan places the groups before any logic, fixed on the rows' sites. It reads the rows, the
+macros with their 10 um halos and the blockages from the database. In the slice the groups cover
+every row of the logic area, the channels and the south band. At the top they cover the strip and
+the east port-register area, which runs up the east margin beside the last slice to the top of its
+lane pins. Each region is cut into the grid of tiles that needs the fewest groups while every point
+of a tile lies within the reach of 300 um of the tile's centre, by Manhattan distance. A group
+stands on the free rows nearest the centre of each tile that is at least a quarter rows, and more
+groups go wherever a row is still out of reach. A detour of 300 um to a spare and back costs about
+0.06 ns at 0.1 ns a millimetre of buffered Metal3 or Metal4.
+
+==========================  ==========================  =======  =================  ======  =====  ============
+level                       region                      tiles    pitch (um)         groups  cells  farthest row
+==========================  ==========================  =======  =================  ======  =====  ============
+``vpp_slice``               logic area and south band   6 x 7    209.52 x 359.64    30      510    284.4 um
+``vpp_slice_4tap``          logic area and south band   6 x 7    216.56 x 370.98    30      510    295.4 um
+``arvensis_vpp``            strip                       13 x 2   410.73 x 164.43    26      442    286.6 um
+\                           east port-register area     1 x 1    106.08 x 268.38    1       17
+``arvensis_vpp_4tap``       strip                       13 x 2   423.73 x 164.43    26      442    293.2 um
+\                           east port-register area     1 x 1    105.12 x 272.16    1       17
+==========================  ==========================  =======  =================  ======  =====  ============
+
+The spares come in after synthesis, so they add to the counts of section Size.
+Of a group's 17 cells, 15 are not buffers. With the memory test, which adds about 900 cells to a
+slice, the counts of the slice are these:
+
+==============  =========================  ======================  ========================
+slice           without spares             with 30 groups          spares' share of cells
+==============  =========================  ======================  ========================
+2 taps          29,664 (31,613 buffered)   30,114 (32,123)         1.6%
+4 taps          36,467 (38,601 buffered)   36,917 (39,111)         1.3%
+==============  =========================  ======================  ========================
+
+The 4-tap slice thus stays 1,083 cells (2.9%) under the ceiling of 38,000 cells without buffers.
+The spares raise the placed slice's utilization by 0.29 points at 2 taps and 0.27 at 4 taps.
+
 Power
 -----
 
