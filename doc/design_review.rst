@@ -9,7 +9,9 @@ R3-1 to R3-4. The clock gating of release 1.3 (specification, section Clock gati
 review against the specification and the RTL of release 1.2, which added cases R4-1 to R4-7.
 Release 1.4's change of the gates' test enable (specification, sections Test and Release 1.4 ECO)
 had the same review against the patched RTL, the constraints and the ECO's layouts, which added
-cases R5-1 to R5-3.
+cases R5-1 to R5-3. Release 1.5's memory test and spare cells (specification, sections Memory test
+and Spare cells) had the same review against the requirements, the plan's base revision and the
+specification, before the RTL, which added cases R6-1 to R6-17.
 Every fix below is part of the Arvensis-VPP specification. The last column names the
 bench run, own test or flow run that covers the case. Every run named here has been made.
 
@@ -204,6 +206,137 @@ bench run, own test or flow run that covers the case. Every run named here has b
      - minor
      - the three texts describe the design after the ECO
      - none; the texts were reread against the patch
+   * - R6-1
+     - the 4-tap slice's ceiling of 38,000 cells: 35,567 cells, about 900 of memory test and up to
+       2% of spares, with a tie cell for every spare input, reach 38,988; the spares come in after
+       synthesis, so a count of the synthesized netlist never sees them
+     - serious
+     - the ceiling counts the synthesized cells without buffers and ties, as at every release, plus
+       every spare cell. A group has four tie cells of eight inputs each, 17 cells in all, and 30
+       groups a slice, about 1.3% of the 4-tap slice's cells
+     - spare check of the floorplan check (``make vpp_slice-floorplan-check``), which counts the
+       groups and cells; the counts of the specification, section Spare cells, and run record 10
+   * - R6-2
+     - a second test of a slice whose first has ended: the top's copy of ``mbist_done`` is still
+       high for two clocks after the new start, so a top that ends its test on the done level
+       raises ``in_ready`` and lets words into the line stores under test
+     - moderate
+     - the top clears its copies of done, fail flags and address at the accepted start and ends a
+       test only on the rise of done after it
+     - top bench ``mbist`` (second start of slice 0 and the FIFOs), and the bad cases
+       ``top_bench_mbist_ready_early`` and ``slice_bench_mbist_restart_while_busy``
+       (``make own-cases``)
+   * - R6-3
+     - a short ``rst_n`` pulse while a head or memory test write is in the bridge: (a) the clk side
+       could take the old request after its reset, (b) the acknowledge can be cleared before it
+       crosses, so the outcome depends on the phase
+     - moderate
+     - (a) holds already, since the clk side takes a request only after it has seen ``req`` low;
+       (b) the interface description gives both outcomes for an acknowledge that has not crossed
+     - top bench ``core_reset`` and ``mbist_reset``
+   * - R6-4
+     - ``in_ready`` after ``rst_n``: the text counted from the pin, while the core domain leaves
+       reset four clocks later, so a bench from the text expects a transfer too early
+     - moderate
+     - the specification (section Resets) counts the core domain's four edges after the pin
+     - top bench ``core_reset``
+   * - R6-5
+     - an access in the first ``pclk`` cycle after ``rst_n`` still finds the core in reset, while
+       the text promised a read of 0
+     - moderate
+     - the core is out of reset for an access once ``CORE_STATUS`` bit 0 reads 0; before that the
+       access ends with ``pslverr``
+     - top bench ``mbist_reset``; bad case ``top_bench_mbist_no_core_reset_error``
+   * - R6-6
+     - the controllers' gates opened only on start or busy, so in a zero-delay simulation whose
+       reset is low from the start their registers stay unknown and ``in_ready`` with them
+     - moderate
+     - every memory test gate is also open while ``rst_n`` is low, like the other gates in front of
+       reset registers
+     - four-state reset check (``make xreset``), which watches the slices' memory test ports;
+       slice bench ``mbist``; bad case ``slice_bench_mbist_controller_unreset``
+   * - R6-7
+     - the test's reads load the read data register that the function reads; a reader that took
+       its valid from the wrapper would send test words to a slice as stream words
+     - moderate
+     - the function takes its read valid from its own pipeline; a FIFO test sends no word to a
+       slice and a test without strobes sets no head flag
+     - top bench ``mbist``, which checks that the heads get no word or flag from the tests
+   * - R6-8
+     - spare flops and gates with tied clocks: off the chains and trees, unclocked in timing, state
+       that the RTL lacks, and faults that no test reaches
+     - moderate
+     - spares are named ``spare_*``, kept off the chains and trees by the flow, their tied clock
+       pins are set aside by the flow's setup checks, and every output is open, so equivalence
+       sees no load of them; the specification counts them apart
+     - floorplan check's spare checks with eight bad cases (``make vpp_slice-floorplan-check``,
+       ``make flow-cases``); sign-off ``structure``, ``constrained``, ``equiv``, ``lvs`` and
+       ``drc`` of both levels with the spares in (run record 10)
+   * - R6-9
+     - the proof that the gated slice equals release 1.2's RTL no longer matches, because the
+       netlist has the memory test ports, registers and collar multiplexers
+     - moderate
+     - none in this release: the proof against release 1.2 stands for release 1.3's netlists, and
+       release 1.5's netlists are proved equal to their own RTL with its gates. Release 1.5 changes
+       gated logic only in the memory wrappers, whose read gate enable the collar now forms, and in
+       the bridge, whose request and response gates also serve the memory test window; the read
+       gate runs and the top bench's register runs exercise both
+     - ``make vpp_slice-final-equiv``, ``make arvensis_vpp-final-equiv``, sign-off ``equiv`` and
+       ``rtl``, and ``make mbist-gates``
+   * - R6-10
+     - the added cells raise the utilization of release 1.0's outline above 52%
+     - moderate
+     - as planned: the outline stays release 1.0's, fixed at that RTL freeze and held by the die
+       area goals, because the chip keeps the slots. The floorplan check reports the utilization
+       with release 1.4's beside it, and the rise is listed with its cause
+     - floorplan check (``make vpp_slice-floorplan-check``), run record 10
+   * - R6-11
+     - 0x5555_5555 and 0xAAAA_AAAA by address parity give column stripes, not a checkerboard,
+       since rows come from address bits [9:2] and columns from [1:0]
+     - minor
+     - the checkerboard writes all zeros or all ones by address bit 0 XOR bit 2
+     - memory test fault runs (``make mbist-faults``), which check every memory's final contents;
+       bad case ``bench_mbist_checkerboard_bit0``
+   * - R6-12
+     - after a test with ``line_lock`` strobes the heads are not as after reset
+     - minor
+     - the text is qualified
+     - top bench ``mbist_reset`` (strobes during a test show ``underflow``)
+   * - R6-13
+     - a second start of a running test after its head has streamed: ignored or refused
+     - minor
+     - ignored takes precedence; a strobe at the start's edge counts as streaming
+     - top bench ``mbist_refused``; bad case ``top_bench_mbist_same_clock_strobe``
+   * - R6-14
+     - the top's test times name no signal that a bench sees
+     - minor
+     - the exact count is given at the slice's pins; at the top the bench bounds the time by its
+       register reads and measures ``in_ready``, which is low for exactly 20,486 or 5,124 clocks
+       plus its own register
+     - slice bench ``mbist`` (``FIGURE mbist_clocks``), top bench ``mbist``
+   * - R6-15
+     - the APB response of a refused start and of a write to a read-only memory test register
+     - minor
+     - both end normally without ``pslverr``, and the write is ignored
+     - top bench ``mbist`` and ``mbist_refused``
+   * - R6-16
+     - stale text: the gate counts of section Clock gating and the base without spare cells
+     - minor
+     - the texts give release 1.5's figures
+     - none; the texts were reread against the synthesized netlists
+   * - R6-17
+     - the untested count names the logic in front of the collar but counts only its inputs
+     - minor
+     - the specification counts the multiplexer inputs and says that the registers which drive only
+       them are untested too
+     - none; a count of the netlist
+
+Cases of release 1.5 that were worked and held: the memory test's paths at the slow corner, where
+the compare is made on the registered read data, so the 1024x32 read keeps its margin, the 32-bit
+compare tree has most of a clock and the macro inputs have several nanoseconds for the command
+wires; the test times (20N + 4 clocks, 15 and 13 command wires); the March order, in which no clock
+reads and writes one address; the macros' enables, forced low in shift; and the crossing of start
+and status, which use the bridge and need no crossing of their own.
 
 Cases of release 1.4 that were worked and held: shift to capture and back with ``scan_en`` changing
 while the clock is low and while it is high, since each gate's latch takes a change only while its

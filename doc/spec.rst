@@ -405,14 +405,18 @@ Most slice registers load on a small share of the clocks. The input side works o
 words arrive, about 6% of the clocks of a 576i source, and the deblocking filter about 7%. The line
 timing and plan load once a line, and the fetches, column buffers and the horizontal scaler's
 counters and windows only while a line is built. Each such group of registers takes its clock
-through a gate, the kit's ``sg13g2_slgcp_1`` behind the wrapper ``vpp_clock_gate``. In the 2-tap
-slice 58 gates clock 3,999 of the 4,900 flip-flops.
+through a gate, the kit's ``sg13g2_slgcp_1`` behind the wrapper ``vpp_clock_gate``. In release
+1.5's 2-tap slice 63 gates clock 4,086 of the 4,988 flip-flops of the synthesized netlist. Five of
+them are the memory test's, the controller's and the four collars'.
 
 A gate's enable is the condition under which its group loads, or a simpler condition that covers
 it. The group keeps its own load condition in its logic, so a gate removes only clocks on which
 its registers hold, and every register has the next state that it would have on the free clock.
-Equivalence of each level's netlist with the RTL of release 1.2 shows this
-(``make vpp_slice-equiv-release``, ``make arvensis_vpp-equiv-release``).
+Equivalence of release 1.3's netlists with the RTL of release 1.2, which had no gates, showed this
+(run record 08). Release 1.5 adds the memory test's ports, registers and collars, which release
+1.2's RTL lacks, so that proof no longer applies. Release 1.5's netlists are proved equal to their
+own RTL, gates included (``make vpp_slice-final-equiv``, ``make arvensis_vpp-final-equiv`` and
+sign-off's ``equiv`` and ``rtl``).
 
 =====================================  ========================================================
 group                                  gate opens on
@@ -428,6 +432,7 @@ luma and chroma fetch, read queues     a group load, a word read or taken, a col
 column buffers                         a write
 horizontal scaler                      a running line, a window shift
 line stores, FIFOs                     the clock after a read, for the read data register
+memory test controller, collars        a start, a running test, ``rst_n`` low
 head registers, bridge                 a configuration access, a read
 skid queues (lanes, stations)          a word held or arriving
 =====================================  ========================================================
@@ -570,7 +575,8 @@ tied pins ``*_BIST_*``, ``A_BM``, ``B_BM``, ``A_DLY``,          258       254   
 ==============================================================  ========  ========  ============================
 
 The multiplexer inputs that neither scan nor the memory test reaches number 16 x 56 + 4 x 52 =
-1,104 in the whole block. Scan tests the collars' and the controllers' own logic with the rest of
+1,104 in the whole block. The logic whose only load they are is untested too, mostly the
+registers and enables that drive the memory's address, data and enable pins in operation. Scan tests the collars' and the controllers' own logic with the rest of
 the design.
 
 While ``scan_en`` is high the collar holds ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN`` low, so
