@@ -5,7 +5,7 @@ BUILD ?= build
 SHELL := /bin/bash
 
 .DELETE_ON_ERROR:
-.PHONY: all ci-flow equiv-slice flow-cases clean-flow FORCE
+.PHONY: all ci-flow ci-final equiv-slice flow-cases clean-flow FORCE
 FORCE:
 
 all: ci-flow
@@ -35,12 +35,13 @@ SIGNED_RTL := rtl
 
 # Stage keys
 # A stage re-runs only when the hash of its scripts, settings and inputs changes. The key file keeps
-# its date while the hash stays, so make compares contents rather than dates.
+# its date while the hash stays, so make compares contents rather than dates. Checks that run side by
+# side may refresh one key at once, so each call hashes into a file of its own.
 define stage_key
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; \
-	else mv $(1).new $(1); echo "key: $(1) changed"; fi
+	@new=$(1).new.$$$$; { echo '$(3)'; sha256sum $(2); } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm -f $$new; \
+	else mv $$new $(1); echo "key: $(1) changed"; fi
 endef
 
 # Merge a final DEF with its cells' layouts: $(call merge_gds,DEF,MODULE,LEFS,GDS,OUT)
@@ -82,6 +83,9 @@ include tests/tests.mk
 
 # Synthesis, floorplan and placement of the slice, with their checks
 ci-flow: vpp_slice-place
+
+# Both levels to their final layouts, GDS and views, with their checks
+ci-final: arvensis_vpp-final arvensis_vpp-abstract
 
 equiv-slice: vpp_slice-equiv
 
