@@ -80,6 +80,7 @@ include flow/handoff.mk
 
 # Testbenches and own checks
 include tests/tests.mk
+include flow/eco/trial.mk
 
 # Synthesis, floorplan and placement of the slice, with their checks
 ci-flow: vpp_slice-place

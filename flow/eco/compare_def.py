@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--nets", nargs="+", required=True, help="the nets the ECO may reroute")
+    parser.add_argument("--new-nets", nargs="*", default=[], help="the nets the ECO adds")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -92,14 +93,24 @@ def main():
                 faults.append("%s %s: %s" % (section, kind, " ".join(names[:10])))
 
     # Compare the signal nets wire by wire
+    # A net the ECO adds counts as rerouted from no wire at all.
     before, after = start["NETS"], eco["NETS"]
-    if set(before) != set(after):
-        faults.append("NETS: the sets of nets differ")
+    added = sorted(set(after) - set(before))
+    for name in sorted(set(before) - set(after)):
+        faults.append("net %s was removed" % name)
+    for name in added:
+        if name not in args.new_nets:
+            faults.append("net %s was added, which the ECO does not plan" % name)
+    for name in args.new_nets:
+        if name not in after:
+            faults.append("net %s was planned but is not in %s" % (name, args.eco))
+    print("compare_def: NETS: %d added, %d removed" % (len(added), len(set(before) - set(after))))
     layer_changes = collections.defaultdict(lambda: [0, 0])
     rerouted = []
     lines = []
-    for name in sorted(set(before) & set(after)):
-        old, new = wire_elements(before[name]), wire_elements(after[name])
+    for name in sorted(set(before) & set(after)) + added:
+        old = wire_elements(before[name]) if name in before else collections.Counter()
+        new = wire_elements(after[name])
         if old == new:
             continue
         rerouted.append(name)
@@ -114,7 +125,7 @@ def main():
         lines.extend("  - %s" % element for element in sorted(gone.elements()))
         lines.extend("  + %s" % element for element in sorted(came.elements()))
     for name in rerouted:
-        if name not in args.nets:
+        if name not in args.nets and name not in args.new_nets:
             faults.append("net %s was rerouted, which the ECO does not plan" % name)
     changed_pins = [name for name in sorted(set(before) & set(after))
                     if before[name].split(" + ")[0] != after[name].split(" + ")[0]]
@@ -125,6 +136,7 @@ def main():
     # Report the masks that changed
     with open(args.report, "w") as handle:
         handle.write("nets_rerouted %d\n" % len(rerouted))
+        handle.write("nets_added %d\n" % len(added))
         handle.write("nets_with_new_pins %d\n" % len(changed_pins))
         for layer in sorted(layer_changes):
             handle.write("layer %s %d removed %d added\n" % (layer, *layer_changes[layer]))
