@@ -30,6 +30,7 @@ flow_lane=(
   ci-flow
   signoff-early-top
   ci-final
+  mbist
   scan-capture
 )
 

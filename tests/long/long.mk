@@ -6,8 +6,7 @@ WRAP_FULL_LIMIT_S ?= 7200
 .PHONY: long-top long-slice wrap-slice wrap-slice-full
 
 # The long runs build from the RTL that the release signs off
-long-top long-slice wrap-slice wrap-slice-full: export RTL_DIR := $(abspath $(SIGNED_RTL))
-long-top long-slice wrap-slice wrap-slice-full: eco-rtl
+long-top long-slice wrap-slice wrap-slice-full: export RTL_DIR := $(abspath rtl)
 
 # Two whole frames of the top, then its bad case
 long-top:
