@@ -869,17 +869,20 @@ level                       region                      tiles    pitch (um)     
 ==========================  ==========================  =======  =================  ======  =====  ============
 
 The spares come in after synthesis, so they add to the counts of section Size.
-Of a group's 17 cells, 15 are not buffers. With the memory test, which adds about 900 cells to a
-slice, the counts of the slice are these:
+Of a group's 17 cells, 15 are not buffers. With the memory test, the synthesized slice (commit
+``f59683f``, ``make vpp_slice-synth``) and its spares count these cells:
 
-==============  =========================  ======================  ========================
-slice           without spares             with 30 groups          spares' share of cells
-==============  =========================  ======================  ========================
-2 taps          29,664 (31,613 buffered)   30,114 (32,123)         1.6%
-4 taps          36,467 (38,601 buffered)   36,917 (39,111)         1.3%
-==============  =========================  ======================  ========================
+==============  ===========================  ======================  ========================
+slice           without spares               with 30 groups          spares' share of cells
+==============  ===========================  ======================  ========================
+2 taps          29,214 (31,236 with buffers  29,664 (31,746)         1.6%
+                and ties)
+4 taps          36,148 (38,378)              36,598 (38,888)         1.3%
+==============  ===========================  ======================  ========================
 
-The 4-tap slice thus stays 1,083 cells (2.9%) under the ceiling of 38,000 cells without buffers.
+Against release 1.4's netlists (28,764 and 35,567 without buffers and ties) the memory test and the
+folded test enable add 450 cells at 2 taps and 581 at 4 taps. The 4-tap slice with its spares thus
+stays 1,402 cells (3.7%) under the ceiling of 38,000 cells without buffers.
 The spares raise the placed slice's utilization by 0.29 points at 2 taps and 0.27 at 4 taps.
 
 Power
