@@ -196,8 +196,10 @@ bench run, own test or flow run that covers the case. Every run named here has b
        detected
      - moderate
      - the capture simulation leaves every flop of memory read data out of its comparison, and
-       counts the 20 read gates (four in each slice, four FIFOs) as untestable by scan. The
-       integration notes list them for the memories' own test
+       counts the 20 read gates (four in each slice, four FIFOs) as untestable by scan. From
+       release 1.5 the memory BIST compares on those registers, and its read-gate fault runs on the
+       synthesized netlists of both levels (``make mbist``, ``mbist-gates``) fail the BIST for each
+       gate's enable stuck at 0
      - scan capture simulation (``make scan-capture``), which names each untestable gate
    * - R5-3
      - stale text: the capture constraints said that they hold the gates open, case R4-5 named

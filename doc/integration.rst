@@ -511,6 +511,42 @@ functional, setup / hold                    +1.773 / +0.065     +1.470 / +0.142
 capture, setup / hold                       +14.647 / +0.065    +14.389 / +0.142
 ==========================================  ==================  ==================
 
+Memory test
+-----------
+
+From release 1.5 each of the 20 SRAMs has a built-in self-test on ``clk`` (Arvensis-VPP
+specification, section Memory test; registers in the Arvensis-VPP interface, Memory test
+registers). To test the block on the tester or in the chip:
+
+1. Release ``rst_n`` and ``presetn``, keep ``scan_en`` and ``test_mode`` low, run ``clk`` at up to
+   108 MHz and wait until ``CORE_STATUS`` bit 0 reads 0. Stream nothing to the block and send no
+   ``line_lock`` strobe, or the starts of the heads concerned are refused.
+2. Write ``0x1F`` to ``MBIST_START`` (``0x100``): the four slices' tests and the FIFOs' test start
+   together.
+3. Poll ``MBIST_STATUS`` (``0x104``) until bits [12:8] ``done`` read ``0x1F``, at least 20,486
+   clocks (190 us at 108 MHz). Bits [20:16] ``refused`` must read 0.
+4. ``MBIST_FAIL`` (``0x108``) reads 0 on a good part. A set bit names the macro (bit 4h + m for line
+   store m of slice h, bit 16 + h for FIFO h), and ``MBIST_FAIL_ADDR_0`` to ``_3`` and
+   ``_FIFO`` give the first failing address.
+5. Start the heads by streaming to them. A test leaves the memories holding the checkerboard and,
+   if no strobe came during it, the heads as after reset. To test a head again after it has
+   streamed, assert ``rst_n`` first.
+
+The macros' own ``*_BIST_*`` pins stay tied inside the wrappers, so the chip has no other
+access to the arrays.
+
+Spare cells
+-----------
+
+From release 1.5 each level carries groups of 17 spare cells (specification, section Spare cells):
+30 groups in each slice, 27 at the top, in both configurations. ``make handoff`` writes their list
+beside the views, ``BLOCK_spares.txt`` with each spare's instance, cell, orientation and location, so that an ECO can find the nearest group to a net. Every input of a spare is tied low through a
+``tielo`` cell of its group, its output is open, and the spare flops are on no clock tree and no scan
+chain. To use one, take the pins that you need off the tie's net, wire the inputs and the output on
+Metal2 to Metal4, and for a flop take the clock from the nearest leaf net of the tree. The
+trial ECO ``make vpp_slice-spare-trial`` shows the steps on a copy of the routed 2-tap slice, and
+is not part of any release.
+
 What is not signed off
 ----------------------
 
@@ -522,9 +558,10 @@ These points remain open or rest on estimates:
   figures leave out glitch power.
 - Scan test cannot observe the enables of the 20 read gates of the line stores and FIFOs (four in
   each slice, one in front of each FIFO), because their flops hold only memory read data, which
-  the tester sees as unknown (Arvensis-VPP design review record, case R5-2). Such faults are left
-  to the memories' own test and to your functional test of the block. Every other gate's enable
-  stuck at 0 is detected by a capture since release 1.4.
+  the tester sees as unknown (Arvensis-VPP design review record, case R5-2). From release 1.5 the
+  memory BIST (section Memory test) compares on those registers, so a read gate's enable stuck at
+  0 fails the BIST (``make mbist``, its read-gate runs on the synthesized netlists of both levels).
+  Every other gate's enable stuck at 0 is detected by a capture since release 1.4.
 - The slice bench runs through the 16-bit wrap of the slice's sequence counts at both tap counts,
   from reset outside sign-off and from preloaded registers inside it (run records 07 and 08). The long
   runs of the top and of the slice's chroma count use an ideal source and sink.

@@ -18,6 +18,24 @@ release  tag       commit       contents
 1.0      ``v1.0``  ``ab58950``  The 2-tap block.
 =======  ========  ===========  ====================================================================
 
+Release 1.5 (in work, not released)
+-----------------------------------
+
+Release 1.5 is planned as a new base revision of both levels in both configurations, under the
+same level names, on release 1.0's outlines. It has no tag yet. What ``main`` holds so far:
+
+- A memory BIST for all 20 SRAMs (specification, section Memory test): March C- on a solid and a
+  checkerboard background, at speed on ``clk``, through a collar in each SRAM wrapper, compared on
+  the wrapper's registered read data. One controller in each slice, one at the top for the FIFOs,
+  and registers at ``0x100`` to ``0x11C`` (interface, Memory test registers).
+- Spare-cell groups of 17 cells, 30 in each slice and 27 at the top, placed as fixed cells before
+  the logic (specification, section Spare cells), a spare-cell list in the hand-off, and a trial
+  ECO on a copy of the routed 2-tap slice that is not released.
+- Every clock gate's test enable from ``scan_en`` in the RTL, in place of release 1.4's ECO, whose
+  stages build from tag ``v1.4``.
+
+Its release runs, records and tag are not yet made; the README gives what has run.
+
 Release 1.4
 -----------
 

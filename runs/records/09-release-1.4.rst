@@ -186,7 +186,8 @@ and ``.ci/run`` on a clean clone passed 19 of 19 checks in 25 minutes at ``a8711
 What was not done or stays open:
 
 - The read gates of the line stores and FIFOs, 20 in the block, stay untestable by scan, because
-  their flops hold only memory read data. The memories' own test and functional test cover them.
+  their flops hold only memory read data. Release 1.5's memory BIST covers them (``make mbist``,
+  its read-gate fault runs).
 - The capture test's patterns are random loads chosen for each gate, not a pattern set from an
   ATPG tool, and the test covers the gates' enables only, not the other stuck-at faults.
 - The cut ``test_mode`` wiring stays on its net as an open end at each level.

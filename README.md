@@ -11,9 +11,10 @@ registers, line lock and the egress ports.
 The block comes in two configurations of the same RTL, ports, clocks and modes. The default builds
 the slice with 2 scaler taps, the setting nearest the planned size. The 4-tap derivative has the
 levels `vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap` selects it. Release 1.4 is
-a metal-only ECO of release 1.3's layouts that takes every clock gate's test enable from `scan_en`,
-so that scan capture tests the gates' enables. Its levels have the suffix `_eco` in the build
-folder and `-eco` in sign-off. The releases and what each changed are in the
+the latest release: a metal-only ECO of release 1.3's layouts that takes every clock gate's test
+enable from `scan_en`; its tag `v1.4` rebuilds it. Release 1.5, in work on `main`, is a new base
+revision of both levels: a memory BIST for all 20 SRAMs, spare-cell groups at both levels, and the
+test enable from `scan_en` in the RTL. The releases and what each changed are in the
 [release notes](doc/release_notes.rst).
 
 ## Targets and results
@@ -50,22 +51,33 @@ their own checks (excerpts in [runs/](runs/), run record 09). Flat figures cover
 
 ## Status
 
-Release 1.4 is closed in both configurations. Both release runs at `e391109` gave SIGNOFF PASS with
-`--release` at both ECO levels and passed every own check, the scan capture test, the ECO's start
-check against release 1.3's manifest and the proofs against release 1.3's RTL included, and
-`tb/pending` lists no open item. Release 1.3 stays buildable at `v1.3`, and `make` rebuilds its
-databases as the ECO's start.
+Release 1.4 is closed in both configurations: both release runs at `e391109` gave SIGNOFF PASS
+with `--release` at both ECO levels and passed every own check.
+
+Release 1.5 is open. On `main` the BIST, its registers, the spare cells, the trial ECO and their
+tests are in, and `make test` passes. What is run and what is not:
+
+- At commit `f59683f`, from an empty build folder, both configurations' layouts rebuilt with the
+  memory test and the spares. The 2-tap slice's whole `signoff run` with `--record` gave SIGNOFF
+  PASS (29 checks, [excerpt](runs/vpp_slice-signoff-1.5-dev.txt)): setup +0.738 ns, hold +0.102 ns,
+  power 11.07 mW, 31,232 cells, BIST 20,484 clocks. Its figures renew the slice's rows of
+  `runs/signoff.csv`. The 2-tap top, the 4-tap levels and the own checks of `make signoff` were
+  not run to their end at this commit.
+- Cell area grew from 5.972e5 to 6.171e5 um2 with the BIST and the spares.
+- Not yet made: the whole `make signoff` and `make signoff-4tap` of release 1.5, the release runs
+  with `--release`, the renewed `runs/signoff.csv`, run record 10 with the margins table, new
+  pictures, `make handoff-all` and the tag `v1.5`. The figures below are release 1.4's.
 
 These points remain open:
 
-- Scan cannot test the enables of the 20 read gates of the line stores and FIFOs, whose flops hold
-  only memory read data (design review R5-2). A stuck-at-1 enable in front of flops that keep their
-  own load condition is a power fault that no pattern sees: 52 of the slice's gates, 20 of the top's.
-- The base layers carry no spare cells, so a later metal-only ECO that needs new logic can't be
-  made on this base. The ECO leaves the cut `test_mode` wiring as an open end on its net.
-- The thinnest hold margins are in flat timing at the fast corner: +52 ps at the 2-tap ingress ports
-  and +62 ps at the 4-tap egress ports. A hop's registers differ by up to 0.173 ns (0.2 ns allowed).
-  The top's IR drop is an estimate, because the slices' power comes from their timing views.
+- The 1,104 functional inputs of the memory collars' multiplexers, and the logic whose only load
+  they are, are tested neither by scan nor by the BIST (specification, section Memory test).
+  The 20 read gates of design review R5-2 are tested by the BIST (`make mbist`, its read-gate runs
+  on the synthesized netlists); the run on the final netlists waits for the release runs.
+- The thinnest hold margins of release 1.4 are in flat timing at the fast corner: +52 ps at the
+  2-tap ingress ports and +62 ps at the 4-tap egress ports. A hop's registers differ by up to
+  0.173 ns (0.2 ns allowed). Release 1.5's figures are not yet made. The top's IR drop is an
+  estimate, because the slices' power comes from their timing views.
 - Mutants that no bench can reach survive, each with its reason in records 02, 08 and 09, and
   sign-off's `rtl` check leaves some compare points of each slice to random cycles, where the
   project's own equivalence runs give proofs.
@@ -96,12 +108,12 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (19 checks, 25 minutes on a clean clone of commit `e391109` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels and both 2-tap ECO levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early sign-off and function sign-off of both levels, the 2-tap ECO from release 1.3's rebuilt layouts with its bad cases and the slice's proofs, the scan capture test, bad cases |
-| `make signoff`, `make signoff-4tap` | rebuild release 1.3's layouts of the 2-tap or 4-tap configuration, check them against release 1.3's manifest, apply the ECO at both levels, write the hand-off views, run `signoff run` on the ECO slice and then the ECO top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan, port groups, long runs, wrap run, equivalence with release 1.2's and release 1.3's RTL and with the patched RTL, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars |
+| `make test` | the test command of the continuous integration (18 checks in four lanes, 981 s on a clean clone of commit `f59683f` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
+| `make signoff`, `make signoff-4tap` | build the 2-tap or 4-tap layouts from whatever the build folder holds, write the hand-off views, run `signoff run` on the slice and then the top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan and spare checks, port groups, long runs, wrap run, final-netlist equivalence with its bad case, memory test runs, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars. Release 1.4's ECO targets build from its tag |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
 | `make power-breakdown`, `make vpp_slice-equiv-release`, `make vpp_slice-equiv-survivors` | the power of each level by unit with the clock-gating coverage; the proof that the synthesized slice equals release 1.2's RTL (`arvensis_vpp-equiv-release` for the top); and the proof that each gate-masked mutation survivor differs from the design only in test mode |
-| `make vpp_slice-eco-final`, `make arvensis_vpp-eco-final`, `make scan-capture` | the ECO of each level from release 1.3's final layout, with its start check and DEF comparison; the scan capture test of both levels before and after the ECO, with its bad case |
+| `make mbist`, `make scan-capture`, `make vpp_slice-spare-trial` | the memory test runs (planted stuck bits and address faults in each macro kind's model, and read gates stuck at 0 in the synthesized netlists), each with its bad cases; the scan capture test of both levels; the trial ECO that wires two spares of the routed 2-tap slice by metal only (`-signoff` and `-cases` for its sign-off and bad cases) |
 | `make long-top`, `make long-slice`, `make wrap-slice`, `make wrap-slice-full` | the long runs (two whole frames of the top, 34 frames of a slice), and the slice across the 16-bit wraps of its sequence counts from preloaded counters (about 1.5 minutes) or from reset (273 frames, about 50 minutes), each with its bad cases |
 
 Every target takes `CONFIG=2tap` (the default) or `CONFIG=4tap`, which selects the configuration
