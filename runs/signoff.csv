@@ -64,18 +64,19 @@ arvensis_vpp_4tap-eco,synth_cells,4696
 arvensis_vpp_4tap-eco,timed_endpoints,14222
 arvensis_vpp_4tap-eco,wire_length_um,1.06961e+06
 vpp_slice,bench_line_clocks,1408
-vpp_slice,cell_area_um2,597204
+vpp_slice,bench_mbist_clocks,20484
+vpp_slice,cell_area_um2,617096
 vpp_slice,core_area_um2,3.16477e+06
 vpp_slice,die_area_um2,3.20262e+06
 vpp_slice,excepted_endpoints,0
-vpp_slice,exceptions,4
-vpp_slice,hold_slack_ns,0.096469
+vpp_slice,exceptions,1
+vpp_slice,hold_slack_ns,0.10222
 vpp_slice,period_ns,9.259
-vpp_slice,power_mw,10.8787
-vpp_slice,setup_slack_ns,0.633896
-vpp_slice,synth_cells,30713
-vpp_slice,timed_endpoints,39002
-vpp_slice,wire_length_um,1.73803e+06
+vpp_slice,power_mw,11.0737
+vpp_slice,setup_slack_ns,0.737995
+vpp_slice,synth_cells,31232
+vpp_slice,timed_endpoints,44671
+vpp_slice,wire_length_um,1.81077e+06
 vpp_slice-eco,bench_line_clocks,1408
 vpp_slice-eco,cell_area_um2,597204
 vpp_slice-eco,core_area_um2,3.16477e+06
