@@ -61,11 +61,13 @@ tests are in, and `make test` passes. What is run and what is not:
   memory test and the spares. The 2-tap slice's whole `signoff run` with `--record` gave SIGNOFF
   PASS (29 checks, [excerpt](runs/vpp_slice-signoff-1.5-dev.txt)): setup +0.738 ns, hold +0.102 ns,
   power 11.07 mW, 31,232 cells, BIST 20,484 clocks. Its figures renew the slice's rows of
-  `runs/signoff.csv`. The 2-tap top, the 4-tap levels and the own checks of `make signoff` were
-  not run to their end at this commit.
+  `runs/signoff.csv`. Of `make signoff`'s own checks at this commit, hand-off, flat timing, scan
+  flush, four-state reset, hold-buffer area, bus plan, latency, both floorplan and spare checks,
+  port groups, both long runs, the wrap run and the slice's final-netlist proof passed; the rest,
+  the 2-tap top's sign-off and the 4-tap levels were not run to their end.
 - Cell area grew from 5.972e5 to 6.171e5 um2 with the BIST and the spares.
 - Not yet made: the whole `make signoff` and `make signoff-4tap` of release 1.5, the release runs
-  with `--release`, the renewed `runs/signoff.csv`, run record 10 with the margins table, new
+  with `--release`, the top's and the 4-tap levels' rows of `runs/signoff.csv`, run record 10 with the margins table, new
   pictures, `make handoff-all` and the tag `v1.5`. The figures below are release 1.4's.
 
 These points remain open:
