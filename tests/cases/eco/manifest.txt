@@ -1,3 +1,3 @@
 # Release manifest of the ECO case
 # file, size in bytes, SHA-256
-eco_case/eco_case.def 1464 6c2e5952e9757a6cb57cd46977a8d3b16536eb9ff7789e6783fb3e95bf0c08d7
+eco_case/eco_case.def 1649 a221ce546ac18259cf7844587277dd4410315e6835f2e531191381d92a386a23

@@ -1,3 +1,5 @@
+# Hand-written test input, not a flow output: three kit cells and their nets on a 30 x 15 um die,
+# for the ECO start check and the DEF comparison and their bad cases (make eco-cases).
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
