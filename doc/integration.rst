@@ -540,9 +540,10 @@ Spare cells
 
 From release 1.5 each level carries groups of 17 spare cells (specification, section Spare cells):
 30 groups in each slice, 27 at the top, in both configurations. ``make handoff`` writes their list
-beside the views, ``BLOCK_spares.txt`` with each spare's instance, cell, orientation and location, so that an ECO can find the nearest group to a net. Every input of a spare is tied low through a
-``tielo`` cell of its group, its output is open, and the spare flops are on no clock tree and no scan
-chain. To use one, take the pins that you need off the tie's net, wire the inputs and the output on
+beside the views, ``BLOCK_spares.txt`` with each spare's instance, cell, orientation and location,
+so that an ECO can find the nearest group to a net. Every input of a spare is tied low through a
+``tielo`` cell of its group, its output is open, and the spare flops are on no clock tree and no
+scan chain. To use one, take the pins that you need off the tie's net, wire the inputs and the output on
 Metal2 to Metal4, and for a flop take the clock from the nearest leaf net of the tree. The
 trial ECO ``make vpp_slice-spare-trial`` shows the steps on a copy of the routed 2-tap slice, and
 is not part of any release.

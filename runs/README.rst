@@ -5,7 +5,8 @@ Each row is a run that reached a stage or decided something. Slack and hold are 
 slow setup and fast hold corners, in ns, as sign-off reports them unless the row says otherwise.
 Area is the core. Records of the decisive runs are in ``runs/records``, sign-off excerpts beside
 this file, and ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares.
-The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed layouts;
+The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed layouts, at present
+those of commit ``f59683f`` with the memory test and the spares (release 1.4's are at its tag);
 ``arvensis_vpp-1.0.png`` is release 1.0's top, as made at commit ``1733534`` (record 07).
 
 .. list-table::
@@ -507,3 +508,12 @@ The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed 
      - 0
      - n/a
      - 3.165 / 15.46, 3.374 / 16.39
+   * - release 1.5 in work, layouts of both configurations from an empty build folder, then ``signoff run signoff/vpp_slice.toml --record`` (runs/vpp_slice-signoff-1.5-dev.txt), own checks of ``make signoff`` (runs/own-checks-1.5-dev.txt) and ``make pictures`` for both configurations
+     - f59683f
+     - SIGNOFF PASS on ``vpp_slice``, 29 checks, its rows of ``runs/signoff.csv`` renewed; 19 own checks passed, the memory test runs, scan capture and final-netlist proofs included; the power breakdown and the other three levels' sign-off not run to their end
+     - +0.738
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.165

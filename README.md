@@ -8,6 +8,8 @@ registers, line lock and the egress ports.
 
 ![Routed top](runs/pictures/arvensis_vpp.png)
 
+The pictures in `runs/pictures` show the layouts of commit `f59683f` (release 1.5 in work).
+
 The block comes in two configurations of the same RTL, ports, clocks and modes. The default builds
 the slice with 2 scaler taps, the setting nearest the planned size. The 4-tap derivative has the
 levels `vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap` selects it. Release 1.4 is
@@ -55,20 +57,20 @@ Release 1.4 is closed in both configurations: both release runs at `e391109` gav
 with `--release` at both ECO levels and passed every own check.
 
 Release 1.5 is open. On `main` the BIST, its registers, the spare cells, the trial ECO and their
-tests are in, and `make test` passes. What is run and what is not:
+tests are in, and `make test` passed on a clean clone of `f59683f`. What is run and what is not:
 
 - At commit `f59683f`, from an empty build folder, both configurations' layouts rebuilt with the
   memory test and the spares. The 2-tap slice's whole `signoff run` with `--record` gave SIGNOFF
   PASS (29 checks, [excerpt](runs/vpp_slice-signoff-1.5-dev.txt)): setup +0.738 ns, hold +0.102 ns,
   power 11.07 mW, 31,232 cells, BIST 20,484 clocks. Its figures renew the slice's rows of
-  `runs/signoff.csv`. Of `make signoff`'s own checks at this commit, hand-off, flat timing, scan
-  flush, four-state reset, hold-buffer area, bus plan, latency, both floorplan and spare checks,
-  port groups, both long runs, the wrap run and the slice's final-netlist proof passed; the rest,
-  the 2-tap top's sign-off and the 4-tap levels were not run to their end.
+  `runs/signoff.csv`. Every own check of `make signoff` at this commit passed
+  ([list](runs/own-checks-1.5-dev.txt)), the memory test runs, scan capture and both levels'
+  final-netlist proofs included, but the power breakdown, which needs the top's sign-off run. The
+  2-tap top's sign-off and the 4-tap levels were not run to their end.
 - Cell area grew from 5.972e5 to 6.171e5 um2 with the BIST and the spares.
 - Not yet made: the whole `make signoff` and `make signoff-4tap` of release 1.5, the release runs
-  with `--release`, the top's and the 4-tap levels' rows of `runs/signoff.csv`, run record 10 with the margins table, new
-  pictures, `make handoff-all` and the tag `v1.5`. The figures below are release 1.4's.
+  with `--release`, the top's and the 4-tap levels' rows of `runs/signoff.csv`, run record 10 with
+  the margins table, `make handoff-all` and the tag `v1.5`. The figures below are release 1.4's.
 
 These points remain open:
 
