@@ -182,7 +182,7 @@ signoff:
 	tests/run_all.sh handoff eco-cases signoff-slice signoff-top arvensis_vpp-flat-timing arvensis_vpp-scan-flush \
 		xreset hold-area bus-plan latency vpp_slice-floorplan-check arvensis_vpp-floorplan-check flat-ports \
 		long-top long-slice wrap-slice vpp_slice-final-equiv vpp_slice-final-equiv-case arvensis_vpp-final-equiv \
-		scan-capture mbist power-breakdown
+		scan-capture mbist mbist-gates-final power-breakdown
 
 # Equivalence of both levels' final netlists with the RTL, then the slice's against an edited copy
 # The copy opens a read gate a clock early, which the proof must find.

@@ -9,7 +9,7 @@ MBIST_TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 # against the placeholder views otherwise, as for the early sign-off
 MBIST_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_BUILD)/abstract/done),abstract,placeholder)
 
-.PHONY: mbist mbist-faults mbist-faults-cases mbist-gates mbist-gates-cases
+.PHONY: mbist mbist-faults mbist-faults-cases mbist-gates mbist-gates-cases mbist-gates-final
 
 # SRAM faults planted in copies of the kit's models, at RTL
 mbist-faults:
@@ -33,6 +33,11 @@ mbist-gates: $(MBIST_SLICE_NETLIST)
 	$(MAKE) --no-print-directory arvensis_vpp-synth SLICE_VIEWS_FROM=$(MBIST_SLICE_VIEWS)
 	BUILD_DIR=$(MBIST_WORK)/gates $(MBIST_RUN) tests/mbist/gates.sh \
 		--slice-netlist $(MBIST_SLICE_NETLIST) --top-netlist $(MBIST_TOP_NETLIST)
+
+# The same runs on both levels' final netlists, as signed off: scan, buffers, spares and fill in
+mbist-gates-final: $(SIGNED_SLICE_BUILD)/final/done $(SIGNED_TOP_BUILD)/final/done
+	BUILD_DIR=$(MBIST_WORK)/gates_final $(MBIST_RUN) tests/mbist/gates.sh \
+		--slice-netlist $(SIGNED_SLICE_BUILD)/final/$(SLICE).v --top-netlist $(SIGNED_TOP_BUILD)/final/$(TOP).v
 
 # Bad case: the luma A read gate's test enable tied high, so that holding its enable at 0 leaves it open
 mbist-gates-cases: $(MBIST_SLICE_NETLIST)
