@@ -76,13 +76,26 @@ module arvensis_vpp_tb;
   wire         irq;
   wire  [5:0]  scan_out;
 
+  // The ingress inputs reach the ports a picosecond after the clock block below writes them, in a
+  // time step of their own. Written straight to the ports, the gate-level simulation of the top's
+  // netlist computed the input decode of the memory test registers from the block's first
+  // assignment to in_valid (0) and missed every word to heads 0 and 1 there; the RTL run did not.
+  wire        port_line_lock;
+  wire        port_in_valid;
+  wire [1:0]  port_in_head;
+  wire [31:0] port_in_data;
+  assign #0.001 port_line_lock = line_lock;
+  assign #0.001 port_in_valid = in_valid;
+  assign #0.001 port_in_head = in_head;
+  assign #0.001 port_in_data = in_data;
+
   arvensis_vpp dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .line_lock (line_lock),
-    .in_valid  (in_valid),
-    .in_head   (in_head),
-    .in_data   (in_data),
+    .line_lock (port_line_lock),
+    .in_valid  (port_in_valid),
+    .in_head   (port_in_head),
+    .in_data   (port_in_data),
     .in_ready  (in_ready),
     .eg0_valid (eg_valid[0]),
     .eg0_data  (eg_data[0]),
