@@ -198,9 +198,11 @@ bench run, own test or flow run that covers the case. Every run named here has b
      - the capture simulation leaves every flop of memory read data out of its comparison, and
        counts the 20 read gates (four in each slice, four FIFOs) as untestable by scan. From
        release 1.5 the memory BIST compares on those registers, and its read-gate fault runs on the
-       synthesized netlists of both levels (``make mbist``, ``mbist-gates``) fail the BIST for each
-       gate's enable stuck at 0
-     - scan capture simulation (``make scan-capture``), which names each untestable gate
+       synthesized and the final netlists of both levels fail the BIST for each gate's enable stuck
+       at 0, with that macro's flag alone
+     - scan capture simulation (``make scan-capture``), which names each untestable gate; memory
+       test read-gate runs (``make mbist``, ``make mbist-gates-final``), 10 runs a netlist in both
+       configurations, with the bad case ``mbist_read_gate_open``
    * - R5-3
      - stale text: the capture constraints said that they hold the gates open, case R4-5 named
        ``test_mode`` as a test enable, and the integration notes' open points still said that
@@ -284,7 +286,7 @@ bench run, own test or flow run that covers the case. Every run named here has b
        the bridge, whose request and response gates also serve the memory test window; the read
        gate runs and the top bench's register runs exercise both
      - ``make vpp_slice-final-equiv``, ``make arvensis_vpp-final-equiv``, sign-off ``equiv`` and
-       ``rtl``, and ``make mbist-gates``
+       ``rtl``, and ``make mbist-gates`` and ``make mbist-gates-final``
    * - R6-10
      - the added cells raise the utilization of release 1.0's outline above 52%
      - moderate

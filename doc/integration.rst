@@ -561,7 +561,8 @@ These points remain open or rest on estimates:
   each slice, one in front of each FIFO), because their flops hold only memory read data, which
   the tester sees as unknown (Arvensis-VPP design review record, case R5-2). From release 1.5 the
   memory BIST (section Memory test) compares on those registers, so a read gate's enable stuck at
-  0 fails the BIST (``make mbist``, its read-gate runs on the synthesized netlists of both levels).
+  0 fails the BIST (``make mbist`` and ``make mbist-gates-final``, its read-gate runs on the
+  synthesized and the final netlists of both levels).
   Every other gate's enable stuck at 0 is detected by a capture since release 1.4.
 - The slice bench runs through the 16-bit wrap of the slice's sequence counts at both tap counts,
   from reset outside sign-off and from preloaded registers inside it (run records 07 and 08). The long
