@@ -1,20 +1,24 @@
 name,figure,value
 arvensis_vpp,bench_head_skew,0
 arvensis_vpp,bench_line_clocks,1415
-arvensis_vpp,cell_area_um2,157659
+arvensis_vpp,bench_mbist_fifo_clocks,5136
+arvensis_vpp,bench_mbist_fifo_ready_clocks,5125
+arvensis_vpp,bench_mbist_slice_clocks,20488
+arvensis_vpp,bench_mbist_slice_ready_clocks,20487
+arvensis_vpp,cell_area_um2,188248
 arvensis_vpp,core_area_um2,1.54605e+07
 arvensis_vpp,die_area_um2,1.55719e+07
-arvensis_vpp,excepted_endpoints,1606
-arvensis_vpp,exceptions,20
-arvensis_vpp,hold_slack_ns,0.10014
+arvensis_vpp,excepted_endpoints,3614
+arvensis_vpp,exceptions,19
+arvensis_vpp,hold_slack_ns,0.081979
 arvensis_vpp,max_delays_ns,9.259
-arvensis_vpp,own_logic_power_mw,7.76633
+arvensis_vpp,own_logic_power_mw,7.66847
 arvensis_vpp,period_ns,9.259
-arvensis_vpp,power_mw,52.1008
-arvensis_vpp,setup_slack_ns,1.53809
-arvensis_vpp,synth_cells,4694
-arvensis_vpp,timed_endpoints,12868
-arvensis_vpp,wire_length_um,1.03836e+06
+arvensis_vpp,power_mw,52.7864
+arvensis_vpp,setup_slack_ns,0.925832
+arvensis_vpp,synth_cells,5712
+arvensis_vpp,timed_endpoints,15760
+arvensis_vpp,wire_length_um,1.2683e+06
 arvensis_vpp-eco,bench_head_skew,0
 arvensis_vpp-eco,bench_line_clocks,1415
 arvensis_vpp-eco,cell_area_um2,157659
@@ -33,20 +37,24 @@ arvensis_vpp-eco,timed_endpoints,14222
 arvensis_vpp-eco,wire_length_um,1.03836e+06
 arvensis_vpp_4tap,bench_head_skew,0
 arvensis_vpp_4tap,bench_line_clocks,1415
-arvensis_vpp_4tap,cell_area_um2,156975
+arvensis_vpp_4tap,bench_mbist_fifo_clocks,5136
+arvensis_vpp_4tap,bench_mbist_fifo_ready_clocks,5125
+arvensis_vpp_4tap,bench_mbist_slice_clocks,20488
+arvensis_vpp_4tap,bench_mbist_slice_ready_clocks,20487
+arvensis_vpp_4tap,cell_area_um2,186012
 arvensis_vpp_4tap,core_area_um2,1.6387e+07
 arvensis_vpp_4tap,die_area_um2,1.65018e+07
-arvensis_vpp_4tap,excepted_endpoints,1606
-arvensis_vpp_4tap,exceptions,20
-arvensis_vpp_4tap,hold_slack_ns,0.097898
+arvensis_vpp_4tap,excepted_endpoints,3614
+arvensis_vpp_4tap,exceptions,19
+arvensis_vpp_4tap,hold_slack_ns,0.034927
 arvensis_vpp_4tap,max_delays_ns,9.259
-arvensis_vpp_4tap,own_logic_power_mw,7.70565
+arvensis_vpp_4tap,own_logic_power_mw,7.87745
 arvensis_vpp_4tap,period_ns,9.259
-arvensis_vpp_4tap,power_mw,65.2725
-arvensis_vpp_4tap,setup_slack_ns,1.28908
-arvensis_vpp_4tap,synth_cells,4686
-arvensis_vpp_4tap,timed_endpoints,12868
-arvensis_vpp_4tap,wire_length_um,1.06961e+06
+arvensis_vpp_4tap,power_mw,66.1
+arvensis_vpp_4tap,setup_slack_ns,1.14871
+arvensis_vpp_4tap,synth_cells,5695
+arvensis_vpp_4tap,timed_endpoints,15760
+arvensis_vpp_4tap,wire_length_um,1.26919e+06
 arvensis_vpp_4tap-eco,bench_head_skew,0
 arvensis_vpp_4tap-eco,bench_line_clocks,1415
 arvensis_vpp_4tap-eco,cell_area_um2,156975
@@ -91,18 +99,19 @@ vpp_slice-eco,synth_cells,30602
 vpp_slice-eco,timed_endpoints,43960
 vpp_slice-eco,wire_length_um,1.73803e+06
 vpp_slice_4tap,bench_line_clocks,1408
-vpp_slice_4tap,cell_area_um2,708743
+vpp_slice_4tap,bench_mbist_clocks,20484
+vpp_slice_4tap,cell_area_um2,726645
 vpp_slice_4tap,core_area_um2,3.37426e+06
 vpp_slice_4tap,die_area_um2,3.4174e+06
 vpp_slice_4tap,excepted_endpoints,0
-vpp_slice_4tap,exceptions,4
-vpp_slice_4tap,hold_slack_ns,0.082216
+vpp_slice_4tap,exceptions,1
+vpp_slice_4tap,hold_slack_ns,0.102417
 vpp_slice_4tap,period_ns,9.259
-vpp_slice_4tap,power_mw,14.1918
-vpp_slice_4tap,setup_slack_ns,0.589769
-vpp_slice_4tap,synth_cells,37701
-vpp_slice_4tap,timed_endpoints,43965
-vpp_slice_4tap,wire_length_um,2.05382e+06
+vpp_slice_4tap,power_mw,14.3556
+vpp_slice_4tap,setup_slack_ns,0.670453
+vpp_slice_4tap,synth_cells,38374
+vpp_slice_4tap,timed_endpoints,50343
+vpp_slice_4tap,wire_length_um,2.11645e+06
 vpp_slice_4tap-eco,bench_line_clocks,1408
 vpp_slice_4tap-eco,cell_area_um2,708743
 vpp_slice_4tap-eco,core_area_um2,3.37426e+06
