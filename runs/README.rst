@@ -6,7 +6,8 @@ slow setup and fast hold corners, in ns, as sign-off reports them unless the row
 Area is the core. Records of the decisive runs are in ``runs/records``, sign-off excerpts beside
 this file, and ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares.
 The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed layouts, at present
-those of commit ``f59683f`` with the memory test and the spares (release 1.4's are at its tag);
+those of commit ``f59683f`` with the memory test and the spares, which later commits leave as they
+are (release 1.4's are at its tag);
 ``arvensis_vpp-1.0.png`` is release 1.0's top, as made at commit ``1733534`` (record 07).
 
 .. list-table::
@@ -517,3 +518,66 @@ those of commit ``f59683f`` with the memory test and the spares (release 1.4's a
      - 0
      - 0
      - 3.165
+   * - release 1.5 in work, memory test read-gate runs on the final netlists (``make mbist-gates-final``) of both configurations, and every own check of ``make signoff-4tap`` but the power breakdown (record 10)
+     - 5daf547
+     - 10 of 10 read-gate runs passed at each configuration; 20 of 20 own checks of the 4-tap configuration passed
+     - +0.681 flat (4 taps)
+     - 0
+     - +0.051 flat
+     - 0
+     - n/a
+     - 3.374 / 16.39
+   * - release 1.5 in work, whole ``signoff run signoff/arvensis_vpp.toml --record`` in a build folder without the slice's sign-off run (record 10)
+     - 7852374
+     - stopped in ``drc`` after 2 h; ``gatesim`` failed ``mbist_refused`` on both netlists through the bench's drive of the ingress inputs, and ``lvs`` found no sign-off run of the slice; its figures were not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 15.46
+   * - release 1.5 in work, whole ``signoff run signoff/vpp_slice.toml`` (2 taps, runs/vpp_slice-signoff-1.5-rerun.txt)
+     - 7d1db31
+     - SIGNOFF PASS, 30 checks, ``record`` within 2% of the rows written at ``f59683f``
+     - +0.738
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.165
+   * - release 1.5 in work, whole ``signoff run signoff/vpp_slice_4tap.toml --record`` (runs/vpp_slice_4tap-signoff-1.5-dev.txt)
+     - bc34ac1
+     - SIGNOFF PASS, 29 checks, its rows of ``runs/signoff.csv`` renewed (commit c61de7c)
+     - +0.670
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.374
+   * - release 1.5 in work, ``signoff run --only`` of the figure checks with ``--record`` on ``arvensis_vpp``, ``vpp_slice_4tap`` and ``arvensis_vpp_4tap``, each top after its slice's whole run (record 10)
+     - bc34ac1
+     - SIGNOFF PARTIAL, figures written to ``runs/signoff.csv`` (commit c61de7c); goals met (own logic 7.67 and 7.88 mW)
+     - +0.926 / +0.670 / +1.149
+     - 0
+     - +0.082 / +0.102 / +0.035
+     - 0
+     - not run
+     - 15.46 / 3.374 / 16.39
+   * - release 1.5 in work, trial ECO ``make vpp_slice-spare-trial``, ``-signoff`` and ``-cases`` on the routed 2-tap slice (runs/spare-trial-1.5.txt, record 10)
+     - 7d1db31
+     - a spare NAND2 and flop wired by metal alone: 1 net added, 7 rerouted, no component changed; ``frozen``, ``placement``, ``bench``, ``goals``, ``drc`` and ``lvs`` passed; both bad cases caught
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 3.165
+   * - release 1.5 in work, ``.ci/run`` on a clean clone with an empty home folder
+     - bc34ac1
+     - 17 of 18 checks in 17 minutes; sign-off's ``mutants`` in the top's function run stopped with an error (its synthesis step found no ``mutated.json``) and passed when run again on the same clone (record 10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
