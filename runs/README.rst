@@ -581,3 +581,12 @@ are (release 1.4's are at its tag);
      - n/a
      - n/a
      - n/a
+   * - release 1.5 in work, whole ``signoff run signoff/arvensis_vpp.toml`` after the slice's whole run in the same build folder (runs/arvensis_vpp-signoff-1.5-dev.txt, record 10)
+     - bc34ac1
+     - SIGNOFF PASS, 31 checks, ``gatesim`` 24 of 24 and ``record`` within 2% of the rows renewed in c61de7c
+     - +0.926
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15.46

@@ -77,7 +77,9 @@ and 1 counted as streaming and a start in the clock of a transfer was taken. The
 the ingress inputs to the ports by delayed continuous assignments, in a time step of their own
 (commit ``7d1db31``). In a gate-level run of the same bench on the synthesized top netlist outside
 sign-off, ``mbist_refused``, ``mbist``, ``mbist_reset``, ``core_reset`` and ``backpressure`` then
-passed, and ``make bench-top`` passed on the RTL. The design was not changed.
+passed, and ``make bench-top`` passed on the RTL. The 2-tap top's whole sign-off run at
+``bc34ac1`` then passed ``gatesim``, 24 of 24 runs on the synthesized and the final netlists. The
+design was not changed.
 
 Spare cells and the trial ECO
 -----------------------------
@@ -134,8 +136,8 @@ top's own logic (mW, goal 9.30 / 9.28)     7.77               7.67              
 =========================================  =================  =================  =================  =================
 
 The slices' figures come from their whole sign-off runs at ``7d1db31`` (2 taps) and ``bc34ac1`` (4
-taps), both SIGNOFF PASS, the tops' sign-off figures from ``signoff run --only`` of the figure
-checks with ``--record`` at ``bc34ac1``, and the flat figures, hops, utilization and hold buffers
+taps) and the 2-tap top's at ``bc34ac1``, all SIGNOFF PASS, the 4-tap top's sign-off figures from
+``signoff run --only`` of the figure checks with ``--record`` at ``bc34ac1``, and the flat figures, hops, utilization and hold buffers
 from the own checks ``arvensis_vpp-flat-timing``, the floorplan checks and ``hold-area`` on the same
 layouts. The cell counts without buffers and ties are those of the synthesized slices
 (specification, section Spare cells); the top's count is sign-off's ``synth_cells``.
@@ -170,6 +172,9 @@ commit ``f59683f``. On them:
 - every own check of ``make signoff-4tap`` but the power breakdown passed at ``5daf547``, 20 of 20,
   the memory test runs, scan capture, both levels' final-netlist proofs and the long and wrap runs
   included; at 2 taps the flat timing, the floorplan checks, hold-buffer area and scan capture ran;
+- the 2-tap top's whole ``signoff run`` at ``bc34ac1``, after the slice's whole run in the same
+  build folder, gave SIGNOFF PASS with 31 checks, ``gatesim`` (24 of 24), ``lvs``, ``drc`` and
+  ``record`` within 2% of the rows just written included (``runs/arvensis_vpp-signoff-1.5-dev.txt``);
 - the trial ECO and its sign-off (``runs/spare-trial-1.5.txt``);
 - ``make handoff-all``, which wrote both configurations' views, spare-cell lists and manifests in
   the same build folder; the release's hand-off is written after its release runs.
@@ -186,9 +191,9 @@ What was not done or stays open
 -------------------------------
 
 - The release runs ``make signoff`` and ``make signoff-4tap`` with ``--release``, the power
-  breakdown, ``make handoff-all``, the pictures of the release and the tag ``v1.5`` are not yet
-  made; until then the tops' DRC and LVS, their IR drop and their gate-level runs on the final
-  netlists are not judged on release 1.5 by a whole run.
+  breakdown, the release's hand-off and pictures and the tag ``v1.5`` are not yet made. The 4-tap
+  top's whole sign-off run was not made, so its DRC, LVS, IR drop, coverage, mutants and gate-level
+  runs are not yet judged on release 1.5.
 - 1,104 functional inputs of the memory collars' multiplexers, and the logic whose only load they
   are, are tested neither by scan nor by the BIST.
 - The hold margin of the ingress data into the FIFOs through the collars is the thinnest of the

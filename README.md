@@ -19,14 +19,15 @@ enable from `scan_en` in the RTL. The [release notes](doc/release_notes.rst) giv
 ## Targets and results
 
 Figures of release 1.5 at commits `7d1db31` and `bc34ac1` (layouts equal to those of `f59683f`),
-from the slices' whole `signoff run` (SIGNOFF PASS, 30 and 29 checks), from the tops' sign-off runs
-of the figure checks with `--record` where a row says `--only`, and from the own checks of `make
-signoff` (run record 10). Release 1.4's figure follows in brackets where it moved.
+from the slices' whole `signoff run` (SIGNOFF PASS, 30 and 29 checks) and the 2-tap top's (SIGNOFF
+PASS, 31 checks), from the 4-tap top's sign-off run of the figure checks with `--record` where a row
+says `--only`, and from the own checks of `make signoff` (run record 10). Release 1.4's figure
+follows in brackets where it moved.
 
 | target (requirements) | limit | 2-tap slice | 2-tap top, and flat | 4-tap slice | 4-tap top, and flat |
 |---|---|---|---|---|---|
-| setup at slow 1.08 V 125 C, `clk` | 108 MHz, 280 ps uncertainty, 5% OCV | +0.738 ns (+0.634) | +0.926 ns `--only` (+1.537), flat +0.727 | +0.670 ns (+0.590) | +1.149 ns `--only` (+1.289), flat +0.681 |
-| hold at fast and slow | 50 ps uncertainty | +0.102 ns | +0.082 ns `--only`, flat +0.046 ns (egress ports; +0.133) | +0.102 ns | +0.035 ns `--only` (+0.098; FIFO 0 data input), flat +0.051 ns |
+| setup at slow 1.08 V 125 C, `clk` | 108 MHz, 280 ps uncertainty, 5% OCV | +0.738 ns (+0.634) | +0.926 ns (+1.537), flat +0.727 | +0.670 ns (+0.590) | +1.149 ns `--only` (+1.289), flat +0.681 |
+| hold at fast and slow | 50 ps uncertainty | +0.102 ns | +0.082 ns, flat +0.046 ns (egress ports; +0.133) | +0.102 ns | +0.035 ns `--only` (+0.098; FIFO 0 data input), flat +0.051 ns |
 | scan shift and capture, 25 MHz, setup / hold | met | +17.23 / +0.102 ns | flat +3.491 / +0.046 ns | +16.91 / +0.102 ns | flat +4.185 / +0.051 ns |
 | `scan_en` to every test enable, flat, functional / capture | timed | n/a | +1.228 / +0.116, +14.469 / +0.116 ns | n/a | +1.372 / +0.177, +14.192 / +0.177 ns |
 | clock insertion delay, skew over both levels | at most 5.1 ns, 0.8 ns | 1.69 ns, 0.13 ns | flat 3.93 ns, 0.38 ns | 1.86 ns, 0.17 ns | flat 4.13 ns, 0.38 ns |
@@ -36,10 +37,10 @@ signoff` (run record 10). Release 1.4's figure follows in brackets where it move
 | cells without buffers and ties, and spares | ceiling 38,000 a slice, 18,000 top | 29,214 (28,764), spares 510 | 5,712 of its own with buffers (4,694), spares 459 | 36,148 (35,567), spares 510; 36,598 in all | 5,695 (4,686), spares 459 |
 | memory test, each of 20 SRAMs | March C-, solid and checkerboard, at speed | 20,484 clocks; a planted fault sets its own macro's flag alone | FIFOs 5,124 clocks; read gate held shut fails the BIST on the final netlists | the same | the same |
 | scan capture, gate enable stuck at 0 | every gate a tester sees | 59 of 63 (54 of 58), the 4 read gates left to the BIST | 31 of 35 (24 of 28) | 59 of 63 (54 of 58) | 31 of 35 (24 of 28) |
-| power, workload bench, typical corner | goals of release 1.3 | 11.07 mW (10.88) | 52.79 mW `--only` (52.10), own logic 7.67 mW | 14.36 mW (14.19) | 66.10 mW `--only` (65.27), own logic 7.88 mW |
-| static IR drop | 1.5% a level | 0.064% (0.043%) | release run | 0.072% (0.058%) | release run |
-| DRC and LVS | clean | clean (whole run) | release run | clean (whole run) | release run |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% / 94.8%, 28 of 30 and 18 of 20 | 99.4% / 93.4%, 27 of 30 and 20 of 20 (function run of the continuous integration, `bc34ac1`) | 99.8% / 94.9%, 28 of 30 and 18 of 20 | release run |
+| power, workload bench, typical corner | goals of release 1.3 | 11.07 mW (10.88) | 52.79 mW (52.10), own logic 7.67 mW | 14.36 mW (14.19) | 66.10 mW `--only` (65.27), own logic 7.88 mW |
+| static IR drop | 1.5% a level | 0.064% (0.043%) | 0.088% (0.112%), estimate | 0.072% (0.058%) | release run |
+| DRC and LVS | clean | clean (whole run) | clean (whole run) | clean (whole run) | release run |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% / 94.8%, 28 of 30 and 18 of 20 | 99.4% / 93.4%, 27 of 30 and 20 of 20 | 99.8% / 94.9%, 28 of 30 and 18 of 20 | release run |
 | line time, head alignment, latencies | 1,600 clocks, 0, 5 cycles | 1,408 | 1,415, 0; 4 and 4 cycles | 1,408 | 1,415, 0; 4 and 4 cycles |
 
 ## Status
@@ -48,17 +49,20 @@ Release 1.4 is closed in both configurations (tag `v1.4`, run record 09). Releas
 BIST, its registers, the spares, the trial ECO and their tests are in, and `runs/signoff.csv` holds
 release 1.5's figures. What has run:
 
-- Both slices' whole `signoff run` gave SIGNOFF PASS. The tops' figures come from `signoff run
-  --only` of the figure checks with `--record`. A first whole run of the 2-tap top found the
-  bench's `mbist_refused` failing on the netlists through a simulation fault in the bench's drive
-  of the ingress inputs, fixed in the bench at `7d1db31` (record 10).
+- The whole `signoff run` of both slices and of the 2-tap top gave SIGNOFF PASS, the top's with
+  `record` within 2% ([excerpt](runs/arvensis_vpp-signoff-1.5-dev.txt)). The 4-tap top's figures
+  come from `signoff run --only` of the figure checks with `--record`; its whole run was not made.
+  A first whole run of the 2-tap top found the bench's `mbist_refused` failing on the netlists
+  through a simulation fault in the bench's drive of the ingress inputs, fixed in the bench at
+  `7d1db31` (record 10).
 - Every own check of `make signoff-4tap` but the power breakdown passed (20 of 20), and the 2-tap
   flat timing, floorplan and hold-buffer checks. The read-gate runs passed on the final netlists
   of both configurations (`make mbist-gates-final`), which closes design review R5-2.
 - The trial ECO wired a spare NAND2 and a spare flop into the routed 2-tap slice by metal alone and
   passed `frozen`, DRC and LVS ([excerpt](runs/spare-trial-1.5.txt)).
-- Not yet made: the release runs `make signoff` and `make signoff-4tap` with `--release`, the power
-  breakdown, `make handoff-all`, new pictures and the tag `v1.5`.
+- Not yet made: the 4-tap top's whole sign-off run, the release runs `make signoff` and `make
+  signoff-4tap` with `--release`, the power breakdown, the release's hand-off (`make handoff-all`
+  ran on these layouts), new pictures and the tag `v1.5`.
 - Sign-off's `mutants` check failed once in the continuous integration's top run at `bc34ac1`, its
   synthesis step reading a file that was not there, and passed when run again: a fault of the
   sign-off command (record 10).
