@@ -518,7 +518,7 @@ are (release 1.4's are at its tag);
      - 0
      - 0
      - 3.165
-   * - release 1.5 in work, memory test read-gate runs on the final netlists (``make mbist-gates-final``) of both configurations, and every own check of ``make signoff-4tap`` but the power breakdown (record 10)
+   * - release 1.5 in work, memory test read-gate runs on the final netlists (``make mbist-gates-final``) of both configurations, and every own check of ``make signoff-4tap`` but the power breakdown (runs/own-checks-1.5-rerun.txt, record 10)
      - 5daf547
      - 10 of 10 read-gate runs passed at each configuration; 20 of 20 own checks of the 4-tap configuration passed
      - +0.681 flat (4 taps)
@@ -554,7 +554,7 @@ are (release 1.4's are at its tag);
      - 0
      - 0
      - 3.374
-   * - release 1.5 in work, ``signoff run --only`` of the figure checks with ``--record`` on ``arvensis_vpp``, ``vpp_slice_4tap`` and ``arvensis_vpp_4tap``, each top after its slice's whole run (record 10)
+   * - release 1.5 in work, ``signoff run --only`` of the figure checks with ``--record`` on ``arvensis_vpp``, ``vpp_slice_4tap`` and ``arvensis_vpp_4tap``, each top after its slice's whole run (runs/record-runs-1.5.txt, record 10); the slice's rows were then written again by its whole run
      - bc34ac1
      - SIGNOFF PARTIAL, figures written to ``runs/signoff.csv`` (commit c61de7c); goals met (own logic 7.67 and 7.88 mW)
      - +0.926 / +0.670 / +1.149
@@ -572,15 +572,6 @@ are (release 1.4's are at its tag);
      - 0
      - 0
      - 3.165
-   * - release 1.5 in work, ``.ci/run`` on a clean clone with an empty home folder
-     - bc34ac1
-     - 17 of 18 checks in 17 minutes; sign-off's ``mutants`` in the top's function run stopped with an error (its synthesis step found no ``mutated.json``) and passed when run again on the same clone (record 10)
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
    * - release 1.5 in work, whole ``signoff run signoff/arvensis_vpp.toml`` after the slice's whole run in the same build folder (runs/arvensis_vpp-signoff-1.5-dev.txt, record 10)
      - bc34ac1
      - SIGNOFF PASS, 31 checks, ``gatesim`` 24 of 24 and ``record`` within 2% of the rows renewed in c61de7c
@@ -590,3 +581,12 @@ are (release 1.4's are at its tag);
      - 0
      - 0
      - 15.46
+   * - release 1.5 in work, ``.ci/run`` on a clean clone with an empty home folder (runs/ci-1.5-dev.txt)
+     - ca1c522
+     - 18 of 18 checks in 935 s; an earlier rehearsal at bc34ac1, in which a stopped first invocation kept running in the same clone, is not counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

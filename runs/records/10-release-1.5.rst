@@ -150,26 +150,29 @@ budget of 2 ns, to the scan enables of the APB slave's flops. The thinnest hold 
 from the ingress data register to FIFO 0's data input through its collar's multiplexer: +82 ps at 2
 taps and +35 ps at the fast corner with the 50 ps uncertainty taken; flat, it is the 2-tap egress
 ports at +46 ps. The widest hop at 4 taps grew from 0.117 to 0.179 ns, from the top to ``u_slice3``;
-all registers of that hop together spread 0.202 ns, while the requirement holds each net's pair
-within 0.2 ns.
+all registers of that hop together spread 0.202 ns, and 0.201 ns on the way back, while the
+requirement holds each net's pair within 0.2 ns (``runs/own-checks-1.5-rerun.txt``).
 
 Runs
 ----
 
 Both configurations' layouts were built from an empty build folder at commit ``7852374``, and later
-commits up to ``c61de7c`` change no RTL, constraint or flow script, so their layouts are those of
+commits up to ``ca1c522`` change no RTL, constraint or flow script, so their layouts are those of
 commit ``f59683f``. On them:
 
 - the 2-tap slice's whole ``signoff run`` gave SIGNOFF PASS with 30 checks at ``7d1db31``, its
-  ``record`` within 2% of the rows written at ``f59683f`` (``runs/vpp_slice-
-  signoff-1.5-rerun.txt``), and the 4-tap slice's gave SIGNOFF PASS with 29 checks and ``--record``
-  at ``bc34ac1`` (``runs/vpp_slice_4tap-signoff-1.5-dev.txt``);
+  ``record`` within 2% of the rows written at ``f59683f``
+  (``runs/vpp_slice-signoff-1.5-rerun.txt``), and the 4-tap slice's gave SIGNOFF PASS with 29
+  checks and ``--record`` at ``bc34ac1`` (``runs/vpp_slice_4tap-signoff-1.5-dev.txt``);
 - ``signoff run --only`` of the checks that give the main figures (size, bench, placement, routing,
   power, slack, exceptions, constrained, corners, parasitics, clocks, goals) with ``--record``
-  renewed the rows of ``arvensis_vpp``, ``vpp_slice_4tap`` and ``arvensis_vpp_4tap`` in
-  ``runs/signoff.csv`` at ``bc34ac1`` (commit ``c61de7c``), each top after its slice's whole run in
-  the same build folder, since a top counts each slice copy with that run's power;
-- every own check of ``make signoff-4tap`` but the power breakdown passed at ``5daf547``, 20 of 20,
+  renewed the rows of ``arvensis_vpp`` and ``arvensis_vpp_4tap`` in ``runs/signoff.csv`` at
+  ``bc34ac1`` (commit ``c61de7c``, ``runs/record-runs-1.5.txt``), each top after its slice's whole
+  run in the same build folder, since a top counts each slice copy with that run's power; a run of
+  the same checks on ``vpp_slice_4tap`` was overwritten by that slice's whole run, with the same
+  figures;
+- every own check of ``make signoff-4tap`` but the power breakdown passed at ``5daf547``, 20 of 20
+  (``runs/own-checks-1.5-rerun.txt``),
   the memory test runs, scan capture, both levels' final-netlist proofs and the long and wrap runs
   included; at 2 taps the flat timing, the floorplan checks, hold-buffer area and scan capture ran;
 - the 2-tap top's whole ``signoff run`` at ``bc34ac1``, after the slice's whole run in the same
@@ -182,10 +185,10 @@ commit ``f59683f``. On them:
 The first whole run of the 2-tap top, at ``7852374``, was stopped in ``drc``: besides the bench
 fault above, its ``lvs`` found no sign-off run of the slice in that build folder, which ``make
 signoff`` runs first. ``.ci/run`` on a clean clone passed 18 of 18 checks in 981 s at ``f59683f``.
-At ``bc34ac1`` it passed 17 of 18 in 17 minutes: sign-off's ``mutants`` check in the top's function
-run stopped with an error, its synthesis step reading a ``mutated.json`` that was not there, and the
-same check passed when run again on the same clone. The fault lies in the sign-off command's
-mutant step, which is left as it is.
+A rehearsal at ``bc34ac1`` is not counted: a first invocation, stopped by hand, went on running in
+the same clone, so two runs shared its build folder, and the top's ``mutants`` check failed reading
+a file that the other run most likely removed; run alone it passed. ``.ci/run`` on a new clean clone of
+``ca1c522`` then passed 18 of 18 checks in 935 s (``runs/ci-1.5-dev.txt``).
 
 What was not done or stays open
 -------------------------------
@@ -198,7 +201,7 @@ What was not done or stays open
   are, are tested neither by scan nor by the BIST.
 - The hold margin of the ingress data into the FIFOs through the collars is the thinnest of the
   block at the fast corner (+35 ps at the 4-tap top), and all registers of the 4-tap hop from the
-  top to ``u_slice3`` spread 0.202 ns together.
+  top to ``u_slice3`` spread 0.202 ns together (0.201 ns back).
 - The simulator's handling of the top bench's clock block, which gave a wrong value to logic that
   the netlist reads straight from an input, is worked round in the bench, not removed; a bench that
   drives the ports the old way would see it again.

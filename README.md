@@ -21,8 +21,8 @@ enable from `scan_en` in the RTL. The [release notes](doc/release_notes.rst) giv
 Figures of release 1.5 at commits `7d1db31` and `bc34ac1` (layouts equal to those of `f59683f`),
 from the slices' whole `signoff run` (SIGNOFF PASS, 30 and 29 checks) and the 2-tap top's (SIGNOFF
 PASS, 31 checks), from the 4-tap top's sign-off run of the figure checks with `--record` where a row
-says `--only`, and from the own checks of `make signoff` (run record 10). Release 1.4's figure
-follows in brackets where it moved.
+says `--only`, and from the own checks of `make signoff` (run record 10,
+`runs/own-checks-1.5-rerun.txt`). Release 1.4's figure follows in brackets where it moved.
 
 | target (requirements) | limit | 2-tap slice | 2-tap top, and flat | 4-tap slice | 4-tap top, and flat |
 |---|---|---|---|---|---|
@@ -63,9 +63,8 @@ release 1.5's figures. What has run:
 - Not yet made: the 4-tap top's whole sign-off run, the release runs `make signoff` and `make
   signoff-4tap` with `--release`, the power breakdown, the release's hand-off (`make handoff-all`
   ran on these layouts), new pictures and the tag `v1.5`.
-- Sign-off's `mutants` check failed once in the continuous integration's top run at `bc34ac1`, its
-  synthesis step reading a file that was not there, and passed when run again: a fault of the
-  sign-off command (record 10).
+- `.ci/run` on a clean clone of `ca1c522` passed 18 of 18 checks in 16 minutes
+  ([excerpt](runs/ci-1.5-dev.txt)).
 
 These points remain open:
 
@@ -102,7 +101,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (18 checks in four lanes, 981 s on a clean clone of commit `f59683f` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
+| `make test` | the test command of the continuous integration (18 checks in four lanes, 935 s on a clean clone of commit `ca1c522` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
 | `make signoff`, `make signoff-4tap` | build the 2-tap or 4-tap layouts from whatever the build folder holds, write the hand-off views, run `signoff run` on the slice and then the top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan and spare checks, port groups, long runs, wrap run, final-netlist equivalence with its bad case, memory test runs, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars. Release 1.4's ECO targets build from its tag |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
