@@ -89,7 +89,9 @@
       "+test=sparse_ingress",
       "+test=mbist",
       "+test=mbist_refused",
-      "+test=mbist_reset"
+      "+test=mbist_reset",
+      "+test=reset_cut",
+      "+test=power_up"
     ],
     "timescale": "1ns/1ps"
   },

@@ -416,6 +416,11 @@ module arvensis_vpp_tb;
   int  ready_high_count [HEADS];
   logic rst_n_at_edge = 1'b0;
   logic rst_n_edge_before = 1'b0;
+  logic rst_n_late;
+
+  // Judge the outputs against rst_n a picosecond late, since a fall on a clock edge clears them
+  // only after the checks of that edge
+  assign #0.001 rst_n_late = rst_n;
 
   always @(posedge clk) begin
     rst_n_at_edge <= rst_n;
@@ -451,9 +456,9 @@ module arvensis_vpp_tb;
     end
 
     // Check the outputs held in core reset
-    if (cycle > 4 && (!rst_n || !rst_n_at_edge || !rst_n_edge_before) && in_ready != 4'd0)
+    if (cycle > 4 && (!rst_n_late || !rst_n_at_edge || !rst_n_edge_before) && in_ready != 4'd0)
       fail($sformatf("in_ready %b during core reset", in_ready));
-    if (cycle > 4 && !rst_n && eg_valid != 4'd0)
+    if (cycle > 4 && !rst_n_late && eg_valid != 4'd0)
       fail($sformatf("egress valid %b during core reset", eg_valid));
 
     for (int k = 0; k < HEADS; k++) begin
@@ -1975,6 +1980,111 @@ module arvensis_vpp_tb;
     for (int h = 0; h < HEADS; h++) expect_status(h, 3'b010);
   endtask
 
+  // Cut one write with a short rst_n pulse that falls fall ns after a falling pclk edge, while
+  // the write's setup phase starts 60 ns after that edge, and read what the write left
+  task automatic reset_cut_write(logic [11:0] addr, logic [11:0] read_addr, logic [31:0] value, realtime fall,
+                                 realtime width, output bit error, output logic [31:0] after);
+    logic [31:0] unused;
+    bit read_error;
+
+    @(negedge pclk);
+    fork
+      begin
+        #(fall) rst_n = 1'b0;
+        #(width) rst_n = 1'b1;
+      end
+      begin
+        pclk_wait(3);
+        apb_free_at = $realtime;
+        apb_xfer(1'b1, addr, value, unused, error);
+      end
+    join
+
+    // Let the reset pass both sides of the bridge
+    pclk_wait(8);
+    wait_core_status(1'b0);
+    apb_xfer(1'b0, read_addr, 32'd0, after, read_error);
+    if (read_error) fail($sformatf("read of %h after a cut write ended with pslverr", read_addr));
+  endtask
+
+  // Sweep the pulse against a write to one register, and expect a write that ended with pslverr
+  // to have changed nothing. The register at read_addr then reads reset_value, and written after a
+  // write that the core performed after the reset.
+  task automatic reset_cut_sweep(string name, logic [11:0] addr, logic [11:0] read_addr, logic [31:0] value,
+                                 logic [31:0] reset_value, logic [31:0] written, realtime width);
+    int refused;
+    int completed;
+    int wrong;
+
+    refused = 0;
+    completed = 0;
+    wrong = 0;
+    for (int k = 0; k < 240; k++) begin
+      bit error;
+      logic [31:0] after;
+
+      reset_cut_write(addr, read_addr, value, 0.5 * k, width, error, after);
+      if (error) refused++;
+      else completed++;
+      if (error && after != reset_value) begin
+        wrong++;
+        fail($sformatf("%s, rst_n %0.3f ns wide at %0.1f ns: the write ended with pslverr and %h reads %h, not %h",
+                       name, width, 0.5 * k, read_addr, after, reset_value));
+      end else if (!error && after != reset_value && after != written) begin
+        wrong++;
+        fail($sformatf("%s, rst_n %0.3f ns wide at %0.1f ns: %h reads %h after a completed write", name, width,
+                       0.5 * k, read_addr, after));
+      end
+
+      // Stop a memory test that a cut write started
+      if (addr == ADDR_MBIST_START && in_ready != 4'hF) core_reset_pulse();
+    end
+    note($sformatf("%s, rst_n %0.3f ns wide: %0d writes ended with pslverr, %0d without, %0d wrong", name, width,
+                   refused, completed, wrong));
+    if (refused == 0 || completed == 0) fail($sformatf("%s: the sweep did not cross the reset", name));
+  endtask
+
+  task automatic run_reset_cut();
+    workload_heads(170);
+    bring_up();
+    reset_cut_sweep("GAMMA_0_5 of head 1", head_address(1, REG_GAMMA + 5), head_address(1, REG_GAMMA + 5), 32'h121,
+                    32'(reset_knot(5)), 32'h121, 0.1);
+    reset_cut_sweep("CONTROL of head 2", head_address(2, REG_CONTROL), head_address(2, REG_CONTROL), 32'h1, 32'h0, 32'h1,
+                    3.0);
+    reset_cut_sweep("MBIST_START", ADDR_MBIST_START, ADDR_MBIST_STATUS, 32'h1F, 32'h0, mbist_fields(5'h1F, 5'h00, 5'h00),
+                    0.1);
+    reset_cut_sweep("GAMMA_1_9 of head 3", head_address(3, REG_GAMMA + 17 + 9), head_address(3, REG_GAMMA + 17 + 9),
+                    32'h121, 32'(reset_knot(9)), 32'h121, period_ns);
+    mbist_expect_status(32'h0, "after the sweeps");
+  endtask
+
+  // Power up with rst_n low from the start, so that no falling edge resets a register, and expect
+  // the memory test registers at their reset values and a start accepted
+  task automatic run_power_up();
+    clear_tracking();
+    strobe_total = 0;
+    clk_wait(3);
+    #1.3 presetn = 1'b1;
+    clk_wait(7);
+    #2.1 rst_n = 1'b1;
+    wait_core_status(1'b0);
+    mbist_expect_status(32'h0, "after power-up");
+    reg_expect(ADDR_MBIST_FAIL, 32'hFFFF_FFFF, 32'h0, "MBIST_FAIL after power-up");
+    for (int h = 0; h < HEADS; h++)
+      reg_expect(ADDR_MBIST_FAIL_ADDR + 12'(4 * h), 32'hFFFF_FFFF, 32'h0, $sformatf("MBIST_FAIL_ADDR_%0d after power-up", h));
+    reg_expect(ADDR_MBIST_FIFO_FAIL_ADDR, 32'hFFFF_FFFF, 32'h0, "MBIST_FIFO_FAIL_ADDR after power-up");
+    mbist_start(5'h1F, 5'h1F, 32'h0);
+    mbist_poll();
+    if (mbist_status != mbist_fields(5'h1F, 5'h00, 5'h00))
+      fail($sformatf("MBIST_STATUS %h after the first start after power-up", mbist_status));
+
+    // End the tests with a core reset
+    core_reset_pulse();
+    mbist_expect_status(32'h0, "after the core reset");
+    clk_wait(4);
+    if (in_ready != 4'hF) fail($sformatf("in_ready %b after the core reset", in_ready));
+  endtask
+
   // Main sequence
   initial begin
     string test_name;
@@ -2031,6 +2141,8 @@ module arvensis_vpp_tb;
       "mbist":             run_mbist();
       "mbist_refused":     run_mbist_refused();
       "mbist_reset":       run_mbist_reset();
+      "reset_cut":         run_reset_cut();
+      "power_up":          run_power_up();
       "long_frames":       run_long_frames();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase

@@ -58,6 +58,8 @@ own-cases:
 	$(call top_bench_case,top_bench_mbist_fifo_width,FIFOs: done outside,mbist)
 	$(call top_bench_case,top_bench_mbist_ready_early,in_ready[0] low for 5125 clocks$(comma) expected 20486,mbist)
 	$(call top_bench_case,top_bench_mbist_same_clock,MBIST_STATUS after a start in the clock of a transfer,mbist_refused)
+	$(call top_bench_case,top_bench_bridge_takes_cut_request,the write ended with pslverr and,reset_cut)
+	$(call top_bench_case,top_bench_mbist_gates_shut_in_reset,refused set by an accepted start,power_up+84)
 	$(call top_bench_case,top_bench_mbist_same_clock_strobe,MBIST_STATUS after a start in the clock of a strobe,mbist_refused)
 	$(call top_bench_case,top_bench_mbist_regs_unreset,MBIST_STATUS after rst_n,mbist_refused)
 	$(call top_bench_case,top_bench_mbist_no_core_reset_error,MBIST_STATUS read in core reset: pslverr 0,mbist_reset)

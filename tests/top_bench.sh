@@ -10,8 +10,10 @@ build=${BUILD_DIR:-$root/build/top_bench}
 period=9.259
 run_limit_s=120
 runs=(workload interlaced backpressure ingress_stall core_reset apb_reset registers overrun_underflow sparse_ingress
-  mbist mbist_refused mbist_reset)
+  mbist mbist_refused mbist_reset reset_cut power_up power_up+ones power_up+50 power_up+84 power_up+164)
 
+# A run named TEST+ones starts every register and variable at one, and TEST+N at random with seed N,
+# where the others start at zero.
 # Stop a run only when the simulator hangs. The run's clock budget below is the test limit.
 # A long run outside the list (long_frames) needs --limit, the time limit of each run in seconds.
 chosen=()
@@ -50,7 +52,7 @@ done
 # Kit cell models, for the clock gate cell
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 files+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
-files+=(tb/arvensis_vpp_tb.sv)
+files+=(${TB_FILE:-tb/arvensis_vpp_tb.sv})
 
 # Clock budgets
 # Every line that a run asks for takes the line time of 2,400 clocks (Arvensis-VPP specification,
@@ -91,6 +93,11 @@ budget_of() {
     # Reset the core 3,000 clocks into a test, then run a whole test. The core reset and its
     # status reads are taken as 1,000 clocks.
     mbist_reset)       echo $(( 3000 + 1000 + mbist_slice + 30 * head_access )) ;;
+    # Cut 960 writes with a short rst_n pulse, each with a read, a status read and about 220 clocks
+    # for the reset to pass, and stop the tests that a cut write starts
+    reset_cut)         echo $(( 960 * (300 + 2 * head_access) + 5 * mbist_fifo + core_start )) ;;
+    # Read six memory test registers, start every test and end it with a core reset
+    power_up)          echo 2000 ;;
     # Run two frames of 750 lines and 12 lines more
     long_frames)       echo $(( 1512 * line_time + core_start )) ;;
     *)                 return 1 ;;
@@ -101,7 +108,7 @@ budget_of() {
 echo "building the bench in $build"
 build_start=$(date +%s)
 if ! $VERILATE --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-     --timescale 1ns/1ps -DFUNCTIONAL --top-module arvensis_vpp_tb \
+     --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique --top-module arvensis_vpp_tb \
      -Mdir "$build/obj" -o arvensis_vpp_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "BUILD FAIL"
@@ -117,7 +124,13 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  timeout "$run_limit_s" "$build/obj/arvensis_vpp_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  start_args=()
+  case $run in
+    *+ones) start_args=(+verilator+rand+reset+1) ;;
+    *+*)    start_args=(+verilator+rand+reset+2 "+verilator+seed+${run#*+}") ;;
+  esac
+  timeout "$run_limit_s" "$build/obj/arvensis_vpp_tb" "+test=${run%%+*}" "+period_ns=$period" "${start_args[@]}" \
+    > "$log" 2>&1
   status=$?
   [ $status -eq 124 ] && echo "$run stopped at the time limit of $run_limit_s s"
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
@@ -129,7 +142,7 @@ for run in "${runs[@]}"; do
 
   # Hold the run to its budget
   clocks=$(sed -n 's/^TOTAL clocks \([0-9][0-9]*\)$/\1/p' "$log" | tail -n 1)
-  budget=$(budget_of "$run")
+  budget=$(budget_of "${run%%+*}")
   overrun=""
   if [ -z "$budget" ]; then
     overrun="$run has no clock budget"

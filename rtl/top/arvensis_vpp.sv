@@ -54,6 +54,7 @@ module arvensis_vpp (
   logic [127:0] src_data;
   logic [3:0]   src_credit;
   logic         req;
+  logic         core_alive;
   logic         held_core;
   logic [1:0]   held_head;
   logic [6:0]   held_addr;
@@ -292,6 +293,7 @@ module arvensis_vpp (
     .irq          (irq),
     .status_error (status_flags),
     .core_rst_n   (core_rst_n),
+    .core_alive   (core_alive),
     .req          (req),
     .held_core    (held_core),
     .held_head    (held_head),
@@ -307,6 +309,7 @@ module arvensis_vpp (
     .rst_n        (core_rst_n),
     .test_enable  (test_enable),
     .apb_rst_n    (apb_rst_n),
+    .core_alive   (core_alive),
     .req          (req),
     .held_core    (held_core),
     .held_head    (held_head),

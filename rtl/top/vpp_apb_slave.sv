@@ -15,6 +15,7 @@ module vpp_apb_slave (
   output logic        irq,
   input  logic [3:0]  status_error,
   input  logic        core_rst_n,
+  output logic        core_alive,
   output logic        req,
   output logic        held_core,
   output logic [1:0]  held_head,
@@ -34,7 +35,6 @@ module vpp_apb_slave (
   logic [3:0]  irq_enable_q;
   logic        irq_q;
   logic        core_alive_q;
-  logic        core_alive;
   logic        core_in_reset;
   logic        ack_sync;
   logic [3:0]  status_sync;

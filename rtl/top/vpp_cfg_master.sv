@@ -5,6 +5,7 @@ module vpp_cfg_master (
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         apb_rst_n,
+  input  logic         core_alive,
   input  logic         req,
   input  logic         held_core,
   input  logic [1:0]   held_head,
@@ -45,6 +46,9 @@ module vpp_cfg_master (
   logic        apb_alive_q;
   logic        apb_alive;
   logic        req_sync;
+  logic        core_alive_sync;
+  logic        reset_shown_q;
+  logic        bridge_open;
   logic        issue;
   logic        read_done;
   logic        cfg_clk;
@@ -76,8 +80,29 @@ module vpp_cfg_master (
     .sync_out (req_sync)
   );
 
+  // Wait until the pclk side has shown this core reset and cleared it
+  // The pclk side ends a pending request with pslverr while its view shows a core reset, and
+  // that view lags the reset by two pclk cycles. A request raised in that gap is ended there, so
+  // it must not be taken here.
+  vpp_sync u_core_alive_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (core_alive),
+    .sync_out (core_alive_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_shown_q <= 1'b0;
+    end else if (!core_alive_sync) begin
+      reset_shown_q <= 1'b1;
+    end
+  end
+
+  assign bridge_open = reset_shown_q & core_alive_sync;
+
   // Take a request only after req was seen low
-  assign issue     = (state_q == Idle) & armed_q & req_sync & apb_alive;
+  assign issue     = (state_q == Idle) & armed_q & req_sync & apb_alive & bridge_open;
   assign read_done = (state_q == Read) & (core_q | cfg_rvalid[head_q]);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -61,8 +61,8 @@ module vpp_mbist_regs (
 
   // Remember streaming since reset
   // The pin's strobe is taken here as its own register takes it. The clock stops once every
-  // head has streamed and a strobe has come.
-  assign stream_enable = ~(&streamed_q & strobed_q);
+  // head has streamed and a strobe has come, and runs while rst_n is low.
+  assign stream_enable = ~(&streamed_q & strobed_q) | ~rst_n;
 
   vpp_clock_gate u_stream_gate (
     .clk         (clk),
@@ -90,8 +90,8 @@ module vpp_mbist_regs (
   assign accept    = request & ~active & ~blocked;
   assign refuse    = request & ~active & blocked;
 
-  // Open the control clock for a write and while a slice test runs
-  assign control_enable = reg_write | (|start_q) | (|running_q) | (|busy_in_q);
+  // Open the control clock for a write, while a slice test runs and while rst_n is low
+  assign control_enable = reg_write | (|start_q) | (|running_q) | (|busy_in_q) | ~rst_n;
 
   vpp_clock_gate u_control_gate (
     .clk         (clk),

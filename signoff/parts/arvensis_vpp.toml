@@ -63,8 +63,8 @@ reason = "registers are 32-bit words; the two byte-address bits select nothing"
 # Bridge between pclk and clk (Arvensis-VPP specification, Configuration bridge)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.req_q", "u_cfg_master.ack_q", "u_cfg_master.status_q"]
-reason = "four-phase request and acknowledge, and the registered error flags of the heads, each through a two-flop synchronizer"
+from = ["u_apb_slave.req_q", "u_apb_slave.u_core_alive_sync.stage2_q", "u_cfg_master.ack_q", "u_cfg_master.status_q"]
+reason = "four-phase request and acknowledge, the pclk side's synchronized view of the core reset, and the registered error flags of the heads, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
