@@ -92,7 +92,7 @@ bench run, own test or flow run that covers the case. Every run named here has b
    * - R2-3
      - ``presetn`` alone clears the bridge's held address while the core side samples it, and ``rst_n`` alone can change ``pready`` near a ``pclk`` edge
      - serious
-     - the held address, data and direction registers have no reset, and the other domain's reset arrives through a pulse catcher and a synchronizer as a synchronous clear
+     - the held address, data and direction registers have no reset, and each side sees the other domain's reset through a pulse catcher and a synchronizer; the clk side applies an APB reset as a synchronous clear, and the pclk side ends a pending access with ``pslverr`` while it shows a core reset
      - top bench ``apb_reset`` (``presetn`` during a head write, heads keep their values) and ``core_reset``, sign-off ``crossings`` for the synchronizer structure, passed
    * - R3-1
      - the slice's die starts 0.28 um and 2.56 um inside its abstract, which the top spaces 40 um apart, so the channels between the slice dies are 40.28 um, over the 40 um allowed
@@ -233,11 +233,16 @@ bench run, own test or flow run that covers the case. Every run named here has b
    * - R6-3
      - a short ``rst_n`` pulse while a head or memory test write is in the bridge: (a) the clk side
        could take the old request after its reset, (b) the acknowledge can be cleared before it
-       crosses, so the outcome depends on the phase
+       crosses, so the outcome depends on the phase, (c) the pclk side raises a request in the two
+       pclk cycles before its view shows a reset that has already ended on the clk side, and then
+       ends it with ``pslverr``
      - moderate
-     - (a) holds already, since the clk side takes a request only after it has seen ``req`` low;
-       (b) the interface description gives both outcomes for an acknowledge that has not crossed
-     - top bench ``core_reset`` and ``mbist_reset``
+     - the clk side takes a request only after it has seen ``req`` low, and only once the pclk
+       side's view of the core has shown this reset and cleared again, so a request that ends with
+       ``pslverr`` is never performed; the interface description gives both outcomes for an
+       acknowledge that has not crossed
+     - top bench ``core_reset``, ``mbist_reset`` and ``reset_cut`` (960 writes cut by a 0.1 to
+       9.259 ns pulse), bad case ``top_bench_bridge_takes_cut_request``
    * - R6-4
      - ``in_ready`` after ``rst_n``: the text counted from the pin, while the core domain leaves
        reset four clocks later, so a bench from the text expects a transfer too early
@@ -252,13 +257,15 @@ bench run, own test or flow run that covers the case. Every run named here has b
        access ends with ``pslverr``
      - top bench ``mbist_reset``; bad case ``top_bench_mbist_no_core_reset_error``
    * - R6-6
-     - the controllers' gates opened only on start or busy, so in a zero-delay simulation whose
-       reset is low from the start their registers stay unknown and ``in_ready`` with them
+     - the controllers' and the memory test registers' gates opened only on start, busy or a write,
+       so in a zero-delay simulation whose reset is low from the start their registers keep their
+       start values, ``in_ready`` with them, and a first start can be refused
      - moderate
-     - every memory test gate is also open while ``rst_n`` is low, like the other gates in front of
-       reset registers
+     - every memory test gate, the controllers', the collars' and the memory test registers', is
+       also open while ``rst_n`` is low, like every other gate in front of reset registers
      - four-state reset check (``make xreset``), which watches the slices' memory test ports;
-       slice bench ``mbist``; bad case ``slice_bench_mbist_controller_unreset``
+       slice bench ``mbist``; top bench ``power_up`` from zeros, ones and three random starts; bad
+       cases ``slice_bench_mbist_controller_unreset`` and ``top_bench_mbist_gates_shut_in_reset``
    * - R6-7
      - the test's reads load the read data register that the function reads; a reader that took
        its valid from the wrapper would send test words to a slice as stream words

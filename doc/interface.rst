@@ -41,8 +41,9 @@ Ingress
 ~~~~~~~
 
 A word transfers on a rising edge of ``clk`` where ``in_valid`` and ``in_ready[in_head]`` are both
-high. Each bit of ``in_ready`` comes from a flop. It is high when the head's FIFO has room for the
-word, counting the words that have been accepted but not yet written. The reader offers a word only
+high. Each bit of ``in_ready`` comes from a flop. It is high after a clock edge when the head's
+FIFO, counting every word accepted before that edge, holds fewer than 255 words, so a FIFO fills to
+256 words only when its last two words transfer on consecutive clocks. The reader offers a word only
 to a head whose ready bit is high, and may change the head and the word of an offer that did not
 transfer. A head that is stalled never blocks the others. ``in_ready`` is low while ``rst_n`` is low
 and in the first clock after it. A transfer is never lost.
@@ -69,12 +70,17 @@ APB
 
 Transfers follow AMBA APB3. ``pready`` is low while ``presetn`` is low. Global registers answer in
 the access phase's first clock. A head or memory test register access waits for the bridge (about
-12 ``pclk`` cycles). An address that no register decodes reads zero, ignores a write and ends with
-``pslverr``. An access to a head or memory test register while the core domain is in reset ends at
-once with ``pslverr`` and changes nothing.
+12 ``pclk`` cycles). ``paddr[1:0]`` is not decoded, so an access selects the register of its word.
+An address that no register decodes reads zero, ignores a write and ends with ``pslverr``. A write
+to a read-only register is ignored and ends without ``pslverr``. An access to a head or memory test
+register that starts while ``rst_n`` is low or ``CORE_STATUS`` bit 0 is set ends with ``pslverr``
+and changes nothing. The table under Where requests meet gives the outcome of an access that
+``rst_n`` cuts.
 
 Registers
 ---------
+
+Bits outside a register's fields read zero, and a write ignores them.
 
 Global registers (``pclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,11 +91,18 @@ address    name         access  reset        function
 ``0x000``  ID           RO      0x5650_0001  block identity and version
 ``0x004``  IRQ_ENABLE   RW      0            bit ``h`` enables the interrupt of head ``h``
 ``0x008``  IRQ_STATUS   RO      0            bit ``h`` is head ``h``'s ``status_error``, synchronized
-``0x00C``  CORE_STATUS  RO      --           bit 0 is high while the core domain is in reset
+``0x00C``  CORE_STATUS  RO      --           bit 0 is set from the second ``pclk`` edge after ``rst_n``
+                                             falls until the third ``pclk`` edge after the core
+                                             domain leaves reset
 =========  ===========  ======  ===========  ===========================================================
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. You clear it by clearing the
-flags in the head's STATUS register.
+``IRQ_STATUS`` follows ``status_error`` within one ``clk`` cycle and two ``pclk`` cycles, and
+``irq`` follows it at the next ``pclk`` edge. ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set. You clear it by clearing the flags in the head's STATUS
+register.
+
+After you assert ``rst_n``, wait two ``pclk`` cycles before you poll ``CORE_STATUS`` for bit 0 to
+read 0. A read made earlier can still return 0 from before the reset.
 
 Head registers (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,13 +117,16 @@ offset (word)   name             access  reset         function
 1               STATUS           W1C     0             bit 0 ``overrun``, bit 1 ``underflow``,
                                                        bit 2 ``header_error``, sticky
 2               FRAME            RO      0             bits [1:0] format, bit 2 parity of the frame on
-                                                       the output side, bits [25:16] its output line
+                                                       the output side (0 for a progressive format),
+                                                       bits [25:16] the line of the newest registered
+                                                       ``line_lock`` strobe (0 before the first strobe
+                                                       after ``rst_n``)
 16 + 17c + i    GAMMA_c_i        RW      min(64i,      knot ``i`` (0 to 16) of channel ``c`` (0 R, 1 G,
                                          1023)         2 B), bits [9:0]
 ==============  ===============  ======  ============  ===================================================
 
-Other offsets read zero and ignore writes, without an error. Bits outside a register's fields read
-zero, and a write ignores them. ``status_error`` is high while any STATUS flag is set.
+Other offsets read zero and ignore writes, without an error. ``status_error`` is high while any
+STATUS flag is set.
 
 A write to CONTROL or a gamma knot takes effect at once, on the next pixel that reaches the stage.
 To change a curve without a visible seam, write it during the blanking lines. A STATUS flag that is
@@ -120,7 +136,7 @@ Memory test registers (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These registers lie on the ``clk`` side of the bridge, like the head registers, so an access waits
-for the bridge, and one made while the core domain is in reset ends at once with ``pslverr``.
+for the bridge and follows the same rules in a core reset.
 Offsets from ``0x120`` to ``0x13C`` read zero and ignore writes, without an error. Index k is 0 to 3
 for the slices and 4 for the FIFOs.
 
@@ -202,13 +218,15 @@ Where requests meet
 case                                              outcome
 ================================================  =====================================================
 APB access to a head while the head runs a line   served; the stage sees the new value from the next pixel
-APB access to a head while ``rst_n`` is low       ends at once with ``pslverr``; nothing changes
+APB access to a head while ``rst_n`` is low       ends with ``pslverr``, nothing changes
 ``presetn`` while a head access is in the bridge  the ``cfg_`` access is issued in full or not at all;
                                                   the APB transfer is abandoned with the reset
-``rst_n`` while a head access is in the bridge    ``pslverr`` if the core side had not taken it;
-                                                  otherwise it ends normally and the reset clears
-                                                  it, or ends with ``pslverr`` where the reset
-                                                  comes before the acknowledge has crossed
+``rst_n`` while a head access is in the bridge    ends with ``pslverr`` and is never performed if
+                                                  the ``clk`` side had not performed it before the
+                                                  reset. Otherwise it ends normally, or with
+                                                  ``pslverr`` where the reset comes before the
+                                                  acknowledge has crossed. The register holds its
+                                                  reset value after the reset in every case.
 two heads ready, one offer                        the reader chooses; the order between heads is free
 one head's FIFO full                              its ready bit falls; other heads go on
 ``egN_ready`` low during a line                   head N holds; other heads go on; no pixel is lost
@@ -218,7 +236,6 @@ format change between frames                      taken from the next frame's he
 STATUS write in the clock a flag is set           the flag stays set
 memory test start after head h has streamed       refused, ``refused[h]`` set; the write ends
                                                   without ``pslverr``; nothing else changes
-write to a read-only memory test register         ignored, without ``pslverr``
 memory test start while the same test runs        ignored
 ``rst_n`` during a memory test                    the test stops, every memory test register reads 0
 ``presetn`` during a memory test                  the test goes on; registers keep their values

@@ -255,12 +255,21 @@ A line is running from its ``line_start`` until its 1280th pixel has entered the
 A line that is still running when the next ``line_start`` arrives sets the head's ``overrun`` flag.
 The running line is completed. The strobe that arrived during it still counts as a line, so the
 following output line is skipped and the head's line number stays equal to the strobe count. A
-skipped line still releases its source lines, so the head stays in step with its input.
+skipped line still releases its source lines, so the head stays in step with its input. The lines
+after a skipped line may underflow until the input side has caught up with the source lines that the
+skipped lines released.
 
 When ``line_start`` of an active line finds the lines that it needs not yet written (deblocked or
 chroma lines up to ``hi``), or the frame started without a new header, the head sets
 its ``underflow`` flag and produces the line on time from what the stores hold. Its pixels are then
-undefined, but its timing, markers and count are normal.
+undefined, but its timing, markers and count are normal. A skipped line never sets underflow.
+
+A frame whose header the input side has not read by its frame start is shown from the next frame
+start, and the head then runs one frame behind its reader. It stays behind for as long as the reader
+sends every frame, because each frame's records wait for the store space of the frame before. To
+bring the head back in step without ``rst_n``, the reader leaves out one whole frame of that head.
+The input side reads the header after the gap as soon as the records before it are in, before its
+frame start, and the head shows that frame and the ones after it on time.
 
 Line stores
 -----------
@@ -298,8 +307,10 @@ lowest field line that the taps read, directly or to build a missing line. The h
 line ``hi`` is found the same way. Deblocked line ``d`` may be written once ``d < lo + 5``, and chroma line
 ``k`` once ``k < clo + 5``. At 4 taps an output line reads at most four deblocked lines (three field
 lines when interlaced) and four chroma lines, and ``base`` grows by at most 0.8 from one output line
-to the next, so the fifth slot is always free for the writer. When the last active line of a frame
-ends, the output side releases the whole frame, and the input side may start the next one.
+to the next, so the fifth slot is always free for the writer. The next frame's records enter the
+stores as soon as the window rules allow: its raw lines once the old frame's last line is deblocked,
+its deblocked and chroma lines by their numbers counted on across frames. When the last active line
+of a frame ends, the output side releases what it still holds of that frame.
 
 The chroma lag is chosen so that the input cannot deadlock. Output line ``o`` needs deblocked lines
 up to ``base + 2`` and chroma lines up to ``base/2 + 2``. A blocked chroma record stops the luma
@@ -357,9 +368,21 @@ before it starts the next head access. ``pready`` stays low meanwhile.
 
 The held address, data and direction registers have no reset, so a reset of the ``pclk`` domain
 can never change them while the ``clk`` side reads them. Each side sees the other domain's reset
-through a pulse catcher and a two-flop synchronizer, and applies it as a synchronous clear at its
-next clock. A ``cfg_`` write is a single cycle that the ``clk`` side has either issued in full or
-not at all when the clear arrives.
+through a pulse catcher and a two-flop synchronizer. The ``clk`` side applies an APB reset as a
+synchronous clear at its next clock. A ``cfg_`` write is a single cycle that the ``clk`` side has
+either issued in full or not at all when the clear arrives.
+
+The ``pclk`` side's view of the core reset is what ``CORE_STATUS`` bit 0 shows. While the view shows
+a core reset, the ``pclk`` side starts no request and ends every pending one with ``pslverr``. The
+``clk`` side brings the view into ``clk`` through a further two-flop synchronizer. A flag is set
+there when the view shows a core reset, and only the core reset clears it. The ``clk`` side takes a
+request only when it has seen ``req`` low since its reset and its last request, the flag is set and
+the view shows the core out of reset. A request that the ``pclk`` side raised in the two ``pclk``
+cycles before its view showed a reset is therefore ended with ``pslverr`` and never performed, even
+where the reset had already ended on the ``clk`` side. The ``pclk`` side raises a new request at
+least one ``pclk`` cycle after its view clears, and both signals cross through equal synchronizers,
+so the ``clk`` side sees the view clear before the request. This relies on ``pclk`` being the slower
+clock.
 
 Resets
 ------
@@ -373,15 +396,17 @@ from the ``rst_n`` pin, at each slice and at the top's own reset net.
 ==========================  ============================================================================
 reset                       what it does
 ==========================  ============================================================================
-``rst_n`` alone             Clears the FIFOs, readers, slices, line counter, egress path and the bridge's
-                            ``clk`` side. ``in_ready`` and every ``egn_valid`` are low until it ends. Head
-                            register values return to their reset values. An APB access to a head
-                            register during it ends at once with ``pslverr`` and changes nothing. Global
-                            registers keep working. A head access whose request the ``clk`` side had not
-                            yet taken ends with ``pslverr``. One that it had already performed ends
-                            normally, and the reset then clears the value. After it ends, the reader must
-                            restart every head at a frame header, and the first ``line_lock`` strobe is a
-                            frame start.
+``rst_n`` alone             Clears the FIFOs, readers, slices, line counter, egress path, memory test
+                            registers and the bridge's ``clk`` side. ``in_ready`` and every
+                            ``egn_valid`` are low until it ends. Head register values return to their
+                            reset values. Global registers keep working. A head or memory test access
+                            made during it, or one that the ``clk`` side had not performed before it,
+                            ends with ``pslverr`` and is never performed. One that the ``clk`` side had
+                            performed ends normally, or with ``pslverr`` where the reset comes before
+                            the acknowledge has crossed, and the reset clears the value. The register
+                            holds its reset value after the reset in every case. After the reset ends,
+                            the reader must restart every head at a frame header, and the first
+                            ``line_lock`` strobe is a frame start.
 ``presetn`` alone           Clears the APB slave, the global registers and the bridge's ``pclk`` side.
                             The heads keep running with their register values. A ``cfg_`` write that was
                             issued completes. ``pready`` is low during the reset, so no APB transfer
@@ -389,14 +414,16 @@ reset                       what it does
 both                        Everything returns to its reset state.
 ==========================  ============================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The core domain leaves reset on
-the fourth rising edge of ``clk`` after the ``rst_n`` pin rises, after two synchronizer stages and
-two distribution registers. Every ready output is low during a reset and rises on the first clock
-edge after it, so a word offered in the first clock after a reset waits one clock and is then
-taken. The ``pclk`` side sees the core out of reset when ``CORE_STATUS`` bit 0 reads 0, a few
-``pclk`` cycles later, and until then an access to a head or memory test register ends with
-``pslverr``. An APB access that starts in the first ``pclk`` cycle
-after ``presetn`` ends is served with a few more wait states.
+``rst_n`` has no minimum width. The bridge's pulse catcher takes a pulse of any length. No port
+accepts a transfer while the logic behind it is in reset. The core domain leaves reset on the fourth
+rising edge of ``clk`` after the ``rst_n`` pin rises, after two synchronizer stages and two
+distribution registers. A ``line_lock`` strobe is first registered on the fifth rising edge of
+``clk`` after ``rst_n`` rises, the first edge after the core domain leaves reset. Every ready output
+is low during a reset and rises on the first clock edge after it, so a word offered in the first
+clock after a reset waits one clock and is then taken. The ``pclk`` side sees the core out of reset
+when ``CORE_STATUS`` bit 0 reads 0 (Arvensis-VPP interface, Global registers), and until then an
+access to a head or memory test register ends with ``pslverr``. An APB access that starts in the
+first ``pclk`` cycle after ``presetn`` ends is served with a few more wait states.
 
 Clock gating
 ------------
@@ -432,12 +459,15 @@ luma and chroma fetch, read queues     a group load, a word read or taken, a col
 column buffers                         a write
 horizontal scaler                      a running line, a window shift
 line stores, FIFOs                     the clock after a read, for the read data register
-memory test controller, collars        a start, a running test, ``rst_n`` low
+memory test controller, collars        a start, a running test
+memory test registers                  a write, a test start, a running slice test, and every
+                                       clock until every head has had a word and a
+                                       ``line_lock`` strobe has come
 head registers, bridge                 a configuration access, a read
 skid queues (lanes, stations)          a word held or arriving
 =====================================  ========================================================
 
-A gate in front of registers with an asynchronous reset is also open while ``rst_n`` is low. A
+Every gate in front of registers with an asynchronous reset is also open while ``rst_n`` is low. A
 reset that is already low when the clock starts then acts in a zero-delay simulation too, where it
 has no falling edge. The test enable is ``scan_en`` alone. It holds every gate open in shift, so
 that every flop shifts on every test clock, and lets every gate follow its enable in capture, so
