@@ -35,6 +35,29 @@ global_route -end_incremental
 # Route in detail and repair again
 route_and_repair
 
+# Route again, each alone, the nets that run over 10 um across a vertical layer
+# The buses take their horizontal runs on Metal3 and Metal5 (bus plan). Where a band under the
+# slices is crowded the router may leave a long run on Metal4 instead, which a net routed on its
+# own no longer needs.
+set probe $stage_out/wrong_way.def
+write_def $probe
+set crossing [exec python3 $flow_root/flow/arvensis_vpp/wrong_way.py $probe 2>@ stdout]
+if {[llength $crossing]} {
+    set db_block [ord::get_db_block]
+    global_route -start_incremental
+    foreach {name length layer} $crossing {
+        odb::dbWire_destroy [[$db_block findNet $name] getWire]
+        puts "route: $name ran $length um on $layer, routed again"
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_out/reports/route_drc.rpt \
+        -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    global_connect
+    write_def $probe
+    puts "route: after routing again: [exec python3 $flow_root/flow/arvensis_vpp/wrong_way.py $probe 2>@ stdout]"
+}
+file delete $probe
+
 # Check routes, antennas, wiring, port buffers and the lanes' layers
 set checked [check_routes -wiring]
 check_port_buffers

@@ -95,7 +95,8 @@ $(TOP_BUILD)/clock/done: $(TOP_BUILD)/clock/key
 arvensis_vpp-route: $(TOP_BUILD)/route/done
 
 $(TOP_BUILD)/route/key: $(TOP_BUILD)/clock/done FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/clock/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/route.tcl,$(TOP_SETTINGS))
+	$(call stage_key,$@,$(TOP_BUILD)/clock/$(TOP).odb $(TOP_CLOSING) flow/arvensis_vpp/route.tcl \
+		flow/arvensis_vpp/wrong_way.py,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/route/done: $(TOP_BUILD)/route/key
 	$(call run_stage,$(TOP_BUILD),flow/arvensis_vpp/route.tcl,$(TOP_BUILD)/route/route.log)
