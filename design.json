@@ -82,16 +82,14 @@
       "+test=interlaced",
       "+test=backpressure",
       "+test=ingress_stall",
-      "+test=core_reset",
+      "+test=core_reset,reset_cut",
       "+test=apb_reset",
       "+test=registers",
       "+test=overrun_underflow",
       "+test=sparse_ingress",
-      "+test=mbist",
+      "+test=power_up,mbist",
       "+test=mbist_refused",
-      "+test=mbist_reset",
-      "+test=reset_cut",
-      "+test=power_up"
+      "+test=mbist_reset"
     ],
     "timescale": "1ns/1ps"
   },

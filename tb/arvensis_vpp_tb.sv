@@ -2088,6 +2088,7 @@ module arvensis_vpp_tb;
   // Main sequence
   initial begin
     string test_name;
+    string tests [$];
     int seed;
     real watchdog_ns;
 
@@ -2127,25 +2128,39 @@ module arvensis_vpp_tb;
       end
     join_none
 
-    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
-    case (test_name)
-      "workload":          run_workload();
-      "interlaced":        run_interlaced();
-      "backpressure":      run_backpressure();
-      "ingress_stall":     run_ingress_stall();
-      "core_reset":        run_core_reset();
-      "apb_reset":         run_apb_reset();
-      "registers":         run_registers();
-      "overrun_underflow": run_overrun_underflow();
-      "sparse_ingress":    run_sparse_ingress();
-      "mbist":             run_mbist();
-      "mbist_refused":     run_mbist_refused();
-      "mbist_reset":       run_mbist_reset();
-      "reset_cut":         run_reset_cut();
-      "power_up":          run_power_up();
-      "long_frames":       run_long_frames();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of a comma-separated list in turn
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+
+    foreach (tests[t]) begin
+      note($sformatf("test %s, clk period %0.3f ns", tests[t], period_ns));
+      case (tests[t])
+        "workload":          run_workload();
+        "interlaced":        run_interlaced();
+        "backpressure":      run_backpressure();
+        "ingress_stall":     run_ingress_stall();
+        "core_reset":        run_core_reset();
+        "apb_reset":         run_apb_reset();
+        "registers":         run_registers();
+        "overrun_underflow": run_overrun_underflow();
+        "sparse_ingress":    run_sparse_ingress();
+        "mbist":             run_mbist();
+        "mbist_refused":     run_mbist_refused();
+        "mbist_reset":       run_mbist_reset();
+        "reset_cut":         run_reset_cut();
+        "power_up":          run_power_up();
+        "long_frames":       run_long_frames();
+        default:             fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
 
     note($sformatf("%s ended at cycle %0d with %0d errors", test_name, cycle, errors));
 
