@@ -1,24 +1,24 @@
 name,figure,value
 arvensis_vpp,bench_head_skew,0
 arvensis_vpp,bench_line_clocks,1415
-arvensis_vpp,bench_mbist_fifo_clocks,5136
+arvensis_vpp,bench_mbist_fifo_clocks,5130
 arvensis_vpp,bench_mbist_fifo_ready_clocks,5125
-arvensis_vpp,bench_mbist_slice_clocks,20488
+arvensis_vpp,bench_mbist_slice_clocks,20499
 arvensis_vpp,bench_mbist_slice_ready_clocks,20487
-arvensis_vpp,cell_area_um2,188248
+arvensis_vpp,cell_area_um2,190481
 arvensis_vpp,core_area_um2,1.54605e+07
 arvensis_vpp,die_area_um2,1.55719e+07
-arvensis_vpp,excepted_endpoints,3614
+arvensis_vpp,excepted_endpoints,3634
 arvensis_vpp,exceptions,19
-arvensis_vpp,hold_slack_ns,0.081979
+arvensis_vpp,hold_slack_ns,0.071499
 arvensis_vpp,max_delays_ns,9.259
-arvensis_vpp,own_logic_power_mw,7.66847
+arvensis_vpp,own_logic_power_mw,8.22644
 arvensis_vpp,period_ns,9.259
-arvensis_vpp,power_mw,52.7864
-arvensis_vpp,setup_slack_ns,0.925832
+arvensis_vpp,power_mw,53.3443
+arvensis_vpp,setup_slack_ns,0.808374
 arvensis_vpp,synth_cells,5712
-arvensis_vpp,timed_endpoints,15760
-arvensis_vpp,wire_length_um,1.2683e+06
+arvensis_vpp,timed_endpoints,15787
+arvensis_vpp,wire_length_um,1.28708e+06
 arvensis_vpp-eco,bench_head_skew,0
 arvensis_vpp-eco,bench_line_clocks,1415
 arvensis_vpp-eco,cell_area_um2,157659
