@@ -141,7 +141,8 @@ def main():
 
     # Mark the clock tree: every buffer or inverter behind a clock pin
     clock_cells = set()
-    gates = {name for name, (cell, _) in instances.items() if cell == "sg13g2_slgcp_1"}
+    # Spare gates have no output and a tied clock, so they gate nothing
+    gates = {name for name, (cell, pins) in instances.items() if cell == "sg13g2_slgcp_1" and "GCLK" in pins}
     pending = [net for name, (cell, pins) in instances.items() if sequential(cell) or name in gates
                for pin, net in pins.items() if pin in CLOCK_PINS]
     seen = set()
