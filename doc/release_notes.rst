@@ -33,13 +33,18 @@ same level names, on release 1.0's outlines. It has no tag yet. What ``main`` ho
   ECO on a copy of the routed 2-tap slice that is not released.
 - Every clock gate's test enable from ``scan_en`` in the RTL, in place of release 1.4's ECO, whose
   stages build from tag ``v1.4``.
+- Two reset faults of the top mended in its RTL (run record 11): a head or memory test write cut
+  by a short ``rst_n`` pulse could end with ``pslverr`` and still be performed, and the memory
+  test registers' clock gates were shut while ``rst_n`` was low. Both tops were laid out again;
+  the slices are unchanged.
 
 Run record 10 gives the change, its review (design review R6-1 to R6-17), the memory test's fault
 and read-gate runs, the capture test, the trial ECO and the margins against release 1.4, and
 ``runs/signoff.csv`` holds release 1.5's figures of all four levels. The read-gate runs on the
-final netlists of both levels close design review R5-2. Both slices and the 2-tap top gave SIGNOFF
-PASS in whole runs. The 4-tap top's whole run, the release runs with ``--release``, the hand-off
-of both configurations and the tag are not yet made; the README gives what has run.
+final netlists of both levels close design review R5-2. Both slices gave SIGNOFF PASS in whole
+runs, and the 2-tap top did again after the reset mends (record 11). The 4-tap top's whole run on
+its new layout, the release runs with ``--release``, the hand-off of both configurations and the
+tag are not yet made; the README gives what has run.
 
 Release 1.4
 -----------

@@ -6,8 +6,8 @@ slow setup and fast hold corners, in ns, as sign-off reports them unless the row
 Area is the core. Records of the decisive runs are in ``runs/records``, sign-off excerpts beside
 this file, and ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check compares.
 The pictures in ``runs/pictures`` are made by ``make pictures`` from the routed layouts, at present
-those of commit ``f59683f`` with the memory test and the spares, which later commits leave as they
-are (release 1.4's are at its tag);
+those of commit ``f59683f`` for the slices and ``3b1687a`` for the tops (release 1.4's are at its
+tag);
 ``arvensis_vpp-1.0.png`` is release 1.0's top, as made at commit ``1733534`` (record 07).
 
 .. list-table::
@@ -584,6 +584,51 @@ are (release 1.4's are at its tag);
    * - release 1.5 in work, ``.ci/run`` on a clean clone with an empty home folder (runs/ci-1.5-dev.txt)
      - ca1c522
      - 18 of 18 checks in 935 s; an earlier rehearsal at bc34ac1, in which a stopped first invocation kept running in the same clone, is not counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top reset mends, 2-tap top laid out again from the mended RTL, bus plan check (record 11)
+     - 9a819c1
+     - final layout; bus plan FAIL, one memory test net 35.6 um on Metal4
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 15.46
+   * - top reset mends, 2-tap slice whole ``signoff run`` (runs/arvensis_vpp-signoff-reset-fix.txt, record 11)
+     - 9a819c1, layout of f59683f
+     - SIGNOFF PASS, 30 checks, ``record`` within 2%
+     - +0.738
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.165
+   * - top reset mends, 2-tap top whole ``signoff run --record`` on the top laid out at 3b1687a (runs/arvensis_vpp-signoff-reset-fix.txt, record 11)
+     - 8342cd2
+     - SIGNOFF PASS, 30 checks, ``gatesim`` 24 of 24, rows renewed in fef872f
+     - +0.808
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 15.46
+   * - top reset mends, 4-tap top laid out at 3b1687a, ``signoff run --only slack`` (runs/own-checks-reset-fix.txt, record 11)
+     - 3b1687a
+     - slack only; whole run not made
+     - +0.772
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 16.39
+   * - top reset mends, own checks of ``make signoff`` in both configurations and ``.ci/run`` on a clean clone of 7e62a2f (runs/own-checks-reset-fix.txt)
+     - 8342cd2
+     - 21 of 21 checks at each tap count; CI 18 of 18 in 27 minutes
      - n/a
      - n/a
      - n/a

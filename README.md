@@ -8,8 +8,8 @@ registers, line lock and the egress ports.
 
 ![Routed top](runs/pictures/arvensis_vpp.png)
 
-The pictures in `runs/pictures` show the layouts of commit `f59683f` (release 1.5 in work). The
-block comes in two configurations of the same RTL, ports, clocks and modes. The default builds the
+The pictures in `runs/pictures` show the slices of commit `f59683f` and the tops of commit
+`3b1687a` (release 1.5 in work). The block comes in two configurations of the same RTL, ports, clocks and modes. The default builds the
 slice with 2 scaler taps, the setting nearest the planned size. The 4-tap derivative has the levels
 `vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap` selects it. Release 1.4, tag
 `v1.4`, is the latest release. Release 1.5, in work on `main`, is a new base revision of both
@@ -18,62 +18,69 @@ enable from `scan_en` in the RTL. The [release notes](doc/release_notes.rst) giv
 
 ## Targets and results
 
-Figures of release 1.5 at commits `7d1db31` and `bc34ac1` (layouts equal to those of `f59683f`),
-from the slices' whole `signoff run` (SIGNOFF PASS, 30 and 29 checks) and the 2-tap top's (SIGNOFF
-PASS, 31 checks), from the 4-tap top's sign-off run of the figure checks with `--record` where a row
-says `--only`, and from the own checks of `make signoff` (run record 10,
-`runs/own-checks-1.5-rerun.txt`). Release 1.4's figure follows in brackets where it moved.
+Figures of release 1.5 with the top's reset mends (run record 11). The slices' layouts are those of
+`f59683f` and their columns come from record 10's runs, the 2-tap slice's renewed at `9a819c1`
+(SIGNOFF PASS, 30 checks). The 2-tap top column comes from its whole `signoff run` at `8342cd2` on
+the top laid out at `3b1687a` (SIGNOFF PASS, 30 checks), and the flat figures of both tops from the
+own checks of `make signoff` at `8342cd2` (`runs/own-checks-reset-fix.txt`). The 4-tap top's
+whole run was not made on its new layout: its setup and hold come from `signoff run --only slack`,
+and a row that says "not run" has no figure after the mend. Release 1.4's figure follows in
+brackets where it moved.
 
 | target (requirements) | limit | 2-tap slice | 2-tap top, and flat | 4-tap slice | 4-tap top, and flat |
 |---|---|---|---|---|---|
-| setup at slow 1.08 V 125 C, `clk` | 108 MHz, 280 ps uncertainty, 5% OCV | +0.738 ns (+0.634) | +0.926 ns (+1.537), flat +0.727 | +0.670 ns (+0.590) | +1.149 ns `--only` (+1.289), flat +0.681 |
-| hold at fast and slow | 50 ps uncertainty | +0.102 ns | +0.082 ns, flat +0.046 ns (egress ports; +0.133) | +0.102 ns | +0.035 ns `--only` (+0.098; FIFO 0 data input), flat +0.051 ns |
-| scan shift and capture, 25 MHz, setup / hold | met | +17.23 / +0.102 ns | flat +3.491 / +0.046 ns | +16.91 / +0.102 ns | flat +4.185 / +0.051 ns |
-| `scan_en` to every test enable, flat, functional / capture | timed | n/a | +1.228 / +0.116, +14.469 / +0.116 ns | n/a | +1.372 / +0.177, +14.192 / +0.177 ns |
-| clock insertion delay, skew over both levels | at most 5.1 ns, 0.8 ns | 1.69 ns, 0.13 ns | flat 3.93 ns, 0.38 ns | 1.86 ns, 0.17 ns | flat 4.13 ns, 0.38 ns |
-| registers on either side of a hop | within 0.2 ns | n/a | 0.171 ns worst, flat (0.173) | n/a | 0.179 ns worst, flat (0.117) |
-| hold buffers | under 10% of cell area | 0.39% | 1.72% of the top's own cells, 0.48% with the slices | 0.31% | 1.76%, 0.39% with the slices |
+| setup at slow 1.08 V 125 C, `clk` | 108 MHz, 280 ps uncertainty, 5% OCV | +0.738 ns (+0.634) | +0.808 ns (+1.537), flat +0.727 | +0.670 ns (+0.590) | +0.772 ns `--only` (+1.289), flat +0.681 |
+| hold at fast and slow | 50 ps uncertainty | +0.102 ns | +0.071 ns, flat +0.059 ns (egress ports; +0.133) | +0.102 ns | +0.084 ns `--only` (+0.098), flat +0.069 ns (ingress ports) |
+| scan shift and capture, 25 MHz, setup / hold | met | +17.23 / +0.102 ns | flat +3.997 / +0.059 ns | +16.91 / +0.102 ns | flat +3.713 / +0.069 ns |
+| `scan_en` to every test enable, flat, functional / capture | timed | n/a | +0.967 / +0.146, +14.226 / +0.146 ns | n/a | +1.069 / +0.074, +14.356 / +0.074 ns |
+| clock insertion delay, skew over both levels | at most 5.1 ns, 0.8 ns | 1.69 ns, 0.13 ns | flat 3.88 ns, 0.33 ns | 1.86 ns, 0.17 ns | flat 4.16 ns, 0.35 ns |
+| registers on either side of a hop | within 0.2 ns | n/a | 0.120 ns worst, flat (0.173) | n/a | 0.122 ns worst, flat (0.117) |
+| hold buffers | under 10% of cell area | 0.39% | 2.21% of the top's own cells, 0.52% with the slices | 0.31% | 2.25%, 0.43% with the slices |
 | outline, channels | release 1.0's, slice core 1:2 at 52%, 40 um channels | unchanged: 3.203 mm2 die, utilization 52.4% (51.7%) | unchanged: 15.572 mm2, 40 um channels | unchanged: 3.417 mm2, 52.4% (51.8%) | unchanged: 16.502 mm2, 40 um channels |
 | cells without buffers and ties, and spares | ceiling 38,000 a slice, 18,000 top | 29,214 (28,764), spares 510 | 5,712 of its own with buffers (4,694), spares 459 | 36,148 (35,567), spares 510; 36,598 in all | 5,695 (4,686), spares 459 |
 | memory test, each of 20 SRAMs | March C-, solid and checkerboard, at speed | 20,484 clocks; a planted fault sets its own macro's flag alone | FIFOs 5,124 clocks; read gate held shut fails the BIST on the final netlists | the same | the same |
 | scan capture, gate enable stuck at 0 | every gate a tester sees | 59 of 63 (54 of 58), the 4 read gates left to the BIST | 31 of 35 (24 of 28) | 59 of 63 (54 of 58) | 31 of 35 (24 of 28) |
-| power, workload bench, typical corner | goals of release 1.3 | 11.07 mW (10.88) | 52.79 mW (52.10), own logic 7.67 mW | 14.36 mW (14.19) | 66.10 mW `--only` (65.27), own logic 7.88 mW |
-| static IR drop | 1.5% a level | 0.064% (0.043%) | 0.088% (0.112%), estimate | 0.072% (0.058%) | release run |
-| DRC and LVS | clean | clean (whole run) | clean (whole run) | clean (whole run) | release run |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% / 94.8%, 28 of 30 and 18 of 20 | 99.4% / 93.4%, 27 of 30 and 20 of 20 | 99.8% / 94.9%, 28 of 30 and 18 of 20 | release run |
+| power, workload bench, typical corner | goals of release 1.3 | 11.07 mW (10.88) | 53.34 mW (52.10), own logic 8.23 mW | 14.36 mW (14.19) | not run (65.27) |
+| static IR drop | 1.5% a level | 0.064% (0.043%) | 0.091% (0.112%), estimate | 0.072% (0.058%) | not run |
+| DRC and LVS | clean | clean (whole run) | clean (whole run) | clean (whole run) | not run |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% / 94.8%, 28 of 30 and 18 of 20 | 99.4% / 93.5%, 27 of 30 and 20 of 20 | 99.8% / 94.9%, 28 of 30 and 18 of 20 | not run |
 | line time, head alignment, latencies | 1,600 clocks, 0, 5 cycles | 1,408 | 1,415, 0; 4 and 4 cycles | 1,408 | 1,415, 0; 4 and 4 cycles |
 
 ## Status
 
 Release 1.4 is closed in both configurations (tag `v1.4`, run record 09). Release 1.5 is open: the
-BIST, its registers, the spares, the trial ECO and their tests are in, and `runs/signoff.csv` holds
-release 1.5's figures. What has run:
+BIST, its registers, the spares, the trial ECO and their tests are in (record 10). Two reset faults
+of the top are mended in its RTL at `9a819c1` (record 11): a head or memory test write cut by a
+short `rst_n` pulse could end with `pslverr` and still be performed, and the memory test registers'
+clock gates were shut while `rst_n` was low. The top bench's runs `reset_cut` and `power_up` fail
+on the RTL before the mends and pass after them. Both tops were laid out again. What has run on
+these layouts:
 
-- The whole `signoff run` of both slices and of the 2-tap top gave SIGNOFF PASS, the top's with
-  `record` within 2% ([excerpt](runs/arvensis_vpp-signoff-1.5-dev.txt)). The 4-tap top's figures
-  come from `signoff run --only` of the figure checks with `--record`; its whole run was not made.
-  A first whole run of the 2-tap top found the bench's `mbist_refused` failing on the netlists
-  through a simulation fault in the bench's drive of the ingress inputs, fixed in the bench at
-  `7d1db31` (record 10).
-- Every own check of `make signoff-4tap` but the power breakdown passed (20 of 20), and the 2-tap
-  flat timing, floorplan and hold-buffer checks. The read-gate runs passed on the final netlists
-  of both configurations (`make mbist-gates-final`), which closes design review R5-2.
-- The trial ECO wired a spare NAND2 and a spare flop into the routed 2-tap slice by metal alone and
-  passed `frozen`, DRC and LVS ([excerpt](runs/spare-trial-1.5.txt)).
-- Not yet made: the 4-tap top's whole sign-off run, the release runs `make signoff` and `make
-  signoff-4tap` with `--release`, the power breakdown, the release's hand-off (`make handoff-all`
-  ran on these layouts), new pictures and the tag `v1.5`.
-- `.ci/run` on a clean clone of `ca1c522` passed 18 of 18 checks in 16 minutes
-  ([excerpt](runs/ci-1.5-dev.txt)).
+- The whole `signoff run` of the 2-tap slice and of the 2-tap top gave SIGNOFF PASS, the top's with
+  `--record` ([excerpt](runs/arvensis_vpp-signoff-reset-fix.txt)). The 4-tap slice's layout is
+  unchanged and passed its whole run in record 10.
+- Every own check of `make signoff` but the two sign-off runs passed in both configurations, 21 of
+  21 each with the bench bad cases, and the power breakdown at 2 taps
+  ([excerpt](runs/own-checks-reset-fix.txt)).
+- `.ci/run` on a clean clone of `7e62a2f` passed 18 of 18 checks in 27 minutes, beside the
+  sign-off runs.
+- Not made: the 4-tap top's whole sign-off run on its new layout, so its DRC, LVS, IR drop,
+  coverage, mutants, gate-level runs, power and `runs/signoff.csv` row are not judged after the
+  mend; its timing passes (`signoff run --only slack`). Nor made: the release runs with
+  `--release`, the release's hand-off and the tag `v1.5`.
+- Release 1.4's ECO scripts and patch (`eco/`, `flow/eco`, the `*-eco` sign-off configurations),
+  which the new base no longer needs, stay in the tree outside `make signoff` and CI, and run at
+  the tag `v1.4` (commit `e391109`). The trial ECO of the spares runs on the 2-tap slice of
+  `f59683f` ([excerpt](runs/spare-trial-1.5.txt)).
 
 These points remain open:
 
 - 1,104 functional inputs of the memory collars' multiplexers, and the logic whose only load they
   are, are tested neither by scan nor by the BIST (specification, section Memory test).
-- The thinnest hold margins moved: +35 ps at the 4-tap top, from the ingress data register to FIFO
-  0's data input at the fast corner, and +46 ps at the 2-tap egress ports in flat timing. All
-  registers of the 4-tap hop from the top to `u_slice3` spread 0.202 ns together, though each
-  net's pair is within 0.179 ns. The tops' IR drop is an estimate.
+- The bridge relies on `pclk` being the slower clock (specification, section Configuration
+  bridge). The thinnest flat hold is +59 ps at the 2-tap egress ports, and the top's own logic
+  drew 8.23 mW at 2 taps, 0.56 mW more than before the mend and within its goal of 9.30 mW. The
+  tops' IR drop is an estimate.
 - Mutants that no bench can reach survive, each with its reason in records 02, 08 and 09.
 - Whole frames are compared only by the long and wrap runs outside `signoff run`, with an ideal
   source and sink and one seed each. The design rule decks ran without the density rules, since
@@ -90,7 +97,7 @@ These points remain open:
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, pins, power, clock, test |
 | [doc/release_notes.rst](doc/release_notes.rst) | the releases, their commits and tags, what each changed and the runs behind it |
 | [doc/change_note_1.4.rst](doc/change_note_1.4.rst) | release 1.4's ECO for chip integration: masks, nets, views and what to redo |
-| [runs/README.rst](runs/README.rst), [runs/records](runs/records) | the table of runs, and the records of the runs that decided something (record 01 to 10) |
+| [runs/README.rst](runs/README.rst), [runs/records](runs/records) | the table of runs, and the records of the runs that decided something (record 01 to 11) |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
 ## Building and testing
@@ -101,7 +108,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (18 checks in four lanes, 935 s on a clean clone of commit `ca1c522` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
+| `make test` | the test command of the continuous integration (18 checks in four lanes, 27 minutes on a clean clone of commit `7e62a2f` with an empty home folder, beside two sign-off runs): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
 | `make signoff`, `make signoff-4tap` | build the 2-tap or 4-tap layouts from whatever the build folder holds, write the hand-off views, run `signoff run` on the slice and then the top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan and spare checks, port groups, long runs, wrap run, final-netlist equivalence with its bad case, memory test runs, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars. Release 1.4's ECO targets build from its tag |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
