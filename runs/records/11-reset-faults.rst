@@ -81,8 +81,8 @@ to those of ``f59683f``, and the tops at ``3b1687a``. On them, at ``8342cd2``:
   scan capture, memory test runs and final-netlist proofs (``runs/own-checks-reset-fix.txt``);
 - the power breakdown of the 2-tap runs, once it left the spare gates out (commit ``cad96de``);
 - ``signoff run --only slack`` of the 4-tap top: setup +0.772 ns, hold +0.084 ns;
-- ``.ci/run`` on a clean clone of ``7e62a2f``: 18 of 18 checks in 27 minutes, beside the sign-off
-  runs.
+- ``.ci/run`` on clean clones of ``7e62a2f`` and ``8c2a052``: 18 of 18 checks in 27 and 22
+  minutes, beside sign-off runs.
 
 =========================================  =================  =================  =================  =================
 figure                                     2                  2                  4                  4

@@ -62,8 +62,8 @@ these layouts:
 - Every own check of `make signoff` but the two sign-off runs passed in both configurations, 21 of
   21 each with the bench bad cases, and the power breakdown at 2 taps
   ([excerpt](runs/own-checks-reset-fix.txt)).
-- `.ci/run` on a clean clone of `7e62a2f` passed 18 of 18 checks in 27 minutes, beside the
-  sign-off runs.
+- `.ci/run` on clean clones of `7e62a2f` and `8c2a052` passed 18 of 18 checks in 27 and 22
+  minutes, beside sign-off runs.
 - Not made: the 4-tap top's whole sign-off run on its new layout, so its DRC, LVS, IR drop,
   coverage, mutants, gate-level runs, power and `runs/signoff.csv` row are not judged after the
   mend; its timing passes (`signoff run --only slack`). Nor made: the release runs with
@@ -108,7 +108,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (18 checks in four lanes, 27 minutes on a clean clone of commit `7e62a2f` with an empty home folder, beside two sign-off runs): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
+| `make test` | the test command of the continuous integration (18 checks in four lanes, 22 minutes on a clean clone of commit `8c2a052` with an empty home folder, beside a sign-off run): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
 | `make signoff`, `make signoff-4tap` | build the 2-tap or 4-tap layouts from whatever the build folder holds, write the hand-off views, run `signoff run` on the slice and then the top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan and spare checks, port groups, long runs, wrap run, final-netlist equivalence with its bad case, memory test runs, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars. Release 1.4's ECO targets build from its tag |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
