@@ -81,6 +81,8 @@ to those of ``f59683f``, and the tops at ``3b1687a``. On them, at ``8342cd2``:
   scan capture, memory test runs and final-netlist proofs (``runs/own-checks-reset-fix.txt``);
 - the power breakdown of the 2-tap runs, once it left the spare gates out (commit ``cad96de``);
 - ``signoff run --only slack`` of the 4-tap top: setup +0.772 ns, hold +0.084 ns;
+- the 4-tap slice's whole ``signoff run`` at ``fef872f`` gave SIGNOFF PASS with 30 checks and its
+  ``record`` within 2%, so the 4-tap top's run can follow in the same folder;
 - ``.ci/run`` on clean clones of ``7e62a2f`` and ``8c2a052``: 18 of 18 checks in 27 and 22
   minutes, beside sign-off runs.
 
@@ -105,7 +107,7 @@ had no power breakdown to compare unit by unit.
 What stays open
 ---------------
 
-- The 4-tap slice's and the 4-tap top's whole sign-off runs were not made on these layouts, so
+- The 4-tap top's whole sign-off run was not made on its new layout, so
   the 4-tap top's DRC, LVS, IR drop, coverage, mutants, gate-level runs and power are not judged
   after the mend. Only its timing is (``signoff run --only slack``), with its own checks.
 - The clk side sees the pclk side's view clear before a new request only because ``pclk`` is the

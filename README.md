@@ -57,8 +57,8 @@ on the RTL before the mends and pass after them. Both tops were laid out again. 
 these layouts:
 
 - The whole `signoff run` of the 2-tap slice and of the 2-tap top gave SIGNOFF PASS, the top's with
-  `--record` ([excerpt](runs/arvensis_vpp-signoff-reset-fix.txt)). The 4-tap slice's layout is
-  unchanged and passed its whole run in record 10.
+  `--record` ([excerpt](runs/arvensis_vpp-signoff-reset-fix.txt)). The 4-tap slice's unchanged
+  layout gave SIGNOFF PASS again in a whole run at `fef872f` (30 checks).
 - Every own check of `make signoff` but the two sign-off runs passed in both configurations, 21 of
   21 each with the bench bad cases, and the power breakdown at 2 taps
   ([excerpt](runs/own-checks-reset-fix.txt)).
