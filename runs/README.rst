@@ -600,7 +600,7 @@ tag);
      - 0
      - 15.46
    * - top reset mends, 2-tap slice whole ``signoff run`` (runs/arvensis_vpp-signoff-reset-fix.txt, record 11)
-     - 9a819c1, layout of f59683f
+     - 77dfd6d, layout of f59683f
      - SIGNOFF PASS, 30 checks, ``record`` within 2%
      - +0.738
      - 0
@@ -627,7 +627,7 @@ tag);
      - 0
      - 16.39
    * - top reset mends, own checks of ``make signoff`` in both configurations and ``.ci/run`` on a clean clone of 7e62a2f (runs/own-checks-reset-fix.txt)
-     - 8342cd2
+     - 3b1687a to 8342cd2
      - 21 of 21 checks at each tap count; CI 18 of 18 in 27 minutes
      - n/a
      - n/a

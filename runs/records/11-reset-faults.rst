@@ -67,27 +67,29 @@ Metal4 through the crowded band of Metal5 bus wires under the slices. Routed aga
 Metal5. At 2 taps six nets were routed again and one net outside the buses keeps a 21.2 um run, at
 4 taps three were and none keeps one.
 
-Both configurations' layouts were built from an empty build folder: the slices at ``9a819c1``, equal
-to those of ``f59683f``, and the tops at ``3b1687a``. On them, at ``8342cd2``:
+Both configurations' layouts were built from an empty build folder: the slices from the slice
+inputs of ``77dfd6d``, which later commits leave unchanged, equal to those of ``f59683f``, and the
+tops at ``3b1687a``. On them:
 
-- the 2-tap slice's whole ``signoff run`` gave SIGNOFF PASS with 30 checks and its ``record`` within
-  2% (``runs/arvensis_vpp-signoff-reset-fix.txt``);
-- the 2-tap top's whole ``signoff run`` with ``--record``, after the slice's in the same folder, gave
+- the 2-tap slice's whole ``signoff run``, started at ``77dfd6d``, gave SIGNOFF PASS with 30 checks
+  and its ``record`` within 2% (``runs/arvensis_vpp-signoff-reset-fix.txt``);
+- the 2-tap top's whole ``signoff run`` with ``--record`` at ``8342cd2``, after the slice's in the
+  same folder, gave
   SIGNOFF PASS with 30 checks: ``gatesim`` 24 of 24, ``lvs``, ``drc``, IR drop 0.091%, coverage
   99.4% of lines and 93.5% of branches, mutants 27 of 30 and 20 of 20 (``runs/signoff.csv`` at
   ``fef872f``);
-- every own check of ``make signoff`` but the two sign-off runs, and ``own-cases``, passed in both
-  configurations, 21 of 21 each, with the flat timing, bus plan, floorplan, long and wrap runs,
+- every own check of ``make signoff`` but the two sign-off runs, and ``own-cases``, started at
+  ``3b1687a`` (the bench bad cases, last, ran after ``8342cd2``), passed in both configurations, 21 of 21 each, with the flat timing, bus plan, floorplan, long and wrap runs,
   scan capture, memory test runs and final-netlist proofs (``runs/own-checks-reset-fix.txt``);
 - the power breakdown of the 2-tap runs, once it left the spare gates out (commit ``cad96de``);
 - ``signoff run --only slack`` of the 4-tap top: setup +0.772 ns, hold +0.084 ns;
-- the 4-tap slice's whole ``signoff run`` at ``fef872f`` gave SIGNOFF PASS with 30 checks and its
+- the 4-tap slice's whole ``signoff run``, started at ``7e62a2f``, gave SIGNOFF PASS with 30 checks and its
   ``record`` within 2%, so the 4-tap top's run can follow in the same folder;
 - ``.ci/run`` on clean clones of ``7e62a2f`` and ``8c2a052``: 18 of 18 checks in 27 and 22
   minutes, beside sign-off runs.
 
 =========================================  =================  =================  =================  =================
-figure                                     2                  2                  4                  4
+figure                                     2 taps, before     2 taps, after      4 taps, before     4 taps, after
 =========================================  =================  =================  =================  =================
 top sign-off setup / hold (ns)             +0.926 / +0.082    +0.808 / +0.071    +1.149 / +0.035    +0.772 / +0.084
 flat hold, ingress / egress ports (ns)     +0.071 / +0.046    +0.087 / +0.059    +0.080 / +0.051    +0.069 / +0.075

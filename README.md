@@ -8,21 +8,23 @@ registers, line lock and the egress ports.
 
 ![Routed top](runs/pictures/arvensis_vpp.png)
 
-The pictures in `runs/pictures` show the slices of commit `f59683f` and the tops of commit
-`3b1687a` (release 1.5 in work). The block comes in two configurations of the same RTL, ports, clocks and modes. The default builds the
-slice with 2 scaler taps, the setting nearest the planned size. The 4-tap derivative has the levels
-`vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap` selects it. Release 1.4, tag
-`v1.4`, is the latest release. Release 1.5, in work on `main`, is a new base revision of both
-levels: a memory BIST for all 20 SRAMs, spare-cell groups at both levels, and the clock gates' test
-enable from `scan_en` in the RTL. The [release notes](doc/release_notes.rst) give every release.
+The pictures in `runs/pictures` show the slices of commit `f59683f` and the tops of commit `3b1687a`
+(release 1.5 in work). The block comes in two configurations of the same RTL, ports, clocks and
+modes. The default builds the slice with 2 scaler taps, the setting nearest the planned size. The
+4-tap derivative has the levels `vpp_slice_4tap` and `arvensis_vpp_4tap`, and `make CONFIG=4tap`
+selects it. Release 1.4, tag `v1.4`, is the latest release. Release 1.5, in work on `main`, is a new
+base revision of both levels: a memory BIST for all 20 SRAMs, spare-cell groups at both levels, and
+the clock gates' test enable from `scan_en` in the RTL. The [release notes](doc/release_notes.rst)
+give every release.
 
 ## Targets and results
 
 Figures of release 1.5 with the top's reset mends (run record 11). The slices' layouts are those of
-`f59683f` and their columns come from record 10's runs, the 2-tap slice's renewed at `9a819c1`
-(SIGNOFF PASS, 30 checks). The 2-tap top column comes from its whole `signoff run` at `8342cd2` on
-the top laid out at `3b1687a` (SIGNOFF PASS, 30 checks), and the flat figures of both tops from the
-own checks of `make signoff` at `8342cd2` (`runs/own-checks-reset-fix.txt`). The 4-tap top's
+`f59683f` and their columns come from record 10's runs, repeated with the same figures in whole
+runs started at `77dfd6d` and `7e62a2f` (SIGNOFF PASS, 30 checks each). The 2-tap top column comes
+from its whole `signoff run` at `8342cd2` on the top laid out at `3b1687a` (SIGNOFF PASS, 30
+checks), and the flat figures of both tops from the own checks of `make signoff` started at
+`3b1687a` (`runs/own-checks-reset-fix.txt`). The 4-tap top's
 whole run was not made on its new layout: its setup and hold come from `signoff run --only slack`,
 and a row that says "not run" has no figure after the mend. Release 1.4's figure follows in
 brackets where it moved.
@@ -58,7 +60,7 @@ these layouts:
 
 - The whole `signoff run` of the 2-tap slice and of the 2-tap top gave SIGNOFF PASS, the top's with
   `--record` ([excerpt](runs/arvensis_vpp-signoff-reset-fix.txt)). The 4-tap slice's unchanged
-  layout gave SIGNOFF PASS again in a whole run at `fef872f` (30 checks).
+  layout gave SIGNOFF PASS again in a whole run started at `7e62a2f` (30 checks).
 - Every own check of `make signoff` but the two sign-off runs passed in both configurations, 21 of
   21 each with the bench bad cases, and the power breakdown at 2 taps
   ([excerpt](runs/own-checks-reset-fix.txt)).
