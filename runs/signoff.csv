@@ -37,24 +37,24 @@ arvensis_vpp-eco,timed_endpoints,14222
 arvensis_vpp-eco,wire_length_um,1.03836e+06
 arvensis_vpp_4tap,bench_head_skew,0
 arvensis_vpp_4tap,bench_line_clocks,1415
-arvensis_vpp_4tap,bench_mbist_fifo_clocks,5136
+arvensis_vpp_4tap,bench_mbist_fifo_clocks,5130
 arvensis_vpp_4tap,bench_mbist_fifo_ready_clocks,5125
-arvensis_vpp_4tap,bench_mbist_slice_clocks,20488
+arvensis_vpp_4tap,bench_mbist_slice_clocks,20499
 arvensis_vpp_4tap,bench_mbist_slice_ready_clocks,20487
-arvensis_vpp_4tap,cell_area_um2,186012
+arvensis_vpp_4tap,cell_area_um2,189416
 arvensis_vpp_4tap,core_area_um2,1.6387e+07
 arvensis_vpp_4tap,die_area_um2,1.65018e+07
-arvensis_vpp_4tap,excepted_endpoints,3614
+arvensis_vpp_4tap,excepted_endpoints,3634
 arvensis_vpp_4tap,exceptions,19
-arvensis_vpp_4tap,hold_slack_ns,0.034927
+arvensis_vpp_4tap,hold_slack_ns,0.084025
 arvensis_vpp_4tap,max_delays_ns,9.259
-arvensis_vpp_4tap,own_logic_power_mw,7.87745
+arvensis_vpp_4tap,own_logic_power_mw,7.88221
 arvensis_vpp_4tap,period_ns,9.259
-arvensis_vpp_4tap,power_mw,66.1
-arvensis_vpp_4tap,setup_slack_ns,1.14871
-arvensis_vpp_4tap,synth_cells,5695
-arvensis_vpp_4tap,timed_endpoints,15760
-arvensis_vpp_4tap,wire_length_um,1.26919e+06
+arvensis_vpp_4tap,power_mw,66.1057
+arvensis_vpp_4tap,setup_slack_ns,0.772455
+arvensis_vpp_4tap,synth_cells,5713
+arvensis_vpp_4tap,timed_endpoints,15787
+arvensis_vpp_4tap,wire_length_um,1.30412e+06
 arvensis_vpp_4tap-eco,bench_head_skew,0
 arvensis_vpp_4tap-eco,bench_line_clocks,1415
 arvensis_vpp_4tap-eco,cell_area_um2,156975
