@@ -41,10 +41,10 @@ same level names, on release 1.0's outlines. It has no tag yet. What ``main`` ho
 Run record 10 gives the change, its review (design review R6-1 to R6-17), the memory test's fault
 and read-gate runs, the capture test, the trial ECO and the margins against release 1.4, and
 ``runs/signoff.csv`` holds release 1.5's figures of all four levels. The read-gate runs on the
-final netlists of both levels close design review R5-2. Both slices gave SIGNOFF PASS in whole
-runs, and the 2-tap top did again after the reset mends (record 11). The 4-tap top's whole run on
-its new layout, the release runs with ``--release``, the hand-off of both configurations and the
-tag are not yet made; the README gives what has run.
+final netlists of both levels close design review R5-2. After the reset mends all four levels
+gave SIGNOFF PASS in whole runs, the tops on their new layouts (record 11). The release runs with
+``--release``, the hand-off of both configurations and the tag are not yet made; the README gives
+what has run.
 
 Release 1.4
 -----------

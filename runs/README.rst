@@ -619,13 +619,40 @@ tag);
      - 15.46
    * - top reset mends, 4-tap top laid out at 3b1687a, ``signoff run --only slack`` (runs/own-checks-reset-fix.txt, record 11)
      - 3b1687a
-     - slack only; whole run not made
+     - slack only, before the whole run
      - +0.772
      - 0
      - +0.084
      - 0
      - 0
      - 16.39
+   * - top reset mends, 4-tap slice whole ``signoff run`` (runs/arvensis_vpp-signoff-reset-fix.txt, record 11)
+     - 7e62a2f, layout of f59683f
+     - SIGNOFF PASS, 30 checks, ``record`` within 2%
+     - +0.670
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.374
+   * - top reset mends, 4-tap top whole ``signoff run --record`` on the top laid out at 3b1687a (runs/arvensis_vpp-signoff-reset-fix.txt, record 11)
+     - e862d33
+     - SIGNOFF PASS, 30 checks, ``gatesim`` 24 of 24, rows renewed in 28cc4e8
+     - +0.772
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 16.39
+   * - top reset mends, power breakdown at 4 taps and ``.ci/run`` on a clean clone of e862d33 (runs/own-checks-reset-fix.txt)
+     - 28cc4e8, e862d33
+     - breakdown 66.11 mW, own logic 7.88 mW; CI 18 of 18 in 21 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - top reset mends, own checks of ``make signoff`` in both configurations and ``.ci/run`` on a clean clone of 7e62a2f (runs/own-checks-reset-fix.txt)
      - 3b1687a to 8342cd2
      - 21 of 21 checks at each tap count; CI 18 of 18 in 27 minutes

@@ -3,8 +3,7 @@ Two reset faults at the top
 
 Two faults in the top's RTL, in both configurations, were mended in one change of the RTL (commit
 ``9a819c1``). The slices are unchanged. Both tops were laid out again from the mended RTL, on the
-slices' layouts of commit ``f59683f``. The 2-tap levels were signed off in whole runs, the 4-tap
-top in its timing and own checks only (Runs).
+slices' layouts of commit ``f59683f``. All four levels were signed off again in whole runs (Runs).
 
 A write cut by a short ``rst_n`` pulse
 --------------------------------------
@@ -85,8 +84,16 @@ tops at ``3b1687a``. On them:
 - ``signoff run --only slack`` of the 4-tap top: setup +0.772 ns, hold +0.084 ns;
 - the 4-tap slice's whole ``signoff run``, started at ``7e62a2f``, gave SIGNOFF PASS with 30 checks and its
   ``record`` within 2%, so the 4-tap top's run can follow in the same folder;
-- ``.ci/run`` on clean clones of ``7e62a2f`` and ``8c2a052``: 18 of 18 checks in 27 and 22
-  minutes, beside sign-off runs.
+- the 4-tap top's whole ``signoff run`` with ``--record``, started at ``e862d33`` after the 4-tap
+  slice's in the same folder, gave SIGNOFF PASS with 30 checks: ``gatesim`` 24 of 24, ``lvs``
+  (126,698 instances, 11,137 nets, 278 ports), ``drc``, IR drop 0.097% (VSS; VDD 0.058%), coverage
+  99.7% of lines and 93.6% of branches, mutants 27 of 30 and 20 of 20, the same three survivors as
+  the 2-tap top's, setup +0.772 ns and hold +0.084 ns as in the slack-only run
+  (``runs/signoff.csv`` at ``28cc4e8``);
+- the power breakdown of the 4-tap runs: 66.11 mW, 57.42 mW of it the four slices from their own
+  run, 3.29 mW the top's clock tree and gates;
+- ``.ci/run`` on clean clones of ``7e62a2f``, ``8c2a052`` and ``e862d33``: 18 of 18 checks in
+  27, 22 and 21 minutes, beside sign-off runs.
 
 =========================================  =================  =================  =================  =================
 figure                                     2 taps, before     2 taps, after      4 taps, before     4 taps, after
@@ -97,21 +104,19 @@ widest hop per net, all registers (ns)     0.171              0.120, 0.142      
 ``scan_en`` flat functional (ns)           +1.228 / +0.116    +0.967 / +0.146    +1.372 / +0.177    +1.069 / +0.074
 flat capture (ns)                          +3.491 / +0.046    +3.997 / +0.059    +4.185 / +0.051    +3.713 / +0.069
 hold buffers, top's own cells              1.72%              2.21%              1.76%              2.25%
-top power with the slices (mW)             52.79              53.34              66.10              not run
-top's own logic (mW, goal 9.30 / 9.28)     7.67               8.23               7.88               not run
+top power with the slices (mW)             52.79              53.34              66.10              66.11
+top's own logic (mW, goal 9.30 / 9.28)     7.67               8.23               7.88               7.88
 =========================================  =================  =================  =================  =================
 
 "Before" is record 10's figures on the layouts of ``f59683f``. The top's own logic rose by
 0.56 mW at 2 taps. The mend adds three flops on the free clock, which account for a few
 microwatts, so most of the rise comes with the new placement and clock tree; the earlier layout
-had no power breakdown to compare unit by unit.
+had no power breakdown to compare unit by unit. At 4 taps, laid out again too, it stayed at
+7.88 mW.
 
 What stays open
 ---------------
 
-- The 4-tap top's whole sign-off run was not made on its new layout, so
-  the 4-tap top's DRC, LVS, IR drop, coverage, mutants, gate-level runs and power are not judged
-  after the mend. Only its timing is (``signoff run --only slack``), with its own checks.
 - The clk side sees the pclk side's view clear before a new request only because ``pclk`` is the
   slower clock: the request rises a whole ``pclk`` cycle after the view clears, and the two equal
   synchronizers differ by less than that. A faster ``pclk`` needs a new proof.

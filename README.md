@@ -21,31 +21,29 @@ give every release.
 
 Figures of release 1.5 with the top's reset mends (run record 11). The slices' layouts are those of
 `f59683f` and their columns come from record 10's runs, repeated with the same figures in whole
-runs started at `77dfd6d` and `7e62a2f` (SIGNOFF PASS, 30 checks each). The 2-tap top column comes
-from its whole `signoff run` at `8342cd2` on the top laid out at `3b1687a` (SIGNOFF PASS, 30
-checks), and the flat figures of both tops from the own checks of `make signoff` started at
-`3b1687a` (`runs/own-checks-reset-fix.txt`). The 4-tap top's
-whole run was not made on its new layout: its setup and hold come from `signoff run --only slack`,
-and a row that says "not run" has no figure after the mend. Release 1.4's figure follows in
-brackets where it moved.
+runs started at `77dfd6d` and `7e62a2f` (SIGNOFF PASS, 30 checks each). The top columns come from
+the tops' whole `signoff run`s with `--record` on the tops laid out at `3b1687a`, the 2-tap one
+started at `8342cd2` and the 4-tap one at `e862d33` (SIGNOFF PASS, 30 checks each), and the flat
+figures of both tops from the own checks of `make signoff` started at `3b1687a`
+(`runs/own-checks-reset-fix.txt`). Release 1.4's figure follows in brackets where it moved.
 
 | target (requirements) | limit | 2-tap slice | 2-tap top, and flat | 4-tap slice | 4-tap top, and flat |
 |---|---|---|---|---|---|
-| setup at slow 1.08 V 125 C, `clk` | 108 MHz, 280 ps uncertainty, 5% OCV | +0.738 ns (+0.634) | +0.808 ns (+1.537), flat +0.727 | +0.670 ns (+0.590) | +0.772 ns `--only` (+1.289), flat +0.681 |
-| hold at fast and slow | 50 ps uncertainty | +0.102 ns | +0.071 ns, flat +0.059 ns (egress ports; +0.133) | +0.102 ns | +0.084 ns `--only` (+0.098), flat +0.069 ns (ingress ports) |
+| setup at slow 1.08 V 125 C, `clk` | 108 MHz, 280 ps uncertainty, 5% OCV | +0.738 ns (+0.634) | +0.808 ns (+1.537), flat +0.727 | +0.670 ns (+0.590) | +0.772 ns (+1.289), flat +0.681 |
+| hold at fast and slow | 50 ps uncertainty | +0.102 ns | +0.071 ns, flat +0.059 ns (egress ports; +0.133) | +0.102 ns | +0.084 ns (+0.098), flat +0.069 ns (ingress ports) |
 | scan shift and capture, 25 MHz, setup / hold | met | +17.23 / +0.102 ns | flat +3.997 / +0.059 ns | +16.91 / +0.102 ns | flat +3.713 / +0.069 ns |
 | `scan_en` to every test enable, flat, functional / capture | timed | n/a | +0.967 / +0.146, +14.226 / +0.146 ns | n/a | +1.069 / +0.074, +14.356 / +0.074 ns |
 | clock insertion delay, skew over both levels | at most 5.1 ns, 0.8 ns | 1.69 ns, 0.13 ns | flat 3.88 ns, 0.33 ns | 1.86 ns, 0.17 ns | flat 4.16 ns, 0.35 ns |
 | registers on either side of a hop | within 0.2 ns | n/a | 0.120 ns worst, flat (0.173) | n/a | 0.122 ns worst, flat (0.117) |
 | hold buffers | under 10% of cell area | 0.39% | 2.21% of the top's own cells, 0.52% with the slices | 0.31% | 2.25%, 0.43% with the slices |
 | outline, channels | release 1.0's, slice core 1:2 at 52%, 40 um channels | unchanged: 3.203 mm2 die, utilization 52.4% (51.7%) | unchanged: 15.572 mm2, 40 um channels | unchanged: 3.417 mm2, 52.4% (51.8%) | unchanged: 16.502 mm2, 40 um channels |
-| cells without buffers and ties, and spares | ceiling 38,000 a slice, 18,000 top | 29,214 (28,764), spares 510 | 5,712 of its own with buffers (4,694), spares 459 | 36,148 (35,567), spares 510; 36,598 in all | 5,695 (4,686), spares 459 |
+| cells without buffers and ties, and spares | ceiling 38,000 a slice, 18,000 top | 29,214 (28,764), spares 510 | 5,712 of its own with buffers (4,694), spares 459 | 36,148 (35,567), spares 510; 36,598 in all | 5,713 of its own with buffers (4,686), spares 459 |
 | memory test, each of 20 SRAMs | March C-, solid and checkerboard, at speed | 20,484 clocks; a planted fault sets its own macro's flag alone | FIFOs 5,124 clocks; read gate held shut fails the BIST on the final netlists | the same | the same |
 | scan capture, gate enable stuck at 0 | every gate a tester sees | 59 of 63 (54 of 58), the 4 read gates left to the BIST | 31 of 35 (24 of 28) | 59 of 63 (54 of 58) | 31 of 35 (24 of 28) |
-| power, workload bench, typical corner | goals of release 1.3 | 11.07 mW (10.88) | 53.34 mW (52.10), own logic 8.23 mW | 14.36 mW (14.19) | not run (65.27) |
-| static IR drop | 1.5% a level | 0.064% (0.043%) | 0.091% (0.112%), estimate | 0.072% (0.058%) | not run |
-| DRC and LVS | clean | clean (whole run) | clean (whole run) | clean (whole run) | not run |
-| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% / 94.8%, 28 of 30 and 18 of 20 | 99.4% / 93.5%, 27 of 30 and 20 of 20 | 99.8% / 94.9%, 28 of 30 and 18 of 20 | not run |
+| power, workload bench, typical corner | goals of release 1.3 | 11.07 mW (10.88) | 53.34 mW (52.10), own logic 8.23 mW | 14.36 mW (14.19) | 66.11 mW (65.27), own logic 7.88 mW |
+| static IR drop | 1.5% a level | 0.064% (0.043%) | 0.091% (0.112%), estimate | 0.072% (0.058%) | 0.097% (0.074%), estimate |
+| DRC and LVS | clean | clean (whole run) | clean (whole run) | clean (whole run) | clean (whole run) |
+| bench coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% / 94.8%, 28 of 30 and 18 of 20 | 99.4% / 93.5%, 27 of 30 and 20 of 20 | 99.8% / 94.9%, 28 of 30 and 18 of 20 | 99.7% / 93.6%, 27 of 30 and 20 of 20 |
 | line time, head alignment, latencies | 1,600 clocks, 0, 5 cycles | 1,408 | 1,415, 0; 4 and 4 cycles | 1,408 | 1,415, 0; 4 and 4 cycles |
 
 ## Status
@@ -58,18 +56,16 @@ clock gates were shut while `rst_n` was low. The top bench's runs `reset_cut` an
 on the RTL before the mends and pass after them. Both tops were laid out again. What has run on
 these layouts:
 
-- The whole `signoff run` of the 2-tap slice and of the 2-tap top gave SIGNOFF PASS, the top's with
-  `--record` ([excerpt](runs/arvensis_vpp-signoff-reset-fix.txt)). The 4-tap slice's unchanged
-  layout gave SIGNOFF PASS again in a whole run started at `7e62a2f` (30 checks).
+- The whole `signoff run` of each of the four levels gave SIGNOFF PASS with 30 checks, the tops'
+  with `--record` ([excerpt](runs/arvensis_vpp-signoff-reset-fix.txt)): the slices' unchanged
+  layouts in runs started at `77dfd6d` and `7e62a2f`, then the 2-tap top's at `8342cd2` and the
+  4-tap top's at `e862d33`, each after its slice's in the same build folder.
 - Every own check of `make signoff` but the two sign-off runs passed in both configurations, 21 of
-  21 each with the bench bad cases, and the power breakdown at 2 taps
+  21 each with the bench bad cases, and the power breakdown at both tap counts
   ([excerpt](runs/own-checks-reset-fix.txt)).
-- `.ci/run` on clean clones of `7e62a2f` and `8c2a052` passed 18 of 18 checks in 27 and 22
-  minutes, beside sign-off runs.
-- Not made: the 4-tap top's whole sign-off run on its new layout, so its DRC, LVS, IR drop,
-  coverage, mutants, gate-level runs, power and `runs/signoff.csv` row are not judged after the
-  mend; its timing passes (`signoff run --only slack`). Nor made: the release runs with
-  `--release`, the release's hand-off and the tag `v1.5`.
+- `.ci/run` on clean clones of `7e62a2f`, `8c2a052` and `e862d33` passed 18 of 18 checks in 27,
+  22 and 21 minutes, beside sign-off runs.
+- Not made: the release runs with `--release`, the release's hand-off and the tag `v1.5`.
 - Release 1.4's ECO scripts and patch (`eco/`, `flow/eco`, the `*-eco` sign-off configurations),
   which the new base no longer needs, stay in the tree outside `make signoff` and CI, and run at
   the tag `v1.4` (commit `e391109`). The trial ECO of the spares runs on the 2-tap slice of
@@ -81,8 +77,8 @@ These points remain open:
   are, are tested neither by scan nor by the BIST (specification, section Memory test).
 - The bridge relies on `pclk` being the slower clock (specification, section Configuration
   bridge). The thinnest flat hold is +59 ps at the 2-tap egress ports, and the top's own logic
-  drew 8.23 mW at 2 taps, 0.56 mW more than before the mend and within its goal of 9.30 mW. The
-  tops' IR drop is an estimate.
+  drew 8.23 mW at 2 taps, 0.56 mW more than before the mend and within its goal of 9.30 mW (7.88
+  mW at 4 taps, as before, goal 9.28 mW). The tops' IR drop is an estimate.
 - Mutants that no bench can reach survive, each with its reason in records 02, 08 and 09.
 - Whole frames are compared only by the long and wrap runs outside `signoff run`, with an ideal
   source and sink and one seed each. The design rule decks ran without the density rules, since
