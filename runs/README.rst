@@ -644,9 +644,9 @@ tag);
      - 0
      - 0
      - 16.39
-   * - top reset mends, power breakdown at 4 taps and ``.ci/run`` on a clean clone of e862d33 (runs/own-checks-reset-fix.txt)
-     - 28cc4e8, e862d33
-     - breakdown 66.11 mW, own logic 7.88 mW; CI 18 of 18 in 21 minutes
+   * - top reset mends, power breakdown at 4 taps and ``.ci/run`` on clean clones of e862d33 and 84d7575 (runs/own-checks-reset-fix.txt)
+     - 28cc4e8, e862d33, 84d7575
+     - breakdown 66.11 mW, own logic 7.88 mW; CI 18 of 18 in 21 and 19 minutes
      - n/a
      - n/a
      - n/a

@@ -73,17 +73,17 @@ tops at ``3b1687a``. On them:
 - the 2-tap slice's whole ``signoff run``, started at ``77dfd6d``, gave SIGNOFF PASS with 30 checks
   and its ``record`` within 2% (``runs/arvensis_vpp-signoff-reset-fix.txt``);
 - the 2-tap top's whole ``signoff run`` with ``--record`` at ``8342cd2``, after the slice's in the
-  same folder, gave
-  SIGNOFF PASS with 30 checks: ``gatesim`` 24 of 24, ``lvs``, ``drc``, IR drop 0.091%, coverage
-  99.4% of lines and 93.5% of branches, mutants 27 of 30 and 20 of 20 (``runs/signoff.csv`` at
-  ``fef872f``);
+  same folder, gave SIGNOFF PASS with 30 checks: ``gatesim`` 24 of 24, ``lvs``, ``drc``, IR drop
+  0.091%, coverage 99.4% of lines and 93.5% of branches, mutants 27 of 30 and 20 of 20
+  (``runs/signoff.csv`` at ``fef872f``);
 - every own check of ``make signoff`` but the two sign-off runs, and ``own-cases``, started at
-  ``3b1687a`` (the bench bad cases, last, ran after ``8342cd2``), passed in both configurations, 21 of 21 each, with the flat timing, bus plan, floorplan, long and wrap runs,
-  scan capture, memory test runs and final-netlist proofs (``runs/own-checks-reset-fix.txt``);
+  ``3b1687a`` (the bench bad cases, last, ran after ``8342cd2``), passed in both configurations,
+  21 of 21 each, with the flat timing, bus plan, floorplan, long and wrap runs, scan capture,
+  memory test runs and final-netlist proofs (``runs/own-checks-reset-fix.txt``);
 - the power breakdown of the 2-tap runs, once it left the spare gates out (commit ``cad96de``);
 - ``signoff run --only slack`` of the 4-tap top: setup +0.772 ns, hold +0.084 ns;
-- the 4-tap slice's whole ``signoff run``, started at ``7e62a2f``, gave SIGNOFF PASS with 30 checks and its
-  ``record`` within 2%, so the 4-tap top's run can follow in the same folder;
+- the 4-tap slice's whole ``signoff run``, started at ``7e62a2f``, gave SIGNOFF PASS with 30
+  checks and its ``record`` within 2%, so the 4-tap top's run can follow in the same folder;
 - the 4-tap top's whole ``signoff run`` with ``--record``, started at ``e862d33`` after the 4-tap
   slice's in the same folder, gave SIGNOFF PASS with 30 checks: ``gatesim`` 24 of 24, ``lvs``
   (126,698 instances, 11,137 nets, 278 ports), ``drc``, IR drop 0.097% (VSS; VDD 0.058%), coverage
@@ -93,7 +93,7 @@ tops at ``3b1687a``. On them:
 - the power breakdown of the 4-tap runs: 66.11 mW, 57.42 mW of it the four slices from their own
   run, 3.29 mW the top's clock tree and gates;
 - ``.ci/run`` on clean clones of ``7e62a2f``, ``8c2a052`` and ``e862d33``: 18 of 18 checks in
-  27, 22 and 21 minutes, beside sign-off runs.
+  27, 22 and 21 minutes, beside sign-off runs, and of ``84d7575`` alone: 18 of 18 in 19 minutes.
 
 =========================================  =================  =================  =================  =================
 figure                                     2 taps, before     2 taps, after      4 taps, before     4 taps, after

@@ -64,7 +64,7 @@ these layouts:
   21 each with the bench bad cases, and the power breakdown at both tap counts
   ([excerpt](runs/own-checks-reset-fix.txt)).
 - `.ci/run` on clean clones of `7e62a2f`, `8c2a052` and `e862d33` passed 18 of 18 checks in 27,
-  22 and 21 minutes, beside sign-off runs.
+  22 and 21 minutes, beside sign-off runs, and of `84d7575` in 19 minutes alone.
 - Not made: the release runs with `--release`, the release's hand-off and the tag `v1.5`.
 - Release 1.4's ECO scripts and patch (`eco/`, `flow/eco`, the `*-eco` sign-off configurations),
   which the new base no longer needs, stay in the tree outside `make signoff` and CI, and run at
@@ -106,7 +106,7 @@ platform's technology files), Yosys, Verilator, OpenROAD, KLayout, the installed
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of the continuous integration (18 checks in four lanes, 22 minutes on a clean clone of commit `8c2a052` with an empty home folder, beside a sign-off run): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
+| `make test` | the test command of the continuous integration (18 checks in four lanes, 19 minutes on a clean clone of commit `84d7575` with an empty home folder): model check, slice bench, lock, design and bench sign-off of both 4-tap levels, latency probe, four-state reset check, slice flow to placement with its checks and equivalence, early and function sign-off of both levels, the final layouts of the 2-tap configuration with the memory test runs and the scan capture test, bad cases |
 | `make signoff`, `make signoff-4tap` | build the 2-tap or 4-tap layouts from whatever the build folder holds, write the hand-off views, run `signoff run` on the slice and then the top, and the own checks (flat timing, scan flush, scan capture, four-state reset, hold-buffer area, bus plan, latency, floorplan and spare checks, port groups, long runs, wrap run, final-netlist equivalence with its bad case, memory test runs, power breakdown). `SIGNOFF_FLAGS=--release` holds both sign-off runs to the release bars. Release 1.4's ECO targets build from its tag |
 | `make handoff` | the hand-off views in `build/handoff` (`build/handoff_4tap` with `CONFIG=4tap`, both with `make handoff-all`): GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the functional, shift and capture modes, and a manifest with checksums and the commit |
 | `make bench-slice`, `make bench-top`, `make latency`, `make flat-ports` | the testbenches and the latency probe outside sign-off, and the worst flat slack through each slice port group |
